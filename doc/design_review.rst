@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who worked concrete cases through it. A second set of cases came from a
+later reading of the plan, and a few more faults were found while the
+specification was written. Each row gives the failing case, its severity, the
+fix now in the design and the test or run that covers it.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At the 270p ratio a cycle that starts on an odd output column needs the Cr sample of the pair before it, so the three lanes span 22 source pixels (11 words). A fixed 10-word read gave wrong taps on half of the 270p cycles.
+     - major
+     - 32-pixel window register refilled with up to 10 new words a cycle.
+     - short-frame compare of port 3 (odd lane-0 columns occur on every 270p row), ``make tb``
+   * - R2
+     - With 6.4 and 4.3 rows of band buffer the bottom band, which completes five 720p and four 540p rows at once, left 27 cycles of slack, so rows 715 and 536 went out black on every kept frame.
+     - blocker
+     - Band buffers of 8, 6, 4 and 4 rows (10, 6, 3 and 2 EBR). D's legal range is derived by the schedule model.
+     - ``make schedule`` (slack at both ends of D at opposite drift), ``make tb-full`` (zero late bands)
+   * - R3
+     - With one vertical state per rendition the right tile restored the state that the left tile had advanced, so the right halves of two rows per band were wrong.
+     - minor
+     - Band-start vertical state, restored by each tile and committed by the last.
+     - short-frame compare of both tiles of every rendition, ``make tb``
+   * - R4
+     - Slot j of every rendition in slot bank j put 1,121 words into banks 0 and 1.
+     - minor
+     - Staggered slots, at most 961 words a bank.
+     - short-frame compare, ``make tb``, and the full-size compare, ``make tb-full``
+   * - R5
+     - The engine restarted on the first clean frame while a port re-armed only at its next frame end, so the 720p port usually missed the start and played rows one frame late.
+     - major
+     - Ports raise an armed flag in blanking and the engine restarts at the first kept boundary after all four are armed.
+     - start-up and re-lock scenarios of ``make tb``
+   * - R6
+     - A free-running black-frame reference could start the first black frame 32.7 ms after a loss.
+     - major
+     - Flywheel per channel, reloaded by every start.
+     - loss scenario of ``make tb`` (first black start within the bound)
+   * - R7
+     - A reset of one domain alone corrupted the crossings it shares (phantom start, stale Gray counts, defaults loaded by both channels).
+     - major
+     - A domain reset is a re-lock of the channel, both ends of each crossing are held in reset together, toggle receivers load their last-seen flop on release.
+     - reset scenarios of ``make tb`` (each domain alone, mid-traffic, with an access in the first cycle after release)
+   * - R8
+     - The pixel domain took a commit 16 lines after the source domain, so ports and engine could run different sets for two frames.
+     - major
+     - The commit is taken in the source domain and travels with the frame's events.
+     - commit scenario of ``make tb`` (all four ports switch on the same frame)
+   * - R9
+     - The right half of the die has exactly 72 multiplier sites, so a left and right split leaves engine 1 no spare site.
+     - major
+     - Split by DSP row.
+     - ``make pnr`` placement record
+   * - R10
+     - With the oscillator on A2 alone the pixel PLL reference went through fabric routing.
+     - minor
+     - Oscillator fanned out to A2 and A24, register clock from the pixel PLL.
+     - pin plan and ``make pnr`` log
+   * - R11
+     - At 6.75 MHz SCLK the first read bit came out after the controller sampled it.
+     - minor
+     - One turnaround byte on reads.
+     - SPI unit test and every register read of ``make tb``
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Re-lock granted while the flywheel still ran black frames, so the source's start event arrived in the middle of a black frame and either cut it short or left the 720p port out of step.
+     - major
+     - Once the source is clean the flywheel stops, every port finishes its frame and holds armed, and the lock is taken at the next kept event.
+     - re-lock scenario of ``make tb`` and the flywheel unit test
+   * - S2
+     - With the source at -100 ppm and the oscillator at +50 ppm the flywheel expired 186 clocks before the real start event, so every frame got two starts.
+     - major
+     - While locked the flywheel expires one 720p line after the nominal period, and an expiry is a loss.
+     - slow-source scenario of ``make tb`` and the flywheel unit test
+   * - S3
+     - A source reset during a pending commit lost the commit and left the shadow set locked.
+     - major
+     - The last acknowledged value is kept in the register domain and a difference after release is a pending commit.
+     - commit-with-reset scenario of ``make tb`` and the capture unit test
+
+Found while specifying
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - At a 720p v_step between 1.334 and 1.5 a source row touches five chroma rows, more than the four chroma multipliers of a lane.
+     - major
+     - The legal v_step of rendition 0 starts at 1.5 (98304).
+     - specification's step table, sequencer unit test
+   * - F2
+     - A row count cleared at the frame start crossed in Gray code together with the frame toggle, so the engine could read a torn count as rows that had not arrived.
+     - major
+     - Continuous row count, with the frame's base carried by the frame toggle and a signed difference clamped at zero.
+     - source row counts in ``make tb`` with drifting clocks
+   * - F3
+     - A played count that advanced at the line start let the engine overwrite the row that the port was still reading.
+     - major
+     - The played count advances when the line has read its row.
+     - port unit test and ``make tb``
+   * - F4
+     - Commit acknowledge and event toggles cleared by a channel reset would fire a phantom acknowledge or interrupt.
+     - minor
+     - These toggles are cleared only with the register hard reset, together with their receivers.
+     - reset scenarios of ``make tb``
+   * - F5
+     - The ring's 10.67 rows include a partial row that can't hold a band row, so ten rows is the real depth.
+     - minor
+     - The overrun rule and the D range use ten rows.
+     - ``make schedule``

@@ -1,0 +1,847 @@
+Ladder scaler specification
+===========================
+
+The card takes two 1920x1080 sources at 60 frames and gives each of them four
+renditions, every one on its own encoder port. Each channel has one separable
+polyphase engine at 90 MHz that is shared by its four renditions tile by tile.
+The engine filters a source row horizontally and then adds that row's vertical
+contributions into partial sums held in a context store, so every source row
+is read once per rendition and vertical overlap is never re-read. Completed
+output rows go into a band buffer per port, and each port plays its rows out
+with frame-locked timing on a 74.25 MHz pixel clock shared by all eight ports.
+
+This document is the reference for the RTL, the bit-exact model and the
+testbench. The pins, the SPI protocol and the register map are in the
+interface specification.
+
+Renditions
+----------
+
+Every channel has the same four renditions. The index is used everywhere
+(registers, context store, ports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rendition
+     - Output
+     - Frame rate
+     - Ratio
+     - In-flight rows (luma slots)
+     - Band buffer
+   * - 0
+     - 1280x720
+     - 60, every source frame
+     - 1.5
+     - 6
+     - 8 rows, 10 EBR
+   * - 1
+     - 960x540
+     - 30, kept frames
+     - 2
+     - 4
+     - 6 rows, 6 EBR
+   * - 2
+     - 640x360
+     - 30, kept frames
+     - 3
+     - 3
+     - 4 rows, 3 EBR
+   * - 3
+     - 480x270
+     - 30, kept frames
+     - 4
+     - 2
+     - 4 rows, 2 EBR
+
+A kept frame is every second source frame. All four renditions take the same
+kept frames so that the 30-frame ports start together with the 60-frame port.
+On the other frames only rendition 0 runs.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Frequency
+     - Source
+   * - Source 0 and 1
+     - 148.5 MHz, +-100 ppm
+     - receiver clock on a PCLK pin, may stop
+   * - Engine (both channels)
+     - 90 MHz
+     - upper-left PLL from the 27 MHz oscillator on A2, 27 / 3 x 10, VCO 540 MHz
+   * - Pixel (all eight ports)
+     - 74.25 MHz
+     - upper-right PLL from the oscillator on A24, 27 / 4 x 11, VCO 594 MHz
+   * - Register
+     - 27 MHz
+     - secondary output of the pixel PLL, 594 / 22
+
+The oscillator is assumed to be within +-50 ppm.
+
+Main sizes
+----------
+
+A source line is 2200 source clocks, 14.815 us, which is 1333.3 engine cycles
+or 1100 pixel clocks. A frame is 1125 lines, 16.667 ms, 1,500,000 engine
+cycles or 1,237,500 pixel clocks.
+
+On a kept frame one lane producing one output column a cycle would need
+1080 x (1280 + 960 + 640 + 480) = 3,628,800 cycles, 242% of the frame. Three
+lanes need 1,209,600 cycles (80.6%). Each lane works on one output column per
+cycle, and the three lanes of a cycle take three adjacent columns of one output
+row. Each tile row costs a window refill of 3 cycles and each tile switch a
+context restore of 8 cycles. A source row carries 8 tile rows (4 renditions,
+2 tiles), about 2 tile switches and 2 cycles of lane rounding, 42 cycles in
+all, so a kept frame is 83.7% busy before the edge rows. The replicated edge
+rows (below) add 6,192 column cycles, which brings a kept frame to about 84.1%.
+The schedule model gives the figure that counts.
+
+Multipliers
+~~~~~~~~~~~
+
+Every product uses one 18x18 multiplier. Per lane the horizontal filter needs
+8 luma and 6 chroma products. The vertical filter is transposed, so it needs one
+product for each in-flight output row that the current source row touches: at
+the 720p ratio at most ceil(8 / 1.5) = 6 for luma and ceil(6 / 1.5) = 4 for
+chroma. That is 3 x (14 + 10) = 72 multipliers per engine and 144 of the
+device's 156.
+
+The customer table lists 112 multipliers for both engines, 56 per engine. A
+kept frame needs 1080 x 3360 x 14 = 50.8 million horizontal and
+1,843,200 x 14 = 25.8 million vertical multiply-accumulates when every output
+pixel of the four renditions is counted (1280 x 720 + 960 x 540 + 640 x 360 +
+480 x 270 = 1,843,200), 76.6 million in all. Fifty-six multipliers at 90 MHz
+give 84.0 million per 16.667 ms frame, so even perfect use would leave only
+8.8% idle, below the required 15%. The 90 MHz clock, the 15% idle and the full
+rates are the external figures, so we keep them and use 72 multipliers per
+engine.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - EBR per channel
+     - Organization
+   * - Stripe ring
+     - 20
+     - 10 banks of 1024 words x 36 bits, 2 pixels a word, 10,240 words, 10.67 rows of 1920
+   * - Context store
+     - 36
+     - 18 slot banks (6 slots x 3 lanes) of 1024 words x 36 bits
+   * - Coefficients
+     - 15
+     - 5 per lane, 512 words x 30 bits each
+   * - Band buffers
+     - 21
+     - 10, 6, 3 and 2 for renditions 0 to 3
+
+With 2 EBR for the register side the design uses 186 of the 208 EBR.
+
+Source format
+-------------
+
+The source bus carries one pixel per source clock. Bits 15:8 hold luma (Y) and
+bits 7:0 hold chroma, Cb on even pixels and Cr on odd pixels of the active line,
+so pixel pair k carries Y(2k), Cb(k), Y(2k+1) and Cr(k), and Cb(k) and Cr(k) are
+co-sited with Y(2k). Samples are 8 bits. Pixel 0 of the active line is the word
+that follows SAV.
+
+Timing reference codes are four words, 0xFFFF, 0x0000, 0x0000 and XY repeated
+in both bytes. XY is 1 F V H P3 P2 P1 P0 with H = 1 for EAV and 0 for SAV, F = 0
+(progressive), V = 1 in vertical blanking and the protection bits P3 = V xor H,
+P2 = F xor H, P1 = F xor V, P0 = F xor V xor H. Only the upper byte is decoded.
+A code whose protection bits disagree is counted as a timing error and ignored.
+
+A line is EAV, horizontal blanking, SAV and the active samples. At full size a
+line is 2200 words with 1920 active, and a frame is 1125 lines with 1080 active
+lines (V = 0) after 41 blanking lines (V = 1). The capture unit needs only the
+active size from its registers. The first active line of a frame is the first
+line whose SAV has V = 0 after a line whose SAV had V = 1.
+
+A frame is clean when it has exactly the registered number of active lines,
+every active line has exactly the registered number of samples between SAV and
+EAV, and no timing error was seen.
+
+Filter arithmetic
+-----------------
+
+All arithmetic is integer. The model and the RTL compute the same values in
+the same widths, so every output sample is bit-exact.
+
+Coefficients
+~~~~~~~~~~~~
+
+Each rendition has two coefficient banks. A bank holds 64 phases of 8 luma taps
+and 64 phases of 6 chroma taps, 10-bit signed (-512 to 511). The same table is
+used horizontally and vertically. Unity gain is 256, and a legal phase has taps
+that sum to exactly 256 with absolute values that sum to at most 511. The
+hardware does not check these rules. Luma tap k of phase p is the weight of
+the sample at offset k - 3 - p / 64 from the sample position, chroma tap k the
+weight at offset k - 2 - p / 64.
+
+Positions
+~~~~~~~~~
+
+Positions are 32-bit signed 16.16 numbers in source samples. For output column
+c and output row r of a rendition::
+
+    hpos(c) = h_init + c * h_step
+    vpos(r) = v_init + r * v_step
+
+The integer part is pos >> 16 (arithmetic shift, so -0.25 gives -1) and the
+phase is bits 15:10 of pos. The default registers centre the output grid on the
+source grid, with step = round(source size * 65536 / output size) and
+init = (step - 65536) / 2.
+
+Legal steps keep every in-flight row in its slots and bound the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rendition
+     - h_step
+     - v_step
+   * - 0
+     - 65536 to 278528
+     - 98304 to 278528
+   * - 1
+     - 65536 to 278528
+     - 131072 to 278528
+   * - 2
+     - 65536 to 278528
+     - 174763 to 278528
+   * - 3
+     - 65536 to 278528
+     - 262144 to 278528
+
+The v_step floor is max(8 / slots, 6 / 4) x 65536 rounded up, so at most
+`slots` output rows take luma from one source row and at most four take
+chroma.
+
+Horizontal filter
+~~~~~~~~~~~~~~~~~
+
+For output column c with integer part i and phase p of hpos(c), the luma taps
+are the source samples at x = i - 3 + k for k = 0 to 7. Chroma is computed on
+the chroma grid. For the pair m = c >> 1, cpos = hpos(2m) >>> 1 (arithmetic),
+j = cpos >> 16 and q = bits 15:10 of cpos. The chroma taps are the chroma
+samples at j - 2 + k for k = 0 to 5 with chroma coefficients of phase q. An even
+output column carries Cb and an odd column carries Cr, both computed at
+cpos(m), so an odd column's chroma position is that of the column before it.
+
+Indices are clamped to the row (0 to width - 1 for luma, 0 to width / 2 - 1 for
+chroma), which replicates the edge samples at the left and right borders.
+
+The sum of the eight luma or six chroma products fits 21 signed bits for any
+coefficients (8 x 255 x 512 < 2^20), and the horizontal result is::
+
+    h = clamp((sum + 128) >> 8, 0, 255)
+
+Vertical filter
+~~~~~~~~~~~~~~~
+
+For output row r with integer part i and phase p of vpos(r), the luma taps are
+the horizontal results of source rows i - 3 + k for k = 0 to 7 with luma
+coefficients of phase p, and the chroma taps are rows i - 2 + k for k = 0 to 5
+with chroma coefficients of phase p. There is no vertical chroma subsampling.
+Rows are clamped to 0 to height - 1.
+
+The filter is computed in transposed form. The engine visits the source rows
+in order and adds each row's product into the partial sum of every output row
+that the source row touches. Partial sums are 18-bit two's complement and wrap.
+With legal coefficients a partial sum is a sum over a subset of taps of
+h x c, so its magnitude is at most 255 x 511 = 130,305, below 2^17, and it
+never wraps. Because wrapping addition is associative, the order of the
+additions does not change the result even when it does wrap. The output
+sample is::
+
+    y = clamp((s + 128) >> 8, 0, 255)
+
+where s is the final 18-bit partial sum read as signed and the addition is
+done in 19 bits. Chroma uses the same rule.
+
+Virtual rows
+~~~~~~~~~~~~
+
+Clamping makes a source row count several times near the top and bottom
+borders. The engine handles this with virtual rows: for rendition R it visits
+rows v = vlo(R) to vhi(R) with vlo = i(0) - 3 and vhi = i(H - 1) + 4, and
+virtual row v reads source row clamp(v, 0, height - 1). At full size the
+default registers give vlo = -3, -3, -2, -2 and vhi = 1082, 1082, 1082, 1081.
+
+Port samples
+~~~~~~~~~~~~
+
+A port sample is 16 bits, Y in bits 15:8 and chroma in bits 7:0, Cb on even
+output columns and Cr on odd ones, the same packing as the source bus. Black
+is Y = 16 and C = 128 (0x1080).
+
+Tiles, bands and the context store
+----------------------------------
+
+A band is four virtual rows of one rendition: band b holds rows 4b to 4b + 3,
+except that band 0 also holds the rows below 0 and the band that holds source
+row height - 1 also holds every row above it. A tile is one band over half of
+the output width. The split column is split = 6 x ceil(width / 12), so the left
+tile has columns 0 to split - 1 and the right tile the rest. At 1280 the split
+is 642. The split is a multiple of 6, so lane l always handles columns with
+c mod 3 = l and a tile starts on an even column.
+
+Within a tile the engine runs row by row. A tile row starts with 3 header
+cycles that refill the window and load the coefficients of a new output row,
+then steps the three lanes across the tile's columns, lane l taking column
+c0 + l with c0 a multiple of 3. A lane beyond the tile's last column is idle.
+
+Context store
+~~~~~~~~~~~~~
+
+The partial sums of output row r of rendition R live in slot r mod S(R), where
+S = 6, 4, 3, 2. Each slot is mapped to a slot bank, and each slot bank has one
+EBR pair per lane. Column c is in lane bank c mod 3 at address base(R) + c / 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rendition
+     - Slots to slot banks
+     - Base address
+     - Words per slot at full width
+   * - 0
+     - 0, 1, 2, 3, 4, 5
+     - 0
+     - 427
+   * - 1
+     - 0, 1, 2, 3
+     - 427
+     - 320
+   * - 2
+     - 4, 5, 0
+     - 747
+     - 214
+   * - 3
+     - 1, 2
+     - 747
+     - 160
+
+The fullest slot bank (0) holds 427 + 320 + 214 = 961 of its 1024 words.
+Putting slot j of every rendition in slot bank j would put
+427 + 320 + 214 + 160 = 1,121 words into banks 0 and 1, more than two EBR hold.
+
+A word holds the 18-bit luma partial sum in bits 35:18 and the 18-bit chroma
+partial sum in bits 17:0 of one output sample. The chroma window of a row lies
+inside its luma window (rows i - 2 to i + 3 against i - 3 to i + 4), so the
+chroma sum is complete when the luma sum is.
+
+For each source row the sequencer knows which in-flight rows it touches, their
+tap indices and whether a tap is the first (the word is written, not added to)
+or the last luma tap (the row is complete, rounded, clipped and written to the
+band buffer instead of the context store).
+
+Band-start state
+~~~~~~~~~~~~~~~~
+
+Both tiles of a band start from the same vertical state. For every rendition
+the sequencer keeps the vertical state as it was at the start of the current
+band: the next virtual row, the lowest in-flight output row and its position.
+Every tile of a band restores that state and only the right tile, the band's
+last, commits the advanced state. The horizontal accumulator is restored for
+each tile from its start column.
+
+Stripe ring and window
+~~~~~~~~~~~~~~~~~~~~~~
+
+The capture unit writes active rows into a ring of 10,240 words of two pixels.
+Word w of source row y is at ring address (y x width / 2 + w) mod 10240, in
+bank address mod 10 at address / 10. Row 0 of a frame starts at ring address 0.
+Ten consecutive words are always in ten different banks.
+
+The stripe reader keeps a 32-pixel window register per engine and refills it
+with up to 10 new words a cycle. At the 270p ratio an odd first column needs the
+Cr sample of the pair before it, so the three lanes of a cycle can span 22
+source pixels (11 or 12 words). A fixed 10-word read would miss taps, and a
+second read cycle would cost 86,400 cycles a kept frame.
+
+Scheduler
+---------
+
+After every tile the scheduler picks the next one. A rendition is eligible
+when it runs on this frame and its port is running, its next band's source rows
+have arrived (source row min(4b + 3, height - 1) written), its band buffer has
+room for every row that the band completes, and its frame is not finished.
+Among eligible renditions the one whose next incomplete output row has the
+earliest deadline runs its next tile (left tile first, then right). The
+deadline key of row r of rendition R is r x line_len(R) in pixel clocks from
+the port's frame start. All four ports of a channel start on the same pixel
+clock, so the keys compare directly. Ties go to the lower rendition index.
+
+Rows for a port that is not running are discarded: its rendition is skipped
+for the frame, so it never holds the stripe ring.
+
+The source cannot be stalled, so the ring holds back nothing. The engine
+publishes the oldest source row that an unfinished rendition still needs (the
+first row of its current band). When the capture unit starts row y and
+(y + 1 - needed) x width / 2 > 10240, the row will overwrite part of a needed
+row and an overrun is counted. At full width the ring therefore holds the
+needed row and the nine after it while a tenth is written.
+
+Frame-locked ports
+------------------
+
+Port timing
+~~~~~~~~~~~
+
+Each port plays lines of a fixed length in pixel clocks. Line k of a frame
+starts k x line_len clocks after the frame start. Line valid is high for
+exactly width clocks, starting h_start clocks after the line start. Frame sync
+is high for the first clock of line 0. The port sends height lines and then
+waits with line valid low for the next start. Data is black whenever line valid
+is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - line_len
+     - Source lines a line
+     - Active time
+   * - 0
+     - 1650
+     - 1.5
+     - 720 x 1650 = 1,188,000
+   * - 1
+     - 2200
+     - 2
+     - 540 x 2200 = 1,188,000
+   * - 2
+     - 3300
+     - 3
+     - 360 x 3300 = 1,188,000
+   * - 3
+     - 4400
+     - 4
+     - 270 x 4400 = 1,188,000
+
+A frame period is 1,237,500 pixel clocks, so every port has 49,500 clocks of
+vertical blanking after its active lines. A 30-frame port sends its lines
+during the kept source frame and stays in blanking through the next one,
+because there is no frame store to hold its rows for a second source frame.
+
+Start events
+~~~~~~~~~~~~
+
+The capture unit issues a start event D source lines after the first active
+line of every frame, at the SAV of the line whose index from the first active
+line is D. The event carries the kept flag. It crosses once to the pixel domain
+as a toggle, so all four ports of the channel see it on the same pixel clock.
+Port 0 starts a frame on every event, ports 1 to 3 on kept events. The latency
+is D lines plus the synchronizer, the same every frame within one pixel clock.
+
+D is a register, 16 lines by default. D covers the band (4 lines), the vertical
+window (4), the scheduling lag of one kept band (about 4) and 4 lines of
+margin. Its legal range follows from the band buffer depths and the stripe
+ring, and is given by the schedule model together with the slack at both ends.
+
+A line starts only if its row is complete in the band buffer. Otherwise the
+port sends a full black line of the correct length, counts a late band and
+moves on to the next row.
+
+Flywheel and black frames
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has a flywheel in the pixel domain. Every start event reloads it
+and sets its kept parity. While the channel is locked the flywheel expires
+frame_period + line_len(0) clocks after the last event, one 720p line after the
+nominal period, so a slow source (-100 ppm against a +50 ppm oscillator gives
+1,237,686 clocks a frame) never meets an early expiry. An expiry while locked
+means that the source is lost. The channel then drops its lock, ignores source
+events until it re-locks, and starts a black frame at once. Each port finishes
+its current line and sends black lines until its frame ends. After that the
+flywheel issues starts every frame_period clocks with alternating parity, and
+every port sends black frames at its own rate. The first black frame starts
+within one frame period plus one line of the last real start, inside the
+one-frame limit for the loss of a source counted from the missing start event.
+
+Start-up and re-lock
+~~~~~~~~~~~~~~~~~~~~
+
+Start-up and re-lock are the same procedure.
+
+1. While unlocked, the flywheel runs black frames.
+2. When the capture unit has decoded one clean frame, the source is clean. The
+   pixel domain stops issuing flywheel starts. Each port finishes its frame and
+   holds in vertical blanking with its armed flag set.
+3. When all four ports are armed, the source domain locks at the next kept
+   frame boundary. The engine restarts with that frame, and the ports take that
+   frame's start event.
+4. If the source fails before the lock is taken, the flywheel resumes black
+   frames.
+
+The ports never take a start event in the middle of a frame, and the engine
+never fills a band buffer whose port is not waiting for that frame.
+
+Register commit
+~~~~~~~~~~~~~~~
+
+Registers are written into a shadow set. A commit request for a channel is a
+toggle from the register domain to the source domain. The source domain takes
+it at the next kept frame start, when the channel is locked, and marks that
+frame. Its frame-start toggle to the engine and its start event to the pixel
+domain carry the mark, so every domain copies the shadow set at the start of
+the same frame. The pixel domain acknowledges the copy with a toggle back to
+the register domain. Until the acknowledge arrives the register side holds the
+channel's shadow set stable: writes to it are dropped and flagged, and a second
+commit is ignored and flagged.
+
+The commit toggle survives a reset of the source domain. The last acknowledged
+value is kept in the register domain, outside the source reset, and on release
+the source domain compares the synchronized request with it, so a difference is
+a pending commit that is taken at the first kept frame after re-lock.
+
+Resets
+------
+
+Each domain has a hard reset, asserted asynchronously and released on its own
+clock two cycles after the board reset and its PLL lock are both present. Each
+source domain, each channel's part of the engine and pixel domains, and the
+register domain also have a soft reset from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect in its own domain
+     - Effect seen elsewhere
+   * - Source, one channel
+     - capture, ring writer, start events and lock state cleared
+     - the channel re-locks; its ports send black frames from the flywheel, the other channel is untouched
+   * - Engine, one channel
+     - sequencer, scheduler, datapath pipeline and band-buffer write counts cleared
+     - the channel re-locks
+   * - Pixel, one channel
+     - that channel's ports, flywheel and band-buffer read counts cleared; outputs black with line valid and frame sync low
+     - the channel re-locks
+   * - Register soft reset
+     - SPI receiver, interrupt and status copies cleared
+     - none: the active sets, the shadow sets and the commit toggles stay
+   * - Board reset
+     - every domain
+     - start-up
+
+A reset of one domain of a channel is handled as a re-lock of that channel.
+Both ends of each of its crossings are held in reset together: the channel's
+reset is the OR of its source, engine and pixel resets, each synchronized into
+every domain of the channel. A toggle receiver loads its last-seen flop from the
+synchronized input when its reset is released, so no phantom event fires. No
+port accepts a transfer while the logic behind it is in reset: the SPI port
+answers reads with zero and drops writes while the register domain is in
+reset, and an access that starts in the first register clock after the release
+is served normally.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Method
+     - Routed bound
+   * - Source
+     - Engine
+     - stripe ring data
+     - dual-clock EBR, continuous row count in Gray code, 2-flop synchronizer
+     - Gray bits skew below one engine period, 11.1 ns
+   * - Source
+     - Engine
+     - frame start, kept, commit mark
+     - toggle, 2-flop synchronizer, flags held stable for the frame
+     - data bits below one engine period
+   * - Engine
+     - Source
+     - oldest row still needed
+     - Gray code, 2-flop synchronizer
+     - below one source period, 6.73 ns
+   * - Engine
+     - Pixel
+     - band buffer data
+     - dual-clock EBR, written row count in Gray code
+     - below one pixel period, 13.5 ns
+   * - Pixel
+     - Engine
+     - rows played, port running
+     - Gray code and level, 2-flop synchronizer
+     - below one engine period
+   * - Source
+     - Pixel
+     - start event, kept, commit mark
+     - toggle, 2-flop synchronizer
+     - below one pixel period
+   * - Register
+     - Source, engine, pixel
+     - shadow set, commit request
+     - quasi-static data held by the commit protocol, toggle
+     - below the destination period
+   * - Pixel
+     - Register
+     - commit acknowledge
+     - toggle
+     - below one register period, 37 ns
+   * - Source, engine, pixel
+     - Register
+     - status counters
+     - snapshot by request and acknowledge
+     - below one register period
+   * - Source clock
+     - Register
+     - activity
+     - toggle divided by 16, 2-flop synchronizer
+     - below one register period
+
+nextpnr-ecp5 does not honour false paths, so these paths are timed as ordinary
+paths between related clocks and their routed delays are read from the report
+against the bound in the last column.
+
+Lock and frame signals
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ev_toggle, ev_kept, ev_locked, ev_commit
+     - source to pixel
+     - start event; flags set before the toggle and held until the next event
+   * - src_clean
+     - source to pixel
+     - level: the source domain is unlocked and its last frame was clean
+   * - pix_lost
+     - pixel to source
+     - level: the flywheel expired while locked; cleared when the pixel domain sees src_clean
+   * - pix_armed
+     - pixel to source
+     - level: all four ports hold armed in vertical blanking with the flywheel stopped
+   * - fr_toggle, fr_kept, fr_locked, fr_restart, fr_commit, fr_base
+     - source to engine
+     - frame start at the first active line; fr_restart marks the first locked frame
+   * - rows_written
+     - source to engine
+     - continuous written-row count, Gray
+   * - rows_needed
+     - engine to source
+     - continuous count of the oldest needed row, Gray
+   * - played[4], running
+     - pixel to engine
+     - rows played per port (Gray), and the level that the channel's ports take real frames
+
+The source domain locks at a kept frame start when it is unlocked, its last
+frame was clean, pix_armed is high and pix_lost is low. That frame is kept, its
+events carry ev_locked and its frame start carries fr_restart. It unlocks when
+pix_lost rises or in reset. The pixel domain leaves its hold state and locks on
+the first event with ev_locked and ev_kept set. A locked pixel domain that
+sees an event without ev_locked treats it as a loss.
+
+Units and internal interfaces
+-----------------------------
+
+The RTL is split into the units below. Widths are given for the full-size
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Job
+   * - scl_top
+     - all
+     - pads, PLLs, reset synchronizers, I/O registers, forwarded clocks
+   * - scl_core
+     - all
+     - two channels and the register block, simulated by the testbench
+   * - scl_channel
+     - source, engine, pixel
+     - one channel
+   * - scl_capture
+     - source
+     - timing decode, clean-frame check, ring writer, start events, commit take
+   * - scl_stripe
+     - source write, engine read
+     - ring memory, window register and tap selection
+   * - scl_sequencer
+     - engine
+     - tile stepping, vertical state, commands to the stripe reader and the datapath
+   * - scl_scheduler
+     - engine
+     - tile choice by earliest deadline
+   * - scl_engine
+     - engine
+     - coefficient memories, three lanes, vertical products, context store
+   * - scl_bandbuf
+     - engine write, pixel read
+     - band buffer of one port
+   * - scl_port
+     - pixel
+     - port timing, black lines, late count
+   * - scl_flywheel
+     - pixel
+     - start distribution, lock, flywheel and armed logic of one channel
+   * - scl_regs, scl_spi
+     - register
+     - SPI slave, register file, commit, status, interrupt
+   * - scl_los
+     - register
+     - source clock activity monitor
+   * - scl_sync, scl_toggle_sync, scl_gray_sync
+     - destination
+     - crossing primitives
+
+Stripe reader requests
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer sends one request a cycle to scl_stripe. A header request starts
+a tile row. A column request asks for the taps of up to three lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - rq_valid
+     - 1
+     - request present
+   * - rq_head
+     - 1
+     - header cycle of a tile row; rq_base is valid
+   * - rq_base
+     - 14
+     - ring address of word 0 of the source row
+   * - rq_lane
+     - 3
+     - lanes with a column
+   * - rq_xl
+     - 3 x 13 signed
+     - per lane, first luma tap x = i - 3, unclamped
+   * - rq_xc
+     - 3 x 12 signed
+     - per lane, first chroma tap j - 2, unclamped
+   * - rq_cr
+     - 3
+     - per lane, 1 for Cr (odd column)
+
+Every tile row has exactly three header requests, the first carrying rq_base,
+then its column requests. Within a tile row rq_xl of lane 0 never decreases and
+advances by at most 20 pixels a request. The reader answers each request a
+fixed STRIPE_LAT cycles later with tp_y (3 x 8 x 8 bits, luma tap k of lane l
+is clamp(xl + k)) and tp_c (3 x 6 x 8 bits, Cb or Cr at clamp(xc + k)). Clamping
+uses the active source width.
+
+Datapath commands
+~~~~~~~~~~~~~~~~~
+
+The sequencer delays its command by STRIPE_LAT so that scl_engine receives the
+command and its taps on the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ec_valid
+     - 1
+     - column command: lanes in ec_lane compute
+   * - ec_head
+     - 1
+     - header cycle; ec_load fields valid
+   * - ec_commit
+     - 1
+     - band commit marker for ec_rend, carries ec_rows
+   * - ec_rend
+     - 2
+     - rendition
+   * - ec_bank
+     - 1
+     - coefficient bank in use for the rendition
+   * - ec_col
+     - 11
+     - column of lane 0, a multiple of 3
+   * - ec_lane
+     - 3
+     - lanes with a column
+   * - ec_ctx
+     - 10
+     - context address, base(R) + ec_col / 3
+   * - ec_hph_y, ec_hph_c
+     - 3 x 6 each
+     - per lane, luma phase and chroma phase
+   * - ec_vy_valid, ec_vy_first, ec_vy_last
+     - 6 each
+     - per slot bank, luma product present, first tap, last tap
+   * - ec_vy_tap
+     - 6 x 3
+     - per slot bank, luma tap index 0 to 7
+   * - ec_vc_valid, ec_vc_first
+     - 4 each
+     - per chroma product, present, first chroma tap
+   * - ec_vc_slot
+     - 4 x 3
+     - per chroma product, its slot bank
+   * - ec_vc_tap
+     - 4 x 3
+     - per chroma product, chroma tap index 0 to 5
+   * - ec_row
+     - 10
+     - output row completed on this source row (with the slot bank whose ec_vy_last is set)
+   * - ec_load, ec_load_slot, ec_load_phase
+     - 1, 3, 6
+     - header only: a new output row starts on this source row; load its vertical coefficients from phase ec_load_phase into the registers of (ec_rend, ec_load_slot)
+   * - ec_rows
+     - 11
+     - with ec_commit, output rows of this rendition complete in the frame
+
+At most one output row starts and at most one completes per source row, because
+v_step is at least 1.5. The engine keeps the vertical coefficients of every
+in-flight row of every rendition in registers loaded from the coefficient memory
+on header cycles.
+
+Band buffer writes
+~~~~~~~~~~~~~~~~~~
+
+scl_engine writes completed samples to the band buffer of rendition bo_rend:
+bo_valid (3 lanes), bo_row, bo_col (lane 0 column), bo_data (3 x 16 bits). It
+passes ec_commit through its pipeline after every sample of the band, as
+bo_commit with bo_rows, and scl_bandbuf then publishes bo_rows as its written
+count. A band buffer accepts three adjacent samples every engine cycle.
+
+Source row counts
+~~~~~~~~~~~~~~~~~
+
+The capture unit counts written rows continuously, modulo 4096, and never
+clears the count except in reset. The frame-start toggle to the engine carries
+the count at the frame's first active line as its base, held stable for the
+frame. The engine takes rows arrived as the signed 12-bit difference between
+the synchronized count and the base, and treats a negative difference as zero,
+so a count that lags the toggle by a cycle does not make rows appear. The
+oldest needed row goes back to the source domain in the same continuous count.
+
+Band buffer counts
+~~~~~~~~~~~~~~~~~~
+
+Both counts are frame-relative. The engine clears its written count at its
+frame start, while the port is in vertical blanking. The port clears its played
+count after its last active line, while the engine has no rows left for that
+frame. A row r is present when written > r. Room is depth - (written - played),
+and the engine treats a negative difference as zero. Each side reads the other's
+count only while it has work in the frame, so the clear never meets a reader.
