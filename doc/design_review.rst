@@ -140,3 +140,8 @@ Found while specifying
      - minor
      - The overrun rule and the D range use ten rows.
      - ``make schedule``
+   * - F6
+     - With bands at multiples of four, band 0 holds the rows below 0 (7 tile rows for 720p and 540p), needs source rows 0 to 3, and the four renditions' band 0 is 5.77 lines of work in a window of 6.13 lines. Ties at row 0 ran 720p and 540p band 1 first, so source rows 10 to 12 were overrun on every kept frame at every D.
+     - blocker
+     - Bands are counted from each rendition's first virtual row, so band 0 needs source row 0 alone. The legal D range is 12 to 18 with at least one line or row of every slack at both drift corners.
+     - ``make schedule`` (sweep with bands counted from row 0 kept in the run record as the failing case)

@@ -205,7 +205,7 @@ every domain of the channel on the same frame. Reads return the shadow value.
      - START_DELAY
      - 7:0
      - 16
-     - D, source lines from the first active line to the start event
+     - D, source lines from the first active line to the start event, legal 12 to 18
    * - 0x02
      - FRAME_PERIOD
      - 20:0

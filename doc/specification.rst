@@ -286,9 +286,14 @@ is Y = 16 and C = 128 (0x1080).
 Tiles, bands and the context store
 ----------------------------------
 
-A band is four virtual rows of one rendition: band b holds rows 4b to 4b + 3,
-except that band 0 also holds the rows below 0 and the band that holds source
-row height - 1 also holds every row above it. A tile is one band over half of
+A band is four virtual rows of one rendition, counted from the rendition's
+first virtual row: band b holds rows vlo + 4b to vlo + 4b + 3, and the band
+that holds source row height - 1 also holds every row after it. Band 0 of a
+full-size 720p frame is rows -3 to 0 and needs source row 0 alone. Bands at
+multiples of four would put every row below 0 into band 0, which then needs
+rows 0 to 3, and the schedule model shows that band 0 of the four renditions
+(5.77 lines of work) can't then be finished before capture starts overwriting
+row 0, 10.13 lines after the first active line. A tile is one band over half of
 the output width. The split column is split = 6 x ceil(width / 12), so the left
 tile has columns 0 to split - 1 and the right tile the rest. At 1280 the split
 is 642. The split is a multiple of 6, so lane l always handles columns with
@@ -373,7 +378,8 @@ Scheduler
 
 After every tile the scheduler picks the next one. A rendition is eligible
 when it runs on this frame and its port is running, its next band's source rows
-have arrived (source row min(4b + 3, height - 1) written), its band buffer has
+have arrived (source row min(vlo + 4b + 3, height - 1) written, and row
+height - 1 for the last band), its band buffer has
 room for every row that the band completes, and its frame is not finished.
 Among eligible renditions the one whose next incomplete output row has the
 earliest deadline runs its next tile (left tile first, then right). The
@@ -445,8 +451,14 @@ is D lines plus the synchronizer, the same every frame within one pixel clock.
 
 D is a register, 16 lines by default. D covers the band (4 lines), the vertical
 window (4), the scheduling lag of one kept band (about 4) and 4 lines of
-margin. Its legal range follows from the band buffer depths and the stripe
-ring, and is given by the schedule model together with the slack at both ends.
+margin. A small D leaves a row too little time between its band and its line,
+and a large D holds rows in the band buffers for longer, which holds the
+engine back until the stripe ring overruns. The legal range is 12 to 18 lines.
+It is the range in which the full-size schedule model (``make schedule``)
+gives at least one line of deadline and ring slack and one row of ring and
+band-buffer headroom for every port, with the source at +100 ppm and the
+oscillator at -50 ppm, the reverse, and both nominal. Without that margin the
+model has no late band and no overrun from 11 to 19.
 
 A line starts only if its row is complete in the band buffer. Otherwise the
 port sends a full black line of the correct length, counts a late band and
