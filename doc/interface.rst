@@ -341,7 +341,7 @@ Concurrent requests
    * - Write to a channel register while its commit is pending
      - dropped, flags write dropped
    * - Commit while the source is lost
-     - stays pending and is taken at the first kept frame after re-lock
+     - stays pending; taken at the first frame the source sends, and applied by the ports at their next frame boundary
    * - Write to a channel register while the source is lost
      - stored in the shadow set as usual
    * - Access while the register domain is in reset
@@ -352,3 +352,7 @@ Concurrent requests
      - returns the previous or the new snapshot, never a mix
    * - Soft reset bits and commit in the same write burst
      - taken in address order
+   * - Register soft reset in a write burst
+     - the burst ends with the word that sets the bit, later words are dropped
+   * - Coefficient word 5 to 7 or channel select 3
+     - ignored

@@ -367,11 +367,18 @@ Word w of source row y is at ring address (y x width / 2 + w) mod 10240, in
 bank address mod 10 at address / 10. Row 0 of a frame starts at ring address 0.
 Ten consecutive words are always in ten different banks.
 
-The stripe reader keeps a 32-pixel window register per engine and refills it
-with up to 10 new words a cycle. At the 270p ratio an odd first column needs the
-Cr sample of the pair before it, so the three lanes of a cycle can span 22
-source pixels (11 or 12 words). A fixed 10-word read would miss taps, and a
-second read cycle would cost 86,400 cycles a kept frame.
+The stripe reader keeps a window register per engine and refills it with up
+to 10 new words a cycle. At the 270p ratio an odd first column needs the Cr
+sample of the pair before it, so the three lanes of a cycle span 22 source
+pixels (11 words) at a step of 4.0 and 24 pixels (12 words) at the largest
+legal step, 4.25. A fixed 10-word read would miss taps, and a second read cycle
+would cost 86,400 cycles a kept frame. The window holds 20 words (40 pixels)
+rather than the 16 of the plan, with ring word a in entry a mod 20. Each bank
+then always fills one of two fixed entries, so the fill path needs no rotator,
+and a fetch stream can run ahead of the requests until it would overwrite a
+word that a pending request still needs. The first request of a tile row
+starts on an even column (tiles start on multiples of 6), which keeps its span
+within 11 words.
 
 Scheduler
 ---------
@@ -446,8 +453,9 @@ The capture unit issues a start event D source lines after the first active
 line of every frame, at the SAV of the line whose index from the first active
 line is D. The event carries the kept flag. It crosses once to the pixel domain
 as a toggle, so all four ports of the channel see it on the same pixel clock.
-Port 0 starts a frame on every event, ports 1 to 3 on kept events. The latency
-is D lines plus the synchronizer, the same every frame within one pixel clock.
+Port 0 starts a frame on every event, ports 1 to 3 on kept events. A port's
+frame sync comes at most 16 pixel clocks after the SAV of line D, and the
+latency is the same every frame within one pixel clock.
 
 D is a register, 16 lines by default. D covers the band (4 lines), the vertical
 window (4), the scheduling lag of one kept band (about 4) and 4 lines of
@@ -462,7 +470,9 @@ model has no late band and no overrun from 11 to 19.
 
 A line starts only if its row is complete in the band buffer. Otherwise the
 port sends a full black line of the correct length, counts a late band and
-moves on to the next row.
+moves on to the next row. Only lines of real frames count as late. The lines
+of a black frame and the lines forced black after a loss are black by design
+and are not counted.
 
 Flywheel and black frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,6 +520,16 @@ the same frame. The pixel domain acknowledges the copy with a toggle back to
 the register domain. Until the acknowledge arrives the register side holds the
 channel's shadow set stable: writes to it are dropped and flagged, and a second
 commit is ignored and flagged.
+
+While the channel is unlocked there is no kept frame to wait for, and the
+active size decides whether a frame is clean, so a first commit could never be
+taken if it waited for the lock. An unlocked source domain therefore takes a
+pending commit at the first active line of the next frame, kept or not, and
+measures that frame against the new size. The engine copies the set on that
+frame start as usual. The pixel domain copies it at its next frame boundary:
+at the next flywheel start while black frames run, or at once if the ports
+already hold armed in blanking. Only then does it acknowledge, so the ports
+never change geometry inside a frame.
 
 The commit toggle survives a reset of the source domain. The last acknowledged
 value is kept in the register domain, outside the source reset, and on release
@@ -580,17 +600,17 @@ Clock crossings
    * - Engine
      - Source
      - oldest row still needed
-     - Gray code, 2-flop synchronizer
+     - snapshot by request and acknowledge, because it jumps a band at a time
      - below one source period, 6.73 ns
    * - Engine
      - Pixel
      - band buffer data
-     - dual-clock EBR, written row count in Gray code
+     - dual-clock EBR, written row count as a snapshot by request and acknowledge
      - below one pixel period, 13.5 ns
    * - Pixel
      - Engine
      - rows played, port running
-     - Gray code and level, 2-flop synchronizer
+     - snapshot by request and acknowledge, and a 2-flop level synchronizer
      - below one engine period
    * - Source
      - Pixel
@@ -651,10 +671,10 @@ Lock and frame signals
      - continuous written-row count, Gray
    * - rows_needed
      - engine to source
-     - continuous count of the oldest needed row, Gray
+     - continuous count of the oldest needed row, snapshot
    * - played[4], running
      - pixel to engine
-     - rows played per port (Gray), and the level that the channel's ports take real frames
+     - rows played per port (snapshot), and the level that the channel's ports take real frames
 
 The source domain locks at a kept frame start when it is unlocked, its last
 frame was clean, pix_armed is high and pix_lost is low. That frame is kept, its
@@ -689,7 +709,7 @@ registers.
      - timing decode, clean-frame check, ring writer, start events, commit take
    * - scl_stripe
      - source write, engine read
-     - ring memory, window register and tap selection
+     - ring memory, 20-word window register and tap selection
    * - scl_sequencer
      - engine
      - tile stepping, vertical state, commands to the stripe reader and the datapath

@@ -1,0 +1,26 @@
+`default_nettype none
+
+// One ring bank, 1024 words, written on the source clock and read on the engine clock
+module scl_stripe_bank (
+    input  wire        wclk,
+    input  wire        we,
+    input  wire [9:0]  waddr,
+    input  wire [31:0] wdata,
+    input  wire        rclk,
+    input  wire [9:0]  raddr,
+    output reg  [31:0] rdata
+);
+
+    reg [31:0] mem [0:1023];
+
+    always @(posedge wclk) begin
+        if (we)
+            mem[waddr] <= wdata;
+    end
+
+    always @(posedge rclk)
+        rdata <= mem[raddr];
+
+endmodule
+
+`default_nettype wire

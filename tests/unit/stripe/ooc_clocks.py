@@ -1,0 +1,3 @@
+# Out-of-context clocks: a third above the source and engine rates
+ctx.addClock("rclk", 120)
+ctx.addClock("wclk", 198)
