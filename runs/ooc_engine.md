@@ -1,0 +1,141 @@
+# Engine out-of-context timing
+
+The engine of one channel (scl_engine with its three lanes, 72 multipliers and
+51 block RAMs) was placed and routed on its own at 120 MHz, a third above its
+90 MHz clock, to leave room for the full device where two engines share the
+multiplier rows and the RAMs are spread over the die. With `--out-of-context`
+the I/O are not placed, so only register-to-register paths inside the engine
+are timed.
+
+## Commands
+
+```
+sh flow/ooc_engine.sh build/engine/final 1            # synthesis, then seed 1
+sh flow/ooc_engine.sh build/engine/final 2 &          # further seeds reuse the netlist
+sh flow/ooc_engine.sh build/engine/final 3 static &   # static placer instead of HeAP
+```
+
+The script runs these two tools, and the pre-pack script only calls
+`ctx.addClock("clk", 120)`:
+
+```
+yosys -p "read_verilog rtl/scl_engine_ram.v rtl/scl_engine_lane.v rtl/scl_engine.v
+          synth_ecp5 -top scl_engine -json engine.json; tee -o stat.txt stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json engine.json \
+  --pre-pack flow/ooc_engine.py --placer heap --seed N
+```
+
+Run the first seed of a fresh folder alone, because the seeds share its
+synthesis output.
+
+## Utilization
+
+Final RTL, yosys `stat` and the nextpnr report of seed 1.
+
+| Cell | Count | Device |
+|---|---|---|
+| LUT4 | 4,192 | |
+| TRELLIS_COMB (nextpnr) | 7,542 | 83,640 |
+| TRELLIS_FF | 8,506 | 83,640 |
+| TRELLIS_DPR16X4 (vertical coefficient registers) | 210 | |
+| DP16KD | 51 | 208 |
+| MULT18X18D | 72 | 156 |
+| ALU54B | 0 | 78 |
+
+The 51 block RAMs are 15 coefficient memories (5 per lane, 512 x 30) and 36
+context RAMs (18 slot banks of 1024 x 36, two each). Every product is an
+18 x 18 multiplier fed by registers, and yosys maps all 72 of them to
+MULT18X18D without any ALU54B or LUT multiplier.
+
+## Results
+
+Fmax in MHz at the end of routing, HeAP placer unless noted. A dash is a seed
+that was not run.
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|
+| First version | 126.71 | 131.04 | 110.05 | - | - |
+| 1: own operand registers for the vertical multipliers | 138.93 | 142.01 | 142.76 | 142.31 | 127.19 |
+| 2: no read-write bypass on the RAMs | 117.43 | 128.85 | 151.17 | - | - |
+| 3a: own coefficient registers for the horizontal multipliers, extra product register | 117.92 | 141.50 | 115.55 | 120.64 | 110.85 |
+| 3a, static placer | 133.03 | 151.98 | 122.80 | 138.50 | 144.93 |
+| 3b: as 3a without the extra product register (final) | 115.53 | 129.37 | 143.25 | 145.88 | 143.99 |
+| 3b, static placer | 132.10 | 152.09 | 133.39 | - | - |
+| 3b, same logic with other register names | 141.72 | 117.88 | 140.27 | 143.20 | 121.33 |
+| 3b, same logic with other register names, static placer | 144.86 | 134.10 | 143.02 | - | - |
+
+Two probes of 3a were also run. A HeAP timing weight of 40 gave 123.64,
+140.96, 141.74 and 115.81 MHz on seeds 1, 2, 3 and 5. Putting the RAM bypass
+logic back gave 146.28, 148.28 and 140.21 MHz on seeds 1, 3 and 5.
+
+## Cause and fix
+
+The first version failed on seed 3 at 110 MHz. Its worst path ran from the
+horizontal chroma result of lane 1 into a vertical multiplier and out to a
+product register 47 rows away, because one `h` register fed six or four
+multipliers on different DSP rows and the top-level vertical coefficients fed
+all three lanes:
+
+```
+clk-to-q  0.40  0.40 Source g_lane[1].u_lane.h_c_TRELLIS_FF_Q.Q
+routing   2.95  3.35 Net g_lane[1].u_lane.h_c[0] (66,19) -> (54,58)
+logic     3.07  6.41 Source ...g_vmul_c[1]...MULT18X18D_P9.P13
+routing   2.67  9.09 Net ...g_vmul_c[1].p_TRELLIS_FF_Q_DI[13] (54,58) -> (54,11)
+```
+
+We gave every vertical multiplier its own copy of `h` and each lane its own
+copy of the vertical coefficients (stage 9), kept apart in synthesis with
+`(* keep *)` on their always blocks. All five seeds then passed, and the worst
+path moved to the coefficient RAM output (4.26 ns clock-to-out) through a LUT
+that yosys adds to emulate read-during-write behaviour.
+
+That LUT and its registers (about 1,100 LUTs and 1,400 flip-flops in all) are
+not needed, because a context word is never read and written on the same edge
+in legal use and the interface allows any mix of old and new coefficients. The
+RAM carries `(* no_rw_check *)` now. Without that logic the placer started to
+leave both registers of a horizontal multiplier together, far from the
+multiplier, so the path paid two long routes (seed 1, 117 MHz):
+
+```
+clk-to-q  0.40  0.40 Source g_lane[0].u_lane.coef_c_TRELLIS_FF_Q_38.Q
+routing   2.65  3.05 Net lane_coef_c[38] (40,16) -> (69,34)
+logic     3.07  6.11 Source ...g_hmul_c[3]...MULT18X18D_P9.P12
+routing   2.40  8.52 Net ...g_hmul_c[3].p_TRELLIS_FF_Q_DI[12] (69,34) -> (40,16)
+```
+
+The coefficient register of lane 0 also fed the vertical loads, so we split
+it into a multiplier copy with a single load and a load copy that only takes
+header reads. An extra register behind each horizontal product (3a) made
+things worse on three of five seeds. The path is the same on all of them, a
+multiplier whose input and output registers sit next to each other 40 rows
+away. The static placer puts the product register next to the multiplier and
+passed all five seeds. We dropped the extra product register again (3b).
+
+The final RTL meets 120 MHz on seeds 2 to 5 with HeAP and on every static
+seed. Seed 1 with HeAP stops at 115.5 MHz on the same kind of path, still
+2.4 ns inside the 11.1 ns of the real 90 MHz clock:
+
+```
+clk-to-q  0.40  0.40 Source g_lane[0].u_lane.taps_c3_TRELLIS_FF_Q_27.Q
+routing   2.64  3.04 Net g_lane[0].u_lane.taps_c3[27] (41,18) -> (69,34)
+logic     3.07  6.11 Source ...g_hmul_c[3]...MULT18X18D_P9.P1
+routing   2.55  8.66 Net ...g_hmul_c[3].p_TRELLIS_FF_Q_DI[1] (69,34) -> (41,18)
+```
+
+The same logic under other register names failed on a different seed, so the
+pass or fail of one HeAP seed is placement noise around this one structure
+and no longer a property of the RTL. A register in front of and behind every
+multiplier is already there, and a wire between them has the same length
+wherever the placer puts the register along it, which is why HeAP has no
+reason to move it next to the multiplier. For the full device we recommend
+the static placer, or the multiplier's own input and output registers if
+direct instantiation of MULT18X18D is accepted.
+
+## Not checked
+
+The full device was not placed, so the effect of the second engine and of the
+other units on the multiplier rows is open. Hold time is not reported by
+nextpnr for this run. The multiplier registers inside the MULT18X18D are not
+used, because yosys does not infer them and the multipliers are written as
+plain `*`. They would pin the registers to the multiplier and remove the
+double long route seen above.
