@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and who worked concrete cases through it. A second set of cases came from a
-later reading of the plan, and a few more faults were found while the
-specification was written. Each row gives the failing case, its severity, the
-fix now in the design and the test or run that covers it.
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second set of cases came from a later
+reading of the plan, and more faults were found while the specification was
+written and the schedule model was run. Each row gives the failing case, its
+severity, the fix now in the design and the test or run that covers it.
 
 Plan review
 -----------

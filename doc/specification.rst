@@ -223,7 +223,10 @@ Legal steps keep every in-flight row in its slots and bound the window:
 
 The v_step floor is max(8 / slots, 6 / 4) x 65536 rounded up, so at most
 `slots` output rows take luma from one source row and at most four take
-chroma.
+chroma. The init registers must keep the windows near the source: vlo (below)
+no lower than -4 and vhi no higher than height + 3. A band that completes more
+rows than its band buffer holds never becomes eligible, and these limits keep
+the last band within the buffer.
 
 Horizontal filter
 ~~~~~~~~~~~~~~~~~
@@ -773,7 +776,12 @@ a tile row. A column request asks for the taps of up to three lanes.
      - per lane, 1 for Cr (odd column)
 
 Every tile row has exactly three header requests, the first carrying rq_base,
-then its column requests. Within a tile row rq_xl of lane 0 never decreases and
+then its column requests. The engine keeps one set of vertical coefficients
+per rendition and slot bank, and the left tile of a band loads the rows that
+start in it, which can replace a row that is still in flight at the start of
+the band. The right tile therefore begins with one group of three header
+requests without columns for every such row, and the group's load puts the
+old row's coefficients back. Within a tile row rq_xl of lane 0 never decreases and
 advances by at most 20 pixels a request. The reader answers each request a
 fixed STRIPE_LAT cycles later with tp_y (3 x 8 x 8 bits, luma tap k of lane l
 is clamp(xl + k)) and tp_c (3 x 6 x 8 bits, Cb or Cr at clamp(xc + k)). Clamping

@@ -8,7 +8,12 @@ module scl_reset_sync (
 );
 
     reg rst_meta;
+
+    // A domain's synchronized reset also asserts other domains' resets
+    // through their own synchronizers, so the same net is used both ways.
+    /* verilator lint_off SYNCASYNCNET */
     reg rst_sync;
+    /* verilator lint_on SYNCASYNCNET */
 
     always @(posedge clk or posedge arst) begin
         if (arst) begin

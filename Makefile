@@ -1,0 +1,162 @@
+# Ladder scaler build and checks
+
+BUILD ?= build
+RTL ?= $(sort $(wildcard rtl/*.v))
+CORE_RTL = $(filter-out rtl/scl_top.v,$(RTL))
+HEADERS = $(sort $(wildcard rtl/*.vh))
+LPF = constraints/scl.lpf
+DEVICE = --85k --package CABGA554 --speed 8
+SEED ?= 1
+SEEDS = $(SEED) 2 3 4
+CHECKS = flow/check_run.py flow/check_utilization.py flow/check_top.py
+
+include tests/tb/tb.mk
+
+# A stage reruns when the content of its inputs changes. Its stamp is named after
+# a hash of those inputs, because a fresh checkout gives every file a new date.
+hash = $(shell cat $(1) | sha256sum | cut -c1-16)
+
+SYNTH_KEY := $(call hash,$(RTL) $(HEADERS) Makefile)
+PACK_KEY := $(call hash,$(LPF) $(CHECKS) Makefile)-$(SYNTH_KEY)
+PNR_KEY = $(call hash,$(LPF) $(CHECKS) Makefile)-$(SYNTH_KEY)-seed$(SEED)
+
+SYNTH_DIR = $(BUILD)/synth
+PACK_DIR = $(BUILD)/pack
+PNR_DIR = $(BUILD)/pnr/seed$(SEED)
+
+.PHONY: test lint lpf lpf-check flow-test synth pack pnr pnr-run pnr-seeds bit schedule
+
+# The test command. Every check writes a log that ends in a result line,
+# and tests/total.py adds them up into the closing line.
+LOGS = $(BUILD)/logs
+CHECK_LOGS = lint lpf flow model model-mutants unit-capture unit-stripe unit-engine \
+  unit-sequencer unit-port unit-regs unit-cdc tb-commit tb-drift tb-loss tb-reset \
+  tb-smoke planted pack
+JOBS ?= 6
+
+test:
+	rm -rf $(LOGS)
+	mkdir -p $(LOGS)
+	$(MAKE) --no-print-directory -j$(JOBS) -k $(CHECK_LOGS:%=$(LOGS)/%.log); \
+	  python3 tests/total.py $(CHECK_LOGS:%=$(LOGS)/%.log)
+
+$(LOGS)/lint.log:
+	$(MAKE) --no-print-directory lint > $@ 2>&1 && echo "lint: 2 passed, 0 failed" >> $@ \
+	  || { cat $@; echo "lint: 0 passed, 1 failed" >> $@; exit 1; }
+
+$(LOGS)/lpf.log:
+	python3 constraints/make_lpf.py --check > $@ 2>&1 && echo "lpf: 1 passed, 0 failed" >> $@ \
+	  || { cat $@; echo "lpf: 0 passed, 1 failed" >> $@; exit 1; }
+
+$(LOGS)/flow.log:
+	python3 -m pytest -q flow > $@ 2>&1 || { cat $@; exit 1; }
+
+$(LOGS)/model.log:
+	python3 -m pytest -q tests/model > $@ 2>&1 || { cat $@; exit 1; }
+
+$(LOGS)/model-mutants.log:
+	python3 tests/model/mutants.py > $@ 2>&1 && echo "model mutants: 1 passed, 0 failed" >> $@ \
+	  || { cat $@; echo "model mutants: 0 passed, 1 failed" >> $@; exit 1; }
+
+$(LOGS)/unit-%.log:
+	$(MAKE) --no-print-directory -C tests/unit/$* test BUILD=$(abspath $(BUILD))/unit/$* > $@ 2>&1 \
+	  && echo "unit $*: 1 passed, 0 failed" >> $@ \
+	  || { cat $@; echo "unit $*: 0 passed, 1 failed" >> $@; exit 1; }
+
+$(LOGS)/unit-sequencer.log:
+	python3 tests/unit/sequencer/run_sequencer.py --build $(BUILD)/unit/sequencer > $@ 2>&1 \
+	  || { cat $@; exit 1; }
+
+$(LOGS)/unit-regs.log:
+	BUILD_DIR=$(abspath $(BUILD))/unit/regs sh tests/unit/regs/run.sh > $@ 2>&1 \
+	  && echo "unit regs: 1 passed, 0 failed" >> $@ \
+	  || { cat $@; echo "unit regs: 0 passed, 1 failed" >> $@; exit 1; }
+
+$(LOGS)/unit-cdc.log:
+	BUILD_DIR=$(abspath $(BUILD))/unit/cdc sh tests/unit/cdc/run.sh > $@ 2>&1 \
+	  && echo "unit cdc: 1 passed, 0 failed" >> $@ \
+	  || { cat $@; echo "unit cdc: 0 passed, 1 failed" >> $@; exit 1; }
+
+$(LOGS)/tb-%.log: $(TB_DIR)/obj/tb_core $(TB_SHORT)
+	$(MAKE) --no-print-directory tb-run-$* > $@ 2>&1 || { tail -40 $@; exit 1; }
+
+$(LOGS)/tb-smoke.log:
+	$(MAKE) --no-print-directory tb-smoke > $@ 2>&1 || { cat $@; exit 1; }
+
+$(LOGS)/planted.log:
+	python3 tests/mutants/mutants.py run --build $(BUILD)/planted > $@ 2>&1 || { cat $@; exit 1; }
+
+$(LOGS)/pack.log:
+	$(MAKE) --no-print-directory pack > $@ 2>&1 && echo "synth and pack: 1 passed, 0 failed" >> $@ \
+	  || { tail -40 $@; echo "synth and pack: 0 passed, 1 failed" >> $@; exit 1; }
+
+# Full-size schedule model, outside CI
+schedule:
+	python3 -m model.schedule --sweep --report runs/schedule
+
+lint:
+	verilator --lint-only -Wall -Irtl --top-module scl_core $(CORE_RTL)
+	verilator --lint-only -Wall -Irtl --top-module scl_top flow/ecp5_cells.v $(RTL)
+
+lpf:
+	python3 constraints/make_lpf.py
+
+lpf-check:
+	python3 constraints/make_lpf.py --check
+
+flow-test:
+	python3 -m pytest -q flow
+
+synth: $(SYNTH_DIR)/$(SYNTH_KEY).stamp
+
+$(SYNTH_DIR)/$(SYNTH_KEY).stamp:
+	mkdir -p $(SYNTH_DIR)
+	rm -f $(SYNTH_DIR)/*.stamp
+	yosys -q -l $(SYNTH_DIR)/yosys.log \
+	  -p "read_verilog -Irtl $(RTL); synth_ecp5 -top scl_top -json $(SYNTH_DIR)/scl_top.json; tee -q -o $(SYNTH_DIR)/utilization.txt stat"
+	cat $(SYNTH_DIR)/utilization.txt
+	touch $@
+
+pack: $(PACK_DIR)/$(PACK_KEY).stamp
+
+$(PACK_DIR)/$(PACK_KEY).stamp: $(SYNTH_DIR)/$(SYNTH_KEY).stamp
+	mkdir -p $(PACK_DIR)
+	rm -f $(PACK_DIR)/*.stamp
+	nextpnr-ecp5 $(DEVICE) --json $(SYNTH_DIR)/scl_top.json --lpf $(LPF) --pack-only \
+	  --log $(PACK_DIR)/nextpnr.log --quiet
+	python3 flow/check_utilization.py $(PACK_DIR)/nextpnr.log
+	python3 flow/check_top.py $(PACK_DIR)/nextpnr.log
+	touch $@
+
+# Place and route on one seed. nextpnr exits with an error when a clock misses,
+# but still writes every output, so check_run lets such a run through and the
+# report parser gives the verdict.
+pnr: pnr-run
+	python3 flow/timing_report.py $(PNR_DIR)/report.json
+
+pnr-run: $(PNR_DIR)/$(PNR_KEY).stamp
+
+$(PNR_DIR)/$(PNR_KEY).stamp: $(SYNTH_DIR)/$(SYNTH_KEY).stamp
+	mkdir -p $(PNR_DIR)
+	rm -f $(PNR_DIR)/*.stamp $(PNR_DIR)/nextpnr.log $(PNR_DIR)/report.json $(PNR_DIR)/routed.json \
+	  $(PNR_DIR)/scl_top.config
+	nextpnr-ecp5 $(DEVICE) --json $(SYNTH_DIR)/scl_top.json --lpf $(LPF) \
+	  --seed $(SEED) --placer static --report $(PNR_DIR)/report.json \
+	  --placed-svg $(PNR_DIR)/placed.svg --write $(PNR_DIR)/routed.json \
+	  --textcfg $(PNR_DIR)/scl_top.config --log $(PNR_DIR)/nextpnr.log --quiet; \
+	  python3 flow/check_run.py $(PNR_DIR)/nextpnr.log $$?
+	python3 flow/check_utilization.py $(PNR_DIR)/nextpnr.log
+	python3 flow/check_top.py $(PNR_DIR)/nextpnr.log --routed $(PNR_DIR)/routed.json
+	rsvg-convert --width 800 --background-color white -o $(PNR_DIR)/placed.png $(PNR_DIR)/placed.svg
+	touch $@
+
+# The committed seed and three others. The release needs the committed seed and
+# at least one other to meet every clock.
+pnr-seeds:
+	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr-run SEED=$$seed || exit 1; done
+	python3 flow/timing_report.py --seeds $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/report.json)
+
+# The bitstream is packed whether or not timing is met, so that ecppack is
+# exercised on every routed design. Run pnr for the verdict.
+bit: pnr-run
+	ecppack --compress $(PNR_DIR)/scl_top.config $(BUILD)/scl_top.bit

@@ -1,0 +1,190 @@
+Pin and bank plan
+=================
+
+The card uses 194 of the 259 I/O pins of the LFE5U-85F in the CABGA554
+package. The receivers, the oscillator and the management controller work at
+3.3 V and sit on the top edge in banks 0 and 1. The eight encoder ports work at
+1.8 V and sit on the two sides next to it, channel 0 on the left (banks 7 and
+6) and channel 1 on the right (banks 2 and 3). No bank mixes voltages. Banks 4
+and 8 on the bottom edge are not used, and bank 8 carries the configuration
+pins.
+
+Every site was taken from the Trellis database of the device. The script
+``constraints/make_lpf.py`` holds the placement rules below, writes
+``constraints/scl.lpf`` and the pin table at the end of this page, and refuses
+a plan that breaks a rule.
+
+Banks
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Side
+     - Pins
+     - Used
+     - VCCIO
+     - Contents
+   * - 0
+     - top
+     - 32
+     - 19
+     - 3.3 V
+     - source 0, osc_a, rst_n
+   * - 1
+     - top
+     - 40
+     - 23
+     - 3.3 V
+     - source 1, osc_b, SPI, irq_n
+   * - 7
+     - left
+     - 32
+     - 32
+     - 1.8 V
+     - port 0, first 13 pins of port 1
+   * - 6
+     - left
+     - 48
+     - 44
+     - 1.8 V
+     - last 6 pins of port 1, ports 2 and 3
+   * - 2
+     - right
+     - 32
+     - 32
+     - 1.8 V
+     - port 4, first 13 pins of port 5
+   * - 3
+     - right
+     - 48
+     - 44
+     - 1.8 V
+     - last 6 pins of port 5, ports 6 and 7
+   * - 4, 8
+     - bottom
+     - 14, 13
+     - 0
+     -
+     - unused, configuration
+
+A channel needs 4 x 19 = 76 pins, and its two side banks hold 80. The first
+bank of each side holds 32 pins, which is one port and 13 pins of the next, so
+port 1 on the left and port 5 on the right straddle the two banks of their
+side. Both banks of a side run at 1.8 V, so the straddle costs nothing
+electrically, and the split falls inside the port's upper data byte
+(port_data[26] to [31] and [90] to [95] are in the second bank).
+
+Clock and control pins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Pin
+     - Bank
+     - Pin function
+     - Reason
+   * - src0_clk
+     - A12
+     - 0
+     - PCLKT0_0
+     - primary clock input, straight onto the global network
+   * - src1_clk
+     - D13
+     - 1
+     - PCLKT1_0
+     - primary clock input, straight onto the global network
+   * - osc_a
+     - A2
+     - 0
+     - ULC_GPLL1T_IN
+     - dedicated input of the upper-left PLL (engine)
+   * - osc_b
+     - A24
+     - 1
+     - URC_GPLL1T_IN
+     - dedicated input of the upper-right PLL (pixel and register)
+   * - rst_n
+     - B4
+     - 0
+     -
+     - next to the oscillator in the corner of bank 0
+
+The board fans the 27 MHz oscillator out to A2 and A24. The PLLs are fixed to
+the upper-left and upper-right sites in ``rtl/scl_top.v``, so both references
+reach their PLL on the dedicated path from the pin. The place-and-route flow
+checks that the reference nets use only those wires. The complement pins of
+the clock inputs (A3, A13, D14 and A25) are left unconnected.
+
+Source buses
+------------
+
+Each source bus starts on the pin next to its clock and runs away from it
+along the edge, bit 0 first. Pins with a clock or PLL function are skipped on
+the top edge, where there is room for it. Source 0 therefore runs from A11
+(bit 0) to A5 (bit 15) in bank 0, and source 1 from B13 (bit 0) to D18 (bit 15)
+in bank 1. The input registers sit in the I/O cells and are clocked by the
+source clock on the global network, so the bus needs no fabric timing.
+
+The SPI pins and irq_n sit at the far end of bank 1, walking back from the
+oscillator pin: spi_sclk on B23, spi_cs_n on A23, spi_mosi on D22, spi_miso on
+C22 and irq_n on E21. SPI is oversampled with the register clock, so these
+pins have no clock function of their own.
+
+Free 3.3 V pins remain in both top banks (A4, D5, C5, E6, D6, C6, B6 in bank
+0, and E19 to D21 in bank 1), together with the unused clock pins.
+
+Encoder ports
+-------------
+
+A port takes 19 consecutive pins along the die edge in this order:
+port_data bits 0 to 7, port_lv, port_clk, port_fs, then bits 8 to 15. The
+forwarded clock is therefore in the middle of its own data, at most nine pins
+from any bit. The ports fill each side from the top corner down, ports 0 to 3
+on the left and 4 to 7 on the right. For example port 5 takes H21 (bit 0) to
+N22 (bit 9) in bank 2 and H24 to J26 (bits 10 to 15) in bank 3, with
+port_clk[5] on K23.
+
+The side banks have only four spare pins each, so most special pins are used
+as ordinary outputs:
+
+* The upper PLL inputs in the side banks (C2 and C1, C25 and C26) carry port
+  data. Those PLLs already take their reference on A2 and A24.
+* PCLK and GR_PCLK pins carry data, line valid, frame sync or a port clock.
+  The design takes no clock in on the sides.
+* The VREF pins (H5, N2, H22, N25) carry data. LVCMOS18 needs no reference
+  voltage, so these banks cannot take a referenced input standard later.
+* The DQS groups are not used, because the design has no DDR memory port.
+
+The four spare pins of each side are the last row of the lower bank (V3, W1,
+W2, W3 on the left and V24, W26, W25, W24 on the right). They include the
+lower PLL inputs (W2, W3, W25, W24), which stay free for a later board.
+
+All 144 port data, line valid and frame sync outputs are registered in the I/O
+cells on the pixel clock, and every port clock comes from an ODDR in its own
+I/O cell. The pixel clock reaches all of them on the global network.
+
+Checks
+------
+
+``constraints/make_lpf.py`` exits with an error, and writes nothing, when
+
+* a top-level port of ``scl_top`` has no pin, or a pin names no port,
+* two ports share a pin,
+* a pin is not in the CABGA554 package or lies in bank 8,
+* a bank would hold both 3.3 V and 1.8 V standards,
+* a source clock or oscillator input is off its dedicated pin, or
+* a channel 0 port leaves the left side or a channel 1 port the right.
+
+``make lpf`` rewrites both files after a change to the rules, and
+``make lpf-check`` regenerates them in memory and fails if the committed copies
+differ. The ``--move PORT=PIN`` option tries a change on top of the plan,
+which the flow tests use to show each rule failing.
+
+Pins
+----
+
+.. include:: pinplan_table.inc

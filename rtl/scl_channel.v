@@ -1,0 +1,551 @@
+`default_nettype none
+`include "scl_regmap.vh"
+
+// One channel: capture and stripe ring on the source clock, sequencer, engine
+// and band-buffer writes on the engine clock, flywheel and four ports on the
+// pixel clock. Every crossing between them is made here with the shared
+// primitives, and each domain keeps its own active copy of the register set,
+// loaded on the frame that carries the commit.
+module scl_channel (
+    input  wire         clk_src,
+    input  wire         clk_eng,
+    input  wire         clk_pix,
+    input  wire         clk_reg,
+    input  wire         arst_ch,
+    input  wire         arst_cfg,
+    input  wire         rst_reg,
+
+    input  wire [15:0]  src_data,
+
+    input  wire [`SCL_SET_W-1:0] shadow,
+    input  wire         commit_req,
+    input  wire         commit_ack_seen,
+    output wire         ack_toggle,
+
+    input  wire         cw_valid,
+    input  wire [11:0]  cw_addr,
+    input  wire [29:0]  cw_data,
+
+    output wire         activity,
+
+    output wire [63:0]  port_data,
+    output wire [3:0]   port_lv,
+    output wire [3:0]   port_fs,
+
+    output wire [127:0] st_late,
+    output wire [31:0]  st_overruns,
+    output wire [31:0]  st_busy,
+    output wire [31:0]  st_frame_cycles,
+    output wire [31:0]  st_timing_errors,
+    output wire [31:0]  st_frames,
+    output wire         st_locked,
+    output wire         st_lost,
+    output wire         st_clean,
+    output wire         st_armed,
+    output wire         irq_loss,
+    output wire         irq_lock,
+    output wire         irq_late
+);
+
+    // resets
+    wire rst_src;
+    wire rst_eng;
+    wire rst_pix;
+    wire cfg_rst_src;
+    wire cfg_rst_eng;
+    wire cfg_rst_pix;
+
+    scl_reset_sync reset_src (.clk(clk_src), .arst(arst_ch), .rst(rst_src));
+    scl_reset_sync reset_eng (.clk(clk_eng), .arst(arst_ch), .rst(rst_eng));
+    scl_reset_sync reset_pix (.clk(clk_pix), .arst(arst_ch), .rst(rst_pix));
+    scl_reset_sync cfg_reset_src (.clk(clk_src), .arst(arst_cfg), .rst(cfg_rst_src));
+    scl_reset_sync cfg_reset_eng (.clk(clk_eng), .arst(arst_cfg), .rst(cfg_rst_eng));
+    scl_reset_sync cfg_reset_pix (.clk(clk_pix), .arst(arst_cfg), .rst(cfg_rst_pix));
+
+    // ------------------------------------------------------------------
+    // source domain
+    // ------------------------------------------------------------------
+
+    wire        wr_en;
+    wire [13:0] wr_addr;
+    wire [35:0] wr_data;
+    wire [11:0] rows_written;
+    wire [11:0] rows_needed_src;
+    wire        fr_toggle;
+    wire        fr_kept;
+    wire        fr_locked;
+    wire        fr_restart;
+    wire        fr_commit;
+    wire [11:0] fr_base;
+    wire        ev_toggle;
+    wire        ev_kept;
+    wire        ev_locked;
+    wire        ev_commit;
+    wire        src_clean;
+    wire        pix_lost;
+    wire        pix_armed;
+    wire        pix_lost_src;
+    wire        pix_armed_src;
+    wire        commit_req_src;
+    wire        commit_ack_src;
+    wire        commit_take;
+    wire [31:0] src_timing_errors;
+    wire [31:0] src_frames;
+    wire [31:0] src_overruns;
+
+    scl_sync #(.W(2)) src_levels (
+        .clk(clk_src), .rst(rst_src),
+        .d({pix_lost, pix_armed}),
+        .q({pix_lost_src, pix_armed_src})
+    );
+
+    // The commit levels are synchronized outside the channel reset, because
+    // capture reloads its taken flag from the acknowledge during that reset.
+    // A cleared copy would make the last commit look pending and apply it again.
+    scl_sync #(.W(2)) src_commit (
+        .clk(clk_src), .rst(cfg_rst_src),
+        .d({commit_req, commit_ack_seen}),
+        .q({commit_req_src, commit_ack_src})
+    );
+
+    // source active set
+    reg [10:0] src_width_s;
+    reg [10:0] src_height_s;
+    reg [7:0]  start_delay_s;
+
+    always @(posedge clk_src) begin
+        if (cfg_rst_src) begin
+            src_width_s   <= 11'd1920;
+            src_height_s  <= 11'd1080;
+            start_delay_s <= 8'd16;
+        end else if (commit_take) begin
+            src_width_s   <= shadow[`SCL_SRC_WIDTH];
+            src_height_s  <= shadow[`SCL_SRC_HEIGHT];
+            start_delay_s <= shadow[`SCL_START_DELAY];
+        end
+    end
+
+    scl_capture capture (
+        .clk(clk_src), .rst(rst_src), .din(src_data),
+        .cfg_src_width(src_width_s), .cfg_src_height(src_height_s),
+        .cfg_start_delay(start_delay_s),
+        .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
+        .rows_written(rows_written), .rows_needed(rows_needed_src),
+        .fr_toggle(fr_toggle), .fr_kept(fr_kept), .fr_locked(fr_locked),
+        .fr_restart(fr_restart), .fr_commit(fr_commit), .fr_base(fr_base),
+        .ev_toggle(ev_toggle), .ev_kept(ev_kept), .ev_locked(ev_locked),
+        .ev_commit(ev_commit),
+        .src_clean(src_clean), .pix_lost(pix_lost_src), .pix_armed(pix_armed_src),
+        .commit_req(commit_req_src), .commit_ack(commit_ack_src),
+        .commit_take(commit_take),
+        .st_timing_errors(src_timing_errors), .st_frames(src_frames),
+        .st_overruns(src_overruns), .activity(activity)
+    );
+
+    // ------------------------------------------------------------------
+    // engine domain
+    // ------------------------------------------------------------------
+
+    wire        fr_pulse;
+    wire        fr_level_unused;
+    reg         frame_start;
+    reg         fr_kept_e;
+    reg         fr_locked_e;
+    reg         fr_restart_e;
+    reg [11:0]  fr_base_e;
+    wire [11:0] rows_written_eng;
+    wire [11:0] rows_needed;
+    wire [43:0] played_eng;
+    wire        running;
+    wire        running_eng;
+
+    scl_toggle_sync frame_sync (
+        .clk(clk_eng), .rst(rst_eng), .t_in(fr_toggle),
+        .pulse(fr_pulse), .level(fr_level_unused)
+    );
+
+    scl_gray_sync #(.W(12)) rows_written_sync (
+        .src_clk(clk_src), .src_rst(rst_src), .bin_in(rows_written),
+        .dst_clk(clk_eng), .dst_rst(rst_eng), .bin_out(rows_written_eng)
+    );
+
+    // The needed row jumps a band at a time, so it crosses as a coherent
+    // snapshot rather than in Gray code, which needs steps of one.
+    scl_snapshot #(.W(12)) rows_needed_sync (
+        .src_clk(clk_eng), .src_rst(rst_eng), .src_data(rows_needed),
+        .dst_clk(clk_src), .dst_rst(rst_src), .dst_data(rows_needed_src)
+    );
+
+    scl_sync #(.W(1)) running_sync (
+        .clk(clk_eng), .rst(rst_eng), .d(running), .q(running_eng)
+    );
+
+    // engine active set
+    reg [10:0]  src_width_e;
+    reg [10:0]  src_height_e;
+    reg [3:0]   coef_bank_e;
+    reg [43:0]  out_width_e;
+    reg [39:0]  out_height_e;
+    reg [127:0] h_step_e;
+    reg [127:0] h_init_e;
+    reg [127:0] v_step_e;
+    reg [127:0] v_init_e;
+    reg [51:0]  line_len_e;
+
+    integer r;
+
+    always @(posedge clk_eng) begin
+        if (cfg_rst_eng) begin
+            src_width_e  <= 11'd1920;
+            src_height_e <= 11'd1080;
+            coef_bank_e  <= 4'd0;
+            out_width_e  <= {11'd480, 11'd640, 11'd960, 11'd1280};
+            out_height_e <= {10'd270, 10'd360, 10'd540, 10'd720};
+            h_step_e     <= {32'd262144, 32'd196608, 32'd131072, 32'd98304};
+            h_init_e     <= {32'd98304, 32'd65536, 32'd32768, 32'd16384};
+            v_step_e     <= {32'd262144, 32'd196608, 32'd131072, 32'd98304};
+            v_init_e     <= {32'd98304, 32'd65536, 32'd32768, 32'd16384};
+            line_len_e   <= {13'd4400, 13'd3300, 13'd2200, 13'd1650};
+        end else if (fr_pulse && fr_commit) begin
+            src_width_e  <= shadow[`SCL_SRC_WIDTH];
+            src_height_e <= shadow[`SCL_SRC_HEIGHT];
+            coef_bank_e  <= shadow[`SCL_COEF_BANK];
+            for (r = 0; r < 4; r = r + 1) begin
+                out_width_e[11*r +: 11]  <= shadow[`SCL_OUT_WIDTH(r)];
+                out_height_e[10*r +: 10] <= shadow[`SCL_OUT_HEIGHT(r)];
+                h_step_e[32*r +: 32]     <= shadow[`SCL_H_STEP(r)];
+                h_init_e[32*r +: 32]     <= shadow[`SCL_H_INIT(r)];
+                v_step_e[32*r +: 32]     <= shadow[`SCL_V_STEP(r)];
+                v_init_e[32*r +: 32]     <= shadow[`SCL_V_INIT(r)];
+                line_len_e[13*r +: 13]   <= shadow[`SCL_LINE_LEN(r)];
+            end
+        end
+    end
+
+    // Frame start reaches the sequencer one cycle after the copy, so the
+    // sequencer already sees the new set on its pulse.
+    always @(posedge clk_eng) begin
+        if (rst_eng) begin
+            frame_start  <= 1'b0;
+            fr_kept_e    <= 1'b0;
+            fr_locked_e  <= 1'b0;
+            fr_restart_e <= 1'b0;
+            fr_base_e    <= 12'd0;
+        end else begin
+            frame_start <= fr_pulse;
+            if (fr_pulse) begin
+                fr_kept_e    <= fr_kept;
+                fr_locked_e  <= fr_locked;
+                fr_restart_e <= fr_restart;
+                fr_base_e    <= fr_base;
+            end
+        end
+    end
+
+    // stripe ring and window
+    wire        rq_valid;
+    wire        rq_head;
+    wire [13:0] rq_base;
+    wire [2:0]  rq_lane;
+    wire [38:0] rq_xl;
+    wire [35:0] rq_xc;
+    wire [2:0]  rq_cr;
+    wire [191:0] tp_y;
+    wire [143:0] tp_c;
+
+    scl_stripe stripe (
+        .wclk(clk_src), .wrst(rst_src), .wr_en(wr_en), .wr_addr(wr_addr),
+        .wr_data(wr_data),
+        .rclk(clk_eng), .rrst(rst_eng), .cfg_src_width(src_width_e),
+        .rq_valid(rq_valid), .rq_head(rq_head), .rq_base(rq_base),
+        .rq_lane(rq_lane), .rq_xl(rq_xl), .rq_xc(rq_xc), .rq_cr(rq_cr),
+        .tp_y(tp_y), .tp_c(tp_c)
+    );
+
+    // sequencer and scheduler
+    wire        ec_valid;
+    wire        ec_head;
+    wire        ec_commit;
+    wire [1:0]  ec_rend;
+    wire        ec_bank;
+    wire [10:0] ec_col;
+    wire [2:0]  ec_lane;
+    wire [9:0]  ec_ctx;
+    wire [17:0] ec_hph_y;
+    wire [17:0] ec_hph_c;
+    wire [5:0]  ec_vy_valid;
+    wire [5:0]  ec_vy_first;
+    wire [5:0]  ec_vy_last;
+    wire [17:0] ec_vy_tap;
+    wire [3:0]  ec_vc_valid;
+    wire [3:0]  ec_vc_first;
+    wire [11:0] ec_vc_slot;
+    wire [11:0] ec_vc_tap;
+    wire [9:0]  ec_row;
+    wire        ec_load;
+    wire [2:0]  ec_load_slot;
+    wire [5:0]  ec_load_phase;
+    wire [10:0] ec_rows;
+    wire [31:0] eng_busy;
+    wire [31:0] eng_frame_cycles;
+
+    scl_sequencer sequencer (
+        .clk(clk_eng), .rst(rst_eng),
+        .frame_start(frame_start), .fr_kept(fr_kept_e), .fr_locked(fr_locked_e),
+        .fr_restart(fr_restart_e),
+        .rows_written(rows_written_eng), .fr_base(fr_base_e),
+        .rows_needed(rows_needed),
+        .port_running({4{running_eng}}), .played(played_eng),
+        .cfg_src_width(src_width_e), .cfg_src_height(src_height_e),
+        .cfg_coef_bank(coef_bank_e),
+        .cfg_out_width0(out_width_e[10:0]),    .cfg_out_width1(out_width_e[21:11]),
+        .cfg_out_width2(out_width_e[32:22]),   .cfg_out_width3(out_width_e[43:33]),
+        .cfg_out_height0(out_height_e[9:0]),   .cfg_out_height1(out_height_e[19:10]),
+        .cfg_out_height2(out_height_e[29:20]), .cfg_out_height3(out_height_e[39:30]),
+        .cfg_h_step0(h_step_e[31:0]),    .cfg_h_step1(h_step_e[63:32]),
+        .cfg_h_step2(h_step_e[95:64]),   .cfg_h_step3(h_step_e[127:96]),
+        .cfg_h_init0(h_init_e[31:0]),    .cfg_h_init1(h_init_e[63:32]),
+        .cfg_h_init2(h_init_e[95:64]),   .cfg_h_init3(h_init_e[127:96]),
+        .cfg_v_step0(v_step_e[31:0]),    .cfg_v_step1(v_step_e[63:32]),
+        .cfg_v_step2(v_step_e[95:64]),   .cfg_v_step3(v_step_e[127:96]),
+        .cfg_v_init0(v_init_e[31:0]),    .cfg_v_init1(v_init_e[63:32]),
+        .cfg_v_init2(v_init_e[95:64]),   .cfg_v_init3(v_init_e[127:96]),
+        .cfg_line_len0(line_len_e[12:0]),  .cfg_line_len1(line_len_e[25:13]),
+        .cfg_line_len2(line_len_e[38:26]), .cfg_line_len3(line_len_e[51:39]),
+        .rq_valid(rq_valid), .rq_head(rq_head), .rq_base(rq_base),
+        .rq_lane(rq_lane), .rq_xl(rq_xl), .rq_xc(rq_xc), .rq_cr(rq_cr),
+        .ec_valid(ec_valid), .ec_head(ec_head), .ec_commit(ec_commit),
+        .ec_rend(ec_rend), .ec_bank(ec_bank), .ec_col(ec_col), .ec_lane(ec_lane),
+        .ec_ctx(ec_ctx), .ec_hph_y(ec_hph_y), .ec_hph_c(ec_hph_c),
+        .ec_vy_valid(ec_vy_valid), .ec_vy_first(ec_vy_first),
+        .ec_vy_last(ec_vy_last), .ec_vy_tap(ec_vy_tap),
+        .ec_vc_valid(ec_vc_valid), .ec_vc_first(ec_vc_first),
+        .ec_vc_slot(ec_vc_slot), .ec_vc_tap(ec_vc_tap), .ec_row(ec_row),
+        .ec_load(ec_load), .ec_load_slot(ec_load_slot),
+        .ec_load_phase(ec_load_phase), .ec_rows(ec_rows),
+        .st_busy(eng_busy), .st_frame_cycles(eng_frame_cycles)
+    );
+
+    // engine datapath
+    wire [2:0]  bo_valid;
+    wire [1:0]  bo_rend;
+    wire [9:0]  bo_row;
+    wire [10:0] bo_col;
+    wire [47:0] bo_data;
+    wire        bo_commit;
+    wire [10:0] bo_rows;
+
+    scl_engine engine (
+        .clk(clk_eng), .rst(rst_eng),
+        .ec_valid(ec_valid), .ec_head(ec_head), .ec_commit(ec_commit),
+        .ec_rend(ec_rend), .ec_bank(ec_bank), .ec_col(ec_col), .ec_lane(ec_lane),
+        .ec_ctx(ec_ctx), .ec_hph_y(ec_hph_y), .ec_hph_c(ec_hph_c),
+        .ec_vy_valid(ec_vy_valid), .ec_vy_first(ec_vy_first),
+        .ec_vy_last(ec_vy_last), .ec_vy_tap(ec_vy_tap),
+        .ec_vc_valid(ec_vc_valid), .ec_vc_first(ec_vc_first),
+        .ec_vc_slot(ec_vc_slot), .ec_vc_tap(ec_vc_tap), .ec_row(ec_row),
+        .ec_load(ec_load), .ec_load_slot(ec_load_slot),
+        .ec_load_phase(ec_load_phase), .ec_rows(ec_rows),
+        .tp_y(tp_y), .tp_c(tp_c),
+        .cw_valid(cw_valid), .cw_addr(cw_addr), .cw_data(cw_data),
+        .bo_valid(bo_valid), .bo_rend(bo_rend), .bo_row(bo_row),
+        .bo_col(bo_col), .bo_data(bo_data), .bo_commit(bo_commit),
+        .bo_rows(bo_rows)
+    );
+
+    // ------------------------------------------------------------------
+    // pixel domain
+    // ------------------------------------------------------------------
+
+    wire        ev_pulse;
+    wire        ev_level_unused;
+    wire        src_clean_pix;
+    wire [3:0]  port_armed;
+    wire [3:0]  port_start;
+    wire [3:0]  port_black;
+    wire [3:0]  port_force_black;
+    wire        commit_apply;
+    wire        fly_irq_loss;
+    wire        fly_irq_lock;
+    wire        fly_ack_unused;
+
+    scl_toggle_sync event_sync (
+        .clk(clk_pix), .rst(rst_pix), .t_in(ev_toggle),
+        .pulse(ev_pulse), .level(ev_level_unused)
+    );
+
+    scl_sync #(.W(1)) clean_sync (
+        .clk(clk_pix), .rst(rst_pix), .d(src_clean), .q(src_clean_pix)
+    );
+
+    // pixel active set
+    reg [20:0] frame_period_p;
+    reg [43:0] out_width_p;
+    reg [39:0] out_height_p;
+    reg [51:0] line_len_p;
+    reg [51:0] h_start_p;
+
+    integer q;
+
+    always @(posedge clk_pix) begin
+        if (cfg_rst_pix) begin
+            frame_period_p <= 21'd1237500;
+            out_width_p    <= {11'd480, 11'd640, 11'd960, 11'd1280};
+            out_height_p   <= {10'd270, 10'd360, 10'd540, 10'd720};
+            line_len_p     <= {13'd4400, 13'd3300, 13'd2200, 13'd1650};
+            h_start_p      <= 52'd0;
+        end else if (commit_apply) begin
+            frame_period_p <= shadow[`SCL_FRAME_PERIOD];
+            for (q = 0; q < 4; q = q + 1) begin
+                out_width_p[11*q +: 11]  <= shadow[`SCL_OUT_WIDTH(q)];
+                out_height_p[10*q +: 10] <= shadow[`SCL_OUT_HEIGHT(q)];
+                line_len_p[13*q +: 13]   <= shadow[`SCL_LINE_LEN(q)];
+                h_start_p[13*q +: 13]    <= shadow[`SCL_H_START(q)];
+            end
+        end
+    end
+
+    scl_flywheel flywheel (
+        .clk(clk_pix), .rst(rst_pix),
+        .cfg_frame_period(frame_period_p), .cfg_line_len0(line_len_p[12:0]),
+        .ev(ev_pulse), .ev_kept(ev_kept), .ev_locked(ev_locked),
+        .ev_commit(ev_commit), .src_clean(src_clean_pix),
+        .port_armed(port_armed),
+        .port_start(port_start), .port_black(port_black),
+        .port_force_black(port_force_black),
+        .pix_lost(pix_lost), .pix_armed(pix_armed), .running(running),
+        .commit_apply(commit_apply), .ack_toggle(fly_ack_unused),
+        .irq_loss(fly_irq_loss), .irq_lock(fly_irq_lock)
+    );
+
+    // band buffers and ports
+    wire [43:0]  written_eng;
+    wire [43:0]  written_pix;
+    wire [43:0]  played_pix;
+    wire [127:0] late_count;
+    wire [3:0]   late_pulse;
+
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : port_slice
+            localparam integer DEPTH = (p == 0) ? 8 : (p == 1) ? 6 : 4;
+            localparam integer EBRS  = (p == 0) ? 10 : (p == 1) ? 6 : (p == 2) ? 3 : 2;
+            localparam integer MAXW  = (p == 0) ? 1280 : (p == 1) ? 960 : (p == 2) ? 640 : 480;
+
+            wire        mine = (bo_rend == p);
+            wire        rd_en;
+            wire [9:0]  rd_row;
+            wire [10:0] rd_col;
+            wire [15:0] rd_data;
+
+            scl_bandbuf #(.DEPTH(DEPTH), .EBRS(EBRS), .MAX_WIDTH(MAXW)) bandbuf (
+                .wclk(clk_eng), .wrst(rst_eng), .wframe_start(frame_start),
+                .wr_valid(mine ? bo_valid : 3'b000), .wr_row(bo_row),
+                .wr_col(bo_col), .wr_data(bo_data),
+                .wr_commit(bo_commit && mine), .wr_rows(bo_rows),
+                .written(written_eng[11*p +: 11]),
+                .rclk(clk_pix), .rrst(rst_pix), .rd_en(rd_en), .rd_row(rd_row),
+                .rd_col(rd_col), .rd_data(rd_data)
+            );
+
+            // Band counts jump by several rows at a band commit and are
+            // cleared at frame boundaries, so they cross as snapshots.
+            scl_snapshot #(.W(11)) written_sync (
+                .src_clk(clk_eng), .src_rst(rst_eng), .src_data(written_eng[11*p +: 11]),
+                .dst_clk(clk_pix), .dst_rst(rst_pix), .dst_data(written_pix[11*p +: 11])
+            );
+
+            scl_snapshot #(.W(11)) played_sync (
+                .src_clk(clk_pix), .src_rst(rst_pix), .src_data(played_pix[11*p +: 11]),
+                .dst_clk(clk_eng), .dst_rst(rst_eng), .dst_data(played_eng[11*p +: 11])
+            );
+
+            scl_port port (
+                .clk(clk_pix), .rst(rst_pix),
+                .cfg_width(out_width_p[11*p +: 11]), .cfg_height(out_height_p[10*p +: 10]),
+                .cfg_line_len(line_len_p[13*p +: 13]), .cfg_h_start(h_start_p[13*p +: 13]),
+                .start(port_start[p]), .start_black(port_black[p]),
+                .force_black(port_force_black[p]),
+                .written(written_pix[11*p +: 11]),
+                .rd_en(rd_en), .rd_row(rd_row), .rd_col(rd_col), .rd_data(rd_data),
+                .data(port_data[16*p +: 16]), .lv(port_lv[p]), .fs(port_fs[p]),
+                .played(played_pix[11*p +: 11]), .armed(port_armed[p]),
+                .late_pulse(late_pulse[p]), .st_late(late_count[32*p +: 32])
+            );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // status and events to the register domain
+    // ------------------------------------------------------------------
+
+    scl_snapshot #(.W(96)) source_status (
+        .src_clk(clk_src), .src_rst(rst_src),
+        .src_data({src_overruns, src_timing_errors, src_frames}),
+        .dst_clk(clk_reg), .dst_rst(rst_reg),
+        .dst_data({st_overruns, st_timing_errors, st_frames})
+    );
+
+    scl_snapshot #(.W(64)) engine_status (
+        .src_clk(clk_eng), .src_rst(rst_eng),
+        .src_data({eng_busy, eng_frame_cycles}),
+        .dst_clk(clk_reg), .dst_rst(rst_reg),
+        .dst_data({st_busy, st_frame_cycles})
+    );
+
+    scl_snapshot #(.W(128)) pixel_status (
+        .src_clk(clk_pix), .src_rst(rst_pix), .src_data(late_count),
+        .dst_clk(clk_reg), .dst_rst(rst_reg), .dst_data(st_late)
+    );
+
+    scl_sync #(.W(4)) status_sync (
+        .clk(clk_reg), .rst(rst_reg),
+        .d({running, pix_lost, src_clean, pix_armed}),
+        .q({st_locked, st_lost, st_clean, st_armed})
+    );
+
+    // Event pulses and the commit acknowledge cross as toggles. Their senders
+    // are cleared only with the register hard reset, together with the
+    // receivers, so a channel reset never fires a phantom event or ack.
+    reg loss_toggle;
+    reg lock_toggle;
+    reg late_toggle;
+    reg ack_flip;
+    wire loss_level_unused;
+    wire lock_level_unused;
+    wire late_level_unused;
+
+    assign ack_toggle = ack_flip;
+
+    always @(posedge clk_pix) begin
+        if (cfg_rst_pix)
+            ack_flip <= 1'b0;
+        else if (commit_apply)
+            ack_flip <= ~ack_flip;
+    end
+
+    always @(posedge clk_pix) begin
+        if (cfg_rst_pix) begin
+            loss_toggle <= 1'b0;
+            lock_toggle <= 1'b0;
+            late_toggle <= 1'b0;
+        end else begin
+            if (fly_irq_loss)
+                loss_toggle <= ~loss_toggle;
+            if (fly_irq_lock)
+                lock_toggle <= ~lock_toggle;
+            if (|late_pulse)
+                late_toggle <= ~late_toggle;
+        end
+    end
+
+    scl_toggle_sync loss_sync (.clk(clk_reg), .rst(rst_reg), .t_in(loss_toggle),
+                               .pulse(irq_loss), .level(loss_level_unused));
+    scl_toggle_sync lock_sync (.clk(clk_reg), .rst(rst_reg), .t_in(lock_toggle),
+                               .pulse(irq_lock), .level(lock_level_unused));
+    scl_toggle_sync late_sync (.clk(clk_reg), .rst(rst_reg), .t_in(late_toggle),
+                               .pulse(irq_late), .level(late_level_unused));
+
+endmodule
+
+`default_nettype wire

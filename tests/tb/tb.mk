@@ -1,0 +1,79 @@
+# Core testbench: short-case scenarios for CI, the full-length run, the
+# four-state smoke run and the line-coverage build
+
+TB_DIR = $(BUILD)/tb
+TB_SOURCES = tests/tb/tb_core.cpp tests/tb/tb_sim.h tests/tb/tb_ports.h
+TB_VERILATE = verilator --cc --exe --build -j 0 --top-module scl_core -Irtl \
+  --x-assign unique --x-initial unique
+TB_SHORT = $(TB_DIR)/short/manifest.txt
+TB_FULL = $(TB_DIR)/full/manifest.txt
+
+# Every CI run starts with the start-up check. Random initial values need a
+# fixed seed per run so that a failure can be repeated.
+TB_SCENARIOS = commit drift loss reset
+TB_ARGS_commit = +verilator+rand+reset+2 +verilator+seed+11
+TB_ARGS_drift = --ppm-src0 -100 --ppm-src1 100 --ppm-osc 50 +verilator+rand+reset+2 +verilator+seed+12
+TB_ARGS_loss = +verilator+rand+reset+2 +verilator+seed+13
+TB_ARGS_reset = +verilator+rand+reset+2 +verilator+seed+14
+TB_ARGS_startup =
+
+# Every evaluation is a single clock edge, so model threads only add
+# synchronization. Four threads ran the full case about four times slower.
+TB_FULL_THREADS ?= 1
+TB_COVERAGE_MIN ?= 90
+
+.PHONY: tb tb-full tb-smoke tb-coverage
+
+tb: $(TB_SCENARIOS:%=tb-run-%)
+
+$(TB_SHORT): $(wildcard tests/cases/short/*) $(wildcard model/*.py) tests/tb/make_streams.py
+	python3 -m model.expect tests/cases/short $(TB_DIR)/short/expect --frames 220
+	python3 tests/tb/make_streams.py $(TB_DIR)/short/expect $(TB_DIR)/short
+
+$(TB_DIR)/obj/tb_core: $(CORE_RTL) $(HEADERS) $(TB_SOURCES)
+	$(TB_VERILATE) -CFLAGS "-std=c++17 -O2" -Mdir $(TB_DIR)/obj -o tb_core $(CORE_RTL) tests/tb/tb_core.cpp
+
+tb-run-%: $(TB_DIR)/obj/tb_core $(TB_SHORT)
+	@mkdir -p $(TB_DIR)/short/$*
+	@$(TB_DIR)/obj/tb_core --manifest $(TB_SHORT) --scenario $* --dump-dir $(TB_DIR)/short/$* \
+	  $(TB_ARGS_$*) > $(TB_DIR)/short/$*.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ]; then cat $(TB_DIR)/short/$*.log; fi; \
+	  echo "$*: `tail -n 1 $(TB_DIR)/short/$*.log`"; exit $$status
+
+# Full-length run, outside CI
+$(TB_FULL): $(wildcard tests/cases/full/*) $(wildcard model/*.py) tests/tb/make_streams.py
+	python3 -m model.expect tests/cases/full $(TB_DIR)/full/expect --frames 10
+	python3 tests/tb/make_streams.py $(TB_DIR)/full/expect $(TB_DIR)/full
+
+$(TB_DIR)/obj_full/tb_core: $(CORE_RTL) $(HEADERS) $(TB_SOURCES)
+	$(TB_VERILATE) -O3 --threads $(TB_FULL_THREADS) -CFLAGS "-std=c++17 -O3" -Mdir $(TB_DIR)/obj_full \
+	  -o tb_core $(CORE_RTL) tests/tb/tb_core.cpp
+
+tb-full: $(TB_DIR)/obj_full/tb_core $(TB_FULL)
+	@mkdir -p $(TB_DIR)/full/run
+	@$(TB_DIR)/obj_full/tb_core --manifest $(TB_FULL) --scenario full --frame-reads \
+	  --dump-dir $(TB_DIR)/full/run > $(TB_DIR)/full/run.log 2>&1; status=$$?; \
+	  cat $(TB_DIR)/full/run.log; exit $$status
+
+# Four-state run, control outputs must be known after reset
+tb-smoke:
+	mkdir -p $(TB_DIR)
+	iverilog -g2012 -Irtl -o $(TB_DIR)/smoke.vvp -s smoke_4state tests/tb/smoke_4state.v $(CORE_RTL)
+	vvp -n $(TB_DIR)/smoke.vvp
+
+# Line coverage of rtl/ over the CI scenarios
+$(TB_DIR)/obj_cov/tb_core: $(CORE_RTL) $(HEADERS) $(TB_SOURCES)
+	$(TB_VERILATE) --coverage-line -CFLAGS "-std=c++17 -O2" -Mdir $(TB_DIR)/obj_cov -o tb_core \
+	  $(CORE_RTL) tests/tb/tb_core.cpp
+
+tb-cov-%: $(TB_DIR)/obj_cov/tb_core $(TB_SHORT)
+	@mkdir -p $(TB_DIR)/coverage
+	-@$(TB_DIR)/obj_cov/tb_core --manifest $(TB_SHORT) --scenario $* $(TB_ARGS_$*) \
+	  --coverage $(TB_DIR)/coverage/$*.dat > $(TB_DIR)/coverage/$*.log 2>&1
+	@echo "$*: `tail -n 1 $(TB_DIR)/coverage/$*.log`"
+
+tb-coverage: $(TB_SCENARIOS:%=tb-cov-%)
+	rm -rf $(TB_DIR)/coverage/annotated
+	verilator_coverage --annotate $(TB_DIR)/coverage/annotated --annotate-min 1 \
+	  $(TB_SCENARIOS:%=$(TB_DIR)/coverage/%.dat) | tee $(TB_DIR)/coverage/summary.txt
+	python3 tests/tb/coverage_total.py $(TB_DIR)/coverage/summary.txt --min $(TB_COVERAGE_MIN)

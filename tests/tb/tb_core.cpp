@@ -1,0 +1,1226 @@
+// Self-checking top-level testbench of scl_core
+#include <algorithm>
+#include <chrono>
+#include <cstdarg>
+#include <fstream>
+#include <memory>
+#include <set>
+#include <sstream>
+
+#include <verilated.h>
+#if VM_COVERAGE
+#include <verilated_cov.h>
+#endif
+#if VM_TRACE
+#include <verilated_fst_c.h>
+#endif
+
+#include "Vscl_core.h"
+#include "tb_ports.h"
+
+std::string format(const char* fmt, ...) {
+    char buffer[1024];
+    va_list args;
+    va_start(args, fmt);
+    vsnprintf(buffer, sizeof buffer, fmt, args);
+    va_end(args);
+    return buffer;
+}
+
+using Write = std::pair<uint16_t, uint32_t>;
+
+// The start event crosses a toggle synchronizer and the flywheel and port
+// registers, so a port frame may start this many pixel clocks after D lines.
+static const double SYNC_CLOCKS = 16;
+
+static const uint16_t CONTROL = 0x0001;
+static const uint16_t COMMIT = 0x0002;
+static const uint16_t STATUS = 0x0003;
+static const uint16_t IRQ_STATUS = 0x0004;
+static const uint32_t ID_VALUE = 0x5C1A0001;
+
+static uint16_t channel_base(int channel) { return 0x0100 + 0x100 * channel; }
+
+struct RegisterSet {
+    std::string path;
+    std::vector<Write> writes;
+    int src_width = 0, src_height = 0, delay = 0, period = 0;
+    Geometry geometry[4];
+};
+
+struct Channel {
+    RegisterSet reset;
+    std::vector<RegisterSet> sets;
+    std::vector<std::string> streams;
+
+    // commits as the ports see them
+    int pending = -1;
+    int port_set[4] = {-1, -1, -1, -1};
+    std::map<int, std::map<int, int64_t>> switch_frame;
+    std::map<int, ps_t> commit_time;
+
+    // windows in which black frames and cut lines are legal
+    std::vector<ps_t> disturb;
+    std::vector<ps_t> losses;
+    std::vector<std::pair<ps_t, ps_t>> cut_windows;
+    bool status_exempt = false;
+    int errors_injected = 0;
+    bool errors_exact = true;
+
+};
+
+static std::vector<Write> read_register_file(const std::string& path) {
+    std::vector<Write> writes;
+    std::ifstream in(path);
+    if (!in) throw std::runtime_error("cannot read " + path);
+    std::string line;
+    int number = 0;
+    while (std::getline(in, line)) {
+        number++;
+        size_t hash = line.find('#');
+        if (hash != std::string::npos) line.erase(hash);
+        std::istringstream fields(line);
+        std::string address, data, extra;
+        if (!(fields >> address)) continue;
+        if (!(fields >> data) || (fields >> extra) || address.size() != 4 || data.size() != 8)
+            throw std::runtime_error(format("%s:%d: expected 'AAAA DDDDDDDD'", path.c_str(), number));
+        writes.push_back({(uint16_t)std::stoul(address, nullptr, 16), (uint32_t)std::stoul(data, nullptr, 16)});
+    }
+    return writes;
+}
+
+// Consecutive addresses go out as one auto-increment burst
+static std::vector<SpiTransfer> bursts(const std::vector<Write>& writes) {
+    std::vector<SpiTransfer> result;
+    for (const Write& write : writes) {
+        if (!result.empty()) {
+            SpiTransfer& last = result.back();
+            if (last.address + last.data.size() == write.first && write.first != COMMIT &&
+                last.address != COMMIT && write.first != CONTROL && last.data.size() < 64) {
+                last.data.push_back(write.second);
+                continue;
+            }
+        }
+        SpiTransfer transfer;
+        transfer.address = write.first;
+        transfer.data.push_back(write.second);
+        result.push_back(transfer);
+    }
+    return result;
+}
+
+struct Options {
+    std::string manifest;
+    std::string scenario = "startup";
+    double ppm_src[2] = {100, -100};
+    double ppm_osc = -50;
+    std::string coverage;
+    bool verbose = false;
+    int frame_reads = 0;
+    double stop_ms = 0;
+    std::string dump_dir;
+    double program_delay_us = 5;
+    std::string trace;
+    double trace_from_ms = 0, trace_to_ms = 1e9;
+};
+
+class Bench {
+public:
+    Options options;
+    Checks checks;
+    Timing timing;
+    int expect_frames = 0;
+    std::string expect_dir;
+    Channel channels[2];
+    std::map<std::string, std::vector<uint16_t>> stream_data;
+    std::map<std::string, std::vector<uint16_t>> expect_cache;
+
+    std::unique_ptr<VerilatedContext> context;
+    std::unique_ptr<Vscl_core> top;
+    Clock clocks[5];
+    Clock& src_clock(int c) { return clocks[c]; }
+    Clock& eng() { return clocks[2]; }
+    Clock& pix() { return clocks[3]; }
+    Clock& reg() { return clocks[4]; }
+    Source sources[2];
+    SpiMaster spi;
+    PortMonitor monitors[8];
+    ps_t now = 0;
+    int64_t pix_cycle = 0;
+
+    // scheduled source clock events
+    struct Timed {
+        ps_t at;
+        std::function<void()> action;
+    };
+    std::vector<Timed> timed;
+    std::vector<std::pair<ps_t, ps_t>> stalls[2];
+
+    // scenario steps
+    struct Step {
+        std::string name;
+        std::function<bool()> poll;
+        double timeout_frames;
+    };
+    std::vector<Step> steps;
+    size_t step_index = 0;
+    ps_t step_begin = 0;
+    bool step_started = false;
+    bool stop = false;
+    bool aborted = false;
+    std::map<std::string, uint32_t> readings;
+
+    void load() {
+        std::ifstream in(options.manifest);
+        if (!in) throw std::runtime_error("cannot read " + options.manifest);
+        std::string line;
+        int channel = -1;
+        RegisterSet* current = nullptr;
+        while (std::getline(in, line)) {
+            std::istringstream fields(line);
+            std::string key;
+            fields >> key;
+            if (key == "timing") {
+                fields >> timing.width >> timing.height >> timing.line_total >> timing.frame_lines >>
+                    timing.first_active;
+            } else if (key == "frames") {
+                fields >> expect_frames;
+            } else if (key == "expect") {
+                fields >> expect_dir;
+            } else if (key == "channel") {
+                fields >> channel;
+            } else if (key == "stream") {
+                int n;
+                std::string path;
+                fields >> n >> path;
+                channels[channel].streams.push_back(path);
+            } else if (key == "reset" || key == "set") {
+                if (key == "reset") {
+                    current = &channels[0].reset;
+                } else {
+                    int k;
+                    channels[channel].sets.emplace_back();
+                    current = &channels[channel].sets.back();
+                    fields >> k >> current->path;
+                    current->writes = read_register_file(current->path);
+                }
+                fields >> current->src_width >> current->src_height >> current->delay >> current->period;
+            } else if (key == "rendition") {
+                int r;
+                Geometry g;
+                fields >> r >> g.width >> g.height >> g.line_len >> g.h_start;
+                current->geometry[r] = g;
+            }
+        }
+        channels[1].reset = channels[0].reset;
+        for (int c = 0; c < 2; c++) {
+            if (channels[c].sets.empty() || channels[c].streams.empty())
+                throw std::runtime_error(format("manifest has no sets or streams for channel %d", c));
+            for (const std::string& path : channels[c].streams) {
+                if (stream_data.count(path)) continue;
+                std::ifstream data(path, std::ios::binary);
+                if (!data) throw std::runtime_error("cannot read " + path);
+                std::vector<uint16_t> words(timing.frame_words());
+                data.read((char*)words.data(), words.size() * 2);
+                if (data.gcount() != (std::streamsize)(words.size() * 2))
+                    throw std::runtime_error("short stream " + path);
+                stream_data[path] = std::move(words);
+            }
+        }
+    }
+
+    const std::vector<uint16_t>* expected(int c, int k, int r, int64_t n) {
+        std::string name = format("%s/ch%d_set%d_r%d_f%ld.hex", expect_dir.c_str(), c, k, r, (long)n);
+        auto hit = expect_cache.find(name);
+        if (hit != expect_cache.end()) return &hit->second;
+        std::ifstream in(name);
+        if (!in) return nullptr;
+        std::vector<uint16_t> words;
+        std::string line;
+        while (std::getline(in, line)) words.push_back((uint16_t)std::stoul(line, nullptr, 16));
+        return &(expect_cache[name] = std::move(words));
+    }
+
+    // ------------------------------------------------------------------
+    // set-up
+
+    void build(int argc, char** argv) {
+        context = std::make_unique<VerilatedContext>();
+        context->commandArgs(argc, argv);
+#if VM_TRACE
+        context->traceEverOn(true);
+#endif
+        top = std::make_unique<Vscl_core>(context.get());
+
+        src_clock(0).setup("src0", 148500000, options.ppm_src[0]);
+        src_clock(1).setup("src1", 148500000, options.ppm_src[1]);
+        eng().setup("eng", 90000000, options.ppm_osc);
+        pix().setup("pix", 74250000, options.ppm_osc);
+        reg().setup("reg", 27000000, options.ppm_osc);
+
+        // The clocks start with unrelated phases.
+        const ps_t phase[5] = {1100, 3700, 2300, 500, 7900};
+        for (int i = 0; i < 5; i++) clocks[i].base = phase[i];
+
+        spi.checks = &checks;
+        spi.gap = 160000;
+
+        for (int c = 0; c < 2; c++) {
+            Source& s = sources[c];
+            s.channel = c;
+            s.timing = timing;
+            for (const std::string& path : channels[c].streams) s.frames.push_back(&stream_data[path]);
+        }
+        // sources start part-way into frame 0
+        sources[0].start(60LL * timing.line_total + 17);
+        sources[1].start(97LL * timing.line_total + 251);
+
+        for (int p = 0; p < 8; p++) {
+            Channel& ch = channels[p / 4];
+            PortMonitor& m = monitors[p];
+            m.port = p;
+            m.checks = &checks;
+            m.allowed.push_back(ch.reset.geometry[p % 4]);
+            for (const RegisterSet& set : ch.sets) {
+                bool known = false;
+                for (const Geometry& g : m.allowed) known |= g == set.geometry[p % 4];
+                if (!known) m.allowed.push_back(set.geometry[p % 4]);
+            }
+            m.cut_allowed = [this, p](ps_t t0, ps_t t1) { return in_cut_window(p / 4, t0, t1); };
+            m.finished = [this](PortFrame& frame) { frame_done(frame); };
+        }
+
+        // a port that never shows a frame must still fail
+        for (int p = 0; p < 8; p++) {
+            checks.group(monitors[p].group());
+            checks.group(format("port %d compare", p));
+        }
+
+        top->rst_src0 = top->rst_src1 = top->rst_eng = top->rst_pix = top->rst_reg = 1;
+        top->spi_cs_n = 1;
+        top->spi_sclk = 0;
+        top->spi_mosi = 0;
+        top->src0_data = sources[0].word;
+        top->src1_data = sources[1].word;
+        top->clk_src0 = top->clk_src1 = top->clk_eng = top->clk_pix = top->clk_reg = 0;
+        top->eval();
+    }
+
+    bool in_cut_window(int c, ps_t t0, ps_t t1) const {
+        for (const auto& window : channels[c].cut_windows)
+            if (t1 >= window.first && t0 <= window.second) return true;
+        return false;
+    }
+
+    double source_line_ps(int c) { return src_clock(c).period_ps() * timing.line_total; }
+    double frame_ps() { return src_clock(0).period_ps() * timing.frame_words(); }
+
+    // ------------------------------------------------------------------
+    // frame checks
+
+    int64_t associate(int c, ps_t start, int delay) {
+        double limit = start - delay * source_line_ps(c);
+        int64_t best = -1;
+        for (const auto& entry : sources[c].first_active)
+            if (entry.second <= limit) best = entry.first;
+        return best;
+    }
+
+    bool loss_cut(int c, const PortFrame& frame) {
+        for (ps_t t : channels[c].losses)
+            if (t >= frame.start_time - (ps_t)frame_ps() && t <= now) return true;
+        return false;
+    }
+
+    void frame_done(PortFrame& frame) {
+        int c = frame.port / 4;
+        int r = frame.port % 4;
+        Channel& ch = channels[c];
+        std::string compare = format("port %d compare", frame.port);
+        if (!frame.complete || !frame.real) return;
+
+        int delay = ch.sets[0].delay;
+        frame.source_frame = associate(c, frame.start_time, delay);
+        if (frame.source_frame < 0) {
+            checks.fail(compare, format("real frame at %.3f us has no source frame", frame.start_time * 1e-6));
+            return;
+        }
+        if (frame.source_frame >= expect_frames) {
+            checks.fail(compare, format("source frame %ld is beyond the expected frames", (long)frame.source_frame));
+            return;
+        }
+
+        // black lines in a real frame are late bands, except after a loss
+        int black_lines = 0;
+        for (char b : frame.black) black_lines += b;
+        bool tail_ok = black_lines == frame.black_after_real && loss_cut(c, frame);
+        if (black_lines && !tail_ok) {
+            checks.fail(format("ch%d late bands", c),
+                        format("port %d frame %ld: %d black lines in a real frame", frame.port,
+                               (long)frame.source_frame, black_lines));
+        } else {
+            checks.pass(format("ch%d late bands", c));
+        }
+
+        // try the set in force, then the pending one
+        std::vector<int> candidates;
+        if (ch.port_set[r] >= 0) candidates.push_back(ch.port_set[r]);
+        if (ch.pending > ch.port_set[r]) candidates.push_back(ch.pending);
+        if (candidates.empty()) {
+            checks.fail(compare, format("real frame at %.3f us before any commit", frame.start_time * 1e-6));
+            return;
+        }
+        std::string first_error;
+        for (int k : candidates) {
+            const Geometry& g = ch.sets[k].geometry[r];
+            if (!(g == frame.geometry)) {
+                if (first_error.empty())
+                    first_error = format("geometry %dx%d does not match set %d", frame.geometry.width,
+                                         frame.geometry.height, k);
+                continue;
+            }
+            const std::vector<uint16_t>* want = expected(c, k, r, frame.source_frame);
+            if (!want) {
+                checks.fail(compare, format("missing expect ch%d_set%d_r%d_f%ld", c, k, r, (long)frame.source_frame));
+                return;
+            }
+            if (want->size() != (size_t)g.width * g.height) {
+                checks.fail(compare, format("expect ch%d_set%d_r%d_f%ld has %zu words", c, k, r,
+                                            (long)frame.source_frame, want->size()));
+                return;
+            }
+            long mismatches = 0;
+            std::string first;
+            for (int line = 0; line < frame.lines; line++) {
+                if (frame.black[line]) continue;
+                for (int x = 0; x < g.width; x++) {
+                    size_t at = (size_t)line * g.width + x;
+                    if (frame.data[at] != (*want)[at]) {
+                        if (!mismatches)
+                            first = format("line %d column %d: 0x%04x, expected 0x%04x", line, x, frame.data[at],
+                                           (*want)[at]);
+                        mismatches++;
+                    }
+                }
+            }
+            if (mismatches == 0) {
+                frame.set = k;
+                frame.matched = true;
+
+                // a set that leaves this rendition alone cannot be seen switching
+                if (ch.pending > k) {
+                    const std::vector<uint16_t>* next = expected(c, ch.pending, r, frame.source_frame);
+                    if (next && *next == *want && ch.sets[ch.pending].geometry[r] == g) frame.alias = ch.pending;
+                }
+                if (k != ch.port_set[r]) {
+                    ch.switch_frame[k][r] = frame.source_frame;
+                    ch.port_set[r] = k;
+                }
+                checks.pass(compare);
+                return;
+            }
+            if (first_error.empty())
+                first_error = format("set %d: %ld samples differ, first at %s", k, mismatches, first.c_str());
+        }
+        dump(frame, candidates.back());
+        checks.fail(compare, format("frame at %.3f us, source frame %ld: %s", frame.start_time * 1e-6,
+                                    (long)frame.source_frame, first_error.c_str()));
+    }
+
+    int dumps = 0;
+
+    // A failing frame goes to a hex file next to the log, for a look with the model
+    void dump(const PortFrame& frame, int k) {
+        if (options.dump_dir.empty() || dumps >= 16) return;
+        dumps++;
+        std::string name = format("%s/port%d_set%d_f%ld.hex", options.dump_dir.c_str(), frame.port, k,
+                                  (long)frame.source_frame);
+        FILE* out = fopen(name.c_str(), "w");
+        if (!out) return;
+        for (uint16_t word : frame.data) fprintf(out, "%04x\n", word);
+        fclose(out);
+    }
+
+    // ------------------------------------------------------------------
+    // simulation loop
+
+    void pre_edge(int i, bool rising) {
+        if (i < 2) {
+            Source& s = sources[i];
+            if (rising) s.rise(now);
+            else s.fall();
+        }
+    }
+
+    void apply_inputs() {
+        top->src0_data = sources[0].word;
+        top->src1_data = sources[1].word;
+        top->spi_sclk = spi.sclk;
+        top->spi_cs_n = spi.cs_n;
+        top->spi_mosi = spi.mosi;
+    }
+
+    void release_resets(int i) {
+        // each domain leaves reset on its own clock after a few cycles
+        static const int hold[5] = {12, 12, 10, 8, 6};
+        if (clocks[i].rises != hold[i]) return;
+        switch (i) {
+        case 0: top->rst_src0 = 0; break;
+        case 1: top->rst_src1 = 0; break;
+        case 2: top->rst_eng = 0; break;
+        case 3: top->rst_pix = 0; break;
+        case 4: top->rst_reg = 0; break;
+        }
+    }
+
+    struct BusyReading {
+        ps_t at;
+        uint32_t busy, cycles;
+    };
+    std::vector<BusyReading> busy_log[2];
+
+    bool model_level[5] = {false, false, false, false, false};
+
+#if VM_TRACE
+    std::unique_ptr<VerilatedFstC> tracer;
+    void trace_dump() {
+        if (options.trace.empty()) return;
+        if (!tracer && now >= options.trace_from_ms * 1e9) {
+            tracer = std::make_unique<VerilatedFstC>();
+            top->trace(tracer.get(), 99);
+            tracer->open(options.trace.c_str());
+        }
+        if (tracer && now <= options.trace_to_ms * 1e9) tracer->dump((uint64_t)now);
+    }
+#else
+    void trace_dump() {
+        if (!options.trace.empty()) throw std::runtime_error("built without --trace-fst");
+    }
+#endif
+
+    void set_clock(int i, bool level) {
+        model_level[i] = level;
+        switch (i) {
+        case 0: top->clk_src0 = level; break;
+        case 1: top->clk_src1 = level; break;
+        case 2: top->clk_eng = level; break;
+        case 3: top->clk_pix = level; break;
+        case 4: top->clk_reg = level; break;
+        }
+    }
+
+    void sample_ports() {
+        pix_cycle++;
+
+        // Outputs are registered behind a reset synchronizer, so they settle a
+        // few clocks into the hard reset.
+        if (pix_cycle <= 4) return;
+        if (options.frame_reads && (top->port_fs & 1) && spi.idle())
+            for (int c = 0; c < 2; c++)
+                queue_read(channel_base(c) + 0x85, 2, [this, c](const std::vector<uint32_t>& words) {
+                    busy_log[c].push_back({now, words[0], words[1]});
+                });
+        for (int p = 0; p < 8; p++) {
+            uint32_t word = top->port_data[p / 2];
+            uint16_t data = (uint16_t)(word >> (16 * (p % 2)));
+            monitors[p].sample(pix_cycle, now, (top->port_lv >> p) & 1, (top->port_fs >> p) & 1, data);
+        }
+    }
+
+    void run() {
+        while (!stop) {
+            ps_t t = NEVER;
+            for (Clock& clock : clocks) t = std::min(t, clock.next());
+            t = std::min(t, spi.next());
+            for (const Timed& event : timed) t = std::min(t, event.at);
+            if (t == NEVER) throw std::runtime_error("no clock left");
+            now = t;
+
+            for (size_t e = 0; e < timed.size();) {
+                if (timed[e].at == now) {
+                    auto action = timed[e].action;
+                    timed.erase(timed.begin() + e);
+                    action();
+                } else {
+                    e++;
+                }
+            }
+            if (spi.next() == now) spi.step(now, top->spi_miso, top->spi_miso_oe);
+
+            // A falling edge is only evaluated together with the next rising
+            // edge of any clock, which halves the evaluations. A clock that
+            // rises again before that gets its fall evaluated first.
+            bool rose[5] = {false, false, false, false, false};
+            bool any_rise = false, refall = false;
+            for (int i = 0; i < 5; i++) {
+                Clock& clock = clocks[i];
+                if (clock.next() != now) continue;
+                clock.level = !clock.level;
+                clock.edge++;
+                pre_edge(i, clock.level);
+                if (clock.level) {
+                    clock.rises++;
+                    rose[i] = any_rise = true;
+                    refall |= model_level[i];
+                } else {
+                    release_resets(i);
+                    if (clock.stop_requested) clock.running = false;
+                }
+            }
+            if (!any_rise) continue;
+            apply_inputs();
+            if (refall) {
+                for (int i = 0; i < 5; i++) set_clock(i, rose[i] ? false : clocks[i].level);
+                top->eval();
+            }
+            for (int i = 0; i < 5; i++) set_clock(i, clocks[i].level);
+            top->eval();
+            trace_dump();
+
+            if (rose[3]) {
+                sample_ports();
+                direct();
+                if (options.stop_ms > 0 && now >= (ps_t)(options.stop_ms * 1e9)) {
+                    checks.fail("scenario", format("stopped at %.3f ms by --stop-ms", now * 1e-9));
+                    stop = true;
+                }
+            }
+        }
+        for (PortMonitor& m : monitors) m.finish_run(now);
+    }
+
+    // ------------------------------------------------------------------
+    // scenario steps
+
+    void direct() {
+        if (step_index >= steps.size()) {
+            stop = true;
+            return;
+        }
+        Step& step = steps[step_index];
+        if (!step_started) {
+            step_started = true;
+            step_begin = now;
+            if (options.verbose) fprintf(stderr, "%10.3f us  %s\n", now * 1e-6, step.name.c_str());
+        }
+        if (step.poll()) {
+            step_index++;
+            step_started = false;
+            return;
+        }
+        if (now - step_begin > step.timeout_frames * frame_ps()) {
+            checks.fail("scenario", format("time-out in step '%s' after %.1f frames", step.name.c_str(),
+                                           step.timeout_frames));
+            abort();
+            return;
+        }
+        for (int c = 0; c < 2; c++) {
+            if (sources[c].beyond >= 0 && !aborted) {
+                checks.fail("scenario", format("source %d reached frame %ld, beyond the expected frames", c,
+                                               (long)sources[c].beyond));
+                abort();
+                return;
+            }
+        }
+    }
+
+    // After a failed step the status is still read, to show what the core thinks.
+    void abort() {
+        if (aborted) {
+            stop = true;
+            return;
+        }
+        aborted = true;
+        steps.erase(steps.begin() + step_index, steps.end());
+        step_started = false;
+        read_status("final");
+    }
+
+    void add(const std::string& name, std::function<bool()> poll, double timeout_frames = 1e9) {
+        steps.push_back({name, poll, timeout_frames});
+    }
+    void action(const std::string& name, std::function<void()> fn) {
+        add(name, [fn]() {
+            fn();
+            return true;
+        });
+    }
+
+    void queue_write(uint16_t address, std::vector<uint32_t> data, std::function<void()> done = nullptr) {
+        SpiTransfer transfer;
+        transfer.address = address;
+        transfer.data = data;
+        if (done) transfer.done = [done](const std::vector<uint32_t>&) { done(); };
+        spi.push(transfer, now);
+    }
+    void queue_read(uint16_t address, int words, std::function<void(const std::vector<uint32_t>&)> done) {
+        SpiTransfer transfer;
+        transfer.read = true;
+        transfer.address = address;
+        transfer.words = words;
+        transfer.done = done;
+        spi.push(transfer, now);
+    }
+
+    void wait_spi(const std::string& name) {
+        add(name, [this]() { return spi.idle(); }, 200);
+    }
+
+    // Replay one register file. The COMMIT write marks the set pending.
+    void program(int c, int k) {
+        action(format("replay %s", channels[c].sets[k].path.c_str()), [this, c, k]() {
+            for (SpiTransfer transfer : bursts(channels[c].sets[k].writes)) {
+                if (transfer.address == COMMIT) {
+                    transfer.done = [this, k, value = transfer.data[0]](const std::vector<uint32_t>&) {
+                        for (int ch = 0; ch < 2; ch++)
+                            if ((value >> ch) & 1 && k < (int)channels[ch].sets.size() &&
+                                channels[ch].pending < k) {
+                                channels[ch].pending = k;
+                                channels[ch].commit_time[k] = now;
+                            }
+                    };
+                }
+                spi.push(transfer, now);
+            }
+        });
+    }
+
+    bool all_on_set(int c, int k, int count, ps_t since) {
+        for (int p = 4 * c; p < 4 * c + 4; p++) {
+            int matched = 0;
+            for (const PortFrame& frame : monitors[p].frames)
+                if (frame.matched && (frame.set == k || frame.alias == k) && frame.start_time >= since) matched++;
+            if (matched < count) return false;
+        }
+        return true;
+    }
+
+    void wait_locked(int c, int k, int count, double timeout_frames, const std::string& what) {
+        auto since = std::make_shared<ps_t>(0);
+        add(format("%s: channel %d shows %d frames of set %d on every port", what.c_str(), c, count, k),
+            [this, c, k, count, since]() {
+                if (*since == 0) *since = now;
+                return all_on_set(c, k, count, *since);
+            },
+            timeout_frames);
+    }
+
+    void wait_frames(double frames) {
+        auto until = std::make_shared<ps_t>(-1);
+        add(format("wait %.1f frames", frames), [this, frames, until]() {
+            if (*until < 0) *until = now + (ps_t)(frames * frame_ps());
+            return now >= *until;
+        });
+    }
+
+    // mid-traffic: source c between lines 50 and 55 of a frame
+    void wait_mid_frame(int c) {
+        add(format("source %d mid-frame", c), [this, c]() {
+            int64_t offset = sources[c].position % timing.frame_words();
+            return offset >= 50LL * timing.line_total && offset < 55LL * timing.line_total;
+        }, 3);
+    }
+
+    // just after a kept start of channel c (port 1 frame sync)
+    void wait_kept_start(int c) {
+        add(format("kept start on channel %d", c), [this, c]() { return (top->port_fs >> (4 * c + 1)) & 1; }, 4);
+    }
+
+    void soft_reset(int c, uint32_t bits, const std::string& name, double hold_us) {
+        action(format("CONTROL 0x%x (%s)", bits, name.c_str()), [this, c, bits]() {
+            // the reset can bite before chip select rises, so the window opens now
+            channels[c].cut_windows.push_back({now, NEVER});
+            queue_write(CONTROL, {bits}, [this, c]() {
+                Channel& ch = channels[c];
+                ch.disturb.push_back(now);
+                ch.status_exempt = true;
+                ch.errors_exact = false;
+            });
+        });
+        wait_spi("CONTROL written");
+        wait_frames(hold_us * 1e6 / frame_ps());
+        action("CONTROL released, first access", [this, c, name]() {
+            queue_write(CONTROL, {0}, [this, c]() {
+                auto& window = channels[c].cut_windows.back();
+                window.second = now + 2000000;
+            });
+            queue_read(0x0000, 1, [this, name](const std::vector<uint32_t>& words) {
+                checks.check("reset access", words[0] == ID_VALUE,
+                             format("ID read right after the %s reset gave 0x%08x", name.c_str(), words[0]));
+            });
+            queue_read(channel_base(0) + 0x01, 1, [this, name](const std::vector<uint32_t>& words) {
+                checks.check("reset access", words[0] == (uint32_t)channels[0].sets[0].delay,
+                             format("START_DELAY read right after the %s reset gave 0x%08x", name.c_str(),
+                                    words[0]));
+            });
+        });
+        wait_spi("first access done");
+    }
+
+    void read_status(const std::string& tag) {
+        action("read status " + tag, [this, tag]() {
+            queue_read(STATUS, 3, [this, tag](const std::vector<uint32_t>& words) {
+                readings[tag + " STATUS"] = words[0];
+                readings[tag + " IRQ_STATUS"] = words[1];
+            });
+            for (int c = 0; c < 2; c++)
+                queue_read(channel_base(c) + 0x80, 9, [this, c, tag](const std::vector<uint32_t>& words) {
+                    static const char* names[9] = {"LATE0", "LATE1", "LATE2", "LATE3", "OVERRUNS",
+                                                   "BUSY", "FRAME_CYCLES", "TIMING_ERRORS", "FRAMES"};
+                    for (int i = 0; i < 9; i++) readings[format("%s ch%d %s", tag.c_str(), c, names[i])] = words[i];
+                });
+        });
+        wait_spi("status read");
+    }
+
+    void check_busy() {
+        if (!options.frame_reads) return;
+        for (int c = 0; c < 2; c++) {
+            std::string group = format("ch%d engine busy", c);
+            uint32_t last_cycles = 0, last_busy = 0;
+            for (const BusyReading& r : busy_log[c]) {
+                if (r.cycles == last_cycles && r.busy == last_busy) continue;
+                last_cycles = r.cycles;
+                last_busy = r.busy;
+                if (!r.cycles) continue;
+                double fraction = (double)r.busy / r.cycles;
+                checks.info(group, format("%.3f ms: BUSY %u FRAME_CYCLES %u, %.1f%%", r.at * 1e-9, r.busy, r.cycles,
+                                          100 * fraction));
+                checks.check(group, fraction <= 0.85, format("busy %.1f%% at %.3f ms", 100 * fraction, r.at * 1e-9));
+            }
+        }
+    }
+
+    void check_final_status() {
+        std::string group = "status registers";
+        if (!readings.count("final STATUS")) {
+            checks.fail(group, "status was never read");
+            return;
+        }
+        uint32_t status = readings["final STATUS"];
+        checks.info(group, format("STATUS 0x%04x IRQ_STATUS 0x%04x", status, readings["final IRQ_STATUS"]));
+        for (int c = 0; c < 2; c++) {
+            Channel& ch = channels[c];
+            auto value = [&](const char* name) { return readings[format("final ch%d %s", c, name)]; };
+            checks.info(group, format("ch%d LATE %u %u %u %u OVERRUNS %u BUSY %u FRAME_CYCLES %u TIMING_ERRORS %u "
+                                      "FRAMES %u",
+                                      c, value("LATE0"), value("LATE1"), value("LATE2"), value("LATE3"),
+                                      value("OVERRUNS"), value("BUSY"), value("FRAME_CYCLES"),
+                                      value("TIMING_ERRORS"), value("FRAMES")));
+            checks.check(group, (status >> (8 * c)) & 1, format("channel %d not locked at the end", c));
+            checks.check(group, value("OVERRUNS") == 0, format("ch%d OVERRUNS %u", c, value("OVERRUNS")));
+            if (!ch.status_exempt)
+                for (int r = 0; r < 4; r++) {
+                    uint32_t late = value(format("LATE%d", r).c_str());
+                    checks.check(group, late == 0, format("ch%d LATE%d %u", c, r, late));
+                }
+            std::string locked_errors = format("locked ch%d TIMING_ERRORS", c);
+            if (ch.errors_exact && !readings.count(locked_errors)) {
+                checks.fail(group, format("ch%d TIMING_ERRORS was not read after lock", c));
+            } else if (ch.errors_exact) {
+                uint32_t errors = value("TIMING_ERRORS") - readings[locked_errors];
+                checks.check(group, errors == (uint32_t)ch.errors_injected,
+                             format("ch%d TIMING_ERRORS rose by %u after lock, %d injected", c, errors,
+                                    ch.errors_injected));
+            }
+            uint32_t cycles = value("FRAME_CYCLES");
+            if (cycles)
+                checks.info(group, format("ch%d engine busy %.1f%% of the last frame", c,
+                                          100.0 * value("BUSY") / cycles));
+        }
+    }
+
+    // ------------------------------------------------------------------
+    // checks over the whole run
+
+    // frames of a port within one undisturbed stretch of its channel
+    int epoch(int c, ps_t t) const {
+        int count = 0;
+        for (ps_t d : channels[c].disturb) count += d <= t;
+        return count;
+    }
+
+    void check_run() {
+        double pix_ps = pix().period_ps();
+        for (int c = 0; c < 2; c++) {
+            Channel& ch = channels[c];
+            std::string lat_group = format("ch%d latency", c);
+            std::string align_group = format("ch%d alignment", c);
+            std::string black_group = format("ch%d black frames", c);
+            std::string cadence_group = format("ch%d frame cadence", c);
+            double d_ps = ch.sets[0].delay * source_line_ps(c);
+
+            // latency from the first active line to the port frame start
+            double low = 1e30, high = -1e30;
+            for (int p = 4 * c; p < 4 * c + 4; p++) {
+                for (const PortFrame& frame : monitors[p].frames) {
+                    if (!frame.matched) continue;
+                    ps_t fa = sources[c].first_active[frame.source_frame];
+                    bool stalled = false;
+                    for (const auto& s : stalls[c]) stalled |= s.second >= fa && s.first <= frame.start_time;
+                    if (stalled) continue;
+                    double extra = (frame.start_time - fa - d_ps) / pix_ps;
+                    low = std::min(low, extra);
+                    high = std::max(high, extra);
+                    double lines = (frame.start_time - fa) / source_line_ps(c);
+                    checks.check(lat_group, extra >= 0 && extra <= SYNC_CLOCKS && lines <= 48,
+                                 format("port %d frame %ld starts D + %.2f pixel clocks (%.2f source lines) "
+                                        "after its first active line",
+                                        p, (long)frame.source_frame, extra, lines));
+                }
+            }
+            if (high >= low) {
+                checks.info(lat_group, format("start at D + %.2f to D + %.2f pixel clocks", low, high));
+                checks.check(lat_group, high - low <= 1.0 + 1e-6,
+                             format("latency varies by %.2f pixel clocks", high - low));
+            }
+
+            // start alignment and cadence of real frames
+            std::map<int64_t, int> starts;
+            for (int p = 4 * c; p < 4 * c + 4; p++)
+                for (const PortFrame& frame : monitors[p].frames)
+                    if (frame.complete && frame.real && frame.source_frame >= 0)
+                        starts[frame.start_cycle] |= 1 << (p % 4);
+            for (const auto& entry : starts) {
+                int mask = entry.second;
+                bool ok = mask == 0x1 || mask == 0xF;
+                checks.check(align_group, ok, format("ports 0x%x of channel %d start alone at cycle %ld", mask, c,
+                                                     (long)entry.first));
+            }
+            for (int p = 4 * c; p < 4 * c + 4; p++) {
+                const PortFrame* last = nullptr;
+                for (const PortFrame& frame : monitors[p].frames) {
+                    if (!frame.complete || !frame.real || frame.source_frame < 0) continue;
+                    if (last && epoch(c, last->start_time) == epoch(c, frame.start_time)) {
+                        int64_t step = frame.source_frame - last->source_frame;
+                        int64_t want = p % 4 == 0 ? 1 : 2;
+                        checks.check(cadence_group, step == want,
+                                     format("port %d: source frame %ld follows %ld", p, (long)frame.source_frame,
+                                            (long)last->source_frame));
+                    }
+                    last = &frame;
+                }
+            }
+
+            // black frames only before the first lock and from a disturbance to the re-lock
+            std::vector<ps_t> real_starts;
+            for (const auto& entry : starts) {
+                for (const PortFrame& frame : monitors[4 * c].frames)
+                    if (frame.start_cycle == entry.first) real_starts.push_back(frame.start_time);
+            }
+            std::sort(real_starts.begin(), real_starts.end());
+            for (int p = 4 * c; p < 4 * c + 4; p++) {
+                for (const PortFrame& frame : monitors[p].frames) {
+                    if (!frame.complete || frame.real) continue;
+                    bool legal = real_starts.empty() || frame.start_time < real_starts.front();
+                    for (ps_t d : ch.disturb) {
+                        ps_t relock = NEVER;
+                        for (ps_t s : real_starts)
+                            if (s > d) { relock = s; break; }
+                        legal |= frame.start_time >= d && frame.start_time < relock;
+                    }
+                    checks.check(black_group, legal,
+                                 format("port %d black frame at %.3f us while locked", p, frame.start_time * 1e-6));
+                }
+            }
+            checks.pass(black_group);
+
+            // black frames after a loss
+            for (ps_t loss : ch.losses) {
+                std::string group = format("ch%d loss", c);
+                for (int p = 4 * c; p < 4 * c + 4; p++) {
+                    ps_t last_real = -1, first_black = -1;
+                    for (const PortFrame& frame : monitors[p].frames) {
+                        if (frame.real && frame.start_time <= loss) last_real = frame.start_time;
+                        if (!frame.real && frame.complete && last_real >= 0 && frame.start_time > loss &&
+                            first_black < 0)
+                            first_black = frame.start_time;
+                    }
+                    if (last_real < 0 || first_black < 0) {
+                        checks.fail(group, format("port %d: no real frame before or no black frame after the loss", p));
+                        continue;
+                    }
+                    double clocks = (first_black - last_real) / pix_ps;
+                    double limit = (p % 4 == 0 ? 1 : 2) * (double)ch.sets[0].period +
+                                   ch.sets[0].geometry[0].line_len + 4;
+                    checks.info(group, format("port %d first black frame %.1f pixel clocks after the last real one",
+                                              p, clocks));
+                    checks.check(group, clocks <= limit,
+                                 format("port %d first black frame %.1f clocks after the last real start, limit %.0f",
+                                        p, clocks, limit));
+                }
+            }
+
+            // every commit switches the four ports on one frame
+            for (const auto& entry : ch.switch_frame) {
+                std::string group = format("ch%d commit", c);
+                int k = entry.first;
+                if (k == 0) continue;
+                const auto& ports = entry.second;
+                std::set<int64_t> frames;
+                for (int r = 0; r < 4; r++) {
+                    auto hit = ports.find(r);
+                    if (hit != ports.end()) {
+                        frames.insert(hit->second);
+                        checks.pass(group);
+                        continue;
+                    }
+                    bool unchanged = false;
+                    for (const PortFrame& frame : monitors[4 * c + r].frames) unchanged |= frame.alias == k;
+                    if (unchanged)
+                        checks.info(group, format("set %d leaves rendition %d unchanged", k, r));
+                    else
+                        checks.fail(group, format("port %d never switched to set %d", 4 * c + r, k));
+                }
+                checks.check(group, frames.size() == 1, format("set %d taken on different frames", k));
+                if (!frames.empty())
+                    checks.info(group, format("set %d taken from source frame %ld", k, (long)*frames.begin()));
+            }
+            for (int k = 1; k < (int)ch.sets.size(); k++)
+                if (ch.commit_time.count(k) && !ch.switch_frame.count(k))
+                    checks.fail(format("ch%d commit", c), format("set %d was committed but never seen", k));
+        }
+    }
+};
+
+// ----------------------------------------------------------------------
+// scenarios
+
+// The first black frames run on the reset geometry, which is a full-size frame.
+static void startup(Bench& b, int kept) {
+    b.wait_frames(b.options.program_delay_us * 1e6 / b.frame_ps());
+    b.action("ID read", [&b]() {
+        b.queue_read(0x0000, 1, [&b](const std::vector<uint32_t>& words) {
+            b.checks.check("spi framing", words[0] == ID_VALUE, format("ID reads 0x%08x", words[0]));
+        });
+    });
+    b.program(0, 0);
+    b.program(1, 0);
+    b.wait_spi("register files written");
+    double reset_frame = b.channels[0].reset.period * b.pix().period_ps() / b.frame_ps();
+    b.wait_locked(0, 0, kept, 20 + 1.2 * reset_frame, "start-up");
+    b.wait_locked(1, 0, kept, 20 + 1.2 * reset_frame, "start-up");
+
+    // Lines of the wrong length count until the first commit sets the source
+    // size, so injected errors are counted from here.
+    b.read_status("locked");
+}
+
+static void finish(Bench& b) {
+    b.wait_frames(0.5);
+    b.read_status("final");
+}
+
+static void scenario_commit(Bench& b) {
+    startup(b, 3);
+    Channel& ch = b.channels[0];
+    for (int k = 1; k < (int)ch.sets.size(); k++) {
+        b.wait_kept_start(0);
+        b.program(0, k);
+        b.action("second commit and a write while pending", [&b, k]() {
+            uint32_t delay = b.channels[0].sets[k].delay;
+            b.queue_write(COMMIT, {1});
+            b.queue_write(channel_base(0) + 0x01, {delay + 1});
+            b.queue_read(IRQ_STATUS, 1, [&b](const std::vector<uint32_t>& words) {
+                b.checks.check("ch0 commit", (words[0] & 0x60) == 0x60,
+                               format("IRQ_STATUS 0x%04x while pending, want commit ignored and write dropped",
+                                      words[0]));
+            });
+            b.queue_read(STATUS, 1, [&b](const std::vector<uint32_t>& words) {
+                b.checks.check("ch0 commit", (words[0] >> 4) & 1,
+                               format("STATUS 0x%04x, commit not pending", words[0]));
+            });
+            b.queue_read(channel_base(0) + 0x01, 1, [&b, delay](const std::vector<uint32_t>& words) {
+                b.checks.check("ch0 commit", words[0] == delay,
+                               format("START_DELAY reads %u after a dropped write, want %u", words[0], delay));
+            });
+            b.queue_write(IRQ_STATUS, {0x60});
+        });
+        b.wait_spi("pending checks");
+        b.wait_locked(0, k, 2, 6, format("commit of set %d", k));
+        b.action("commit done flag", [&b]() {
+            b.queue_read(IRQ_STATUS, 1, [&b](const std::vector<uint32_t>& words) {
+                b.checks.check("ch0 commit", (words[0] & 0xE0) == 0x80,
+                               format("IRQ_STATUS 0x%04x after the commit, want only commit done of ch0 in "
+                                      "bits 7:5", words[0]));
+            });
+            b.queue_write(IRQ_STATUS, {0xFF});
+        });
+        b.wait_spi("commit done flag read");
+    }
+    finish(b);
+}
+
+static void scenario_loss(Bench& b) {
+    startup(b, 3);
+    b.wait_mid_frame(1);
+    b.action("stop source 1 clock", [&b]() {
+        Channel& ch = b.channels[1];
+        ch.disturb.push_back(b.now);
+        ch.losses.push_back(b.now);
+        ch.status_exempt = true;
+        ch.errors_exact = false;
+        Clock& clock = b.src_clock(1);
+        clock.stop_requested = true;
+        ps_t gone = (ps_t)(1.5 * b.frame_ps());
+        ps_t back = b.now + gone;
+        b.stalls[1].push_back({b.now, back});
+        b.timed.push_back({back, [&b, gone]() {
+            Clock& clock = b.src_clock(1);
+            // the receiver kept sending while its clock was away from us
+            b.sources[1].position += (int64_t)(gone / clock.period_ps());
+            b.sources[1].word = b.sources[1].fetch(b.sources[1].position);
+            clock.resume(b.now);
+        }});
+    });
+    b.wait_frames(1.6);
+    b.wait_locked(1, 0, 3, 12, "re-lock after loss");
+    finish(b);
+}
+
+static void scenario_reset(Bench& b) {
+    startup(b, 3);
+    const struct {
+        uint32_t bits;
+        const char* name;
+    } resets[] = {{0x01, "source 0"}, {0x04, "engine channel 0"}, {0x10, "pixel channel 0"}};
+    for (const auto& reset : resets) {
+        b.wait_mid_frame(0);
+        b.soft_reset(0, reset.bits, reset.name, 20);
+        b.wait_locked(0, 0, 2, 12, format("re-lock after the %s reset", reset.name));
+    }
+
+    // register soft reset with a commit pending
+    b.wait_kept_start(0);
+    b.program(0, 1);
+    b.action("register soft reset", [&b]() {
+        b.queue_write(CONTROL, {0x100});
+        b.queue_read(0x0000, 1, [&b](const std::vector<uint32_t>& words) {
+            b.checks.check("reset access", words[0] == ID_VALUE,
+                           format("ID read right after the register reset gave 0x%08x", words[0]));
+        });
+        b.queue_read(STATUS, 1, [&b](const std::vector<uint32_t>& words) {
+            b.checks.check("reset access", (words[0] >> 4) & 1,
+                           format("STATUS 0x%04x after the register reset, commit not pending", words[0]));
+        });
+    });
+    b.wait_spi("register reset done");
+    b.wait_locked(0, 1, 2, 6, "commit after the register reset");
+
+    // source reset with the next set pending
+    if (b.channels[0].sets.size() < 3) {
+        b.action("third set", [&b]() { b.checks.fail("scenario", "channel 0 needs a third register set"); });
+    } else {
+        b.wait_kept_start(0);
+        b.program(0, 2);
+        b.wait_spi("set 2 pending");
+        b.soft_reset(0, 0x01, "source 0 with a commit pending", 20);
+        b.wait_locked(0, 2, 2, 12, "commit after re-lock");
+    }
+    finish(b);
+}
+
+// Opposite drift, then a bad protection bit on source 0 and a stall of source 1
+static void scenario_drift(Bench& b) {
+    startup(b, 3);
+    b.wait_frames(2);
+
+    b.action("corrupt a SAV", [&b]() {
+        Source& s = b.sources[0];
+        int64_t n = s.frame_of(s.position) + 2;
+        int64_t line = b.timing.frame_lines - 3;
+        int64_t at = n * b.timing.frame_words() + line * b.timing.line_total + b.timing.line_total - 4 -
+                     b.timing.width + 3;
+        s.corrupt[at] = 0x0100;
+        b.channels[0].errors_injected++;
+    });
+
+    b.wait_mid_frame(1);
+    b.action("stall source 1", [&b]() {
+        Clock& clock = b.src_clock(1);
+        clock.stop_requested = true;
+        ps_t back = b.now + (ps_t)(100 * clock.period_ps());
+        b.stalls[1].push_back({b.now, back});
+        b.timed.push_back({back, [&b]() { b.src_clock(1).resume(b.now); }});
+    });
+    b.wait_frames(3);
+    b.wait_locked(0, 0, 2, 6, "after the error");
+    b.wait_locked(1, 0, 2, 6, "after the stall");
+    finish(b);
+}
+
+static void scenario_full(Bench& b) {
+    startup(b, 2);
+    b.read_status("final");
+}
+
+int main(int argc, char** argv) {
+    Bench b;
+    Options& o = b.options;
+    for (int i = 1; i < argc; i++) {
+        std::string arg = argv[i];
+        auto value = [&]() -> std::string {
+            if (i + 1 >= argc) throw std::runtime_error("missing value for " + arg);
+            return argv[++i];
+        };
+        if (arg == "--manifest") o.manifest = value();
+        else if (arg == "--scenario") o.scenario = value();
+        else if (arg == "--ppm-src0") o.ppm_src[0] = std::stod(value());
+        else if (arg == "--ppm-src1") o.ppm_src[1] = std::stod(value());
+        else if (arg == "--ppm-osc") o.ppm_osc = std::stod(value());
+        else if (arg == "--coverage") o.coverage = value();
+        else if (arg == "--verbose") o.verbose = true;
+        else if (arg == "--frame-reads") o.frame_reads = 1;
+        else if (arg == "--stop-ms") o.stop_ms = std::stod(value());
+        else if (arg == "--dump-dir") o.dump_dir = value();
+        else if (arg == "--program-delay-us") o.program_delay_us = std::stod(value());
+        else if (arg == "--trace") o.trace = value();
+        else if (arg == "--trace-from-ms") o.trace_from_ms = std::stod(value());
+        else if (arg == "--trace-to-ms") o.trace_to_ms = std::stod(value());
+        else if (arg[0] == '+') continue;
+        else {
+            fprintf(stderr, "unknown option %s\n", arg.c_str());
+            return 2;
+        }
+    }
+    b.checks.verbose = o.verbose;
+
+    auto wall_start = std::chrono::steady_clock::now();
+    try {
+        b.load();
+        b.build(argc, argv);
+        printf("scenario %s, sources %+g and %+g ppm, oscillator %+g ppm, %dx%d source\n", o.scenario.c_str(),
+               o.ppm_src[0], o.ppm_src[1], o.ppm_osc, b.timing.width, b.timing.height);
+
+        if (o.scenario == "startup") {
+            startup(b, 3);
+            b.wait_frames(2);
+            finish(b);
+        } else if (o.scenario == "commit") scenario_commit(b);
+        else if (o.scenario == "drift") scenario_drift(b);
+        else if (o.scenario == "loss") scenario_loss(b);
+        else if (o.scenario == "reset") scenario_reset(b);
+        else if (o.scenario == "full") scenario_full(b);
+        else throw std::runtime_error("unknown scenario " + o.scenario);
+
+        b.run();
+    } catch (const std::exception& error) {
+        b.checks.fail("harness", error.what());
+    }
+
+    b.check_run();
+    b.check_busy();
+    b.check_final_status();
+    double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+    printf("simulated %.3f ms in %.1f s, %.3f ms a second, %ld SPI transfers\n", b.now * 1e-9, seconds,
+           b.now * 1e-9 / seconds, b.spi.transfers);
+#if VM_COVERAGE
+    if (!o.coverage.empty()) b.context->coveragep()->write(o.coverage.c_str());
+#endif
+#if VM_TRACE
+    if (b.tracer) b.tracer->close();
+#endif
+    if (b.top) b.top->final();
+    int failed = b.checks.report();
+    return failed ? 1 : 0;
+}

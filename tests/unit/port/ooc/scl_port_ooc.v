@@ -1,0 +1,113 @@
+`default_nettype none
+
+// Out-of-context timing wrapper: one 720p port and its band buffer
+module scl_port_ooc (
+    input  wire        clk_eng,
+    input  wire        clk_pix,
+    input  wire        rst_eng,
+    input  wire        rst_pix,
+    input  wire        wframe_start,
+    input  wire [2:0]  wr_valid,
+    input  wire [9:0]  wr_row,
+    input  wire [10:0] wr_col,
+    input  wire [47:0] wr_data,
+    input  wire        wr_commit,
+    input  wire [10:0] wr_rows,
+    input  wire [10:0] cfg_width,
+    input  wire [9:0]  cfg_height,
+    input  wire [12:0] cfg_line_len,
+    input  wire [12:0] cfg_h_start,
+    input  wire        start,
+    input  wire        start_black,
+    input  wire        force_black,
+    output reg  [15:0] data,
+    output reg         lv,
+    output reg         fs,
+    output reg  [10:0] played,
+    output reg         armed,
+    output reg         late_pulse,
+    output reg  [31:0] st_late
+);
+
+    // Engine-side launch registers
+    reg        e_frame_start, e_commit;
+    reg [2:0]  e_valid;
+    reg [9:0]  e_row;
+    reg [10:0] e_col, e_rows;
+    reg [47:0] e_data;
+
+    always @(posedge clk_eng) begin
+        e_frame_start <= wframe_start;
+        e_valid       <= wr_valid;
+        e_row         <= wr_row;
+        e_col         <= wr_col;
+        e_data        <= wr_data;
+        e_commit      <= wr_commit;
+        e_rows        <= wr_rows;
+    end
+
+    // Pixel-side launch registers
+    reg [10:0] p_width;
+    reg [9:0]  p_height;
+    reg [12:0] p_line_len, p_h_start;
+    reg        p_start, p_black, p_force;
+
+    always @(posedge clk_pix) begin
+        p_width    <= cfg_width;
+        p_height   <= cfg_height;
+        p_line_len <= cfg_line_len;
+        p_h_start  <= cfg_h_start;
+        p_start    <= start;
+        p_black    <= start_black;
+        p_force    <= force_black;
+    end
+
+    wire [10:0] written;
+    wire        rd_en;
+    wire [9:0]  rd_row;
+    wire [10:0] rd_col;
+    wire [15:0] rd_data;
+
+    scl_bandbuf #(.DEPTH(8), .EBRS(10), .MAX_WIDTH(1280)) buffer (
+        .wclk(clk_eng), .wrst(rst_eng), .wframe_start(e_frame_start),
+        .wr_valid(e_valid), .wr_row(e_row), .wr_col(e_col), .wr_data(e_data),
+        .wr_commit(e_commit), .wr_rows(e_rows), .written(written),
+        .rclk(clk_pix), .rrst(rst_pix), .rd_en(rd_en), .rd_row(rd_row), .rd_col(rd_col),
+        .rd_data(rd_data)
+    );
+
+    // Stand-in for the Gray synchronizer of the written count
+    reg [10:0] written_meta, written_sync;
+    always @(posedge clk_pix) begin
+        written_meta <= written;
+        written_sync <= written_meta;
+    end
+
+    wire [15:0] port_data;
+    wire        port_lv, port_fs, port_armed, port_late;
+    wire [10:0] port_played;
+    wire [31:0] port_st_late;
+
+    scl_port port (
+        .clk(clk_pix), .rst(rst_pix),
+        .cfg_width(p_width), .cfg_height(p_height), .cfg_line_len(p_line_len), .cfg_h_start(p_h_start),
+        .start(p_start), .start_black(p_black), .force_black(p_force),
+        .written(written_sync), .rd_en(rd_en), .rd_row(rd_row), .rd_col(rd_col), .rd_data(rd_data),
+        .data(port_data), .lv(port_lv), .fs(port_fs),
+        .played(port_played), .armed(port_armed), .late_pulse(port_late), .st_late(port_st_late)
+    );
+
+    // Capture registers
+    always @(posedge clk_pix) begin
+        data       <= port_data;
+        lv         <= port_lv;
+        fs         <= port_fs;
+        played     <= port_played;
+        armed      <= port_armed;
+        late_pulse <= port_late;
+        st_late    <= port_st_late;
+    end
+
+endmodule
+
+`default_nettype wire
