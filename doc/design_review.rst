@@ -140,6 +140,11 @@ Found while specifying
      - minor
      - The overrun rule and the D range use ten rows.
      - ``make schedule``
+   * - F7
+     - The request and acknowledged-value synchronizers in the source domain were cleared by the channel reset, so after a source, engine or pixel reset the start-up commit was taken and applied again and the acknowledge fell one toggle out of step. The next commit was then reported done at once, unfreezing a shadow set that had not been applied.
+     - major
+     - Those synchronizers are cleared only by the register hard reset.
+     - reset scenario of ``make tb`` (commit still pending after the domain resets and the register soft reset)
    * - F6
      - With bands at multiples of four, band 0 holds the rows below 0 (7 tile rows for 720p and 540p), needs source rows 0 to 3, and the four renditions' band 0 is 5.77 lines of work in a window of 6.13 lines. Ties at row 0 ran 720p and 540p band 1 first, so source rows 10 to 12 were overrun on every kept frame at every D.
      - blocker

@@ -537,7 +537,13 @@ never change geometry inside a frame.
 The commit toggle survives a reset of the source domain. The last acknowledged
 value is kept in the register domain, outside the source reset, and on release
 the source domain compares the synchronized request with it, so a difference is
-a pending commit that is taken at the first kept frame after re-lock.
+a pending commit. The channel is unlocked after the reset, so the commit is
+taken at the first frame after the release. The synchronizers that carry the
+request and the acknowledged value into the source domain are cleared only by
+the register hard reset. Clearing them with the channel reset made the
+start-up commit look pending again after every domain reset, so it was
+applied a second time and the acknowledge fell one toggle out of step with
+the register side, which then reported the next commit done at once.
 
 Resets
 ------
