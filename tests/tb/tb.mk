@@ -42,7 +42,7 @@ tb-run-%: $(TB_DIR)/obj/tb_core $(TB_SHORT)
 
 # Full-length run, outside CI
 $(TB_FULL): $(wildcard tests/cases/full/*) $(wildcard model/*.py) tests/tb/make_streams.py
-	python3 -m model.expect tests/cases/full $(TB_DIR)/full/expect --frames 10
+	python3 -m model.expect tests/cases/full $(TB_DIR)/full/expect --frames 14
 	python3 tests/tb/make_streams.py $(TB_DIR)/full/expect $(TB_DIR)/full
 
 $(TB_DIR)/obj_full/tb_core: $(CORE_RTL) $(HEADERS) $(TB_SOURCES)

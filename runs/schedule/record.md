@@ -1,6 +1,6 @@
 # Schedule model at full size
 
-`make schedule` runs the tile schedule of one channel at full size with the default registers for four frames (two kept) at the drift corners (source +-100 ppm against the oscillator -+50 ppm, and nominal) and D from 0 to 64. The excerpts in this folder are one file a command. Figures are from the model at commit 8807523 plus the band change described here, which is the commit that adds this record.
+`make schedule` runs the tile schedule of one channel at full size with the default registers for four frames (two kept) at the drift corners (source +-100 ppm against the oscillator -+50 ppm, and nominal) and D from 0 to 64. The excerpts in this folder are one file a command. Figures are from `make schedule` at commit fd26538, which adds the band change described here; the excerpts with `--align zero` rerun the earlier band rule for comparison.
 
 ## Overrun at the top of every kept frame
 
