@@ -31,6 +31,7 @@ $(TB_SHORT): $(wildcard tests/cases/short/*) $(wildcard model/*.py) tests/tb/mak
 	python3 tests/tb/make_streams.py $(TB_DIR)/short/expect $(TB_DIR)/short
 
 $(TB_DIR)/obj/tb_core: $(CORE_RTL) $(HEADERS) $(TB_SOURCES)
+	mkdir -p $(TB_DIR)/obj
 	$(TB_VERILATE) -CFLAGS "-std=c++17 -O2" -Mdir $(TB_DIR)/obj -o tb_core $(CORE_RTL) tests/tb/tb_core.cpp
 
 tb-run-%: $(TB_DIR)/obj/tb_core $(TB_SHORT)
@@ -46,6 +47,7 @@ $(TB_FULL): $(wildcard tests/cases/full/*) $(wildcard model/*.py) tests/tb/make_
 	python3 tests/tb/make_streams.py $(TB_DIR)/full/expect $(TB_DIR)/full
 
 $(TB_DIR)/obj_full/tb_core: $(CORE_RTL) $(HEADERS) $(TB_SOURCES)
+	mkdir -p $(TB_DIR)/obj_full
 	$(TB_VERILATE) -O3 --threads $(TB_FULL_THREADS) -CFLAGS "-std=c++17 -O3" -Mdir $(TB_DIR)/obj_full \
 	  -o tb_core $(CORE_RTL) tests/tb/tb_core.cpp
 
@@ -63,6 +65,7 @@ tb-smoke:
 
 # Line coverage of rtl/ over the CI scenarios
 $(TB_DIR)/obj_cov/tb_core: $(CORE_RTL) $(HEADERS) $(TB_SOURCES)
+	mkdir -p $(TB_DIR)/obj_cov
 	$(TB_VERILATE) --coverage-line -CFLAGS "-std=c++17 -O2" -Mdir $(TB_DIR)/obj_cov -o tb_core \
 	  $(CORE_RTL) tests/tb/tb_core.cpp
 
