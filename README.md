@@ -50,13 +50,53 @@ when the content of their inputs changes.
 
 ## Status
 
-Figures come from the commit and make target named with each.
+Figures come from the commit and make target named with each. Commit 4cdc686
+is the RTL of this landing (later commits change documents and flow scripts
+only, unless the table says otherwise).
 
-| Target | State |
-|---|---|
-| Short-frame bit-exact compare, all eight ports | see Known issues |
+| Target | Figure | Run | State |
+|---|---|---|---|
+| Short frames, all eight ports bit-exact, every phase reached | commit 29/0, drift 28/0, loss 29/0, reset 30/0 checks passed/failed | `make test`, 4cdc686 | met |
+| Full length, both channels, eight ports bit-exact, no late band | 30 passed, 0 failed; 0 late lines, 0 overruns | `make tb-full`, 80dda51 RTL | met |
+| At least 15% of engine cycles idle on every kept frame | 83.9% busy (1,257,621 of 1,499,775 cycles) read from BUSY and FRAME_CYCLES; 31.6% on other frames | `make tb-full` | met |
+| Schedule at full size, D range with a line of slack at both drift corners | D = 12 to 18, 84.0% busy, 0 late, 0 overruns at D = 16 | `make schedule`, fd26538 | met |
+| Line coverage of rtl/ over the CI scenarios | 95.9% (1,685 of 1,757) | `make tb-coverage`, 80dda51 | met |
+| Four-state run, no unknown control output after reset | 1,924 samples, 0 unknown | `make tb-smoke`, 4cdc686 | met |
+| Fits the device | 45,931 LUT4 (31,641 logic, 11,230 carry, 2,040 RAM), 39,245 FF, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make pack`, 4cdc686 | met |
+| Engine alone at 120 MHz, out of context | 115.5 to 145.9 MHz over five seeds (default placer), 132.1 to 152.1 (static) | `flow/ooc_engine.sh` | 4 of 5 seeds |
+| Every clock met after place and route | the design does not route yet | `make pnr`, 4cdc686 | open |
+
+The architecture estimated 48,600 LUTs, 186 EBR and 144 multipliers. The
+multiplier count differs from the requirements' table (112) for the reason
+given in the specification's Multipliers section.
+
+Each model test was seen to fail once: `python3 tests/model/mutants.py` plants
+14 faults in a copy of the model, one or more per test, and fails unless each
+is caught by its intended test. The planted-fault check of the design
+(`tests/mutants/`) draws faults into the RTL and the LPF from a committed
+table, and all three drawn so far are caught.
 
 ## Known issues
+
+1. Place and route of the whole design does not finish. The router stalls
+   with several thousand overused wires in two dense clusters, one per
+   channel, around DSP rows 10 and 34, and the placement estimates miss every
+   clock but the register clock (see runs/pnr_core.md). No routed Fmax, worst
+   path, PLL reference route or crossing delay exists yet for the real core.
+2. The engine out of context misses 120 MHz on one of five seeds with the
+   default placer (115.5 MHz, a horizontal multiplier with its registers 40
+   rows away). It meets on every seed with the static placer.
+3. The stripe reader uses about four times the LUTs of its estimate (tap
+   selection for three lanes from a 40-pixel window) and the sequencer about
+   1.5 times. The design was not cut to match.
+4. Clock-crossing paths are listed in the specification but not yet checked
+   against their bounds in a routed report, and nextpnr-ecp5 reports no hold
+   analysis.
+5. The full-length run covers start-up, ten frames and the default registers;
+   loss, resets and commits are run on short frames only.
+6. Pin-level input and output timing is budgeted with assumed receiver and
+   encoder figures in the interface specification and is not timed by the
+   flow.
 
 ## Layout
 
