@@ -43,12 +43,12 @@ Plan review
      - The engine restarted on the first clean frame while a port re-armed only at its next frame end, so the 720p port usually missed the start and played rows one frame late.
      - major
      - Ports raise an armed flag in blanking and the engine restarts at the first kept boundary after all four are armed.
-     - start-up and re-lock scenarios of ``make tb``
+     - start-up of every scenario of ``make tb`` and the re-lock in its loss scenario
    * - R6
      - A free-running black-frame reference could start the first black frame 32.7 ms after a loss.
      - major
      - Flywheel per channel, reloaded by every start.
-     - loss scenario of ``make tb`` (first black start within the bound)
+     - loss scenario of ``make tb`` (first black start within period plus one line) and the flywheel unit test
    * - R7
      - A reset of one domain alone corrupted the crossings it shares (phantom start, stale Gray counts, defaults loaded by both channels).
      - major
@@ -63,12 +63,12 @@ Plan review
      - The right half of the die has exactly 72 multiplier sites, so a left and right split leaves engine 1 no spare site.
      - major
      - Split by DSP row.
-     - ``make pnr`` placement record
+     - not shown yet: the run with a floorplan by rows placed but did not route (runs/pnr_core.md)
    * - R10
      - With the oscillator on A2 alone the pixel PLL reference went through fabric routing.
      - minor
      - Oscillator fanned out to A2 and A24, register clock from the pixel PLL.
-     - pin plan and ``make pnr`` log
+     - pin plan check and the routed shell run, whose PLL references stay on dedicated wires (runs/pnr_top_stub.md); not yet checked on the routed core
    * - R11
      - At 6.75 MHz SCLK the first read bit came out after the controller sampled it.
      - minor
@@ -91,17 +91,17 @@ Second reading
      - Re-lock granted while the flywheel still ran black frames, so the source's start event arrived in the middle of a black frame and either cut it short or left the 720p port out of step.
      - major
      - Once the source is clean the flywheel stops, every port finishes its frame and holds armed, and the lock is taken at the next kept event.
-     - re-lock scenario of ``make tb`` and the flywheel unit test
+     - loss scenario of ``make tb`` (re-lock) and the flywheel unit test
    * - S2
      - With the source at -100 ppm and the oscillator at +50 ppm the flywheel expired 186 clocks before the real start event, so every frame got two starts.
      - major
      - While locked the flywheel expires one 720p line after the nominal period, and an expiry is a loss.
-     - slow-source scenario of ``make tb`` and the flywheel unit test
+     - drift scenario of ``make tb`` (sources at -100 and +100 ppm, oscillator at +50 ppm) and the flywheel unit test
    * - S3
      - A source reset during a pending commit lost the commit and left the shadow set locked.
      - major
      - The last acknowledged value is kept in the register domain and a difference after release is a pending commit.
-     - commit-with-reset scenario of ``make tb`` and the capture unit test
+     - reset scenario of ``make tb`` (a commit pending across a source reset) and the capture unit test
 
 Found while specifying
 ----------------------
@@ -124,7 +124,7 @@ Found while specifying
      - A row count cleared at the frame start crossed in Gray code together with the frame toggle, so the engine could read a torn count as rows that had not arrived.
      - major
      - Continuous row count, with the frame's base carried by the frame toggle and a signed difference clamped at zero.
-     - source row counts in ``make tb`` with drifting clocks
+     - every scenario of ``make tb`` with drifting clocks, and the sequencer unit test
    * - F3
      - A played count that advanced at the line start let the engine overwrite the row that the port was still reading.
      - major
