@@ -41,7 +41,38 @@ module scl_bandbuf #(
     localparam AW       = $clog2(WORDS);
     localparam BW       = (EBRS > 1) ? $clog2(EBRS) : 1;
     localparam SW       = (DEPTH > 1) ? $clog2(DEPTH) : 1;
-    localparam [9:0] SLOTS = DEPTH[9:0];
+
+    // Row to slot. A modulo by 6 synthesizes into a divider of about 17 ns,
+    // so for six slots we combine the remainder by 2 with the remainder by 3,
+    // which is the sum of the base-4 digits taken modulo 3.
+    function [SW-1:0] row_to_slot;
+        input [9:0] row;
+        reg   [3:0] digit_sum;
+        reg   [1:0] by_three;
+        // The top bit of of_six is unused where a buffer has four slots.
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [2:0] of_six;
+        /* verilator lint_on UNUSEDSIGNAL */
+        begin
+            digit_sum = {2'b00, row[1:0]} + {2'b00, row[3:2]} + {2'b00, row[5:4]}
+                      + {2'b00, row[7:6]} + {2'b00, row[9:8]};
+            case (digit_sum)
+                4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: by_three = 2'd0;
+                4'd1, 4'd4, 4'd7, 4'd10, 4'd13:       by_three = 2'd1;
+                default:                              by_three = 2'd2;
+            endcase
+            case ({row[0], by_three})
+                3'b000:  of_six = 3'd0;
+                3'b101:  of_six = 3'd1;
+                3'b010:  of_six = 3'd2;
+                3'b100:  of_six = 3'd3;
+                3'b001:  of_six = 3'd4;
+                default: of_six = 3'd5;
+            endcase
+            // The other depths are powers of two.
+            row_to_slot = (DEPTH == 6) ? of_six[SW-1:0] : row[SW-1:0];
+        end
+    endfunction
 
     // Constant table, so no multiplier is inferred
     /* verilator lint_off UNUSEDSIGNAL */
@@ -82,7 +113,7 @@ module scl_bandbuf #(
 
     // Only the low SW bits of a remainder can be set
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [9:0]  row_slot = wr_row % SLOTS;
+    wire [SW-1:0] row_slot = row_to_slot(wr_row);
     /* verilator lint_on UNUSEDSIGNAL */
 
     // The gather relies on the engine writing the columns of a row in
@@ -91,7 +122,7 @@ module scl_bandbuf #(
         if (!odd_col && wr_valid[2])
             held <= lane2;
 
-        w1_slot <= row_slot[SW-1:0];
+        w1_slot <= row_slot;
         if (first_pair[0]) begin
             w1_odd_we    <= first_we;
             w1_odd_off   <= first_pair[9:1];
@@ -159,13 +190,13 @@ module scl_bandbuf #(
     reg  [8:0]    r1_off;
     reg           r1_odd, r1_half, r1_en;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [9:0]    read_slot = rd_row % SLOTS;
+    wire [SW-1:0] read_slot = row_to_slot(rd_row);
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge rclk) begin
         r1_en <= rd_en & ~rrst;
         if (rd_en) begin
-            r1_slot <= read_slot[SW-1:0];
+            r1_slot <= read_slot;
             r1_off  <= rd_col[10:2];
             r1_odd  <= rd_col[1];
             r1_half <= rd_col[0];
