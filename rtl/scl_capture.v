@@ -434,12 +434,18 @@ module scl_capture (
         end
     end
 
-    // timing errors
+    // timing errors, counted a cycle later to keep the compare off the adder
+    reg timing_error;
+
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
+            timing_error     <= 1'b0;
             st_timing_errors <= 32'd0;
-        else if (!timeout && (trs_bad || line_bad))
-            st_timing_errors <= st_timing_errors + 32'd1;
+        end else begin
+            timing_error <= !timeout && (trs_bad || line_bad);
+            if (timing_error)
+                st_timing_errors <= st_timing_errors + 32'd1;
+        end
     end
 
     // activity for the loss-of-signal monitor
