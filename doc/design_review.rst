@@ -145,6 +145,11 @@ Found while specifying
      - major
      - Those synchronizers are cleared only by the register hard reset.
      - reset scenario of ``make tb`` (commit still pending after the domain resets and the register soft reset)
+   * - F8
+     - The 540p band buffer took its slot as row modulo 6, which synthesized into a divider on both the engine write path (16.9 ns) and the pixel read path (17.6 ns), far above the 11.1 and 13.5 ns periods, and added to the wiring that stalled the router.
+     - major
+     - The slot combines the remainder by 2 with the base-4 digit sum modulo 3.
+     - routed one-channel run and ``make pnr`` (runs/pnr_core.md), port unit test
    * - F6
      - With bands at multiples of four, band 0 holds the rows below 0 (7 tile rows for 720p and 540p), needs source rows 0 to 3, and the four renditions' band 0 is 5.77 lines of work in a window of 6.13 lines. Ties at row 0 ran 720p and 540p band 1 first, so source rows 10 to 12 were overrun on every kept frame at every D.
      - blocker

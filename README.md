@@ -66,7 +66,8 @@ only, unless the table says otherwise).
 | Four-state run, no unknown control output after reset | 1,924 samples, 0 unknown | `make tb-smoke`, 4cdc686 | met |
 | Fits the device | 45,931 LUT4 (31,641 logic, 11,230 carry, 2,040 RAM), 39,245 FF, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make pack`, 4cdc686 | met |
 | Engine alone at 120 MHz, out of context | 115.5 to 145.9 MHz over five seeds (default placer), 132.1 to 152.1 (static) | `flow/ooc_engine.sh` | 4 of 5 seeds |
-| Every clock met after place and route | the design does not route yet | `make pnr`, 4cdc686 | open |
+| Every clock met after place and route, both channels | routing does not finish; placer estimates clk_eng 60.0, clk_pix 73.3, src0 112.8, src1 103.5 MHz | `make pnr`, 81ab2c3 | open |
+| Every clock met, one channel alone (experiment, runs/pnr_core.md) | clk_eng 108.3, clk_pix 103.7, src0 165.7, clk_reg 106.4 MHz; crossings 1.2 to 5.9 ns | copy of 81ab2c3 with one channel | met |
 
 The architecture estimated 48,600 LUTs, 186 EBR and 144 multipliers. The
 multiplier count differs from the requirements' table (112) for the reason
@@ -80,20 +81,23 @@ table, and all three drawn so far are caught.
 
 ## Known issues
 
-1. Place and route of the whole design does not finish. The router stalls
-   with several thousand overused wires in two dense clusters, one per
-   channel, around DSP rows 10 and 34, and the placement estimates miss every
-   clock but the register clock (see runs/pnr_core.md). No routed Fmax, worst
-   path, PLL reference route or crossing delay exists yet for the real core.
+1. Place and route of the whole design does not finish. One channel alone
+   routes in 5 minutes and meets every clock with at least 15% margin, but
+   with both channels router1 slows to minutes per thousand iterations and
+   router2's overuse rises again after about 20 iterations, in two dense
+   clusters, one per channel (runs/pnr_core.md). The placer's estimates for
+   both channels miss clk_eng, clk_pix and the source clocks. No routed Fmax,
+   worst path, PLL reference route or crossing delay exists yet for the whole
+   design, and `make pnr-seeds` has not completed.
 2. The engine out of context misses 120 MHz on one of five seeds with the
    default placer (115.5 MHz, a horizontal multiplier with its registers 40
    rows away). It meets on every seed with the static placer.
 3. The stripe reader uses about four times the LUTs of its estimate (tap
    selection for three lanes from a 40-pixel window) and the sequencer about
    1.5 times. The design was not cut to match.
-4. Clock-crossing paths are listed in the specification but not yet checked
-   against their bounds in a routed report, and nextpnr-ecp5 reports no hold
-   analysis.
+4. Clock-crossing paths are checked against their bounds only in the routed
+   one-channel run, by reading the report by hand; the flow has no check for
+   them yet, and nextpnr-ecp5 reports no hold analysis.
 5. The full-length run covers start-up, ten frames and the default registers;
    loss, resets and commits are run on short frames only.
 6. Pin-level input and output timing is budgeted with assumed receiver and

@@ -1,10 +1,10 @@
 # Place and route of the whole design
 
-We placed the whole design (scl_top with both channels) on the LFE5U-85F, CABGA554, speed grade 8, with the committed LPF, every clock constrained (148.5 MHz twice, 90, 74.25 and 27 MHz) and seed 1, and tried to route it in five configurations. None finished routing. The RTL is that of commit 80dda51 (unchanged up to 4cdc686), synthesized by `make synth`. The runs are kept because they show where the design stands and what stops it.
+We placed the whole design (scl_top with both channels) on the LFE5U-85F, CABGA554, speed grade 8, with the committed LPF, every clock constrained (148.5 MHz twice, 90, 74.25 and 27 MHz) and seed 1. The first version did not route in any of five configurations. Routing one channel alone showed why the clocks missed, the fix made one channel meet every clock, and the whole design with the fix still does not finish routing.
 
 ## Utilization
 
-From the pack step of `make test` at 4cdc686 and the placer log, beside the architecture's figures.
+From the pack step of `make test` at 4cdc686 and the placer log, beside the architecture's figures. The fixes below change these by a few dozen cells.
 
 | Resource | Used | Device | Architecture |
 |---|---|---|---|
@@ -12,44 +12,60 @@ From the pack step of `make test` at 4cdc686 and the placer log, beside the arch
 | Flip-flops | 39,245 | 83,640 | |
 | DP16KD | 185 | 208 | 186 |
 | MULT18X18D | 144 | 156 | 144 |
-| I/O | 194 | 365 (259 in the package) | 194 |
-| I/O registers in IOLOGIC/SIOLOGIC | 152 + 32 | 224 + 141 | |
+| I/O | 194 | 259 in the package | 194 |
+| I/O registers in IOLOGIC and SIOLOGIC | 152 + 32 | 224 + 141 | |
 
-## Runs
+## First version, both channels
 
-| Run | Synthesis | Placer | Router | Floorplan | Result |
-|---|---|---|---|---|---|
-| `make pnr` (committed seed 1) | default | static | router1 | none | 133,301 arcs left after 177,000 iterations and 65 minutes of routing, batches slowing to 50 to 200 s per 1,000 iterations, stopped |
-| A | default | static | router2 | none | overused wires fell to 2,461 at iteration 20, then rose again to 4,762 at iteration 31, stopped |
-| B | default | static | router2 | channels above and below (`flow/floorplan.py`) | fell to 1,450 at iteration 21, then rose to 7,683 at iteration 40, stopped |
-| C | default | heap, density 0.7 | router2 | none | 6,212 at iteration 19, rising, stopped |
-| D | `-nowidelut` | static | router1 and router2 | none | 174,862 arcs left after 71,000 iterations (router1), 8,119 overused wires at iteration 7 (router2), stopped |
+RTL of 80dda51, synthesized by `make synth`. None of these runs finished routing, so the Fmax figures are the placer's estimates.
 
-Heap with the floorplan regions found no legal placement (a cell of the sequencer after 10,000 attempts, and with no attempt limit "design is probably at utilisation limit").
+| Run | Placer | Router | Floorplan | Routing | clk_eng | clk_pix | src0 / src1 |
+|---|---|---|---|---|---|---|---|
+| `make pnr` | static | router1 | none | 133,301 arcs left after 65 min, stopped | 61.37 | 54.36 | 113.6 / 72.3 |
+| A | static | router2 | none | overuse 2,461 at iteration 20, then rising, stopped | 61.37 | 54.36 | 113.6 / 72.3 |
+| B | static | router2 | channel 0 above, channel 1 below | overuse 1,450, then rising, stopped | 68.11 | 57.74 | 105.3 / 118.6 |
+| C | heap, density 0.7 | router2 | none | overuse 6,212, rising, stopped | 70.49 | 68.69 | 153.3 / 97.3 |
+| D (`-nowidelut`) | static | router1 | none | 174,862 arcs left after 71,000 iterations, stopped | 57.81 | 55.55 | 107.7 / 112.8 |
 
-## Placement estimates
+The register clock was met in every run. The congestion map of run A (`pnr_core_congestion.png`, overused wires per tile, DSP rows in blue) shows two dense clusters, one per channel, between rows 15 and 50.
 
-No run produced a routed Fmax, so the only timing figures are the placer's estimates in MHz.
+## One channel alone
 
-| Clock | Target | `make pnr` | A | B | C | D |
-|---|---|---|---|---|---|---|
-| src0_clk | 148.5 | 113.56 | 113.56 | 105.34 | 153.33 | 107.74 |
-| src1_clk | 148.5 | 72.27 | 72.27 | 118.60 | 97.29 | 112.80 |
-| clk_eng | 90.0 | 61.37 | 61.37 | 68.11 | 70.49 | 57.81 |
-| clk_pix | 74.25 | 54.36 | 54.36 | 57.74 | 68.69 | 55.55 |
-| clk_reg | 27.0 | 58.92 | 58.92 | 71.17 | 67.03 | 59.65 |
+To get routed paths we placed and routed a copy of the RTL whose scl_core builds channel 0 only, with channel 1's outputs tied off. The copy lived in the build folder and is not part of the design. It routed in 12 minutes and gave the worst paths:
 
-Only the register clock is met. nextpnr-ecp5 0.11.1 prints critical paths only after routing, so we have no worst paths for the real core, and none of the checks that need a routed design (PLL reference routes, crossing delays against their bounds, hold) were run on it.
+```
+clk_eng 59.18 MHz  engine.bo_row -> port_slice[1].bandbuf.w1_slot        16.90 ns
+clk_pix 56.99 MHz  port_slice[1].bandbuf.read_slot -> bandbuf.r1_slot     17.55 ns
+src0    145.88 MHz src_width_s -> capture.st_timing_errors                6.86 ns
+```
 
-## Where it stops
+The 540p band buffer took its slot as row modulo 6, and Yosys built a divider for it on both sides. We replaced it with the remainder by 2 combined with the base-4 digit sum modulo 3 (commit dd3ffdd), and registered the capture's timing error before its counter (81ab2c3). The same one-channel copy then routed in 5 minutes and met every clock:
 
-The congestion map of run A at its last iteration (`pnr_core_congestion.png`, overused wires per tile, DSP rows in blue) shows two dense clusters, one per channel, between rows 15 and 50 around DSP row 34, and almost nothing below DSP row 58. The placement of run D (`pnr_core_placement.png`, channel 0 dark and channel 1 light, stripe reader blue, engine red, sequencer green, ports purple, rows of DSP and EBR shaded) spreads over the whole die, and its routers stall in the same way.
+| Clock | Target | Before | After | Worst path after |
+|---|---|---|---|---|
+| clk_eng | 90.0 | 59.18 | 108.28 | lane 2 chroma coefficient register to a horizontal product register, 9.23 ns, 5.77 of it routing |
+| clk_pix | 74.25 | 56.99 | 103.70 | active line length to the flywheel, 9.64 ns |
+| src0_clk | 148.5 | 145.88 | 165.70 | capture sample count to the error counter, 6.04 ns |
+| clk_reg | 27.0 | 97.19 | 106.37 | SPI address to a shadow register, 9.40 ns |
 
-The largest contributors we can name from synthesis are the tap selection of the stripe readers (about 5,500 LUT4 and 1,500 wide-function muxes per channel, each selecting 3 lanes of 14 taps from a 40-pixel window, with select nets of 230 to 250 loads), the nets with more than 400 loads in each channel (the engine-domain reset with 1,514 loads, the engine active-set copy enable with 674 and the frame start with 419), and 510 LUT RAMs in the engines and sequencers. The channel clusters are dense because every one of these connects to the engine's multipliers on three DSP rows and to 51 EBR a channel. The plan's 48,600 LUTs at 58% of the device leave room in total, so the limit is local wiring, not area.
+`pnr_core_placement.png` is this run's placement (stripe reader blue, sequencer green, engine red, ports purple, shared logic yellow, DSP and EBR rows shaded). The worst path of each pair of clock domains in the routed channel is between 1.17 ns (source to register) and 5.91 ns (source to pixel), each below the destination period that the specification gives as its bound:
 
-## What comes next
+```
+clk_eng -> clk_pix 3.45   clk_eng -> clk_reg 1.63   clk_eng -> src0 3.42
+clk_pix -> clk_eng 3.19   clk_pix -> clk_reg 1.73   clk_pix -> src0 3.37
+clk_reg -> clk_eng 2.52   clk_reg -> clk_pix 2.87   clk_reg -> src0 2.70
+src0 -> clk_eng 3.31      src0 -> clk_pix 5.91      src0 -> clk_reg 1.17
+```
 
-- Cut the wiring of the tap selection: select per lane from a narrower window aligned to lane 0, or register the window per lane, and measure the LUTs and the router's overuse.
-- Replicate the high-fanout reset and enable nets per unit behind one register stage each, so that no net spans a whole channel.
-- Move the vertical coefficient store from LUT RAM to flip-flops or block RAM and compare.
-- Rerun `make pnr` and the three other seeds once one of these routes, and check the crossings and the PLL reference routes on the routed design.
+## Both channels after the fix
+
+`make pnr` at 81ab2c3 (static placer, router1, seed 1) and seeds 2, 3 and 4 placed the whole design again. The placer estimates clk_eng at 60.00, clk_pix at 73.32, src0 at 112.80 and src1 at 103.53 MHz. Routing 238,582 arcs was still running when this record was written: seed 1 had 149,057 arcs left after 141,000 iterations, with batches slowing to 97 s per 1,000 iterations, and seeds 2 to 4 were no further. Two floorplanned runs (channel 0 above, channel 1 below, router1 and router2) were started at the same time. The state of all of them at the end of the session is in the README.
+
+## Cause and what comes next
+
+With one channel the design routes and meets every clock with margin, so the logic of a channel is not the limit. With two channels the router stalls in the same two clusters, at 58% of the LUTs. The densest logic of a channel is the tap selection of the stripe reader (about 5,500 LUT4 and 1,500 wide-function muxes, select nets of 230 to 250 loads), the nets with more than 400 loads (engine-domain reset 1,514, engine active-set copy enable 674, frame start 419) and 510 LUT RAMs, and each channel ties them to 72 multipliers on three DSP rows and 93 EBR. Next we will:
+
+- cut the wiring of the tap selection (a narrower window per lane, or a registered window per lane);
+- replicate the high-fanout reset and enable nets per unit behind one register each;
+- move the vertical coefficient store from LUT RAM to flip-flops or block RAM;
+- then rerun `make pnr` and `make pnr-seeds`, and check the PLL reference routes and the crossing delays on the routed whole design.
