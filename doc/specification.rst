@@ -647,9 +647,12 @@ Clock crossings
      - toggle divided by 16, 2-flop synchronizer
      - below one register period
 
-nextpnr-ecp5 does not honour false paths, so these paths are timed as ordinary
-paths between related clocks and their routed delays are read from the report
-against the bound in the last column.
+nextpnr-ecp5 does not honour false paths and does not time these paths
+against a constraint. It reports the longest routed delay for each pair of
+clocks, and that delay must stay below the bound in the last column. Each
+crossing is made safe in the RTL by the method in the table, so the bound only
+has to keep the skew between the bits of one transfer below a destination
+period.
 
 Lock and frame signals
 ~~~~~~~~~~~~~~~~~~~~~~
