@@ -32,15 +32,16 @@ verilator, iverilog, python3 with NumPy and pytest, make and g++, which
 | pack | `synth_ecp5` of the whole design and `nextpnr-ecp5 --pack-only`, failing if it does not fit |
 
 The closing line adds up every check's result line. From a fresh clone with
-an empty HOME, `.ci/run` took 7 minutes on this 15-core machine and ended with
-1,839,735 passed, 0 failed (commit 6bac45c).
+an empty HOME, `.ci/run` took 7 minutes 53 seconds on this 15-core machine,
+with place-and-route runs sharing it, and ended with 1,839,735 passed,
+0 failed (commit 0be08fb).
 
 Full-size runs are one make target each and are not part of CI:
 
 | Target | Run |
 |---|---|
 | `make schedule` | full-size schedule model, D sweep at the drift corners, into runs/schedule/ |
-| `make tb-full` | the testbench on 1920x1080 sources, ten frames, both channels |
+| `make tb-full` | the testbench on 1920x1080 sources, both channels, until two kept frames of every port are compared |
 | `make pnr` | place and route of scl_top on the committed seed, Fmax per clock |
 | `make pnr-seeds` | the committed seed and three others |
 | `make bit` | bitstream from the routed design |
@@ -52,19 +53,18 @@ when the content of their inputs changes.
 
 ## Status
 
-Figures come from the commit and make target named with each. Commit 4cdc686
-is the RTL of this landing (later commits change documents and flow scripts
-only, unless the table says otherwise).
+Figures come from the commit and make target named with each. The RTL of
+this landing is that of commit 81ab2c3; later commits change documents only.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
-| Short frames, all eight ports bit-exact, every phase reached | commit 29/0, drift 28/0, loss 29/0, reset 30/0 checks passed/failed | `make test`, 4cdc686 | met |
-| Full length, both channels, eight ports bit-exact, no late band | 30 passed, 0 failed; 0 late lines, 0 overruns | `make tb-full`, 80dda51 RTL | met |
-| At least 15% of engine cycles idle on every kept frame | 83.9% busy (1,257,621 of 1,499,775 cycles) read from BUSY and FRAME_CYCLES; 31.6% on other frames | `make tb-full` | met |
+| Short frames, all eight ports bit-exact, every phase reached | commit 29/0, drift 28/0, loss 29/0, reset 30/0 checks passed/failed | `make test`, 0be08fb | met |
+| Full length, both channels, eight ports bit-exact, no late band | 30 passed, 0 failed; 0 late lines, 0 overruns | `make tb-full`, 0be08fb | met |
+| At least 15% of engine cycles idle on every kept frame | 83.9% busy (1,257,621 of 1,499,775 cycles) read from BUSY and FRAME_CYCLES; 31.6% on other frames | `make tb-full`, 0be08fb | met |
 | Schedule at full size, D range with a line of slack at both drift corners | D = 12 to 18, 84.0% busy, 0 late, 0 overruns at D = 16 | `make schedule`, fd26538 | met |
-| Line coverage of rtl/ over the CI scenarios | 95.9% (1,685 of 1,757) | `make tb-coverage`, 80dda51 | met |
-| Four-state run, no unknown control output after reset | 1,924 samples, 0 unknown | `make tb-smoke`, 4cdc686 | met |
-| Fits the device | 45,931 LUT4 (31,641 logic, 11,230 carry, 2,040 RAM), 39,245 FF, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make pack`, 4cdc686 | met |
+| Line coverage of rtl/ over the CI scenarios | 95.9% (1,706 of 1,779) | `make tb-coverage`, 0be08fb | met |
+| Four-state run, no unknown control output after reset | 1,924 samples, 0 unknown | `make tb-smoke`, 0be08fb | met |
+| Fits the device | 45,868 LUT4 (31,880 logic, 10,928 carry, 2,040 RAM), 39,255 FF, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make pack`, 0be08fb | met |
 | Engine alone at 120 MHz, out of context | 115.5 to 145.9 MHz over five seeds (default placer), 132.1 to 152.1 (static) | `flow/ooc_engine.sh` | 4 of 5 seeds |
 | Every clock met after place and route, both channels | routing does not finish; placer estimates clk_eng 60.0, clk_pix 73.3, src0 112.8, src1 103.5 MHz | `make pnr`, 81ab2c3 | open |
 | Every clock met, one channel alone (experiment, runs/pnr_core.md) | clk_eng 108.3, clk_pix 103.7, src0 165.7, clk_reg 106.4 MHz; crossings 1.2 to 5.9 ns | copy of 81ab2c3 with one channel | met |
