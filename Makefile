@@ -9,6 +9,7 @@ DEVICE = --85k --package CABGA554 --speed 8
 SEED ?= 1
 SEEDS = $(SEED) 2 3 4
 CHECKS = flow/check_run.py flow/check_utilization.py flow/check_top.py
+PNR_SCRIPTS = flow/floorplan.py flow/dump_placement.py
 
 include tests/tb/tb.mk
 
@@ -18,7 +19,7 @@ hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 
 SYNTH_KEY := $(call hash,$(RTL) $(HEADERS) Makefile)
 PACK_KEY := $(call hash,$(LPF) $(CHECKS) Makefile)-$(SYNTH_KEY)
-PNR_KEY = $(call hash,$(LPF) $(CHECKS) Makefile)-$(SYNTH_KEY)-seed$(SEED)
+PNR_KEY = $(call hash,$(LPF) $(CHECKS) $(PNR_SCRIPTS) Makefile)-$(SYNTH_KEY)-seed$(SEED)
 
 SYNTH_DIR = $(BUILD)/synth
 PACK_DIR = $(BUILD)/pack
@@ -130,7 +131,9 @@ $(PACK_DIR)/$(PACK_KEY).stamp: $(SYNTH_DIR)/$(SYNTH_KEY).stamp
 
 # Place and route on one seed. nextpnr exits with an error when a clock misses,
 # but still writes every output, so check_run lets such a run through and the
-# report parser gives the verdict.
+# report parser gives the verdict. The floorplan keeps each channel in its own
+# band of DSP and EBR rows, without which router2's overuse climbs again after
+# about 20 iterations. The placement is kept before routing and drawn as a PNG.
 pnr: pnr-run
 	python3 flow/timing_report.py $(PNR_DIR)/report.json
 
@@ -140,14 +143,15 @@ $(PNR_DIR)/$(PNR_KEY).stamp: $(SYNTH_DIR)/$(SYNTH_KEY).stamp
 	mkdir -p $(PNR_DIR)
 	rm -f $(PNR_DIR)/*.stamp $(PNR_DIR)/nextpnr.log $(PNR_DIR)/report.json $(PNR_DIR)/routed.json \
 	  $(PNR_DIR)/scl_top.config
-	nextpnr-ecp5 $(DEVICE) --json $(SYNTH_DIR)/scl_top.json --lpf $(LPF) \
-	  --seed $(SEED) --placer static --report $(PNR_DIR)/report.json \
-	  --placed-svg $(PNR_DIR)/placed.svg --write $(PNR_DIR)/routed.json \
+	SCL_PLACEMENT=$(PNR_DIR)/placement.json nextpnr-ecp5 $(DEVICE) \
+	  --json $(SYNTH_DIR)/scl_top.json --lpf $(LPF) --seed $(SEED) \
+	  --placer static --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
+	  --router router2 --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
 	  --textcfg $(PNR_DIR)/scl_top.config --log $(PNR_DIR)/nextpnr.log --quiet; \
 	  python3 flow/check_run.py $(PNR_DIR)/nextpnr.log $$?
 	python3 flow/check_utilization.py $(PNR_DIR)/nextpnr.log
 	python3 flow/check_top.py $(PNR_DIR)/nextpnr.log --routed $(PNR_DIR)/routed.json
-	rsvg-convert --width 800 --background-color white -o $(PNR_DIR)/placed.png $(PNR_DIR)/placed.svg
+	python3 flow/placement_png.py $(PNR_DIR)/placement.json $(PNR_DIR)/placed.png
 	touch $@
 
 # The committed seed and three others. The release needs the committed seed and

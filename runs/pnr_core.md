@@ -59,7 +59,16 @@ src0 -> clk_eng 3.31      src0 -> clk_pix 5.91      src0 -> clk_reg 1.17
 
 ## Both channels after the fix
 
-`make pnr` at 81ab2c3 (static placer, router1, seed 1) and seeds 2, 3 and 4 placed the whole design again. The placer estimates clk_eng at 60.00, clk_pix at 73.32, src0 at 112.80 and src1 at 103.53 MHz. Routing 238,582 arcs was still running when this record was written: seed 1 had 149,057 arcs left after 141,000 iterations, with batches slowing to 97 s per 1,000 iterations, and seeds 2 to 4 were no further. Two floorplanned runs (channel 0 above, channel 1 below, router1 and router2) were started at the same time. The state of all of them at the end of the session is in the README.
+All runs below use the netlist of 81ab2c3 from `make synth`, seed 1 unless noted.
+
+| Run | Placer | Router | Floorplan | Routing at the time of this record | clk_eng | clk_pix | src0 / src1 |
+|---|---|---|---|---|---|---|---|
+| `make pnr` as it was at 81ab2c3 | static | router1 | none | 145,883 arcs left after 155,000 iterations, 270 s per 1,000 | 60.00 | 73.32 | 112.8 / 103.5 |
+| seeds 2, 3, 4 of the same | static | router1 | none | 67,267, 99,857 and 139,825 arcs left after 386,000, 292,000 and 167,000 iterations | | | |
+| E | static | router1 | channel 0 above, channel 1 below | 199,163 arcs left after 66,000 iterations | 76.38 | 77.63 | 96.5 / 91.7 |
+| F | static | router2 | channel 0 above, channel 1 below | overuse down to 32 wires at iteration 56, then between 19 and 45 up to iteration 227 | 76.38 | 77.63 | 96.5 / 91.7 |
+
+The floorplan (`flow/floorplan.py`) is what brings router2 within a few dozen wires of a legal routing, against thousands without it, and it raises the placer's estimates for the engine and pixel clocks by 16 and 4 MHz. `pnr_core_floorplan.png` is the placement of run F: channel 0 (dark) fills the upper half with its stripe reader at the top left, engine at the top right and sequencer across DSP row 34, and channel 1 (light) the lower half. `make pnr` now runs this configuration (static placer, floorplan, router2). It has not been rerun in that form, and the runs with router2 on seeds 2 and 3 and with router2's alternative weights were still placing when this record was written.
 
 ## Cause and what comes next
 
