@@ -89,7 +89,7 @@ change. The encoder is assumed to need 2.0 ns of setup and 1.0 ns of hold
    * - port_data[7:0]
      - Cb on even columns, Cr on odd columns
    * - port_clk
-     - 74.25 MHz, runs whenever the pixel PLL is locked
+     - 74.25 MHz, the pixel PLL output forwarded without a reset, so it toggles whenever the PLL output does, also before lock
 
 Data is 0x1080 (black) whenever line valid is low, and in reset line valid and
 frame sync are low.
