@@ -66,7 +66,7 @@ this landing is that of commit 81ab2c3; later commits change documents only.
 | Four-state run, no unknown control output after reset | 1,924 samples, 0 unknown | `make tb-smoke`, 0be08fb | met |
 | Fits the device | 45,868 LUT4 (31,880 logic, 10,928 carry, 2,040 RAM), 39,255 FF, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make pack`, 0be08fb | met |
 | Engine alone at 120 MHz, out of context | 115.5 to 145.9 MHz over five seeds (default placer), 132.1 to 152.1 (static) | `flow/ooc_engine.sh` | 4 of 5 seeds |
-| Every clock met after place and route, both channels | routing does not finish; with the channel floorplan router2 stays at 19 to 45 overused wires, placer estimates clk_eng 76.4, clk_pix 77.6, src0 96.5, src1 91.7 MHz | floorplanned run F of runs/pnr_core.md, 81ab2c3 | open |
+| Every clock met after place and route, both channels | routing does not finish; with the channel floorplan router2 came down to 19 overused wires and then rose again, placer estimates clk_eng 76.4, clk_pix 77.6, src0 96.5, src1 91.7 MHz | floorplanned run F of runs/pnr_core.md, 81ab2c3 | open |
 | Every clock met, one channel alone (experiment, runs/pnr_core.md) | clk_eng 108.3, clk_pix 103.7, src0 165.7, clk_reg 106.4 MHz; crossings 1.2 to 5.9 ns | copy of 81ab2c3 with one channel | met |
 
 The architecture estimated 48,600 LUTs, 186 EBR and 144 multipliers. The
@@ -85,8 +85,8 @@ table, and all three drawn so far are caught.
    routes in 5 minutes and meets every clock with at least 15% margin. With
    both channels and no floorplan the routers stall in two dense clusters,
    one per channel. With the channel floorplan, which `make pnr` now uses,
-   router2 gets within 19 to 45 overused wires but had not cleared them after
-   227 iterations (runs/pnr_core.md). The placer's estimates for both
+   router2 came within 19 to 45 overused wires between iterations 56 and 227
+   but did not clear them, and then rose again past 1,000 (runs/pnr_core.md). The placer's estimates for both
    channels miss clk_eng (76.4 MHz) and the source clocks (96.5 and 91.7 MHz).
    No routed Fmax, worst path, PLL reference route or crossing delay exists
    yet for the whole design, and `make pnr-seeds` has not completed.

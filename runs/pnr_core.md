@@ -66,9 +66,9 @@ All runs below use the netlist of 81ab2c3 from `make synth`, seed 1 unless noted
 | `make pnr` as it was at 81ab2c3 | static | router1 | none | 145,883 arcs left after 155,000 iterations, 270 s per 1,000 | 60.00 | 73.32 | 112.8 / 103.5 |
 | seeds 2, 3, 4 of the same | static | router1 | none | 67,267, 99,857 and 139,825 arcs left after 386,000, 292,000 and 167,000 iterations | | | |
 | E | static | router1 | channel 0 above, channel 1 below | 199,163 arcs left after 66,000 iterations | 76.38 | 77.63 | 96.5 / 91.7 |
-| F | static | router2 | channel 0 above, channel 1 below | overuse down to 32 wires at iteration 56, then between 19 and 45 up to iteration 227 | 76.38 | 77.63 | 96.5 / 91.7 |
+| F | static | router2 | channel 0 above, channel 1 below | overuse down to 32 wires at iteration 56, between 19 and 45 up to iteration 227, then rising again to 1,056 at iteration 273 | 76.38 | 77.63 | 96.5 / 91.7 |
 
-The floorplan (`flow/floorplan.py`) is what brings router2 within a few dozen wires of a legal routing, against thousands without it, and it raises the placer's estimates for the engine and pixel clocks by 16 and 4 MHz. `pnr_core_floorplan.png` is the placement of run F: channel 0 (dark) fills the upper half with its stripe reader at the top left, engine at the top right and sequencer across DSP row 34, and channel 1 (light) the lower half. `make pnr` now runs this configuration (static placer, floorplan, router2). It has not been rerun in that form, and the runs with router2 on seeds 2 and 3 and with router2's alternative weights were still placing when this record was written.
+The floorplan (`flow/floorplan.py`) is what brought router2 within a few dozen wires of a legal routing, against thousands without it, although it did not clear the last ones and then lost them again, and it raises the placer's estimates for the engine and pixel clocks by 16 and 4 MHz. `pnr_core_floorplan.png` is the placement of run F: channel 0 (dark) fills the upper half with its stripe reader at the top left, engine at the top right and sequencer across DSP row 34, and channel 1 (light) the lower half. `make pnr` now runs this configuration (static placer, floorplan, router2). It has not been rerun in that form, and the runs with router2 on seeds 2 and 3 and with router2's alternative weights were still placing when this record was written.
 
 ## Cause and what comes next
 
