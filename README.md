@@ -66,7 +66,7 @@ this landing is that of commit 81ab2c3; later commits change documents only.
 | Four-state run, no unknown control output after reset | 1,924 samples, 0 unknown | `make tb-smoke`, 0be08fb | met |
 | Fits the device | 45,868 LUT4 (31,880 logic, 10,928 carry, 2,040 RAM), 39,255 FF, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make pack`, 0be08fb | met |
 | Engine alone at 120 MHz, out of context | 115.5 to 145.9 MHz over five seeds (default placer), 132.1 to 152.1 (static) | `flow/ooc_engine.sh` | 4 of 5 seeds |
-| Every clock met after place and route, both channels | routing does not finish; with the channel floorplan router2 came down to 19 overused wires and then rose again, placer estimates clk_eng 76.4, clk_pix 77.6, src0 96.5, src1 91.7 MHz | floorplanned run F of runs/pnr_core.md, 81ab2c3 | open |
+| Every clock met after place and route, both channels | routed on seed 2 with the channel floorplan: clk_eng 57.4, clk_pix 98.3, clk_reg 76.2, src0 114.4, src1 119.9 MHz; crossings 1.4 to 9.8 ns, each within its bound; PLL references on dedicated wires. The committed seed 1 does not finish routing | run G of runs/pnr_core.md, netlist of 81ab2c3 | open |
 | Every clock met, one channel alone (experiment, runs/pnr_core.md) | clk_eng 108.3, clk_pix 103.7, src0 165.7, clk_reg 106.4 MHz; crossings 1.2 to 5.9 ns | copy of 81ab2c3 with one channel | met |
 
 The architecture estimated 48,600 LUTs, 186 EBR and 144 multipliers. The
@@ -81,24 +81,23 @@ table, and all three drawn so far are caught.
 
 ## Known issues
 
-1. Place and route of the whole design does not finish. One channel alone
-   routes in 5 minutes and meets every clock with at least 15% margin. With
-   both channels and no floorplan the routers stall in two dense clusters,
-   one per channel. With the channel floorplan, which `make pnr` now uses,
-   router2 came within 19 to 45 overused wires between iterations 56 and 227
-   but did not clear them, and then rose again past 1,000 (runs/pnr_core.md). The placer's estimates for both
-   channels miss clk_eng (76.4 MHz) and the source clocks (96.5 and 91.7 MHz).
-   No routed Fmax, worst path, PLL reference route or crossing delay exists
-   yet for the whole design, and `make pnr-seeds` has not completed.
+1. Every clock is not yet met on the whole design. With the channel
+   floorplan that `make pnr` now uses, seed 2 routes (run G of
+   runs/pnr_core.md) but misses the engine clock (57.4 MHz, the engine-domain
+   configuration reset of a channel driving 1,348 registers on one net) and
+   both source clocks (114.4 and 119.9 MHz, in capture). The committed seed 1
+   does not finish routing in that configuration (router2 came within 19
+   wires and then lost them), `make pnr-seeds` has not completed, and without
+   the floorplan no seed routes. One channel alone meets every clock.
 2. The engine out of context misses 120 MHz on one of five seeds with the
    default placer (115.5 MHz, a horizontal multiplier with its registers 40
    rows away). It meets on every seed with the static placer.
 3. The stripe reader uses about four times the LUTs of its estimate (tap
    selection for three lanes from a 40-pixel window) and the sequencer about
    1.5 times. The design was not cut to match.
-4. Clock-crossing paths are checked against their bounds only in the routed
-   one-channel run, by reading the report by hand; the flow has no check for
-   them yet, and nextpnr-ecp5 reports no hold analysis.
+4. Clock-crossing delays were checked against their bounds by reading the
+   routed reports of run G and of the one-channel run by hand; the flow has
+   no check for them yet, and nextpnr-ecp5 reports no hold analysis.
 5. The full-length run covers start-up, ten frames and the default registers;
    loss, resets and commits are run on short frames only.
 6. Pin-level input and output timing is budgeted with assumed receiver and

@@ -1,6 +1,6 @@
 # Place and route of the whole design
 
-We placed the whole design (scl_top with both channels) on the LFE5U-85F, CABGA554, speed grade 8, with the committed LPF, every clock constrained (148.5 MHz twice, 90, 74.25 and 27 MHz) and seed 1. The first version did not route in any of five configurations. Routing one channel alone showed why the clocks missed, the fix made one channel meet every clock, and the whole design with the fix still does not finish routing.
+We placed the whole design (scl_top with both channels) on the LFE5U-85F, CABGA554, speed grade 8, with the committed LPF and every clock constrained (148.5 MHz twice, 90, 74.25 and 27 MHz). The first version did not route in any of five configurations. Routing one channel alone showed why the clocks missed, the fix made one channel meet every clock, and with a floorplan by channel the whole design routed on seed 2. It misses the engine clock on one reset net and the source clocks in capture.
 
 ## Utilization
 
@@ -68,13 +68,51 @@ All runs below use the netlist of 81ab2c3 from `make synth`, seed 1 unless noted
 | E | static | router1 | channel 0 above, channel 1 below | 199,163 arcs left after 66,000 iterations | 76.38 | 77.63 | 96.5 / 91.7 |
 | F | static | router2 | channel 0 above, channel 1 below | overuse down to 32 wires at iteration 56, between 19 and 45 up to iteration 227, then rising again to 1,056 at iteration 273 | 76.38 | 77.63 | 96.5 / 91.7 |
 
-The floorplan (`flow/floorplan.py`) is what brought router2 within a few dozen wires of a legal routing, against thousands without it, although it did not clear the last ones and then lost them again, and it raises the placer's estimates for the engine and pixel clocks by 16 and 4 MHz. `pnr_core_floorplan.png` is the placement of run F: channel 0 (dark) fills the upper half with its stripe reader at the top left, engine at the top right and sequencer across DSP row 34, and channel 1 (light) the lower half. `make pnr` now runs this configuration (static placer, floorplan, router2). It has not been rerun in that form, and the runs with router2 on seeds 2 and 3 and with router2's alternative weights were still placing when this record was written.
+The floorplan (`flow/floorplan.py`) is what brought router2 within a few dozen wires of a legal routing, against thousands without it, although on seed 1 it did not clear the last ones and then lost them again, and it raises the placer's estimates for the engine and pixel clocks by 16 and 4 MHz. `make pnr` now runs this configuration (static placer, floorplan, router2).
+
+## First routed run of the whole design
+
+The same configuration on seed 2 (run G: the nextpnr options that `make pnr` uses since commit 93b7805, without the bitstream configuration output, on the netlist of 81ab2c3, started by hand) routed in 62 router2 iterations, the first legal routing of both channels:
+
+```
+iter=60 wires=1129409 overused=2
+iter=62 wires=1129412 overused=0 overuse=0 archfail=0
+```
+
+| Clock | Target | Fmax | Slack | Worst path |
+|---|---|---|---|---|
+| clk_eng | 90.0 | 57.39 | -6.32 ns | channel 0 configuration reset synchronizer to an active-set register (v_init), 17.43 ns in 3 steps |
+| clk_pix | 74.25 | 98.27 | 3.29 ns | 360p port line window register loop, 10.18 ns |
+| clk_reg | 27.0 | 76.17 | 23.91 ns | SPI address to the read word, 13.13 ns |
+| src0_clk | 148.5 | 114.43 | -2.01 ns | capture code detect to the pixel pair register, 8.74 ns |
+| src1_clk | 148.5 | 119.86 | -1.61 ns | capture code detect to the ring write pointer, 8.34 ns |
+
+The engine clock misses on one net: the configuration reset of a channel's engine-domain active set fans out to 1,348 registers on one wire across the channel, and nothing else in the engine domain is near it. The source clocks miss in the capture logic, whose cells the floorplan leaves free next to the pins while the ring write pipeline sits with the channel's other units. Both have plain fixes (a register copy of the configuration reset per unit, or loading the active set from the shadow set instead of resetting it, and keeping capture and the ring write pipeline together), which were not made in this run.
+
+Utilization after packing: 48,792 TRELLIS_COMB, 39,079 flip-flops, 185 DP16KD, 144 MULT18X18D. Both PLL references stay on dedicated wires from the pins (`flow/check_top.py --routed`):
+
+```
+PLL pll_engine at X1/Y4/EHXPLL_UL, reference on 6 dedicated wires: JREFCLK1_4 REFCLK1 CLK1_PLLREFCS PLLCSOUT_PLLREFCS CLKI_PLL JPADDIA_PIO
+PLL pll_pixel  at X125/Y4/EHXPLL_UR, reference on 6 dedicated wires: JREFCLK1_4 REFCLK1 CLK1_PLLREFCS PLLCSOUT_PLLREFCS CLKI_PLL JPADDIA_PIO
+```
+
+The worst routed delay of each pair of clocks stays below the destination period that the specification gives as its bound (source 6.73 ns, engine 11.1, pixel 13.5, register 37):
+
+```
+to src0/src1: from clk_eng 2.22/2.43, clk_pix 4.06/4.08, clk_reg 4.54/4.15
+to clk_eng:   from src0 6.44, src1 9.82, clk_pix 4.49, clk_reg 3.52
+to clk_pix:   from src0 4.29, src1 5.46, clk_eng 2.85, clk_reg 3.55
+to clk_reg:   from src0 1.41, src1 1.86, clk_eng 2.68, clk_pix 3.16
+```
+
+The longest, source 1 to engine at 9.82 ns, is the frame-start flags into the engine's active-set copy, within its 11.1 ns bound by 1.3 ns. `pnr_core_routed.png` is this run's placement: channel 0 (dark) in the upper half with its stripe reader at the top left, engine at the top right and sequencer across DSP row 34, channel 1 (light) in the lower half. The committed seed 1 in this configuration did not finish (run F), nor did `make pnr-seeds`, and router2 with seed 3 and with its alternative weights were still routing when this record was written. No hold analysis is available from nextpnr-ecp5.
 
 ## Cause and what comes next
 
-With one channel the design routes and meets every clock with margin, so the logic of a channel is not the limit. With two channels the router stalls in the same two clusters, at 58% of the LUTs. The densest logic of a channel is the tap selection of the stripe reader (about 5,500 LUT4 and 1,500 wide-function muxes, select nets of 230 to 250 loads), the nets with more than 400 loads (engine-domain reset 1,514, engine active-set copy enable 674, frame start 419) and 510 LUT RAMs, and each channel ties them to 72 multipliers on three DSP rows and 93 EBR. Next we will:
+With one channel the design routes and meets every clock with margin, so the logic of a channel is not the limit. With two channels the router stalls in two clusters, at 58% of the LUTs, unless the floorplan holds each channel in its own rows, and even then it routes on one seed of two tried. The densest logic of a channel is the tap selection of the stripe reader (about 5,500 LUT4 and 1,500 wide-function muxes, select nets of 230 to 250 loads), the nets with more than 400 loads (engine-domain reset 1,514, engine active-set copy enable 674, frame start 419) and 510 LUT RAMs, and each channel ties them to 72 multipliers on three DSP rows and 93 EBR. Next we will:
 
 - cut the wiring of the tap selection (a narrower window per lane, or a registered window per lane);
 - replicate the high-fanout reset and enable nets per unit behind one register each;
 - move the vertical coefficient store from LUT RAM to flip-flops or block RAM;
-- then rerun `make pnr` and `make pnr-seeds`, and check the PLL reference routes and the crossing delays on the routed whole design.
+- copy the engine-domain configuration reset per unit and keep capture with the ring write pipeline, which are the worst paths of the routed run;
+- then rerun `make pnr` and `make pnr-seeds`.
