@@ -63,12 +63,12 @@ Plan review
      - The right half of the die has exactly 72 multiplier sites, so a left and right split leaves engine 1 no spare site.
      - major
      - Split by DSP row.
-     - not shown yet: the run with a floorplan by rows placed but did not route (runs/pnr_core.md)
+     - routed run G of runs/pnr_core.md: with each channel held in its own DSP and EBR rows (sharing row 34) the whole design routes, and without it no seed did
    * - R10
      - With the oscillator on A2 alone the pixel PLL reference went through fabric routing.
      - minor
      - Oscillator fanned out to A2 and A24, register clock from the pixel PLL.
-     - pin plan check and the routed shell run, whose PLL references stay on dedicated wires (runs/pnr_top_stub.md); not yet checked on the routed core
+     - pin plan check, the routed shell run (runs/pnr_top_stub.md) and routed run G of the whole design (runs/pnr_core.md): both PLL references stay on dedicated wires
    * - R11
      - At 6.75 MHz SCLK the first read bit came out after the controller sampled it.
      - minor
