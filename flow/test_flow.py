@@ -101,17 +101,41 @@ def test_utilisation_unparsed_line_fails(tmp_path):
 
 # Timing report
 
-def report(achieved):
-    targets = {"$glbnet$src0_clk$TRELLIS_IO_IN": 148.5, "$glbnet$src1_clk$TRELLIS_IO_IN": 148.5,
-               "$glbnet$clk_eng": 90.0, "$glbnet$clk_pix": 74.25, "$glbnet$clk_reg": 27.0}
-    fmax = {net: {"achieved": achieved.get(net.split("$")[2], 200.0), "constraint": mhz}
-            for net, mhz in targets.items()}
-    path = [{"delay": 0.4, "type": "clk-to-q",
+NETS = {"src0_clk": "$glbnet$src0_clk$TRELLIS_IO_IN", "src1_clk": "$glbnet$src1_clk$TRELLIS_IO_IN",
+        "clk_eng": "$glbnet$clk_eng", "clk_pix": "$glbnet$clk_pix", "clk_reg": "$glbnet$clk_reg"}
+TARGET_MHZ = {"src0_clk": 148.5, "src1_clk": 148.5, "clk_eng": 90.0, "clk_pix": 74.25, "clk_reg": 27.0}
+
+
+def steps(delay):
+    return [{"delay": 0.4, "type": "clk-to-q",
              "from": {"cell": "a", "port": "Q", "loc": [1, 1]}, "to": {"cell": "a", "port": "Q", "loc": [1, 1]}},
-            {"delay": 9.0, "type": "routing", "net": "n",
+            {"delay": delay - 0.4, "type": "routing", "net": "n",
              "from": {"cell": "a", "port": "Q", "loc": [1, 1]}, "to": {"cell": "b", "port": "M", "loc": [2, 2]}}]
-    return {"fmax": fmax, "utilization": {},
-            "critical_paths": [{"from": "posedge $glbnet$clk_eng", "to": "posedge $glbnet$clk_eng", "path": path}]}
+
+
+def entry(launch, capture, delay):
+    event = {name: f"posedge {net}" for name, net in NETS.items()}
+    event["async"] = "<async>"
+    return {"from": event[launch], "to": event[capture], "path": steps(delay)}
+
+
+def report(achieved, crossings=None):
+    fmax = {NETS[name]: {"achieved": achieved.get(name, 200.0), "constraint": mhz}
+            for name, mhz in TARGET_MHZ.items()}
+    paths = [entry("clk_eng", "clk_eng", 9.4), entry("async", "clk_eng", 4.0), entry("clk_reg", "async", 50.0)]
+    for launch in NETS:
+        for capture in NETS:
+            if launch != capture and {launch, capture} != {"src0_clk", "src1_clk"}:
+                paths.append(entry(launch, capture, (crossings or {}).get((launch, capture), 2.0)))
+    return {"fmax": fmax, "utilization": {}, "critical_paths": paths}
+
+
+def crossing(stdout, launch, capture):
+    table = stdout.split("clock crossings")[1].split("asynchronous paths")[0]
+    for line in table.splitlines():
+        if line.split()[:2] == [launch, capture]:
+            return " ".join(line.split())
+    return None
 
 
 def write_report(tmp_path, name, content):
@@ -164,6 +188,79 @@ def test_seed_rule(tmp_path):
     assert run(FLOW / "timing_report.py", "--seeds", good, bad, bad, good).returncode == 0
     assert run(FLOW / "timing_report.py", "--seeds", bad, good, good, good).returncode == 1
     assert run(FLOW / "timing_report.py", "--seeds", good, bad, bad, bad).returncode == 1
+
+
+def test_crossings_met(tmp_path):
+    content = report({}, {("src1_clk", "clk_eng"): 11.0, ("clk_eng", "src0_clk"): 6.7})
+    result = run(FLOW / "timing_report.py", write_report(tmp_path, "r.json", content))
+    assert result.returncode == 0, result.stderr
+    assert crossing(result.stdout, "src1_clk", "clk_eng") == "src1_clk clk_eng 11.00 11.11 0.11 met"
+    assert crossing(result.stdout, "src0_clk", "src1_clk") == "src0_clk src1_clk no path 6.73 - none expected"
+    assert "asynchronous paths, not checked" in result.stdout
+    assert "clk_reg <async> 50.00 a -> b" in [" ".join(line.split()) for line in result.stdout.splitlines()]
+
+
+def test_crossing_over_bound_fails(tmp_path):
+    content = report({}, {("clk_eng", "src0_clk"): 6.8})
+    result = run(FLOW / "timing_report.py", write_report(tmp_path, "r.json", content))
+    assert result.returncode == 1
+    assert crossing(result.stdout, "clk_eng", "src0_clk") == "clk_eng src0_clk 6.80 6.73 -0.07 EXCEEDED"
+    assert "clk_eng -> src0_clk routed delay 6.80 ns is not below its 6.73 ns bound" in result.stderr
+
+
+def test_crossing_missing_fails(tmp_path):
+    content = report({})
+    dropped = ("posedge $glbnet$clk_pix", "posedge $glbnet$clk_eng")
+    content["critical_paths"] = [path for path in content["critical_paths"]
+                                 if (path["from"], path["to"]) != dropped]
+    result = run(FLOW / "timing_report.py", write_report(tmp_path, "r.json", content))
+    assert result.returncode == 1
+    assert crossing(result.stdout, "clk_pix", "clk_eng") == "clk_pix clk_eng no path 11.11 - MISSING"
+    assert "no path from clk_pix to clk_eng" in result.stderr
+
+
+def test_crossings_missing_section_fails(tmp_path):
+    content = report({})
+    content["critical_paths"] = [path for path in content["critical_paths"] if path["from"] == path["to"]]
+    result = run(FLOW / "timing_report.py", write_report(tmp_path, "r.json", content))
+    assert result.returncode == 1
+    assert result.stderr.count("no path from") == 18
+
+
+def test_crossing_unknown_clock_fails(tmp_path):
+    content = report({})
+    content["critical_paths"].append(entry("clk_eng", "clk_pix", 1.0))
+    content["critical_paths"][-1]["to"] = "posedge $glbnet$clk_aux"
+    result = run(FLOW / "timing_report.py", write_report(tmp_path, "r.json", content))
+    assert result.returncode == 1
+    assert "unknown clock clk_aux" in result.stderr
+    assert crossing(result.stdout, "clk_eng", "clk_aux") == "clk_eng clk_aux 1.00 - - UNKNOWN"
+
+
+def test_crossing_unparsed_fails(tmp_path):
+    content = report({})
+    content["critical_paths"][-1]["from"] = "rising $glbnet$clk_reg"
+    result = run(FLOW / "timing_report.py", write_report(tmp_path, "r.json", content))
+    assert result.returncode == 1
+    assert "unparsed clock event 'rising $glbnet$clk_reg'" in result.stderr
+
+
+def test_crossing_between_channels_fails(tmp_path):
+    content = report({})
+    content["critical_paths"].append(entry("src0_clk", "src1_clk", 1.0))
+    result = run(FLOW / "timing_report.py", write_report(tmp_path, "r.json", content))
+    assert result.returncode == 1
+    assert "src0_clk -> src1_clk has a path" in result.stderr
+
+
+def test_crossing_counts_against_its_seed(tmp_path):
+    good = write_report(tmp_path, "good.json", report({}))
+    late = write_report(tmp_path, "crossing.json", report({}, {("src0_clk", "clk_pix"): 14.0}))
+    result = run(FLOW / "timing_report.py", "--seeds", good, late, late, good)
+    assert result.returncode == 0, result.stderr
+    assert "1 of 3 others meet" in result.stdout
+    assert run(FLOW / "timing_report.py", "--seeds", late, good, good, good).returncode == 1
+    assert run(FLOW / "timing_report.py", "--seeds", good, late, late, late).returncode == 1
 
 
 # Shell checks on the nextpnr log
