@@ -370,6 +370,13 @@ Word w of source row y is at ring address (y x width / 2 + w) mod 10240, in
 bank address mod 10 at address / 10. Row 0 of a frame starts at ring address 0.
 Ten consecutive words are always in ten different banks.
 
+Capture is placed next to its source pins, while the banks are placed with
+the rest of the channel, up to 80 rows further down the die for channel 1. The
+ring write therefore passes through two register stages between the capture
+unit and the stripe writer, and the capture unit publishes a finished row 10
+source clocks after its line ends rather than 8, so that the row has reached
+its banks before the engine sees the count.
+
 The stripe reader keeps a window register per engine and refills it with up
 to 10 new words a cycle. At the 270p ratio an odd first column needs the Cr
 sample of the pair before it, so the three lanes of a cycle span 22 source
@@ -578,7 +585,14 @@ register domain also have a soft reset from a register.
 A reset of one domain of a channel is handled as a re-lock of that channel.
 Both ends of each of its crossings are held in reset together: the channel's
 reset is the OR of its source, engine and pixel resets, each synchronized into
-every domain of the channel. A toggle receiver loads its last-seen flop from the
+every domain of the channel. In the source and engine domains the synchronized
+reset is copied into one register per unit (capture, stripe writer and
+crossings in the source domain, and stripe reader, sequencer, datapath, each
+band-buffer writer and the crossings in the engine domain), so every unit
+leaves reset in the same cycle, one cycle after the synchronizer, and no reset
+net spans the channel. The engine-domain active set is reset and loaded in five
+groups (source size and coefficient bank, then one group a rendition), each
+with its own copy of the configuration reset and of the load enable. A toggle receiver loads its last-seen flop from the
 synchronized input when its reset is released, so no phantom event fires. No
 port accepts a transfer while the logic behind it is in reset: the SPI port
 answers reads with zero and drops writes while the register domain is in
@@ -615,7 +629,7 @@ Clock crossings
      - Pixel
      - band buffer data
      - dual-clock EBR, written row count as a snapshot by request and acknowledge
-     - below one pixel period, 13.5 ns
+     - below one pixel period, 13.47 ns
    * - Pixel
      - Engine
      - rows played, port running
@@ -646,10 +660,17 @@ Clock crossings
      - activity
      - toggle divided by 16, 2-flop synchronizer
      - below one register period
+   * - Source, engine, pixel
+     - the other domains of the channel
+     - channel reset
+     - asserted asynchronously, released by a 2-flop synchronizer in each domain
+     - below the destination period
 
 nextpnr-ecp5 does not honour false paths and does not time these paths
 against a constraint. It reports the longest routed delay for each pair of
-clocks, and that delay must stay below the bound in the last column. Each
+clocks that has a path, and that delay must stay below the bound in the last
+column. The two source clocks share no logic, so no path between them may
+appear. Each
 crossing is made safe in the RTL by the method in the table, so the bound only
 has to keep the skew between the bits of one transfer below a destination
 period.

@@ -5,7 +5,11 @@
 // from ring address 0 on. The first active line of a frame flips the frame
 // toggle to the engine and decides lock, kept parity and the register commit,
 // and the line D lines later flips the start event to the pixel domain.
-module scl_capture (
+module scl_capture #(
+    // The stripe buffer takes up to 6 cycles to land a write in its banks,
+    // so a finished row is published 8 cycles after its line ends.
+    parameter ROW_DELAY = 8
+) (
     input  wire        clk,
     input  wire        rst,
     input  wire [15:0] din,
@@ -48,10 +52,6 @@ module scl_capture (
 );
 
     localparam [13:0] RING_WORDS = 14'd10240;
-
-    // The stripe buffer takes up to 6 cycles to land a write in its banks,
-    // so a finished row is published 8 cycles after its line ends.
-    localparam ROW_DELAY = 8;
 
     // A line never goes this long without a timing code.
     localparam [11:0] CODE_TIMEOUT = 12'd4095;
@@ -279,6 +279,11 @@ module scl_capture (
     end
 
     // overrun check, (y + 1 - needed) * width / 2 > ring size
+    reg [11:0] rows_needed_held;
+
+    always @(posedge clk)
+        rows_needed_held <= rows_needed;
+
     reg        check_start;
     reg        check_go;
     reg [11:0] rows_ahead;
@@ -300,7 +305,7 @@ module scl_capture (
         end else begin
             check_start <= row_start;
             check_go    <= check_start;
-            rows_ahead  <= rows_done + 12'd1 - rows_needed;
+            rows_ahead  <= rows_done + 12'd1 - rows_needed_held;
             if (check_go) begin
                 check_busy <= !rows_ahead[11] && rows_ahead != 12'd0;
                 check_sum  <= 22'd0;

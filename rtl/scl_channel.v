@@ -47,19 +47,19 @@ module scl_channel (
     output wire         irq_late
 );
 
-    // resets
-    wire rst_src;
-    wire rst_eng;
-    wire rst_pix;
-    wire cfg_rst_src;
-    wire cfg_rst_eng;
-    wire cfg_rst_pix;
+    // resets, one copy per unit in the source and engine domains
+    wire [2:0] rst_src;
+    wire [7:0] rst_eng;
+    wire       rst_pix;
+    wire       cfg_rst_src;
+    wire [4:0] cfg_rst_eng;
+    wire       cfg_rst_pix;
 
-    scl_reset_sync reset_src (.clk(clk_src), .arst(arst_ch), .rst(rst_src));
-    scl_reset_sync reset_eng (.clk(clk_eng), .arst(arst_ch), .rst(rst_eng));
+    scl_reset_tree #(.COPIES(3)) reset_src (.clk(clk_src), .arst(arst_ch), .rst(rst_src));
+    scl_reset_tree #(.COPIES(8)) reset_eng (.clk(clk_eng), .arst(arst_ch), .rst(rst_eng));
     scl_reset_sync reset_pix (.clk(clk_pix), .arst(arst_ch), .rst(rst_pix));
     scl_reset_sync cfg_reset_src (.clk(clk_src), .arst(arst_cfg), .rst(cfg_rst_src));
-    scl_reset_sync cfg_reset_eng (.clk(clk_eng), .arst(arst_cfg), .rst(cfg_rst_eng));
+    scl_reset_tree #(.COPIES(5)) cfg_reset_eng (.clk(clk_eng), .arst(arst_cfg), .rst(cfg_rst_eng));
     scl_reset_sync cfg_reset_pix (.clk(clk_pix), .arst(arst_cfg), .rst(cfg_rst_pix));
 
     // ------------------------------------------------------------------
@@ -94,7 +94,7 @@ module scl_channel (
     wire [31:0] src_overruns;
 
     scl_sync #(.W(2)) src_levels (
-        .clk(clk_src), .rst(rst_src),
+        .clk(clk_src), .rst(rst_src[0]),
         .d({pix_lost, pix_armed}),
         .q({pix_lost_src, pix_armed_src})
     );
@@ -125,8 +125,9 @@ module scl_channel (
         end
     end
 
-    scl_capture capture (
-        .clk(clk_src), .rst(rst_src), .din(src_data),
+    // The ring write pipeline below adds two cycles to the stripe write.
+    scl_capture #(.ROW_DELAY(10)) capture (
+        .clk(clk_src), .rst(rst_src[0]), .din(src_data),
         .cfg_src_width(src_width_s), .cfg_src_height(src_height_s),
         .cfg_start_delay(start_delay_s),
         .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
@@ -142,13 +143,33 @@ module scl_channel (
         .st_overruns(src_overruns), .activity(activity)
     );
 
+    // Capture sits by the source pins and the banks sit with the channel, so
+    // the ring write crosses the die through two free register stages.
+    reg  [1:0]  ring_en_pipe;
+    reg  [27:0] ring_addr_pipe;
+    reg  [71:0] ring_data_pipe;
+    wire        ring_en   = ring_en_pipe[1];
+    wire [13:0] ring_addr = ring_addr_pipe[27:14];
+    wire [35:0] ring_data = ring_data_pipe[71:36];
+
+    always @(posedge clk_src) begin
+        if (rst_src[1])
+            ring_en_pipe <= 2'd0;
+        else
+            ring_en_pipe <= {ring_en_pipe[0], wr_en};
+        ring_addr_pipe <= {ring_addr_pipe[13:0], wr_addr};
+        ring_data_pipe <= {ring_data_pipe[35:0], wr_data};
+    end
+
     // ------------------------------------------------------------------
     // engine domain
     // ------------------------------------------------------------------
 
     wire        fr_pulse;
     wire        fr_level_unused;
+    reg         fr_pulse_late;
     reg         frame_start;
+    reg  [3:0]  frame_start_buf;
     reg         fr_kept_e;
     reg         fr_locked_e;
     reg         fr_restart_e;
@@ -160,24 +181,24 @@ module scl_channel (
     wire        running_eng;
 
     scl_toggle_sync frame_sync (
-        .clk(clk_eng), .rst(rst_eng), .t_in(fr_toggle),
+        .clk(clk_eng), .rst(rst_eng[0]), .t_in(fr_toggle),
         .pulse(fr_pulse), .level(fr_level_unused)
     );
 
     scl_gray_sync #(.W(12)) rows_written_sync (
-        .src_clk(clk_src), .src_rst(rst_src), .bin_in(rows_written),
-        .dst_clk(clk_eng), .dst_rst(rst_eng), .bin_out(rows_written_eng)
+        .src_clk(clk_src), .src_rst(rst_src[2]), .bin_in(rows_written),
+        .dst_clk(clk_eng), .dst_rst(rst_eng[0]), .bin_out(rows_written_eng)
     );
 
     // The needed row jumps a band at a time, so it crosses as a coherent
     // snapshot rather than in Gray code, which needs steps of one.
     scl_snapshot #(.W(12)) rows_needed_sync (
-        .src_clk(clk_eng), .src_rst(rst_eng), .src_data(rows_needed),
-        .dst_clk(clk_src), .dst_rst(rst_src), .dst_data(rows_needed_src)
+        .src_clk(clk_eng), .src_rst(rst_eng[0]), .src_data(rows_needed),
+        .dst_clk(clk_src), .dst_rst(rst_src[2]), .dst_data(rows_needed_src)
     );
 
     scl_sync #(.W(1)) running_sync (
-        .clk(clk_eng), .rst(rst_eng), .d(running), .q(running_eng)
+        .clk(clk_eng), .rst(rst_eng[0]), .d(running), .q(running_eng)
     );
 
     // engine active set
@@ -192,47 +213,73 @@ module scl_channel (
     reg [127:0] v_init_e;
     reg [51:0]  line_len_e;
 
-    integer r;
+    // The set is loaded in five groups, each with its own reset and load
+    // enable copy, so no control net spans the channel. Loading a cycle after
+    // the pulse keeps the enables registered.
+    reg [4:0] load_e;
+
+    genvar g;
+    generate
+        for (g = 0; g < 5; g = g + 1) begin : g_load
+            (* keep *)
+            always @(posedge clk_eng)
+                load_e[g] <= fr_pulse && fr_commit;
+        end
+    endgenerate
 
     always @(posedge clk_eng) begin
-        if (cfg_rst_eng) begin
+        if (cfg_rst_eng[4]) begin
             src_width_e  <= 11'd1920;
             src_height_e <= 11'd1080;
             coef_bank_e  <= 4'd0;
-            out_width_e  <= {11'd480, 11'd640, 11'd960, 11'd1280};
-            out_height_e <= {10'd270, 10'd360, 10'd540, 10'd720};
-            h_step_e     <= {32'd262144, 32'd196608, 32'd131072, 32'd98304};
-            h_init_e     <= {32'd98304, 32'd65536, 32'd32768, 32'd16384};
-            v_step_e     <= {32'd262144, 32'd196608, 32'd131072, 32'd98304};
-            v_init_e     <= {32'd98304, 32'd65536, 32'd32768, 32'd16384};
-            line_len_e   <= {13'd4400, 13'd3300, 13'd2200, 13'd1650};
-        end else if (fr_pulse && fr_commit) begin
+        end else if (load_e[4]) begin
             src_width_e  <= shadow[`SCL_SRC_WIDTH];
             src_height_e <= shadow[`SCL_SRC_HEIGHT];
             coef_bank_e  <= shadow[`SCL_COEF_BANK];
-            for (r = 0; r < 4; r = r + 1) begin
-                out_width_e[11*r +: 11]  <= shadow[`SCL_OUT_WIDTH(r)];
-                out_height_e[10*r +: 10] <= shadow[`SCL_OUT_HEIGHT(r)];
-                h_step_e[32*r +: 32]     <= shadow[`SCL_H_STEP(r)];
-                h_init_e[32*r +: 32]     <= shadow[`SCL_H_INIT(r)];
-                v_step_e[32*r +: 32]     <= shadow[`SCL_V_STEP(r)];
-                v_init_e[32*r +: 32]     <= shadow[`SCL_V_INIT(r)];
-                line_len_e[13*r +: 13]   <= shadow[`SCL_LINE_LEN(r)];
-            end
         end
     end
 
-    // Frame start reaches the sequencer one cycle after the copy, so the
-    // sequencer already sees the new set on its pulse.
+    localparam [43:0]  OUT_WIDTH_RESET  = {11'd480, 11'd640, 11'd960, 11'd1280};
+    localparam [39:0]  OUT_HEIGHT_RESET = {10'd270, 10'd360, 10'd540, 10'd720};
+    localparam [127:0] STEP_RESET       = {32'd262144, 32'd196608, 32'd131072, 32'd98304};
+    localparam [127:0] INIT_RESET       = {32'd98304, 32'd65536, 32'd32768, 32'd16384};
+    localparam [51:0]  LINE_LEN_RESET   = {13'd4400, 13'd3300, 13'd2200, 13'd1650};
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_rendition_set
+            always @(posedge clk_eng) begin
+                if (cfg_rst_eng[g]) begin
+                    out_width_e[11*g +: 11]  <= OUT_WIDTH_RESET[11*g +: 11];
+                    out_height_e[10*g +: 10] <= OUT_HEIGHT_RESET[10*g +: 10];
+                    h_step_e[32*g +: 32]     <= STEP_RESET[32*g +: 32];
+                    h_init_e[32*g +: 32]     <= INIT_RESET[32*g +: 32];
+                    v_step_e[32*g +: 32]     <= STEP_RESET[32*g +: 32];
+                    v_init_e[32*g +: 32]     <= INIT_RESET[32*g +: 32];
+                    line_len_e[13*g +: 13]   <= LINE_LEN_RESET[13*g +: 13];
+                end else if (load_e[g]) begin
+                    out_width_e[11*g +: 11]  <= shadow[`SCL_OUT_WIDTH(g)];
+                    out_height_e[10*g +: 10] <= shadow[`SCL_OUT_HEIGHT(g)];
+                    h_step_e[32*g +: 32]     <= shadow[`SCL_H_STEP(g)];
+                    h_init_e[32*g +: 32]     <= shadow[`SCL_H_INIT(g)];
+                    v_step_e[32*g +: 32]     <= shadow[`SCL_V_STEP(g)];
+                    v_init_e[32*g +: 32]     <= shadow[`SCL_V_INIT(g)];
+                    line_len_e[13*g +: 13]   <= shadow[`SCL_LINE_LEN(g)];
+                end
+            end
+        end
+    endgenerate
+
+    // Frame start is delayed to the cycle in which the loaded set appears, so
+    // the sequencer already sees the new set on its pulse.
     always @(posedge clk_eng) begin
-        if (rst_eng) begin
-            frame_start  <= 1'b0;
-            fr_kept_e    <= 1'b0;
-            fr_locked_e  <= 1'b0;
-            fr_restart_e <= 1'b0;
-            fr_base_e    <= 12'd0;
+        if (rst_eng[0]) begin
+            fr_pulse_late <= 1'b0;
+            fr_kept_e     <= 1'b0;
+            fr_locked_e   <= 1'b0;
+            fr_restart_e  <= 1'b0;
+            fr_base_e     <= 12'd0;
         end else begin
-            frame_start <= fr_pulse;
+            fr_pulse_late <= fr_pulse;
             if (fr_pulse) begin
                 fr_kept_e    <= fr_kept;
                 fr_locked_e  <= fr_locked;
@@ -241,6 +288,26 @@ module scl_channel (
             end
         end
     end
+
+    // frame start copies
+    always @(posedge clk_eng) begin
+        if (rst_eng[2])
+            frame_start <= 1'b0;
+        else
+            frame_start <= fr_pulse_late;
+    end
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_frame_start
+            (* keep *)
+            always @(posedge clk_eng) begin
+                if (rst_eng[4 + g])
+                    frame_start_buf[g] <= 1'b0;
+                else
+                    frame_start_buf[g] <= fr_pulse_late;
+            end
+        end
+    endgenerate
 
     // stripe ring and window
     wire        rq_valid;
@@ -254,9 +321,9 @@ module scl_channel (
     wire [143:0] tp_c;
 
     scl_stripe stripe (
-        .wclk(clk_src), .wrst(rst_src), .wr_en(wr_en), .wr_addr(wr_addr),
-        .wr_data(wr_data),
-        .rclk(clk_eng), .rrst(rst_eng), .cfg_src_width(src_width_e),
+        .wclk(clk_src), .wrst(rst_src[1]), .wr_en(ring_en), .wr_addr(ring_addr),
+        .wr_data(ring_data),
+        .rclk(clk_eng), .rrst(rst_eng[1]), .cfg_src_width(src_width_e),
         .rq_valid(rq_valid), .rq_head(rq_head), .rq_base(rq_base),
         .rq_lane(rq_lane), .rq_xl(rq_xl), .rq_xc(rq_xc), .rq_cr(rq_cr),
         .tp_y(tp_y), .tp_c(tp_c)
@@ -290,7 +357,7 @@ module scl_channel (
     wire [31:0] eng_frame_cycles;
 
     scl_sequencer sequencer (
-        .clk(clk_eng), .rst(rst_eng),
+        .clk(clk_eng), .rst(rst_eng[2]),
         .frame_start(frame_start), .fr_kept(fr_kept_e), .fr_locked(fr_locked_e),
         .fr_restart(fr_restart_e),
         .rows_written(rows_written_eng), .fr_base(fr_base_e),
@@ -336,7 +403,7 @@ module scl_channel (
     wire [10:0] bo_rows;
 
     scl_engine engine (
-        .clk(clk_eng), .rst(rst_eng),
+        .clk(clk_eng), .rst(rst_eng[3]),
         .ec_valid(ec_valid), .ec_head(ec_head), .ec_commit(ec_commit),
         .ec_rend(ec_rend), .ec_bank(ec_bank), .ec_col(ec_col), .ec_lane(ec_lane),
         .ec_ctx(ec_ctx), .ec_hph_y(ec_hph_y), .ec_hph_c(ec_hph_c),
@@ -439,7 +506,7 @@ module scl_channel (
             wire [15:0] rd_data;
 
             scl_bandbuf #(.DEPTH(DEPTH), .EBRS(EBRS), .MAX_WIDTH(MAXW)) bandbuf (
-                .wclk(clk_eng), .wrst(rst_eng), .wframe_start(frame_start),
+                .wclk(clk_eng), .wrst(rst_eng[4 + p]), .wframe_start(frame_start_buf[p]),
                 .wr_valid(mine ? bo_valid : 3'b000), .wr_row(bo_row),
                 .wr_col(bo_col), .wr_data(bo_data),
                 .wr_commit(bo_commit && mine), .wr_rows(bo_rows),
@@ -451,13 +518,13 @@ module scl_channel (
             // Band counts jump by several rows at a band commit and are
             // cleared at frame boundaries, so they cross as snapshots.
             scl_snapshot #(.W(11)) written_sync (
-                .src_clk(clk_eng), .src_rst(rst_eng), .src_data(written_eng[11*p +: 11]),
+                .src_clk(clk_eng), .src_rst(rst_eng[4 + p]), .src_data(written_eng[11*p +: 11]),
                 .dst_clk(clk_pix), .dst_rst(rst_pix), .dst_data(written_pix[11*p +: 11])
             );
 
             scl_snapshot #(.W(11)) played_sync (
                 .src_clk(clk_pix), .src_rst(rst_pix), .src_data(played_pix[11*p +: 11]),
-                .dst_clk(clk_eng), .dst_rst(rst_eng), .dst_data(played_eng[11*p +: 11])
+                .dst_clk(clk_eng), .dst_rst(rst_eng[4 + p]), .dst_data(played_eng[11*p +: 11])
             );
 
             scl_port port (
@@ -480,14 +547,14 @@ module scl_channel (
     // ------------------------------------------------------------------
 
     scl_snapshot #(.W(96)) source_status (
-        .src_clk(clk_src), .src_rst(rst_src),
+        .src_clk(clk_src), .src_rst(rst_src[2]),
         .src_data({src_overruns, src_timing_errors, src_frames}),
         .dst_clk(clk_reg), .dst_rst(rst_reg),
         .dst_data({st_overruns, st_timing_errors, st_frames})
     );
 
     scl_snapshot #(.W(64)) engine_status (
-        .src_clk(clk_eng), .src_rst(rst_eng),
+        .src_clk(clk_eng), .src_rst(rst_eng[0]),
         .src_data({eng_busy, eng_frame_cycles}),
         .dst_clk(clk_reg), .dst_rst(rst_reg),
         .dst_data({st_busy, st_frame_cycles})
