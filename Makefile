@@ -8,6 +8,7 @@ LPF = constraints/scl.lpf
 DEVICE = --85k --package CABGA554 --speed 8
 SEED ?= 1
 SEEDS = $(SEED) 2 3 4
+SEED_RUNS = $(addprefix pnr-seed-,$(SEEDS))
 CHECKS = flow/check_run.py flow/check_utilization.py flow/check_top.py
 PNR_SCRIPTS = flow/floorplan.py flow/dump_placement.py
 
@@ -25,7 +26,7 @@ SYNTH_DIR = $(BUILD)/synth
 PACK_DIR = $(BUILD)/pack
 PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 
-.PHONY: test lint lpf lpf-check flow-test synth pack pnr pnr-run pnr-seeds bit schedule
+.PHONY: test lint lpf lpf-check flow-test synth pack pnr pnr-run pnr-seeds $(SEED_RUNS) bit schedule
 
 # The test command. Every check writes a log that ends in a result line,
 # and tests/total.py adds them up into the closing line.
@@ -155,10 +156,14 @@ $(PNR_DIR)/$(PNR_KEY).stamp: $(SYNTH_DIR)/$(SYNTH_KEY).stamp
 	touch $@
 
 # The committed seed and three others. The release needs the committed seed and
-# at least one other to meet every clock.
-pnr-seeds:
-	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr-run SEED=$$seed || exit 1; done
+# at least one other to meet every clock. nextpnr uses one core, so the seeds
+# run side by side under make -j4.
+
+pnr-seeds: $(SEED_RUNS)
 	python3 flow/timing_report.py --seeds $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/report.json)
+
+$(SEED_RUNS): pnr-seed-%: synth
+	$(MAKE) --no-print-directory pnr-run SEED=$*
 
 # The bitstream is packed whether or not timing is met, so that ecppack is
 # exercised on every routed design. Run pnr for the verdict.
