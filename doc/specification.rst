@@ -584,8 +584,12 @@ register domain also have a soft reset from a register.
 
 A reset of one domain of a channel is handled as a re-lock of that channel.
 Both ends of each of its crossings are held in reset together: the channel's
-reset is the OR of its source, engine and pixel resets, each synchronized into
-every domain of the channel. In the source and engine domains the synchronized
+reset is the OR of its source, engine and pixel resets and its soft resets,
+synchronized into every domain of the channel. The OR is formed once for each
+domain of the channel, each from its own register copies of the inputs, so
+that each sits next to its domain and the asynchronous assertion stays within
+the bound of the crossing table. A soft reset takes effect one register clock
+after its bit is written. In the source and engine domains the synchronized
 reset is copied into one register per unit (capture, stripe writer and
 crossings in the source domain, and stripe reader, sequencer, datapath, each
 band-buffer writer and the crossings in the engine domain), so every unit

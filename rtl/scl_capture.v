@@ -61,7 +61,14 @@ module scl_capture #(
     // timing code decode
     reg [7:0]  code1, code2, code3;
     reg [15:0] pipe1, pipe2, pipe3, pipe4;
-    reg        trs_good, trs_bad, trs_v, trs_h;
+    reg        trs_good, trs_bad, trs_v;
+    reg        trs_sav, trs_eav;
+    reg        trs_frame_start, trs_frame_end, trs_line_start, trs_row_start;
+
+    reg        prev_v;
+    reg        in_frame;
+    reg        below_height;
+    wire       timeout;
 
     wire [7:0] code = din[15:8];
     wire       code_f = code[6];
@@ -71,6 +78,12 @@ module scl_capture #(
     wire       code_ok = code[7] &&
                          code[3:0] == {code_v ^ code_h, code_f ^ code_h,
                                        code_f ^ code_v, code_f ^ code_v ^ code_h};
+    wire       code_sav = preamble && code_ok && !code_h;
+    wire       code_active = code_sav && !code_v && !timeout;
+
+    // The line and frame events are decoded a cycle early, from the state as
+    // it will be at the event. Codes are at least four words apart, so only a
+    // timeout in this cycle can change that state, and it clears it.
 
     always @(posedge clk) begin
         pipe1 <= din;
@@ -84,7 +97,12 @@ module scl_capture #(
             trs_good <= 1'b0;
             trs_bad  <= 1'b0;
             trs_v    <= 1'b0;
-            trs_h    <= 1'b0;
+            trs_sav  <= 1'b0;
+            trs_eav  <= 1'b0;
+            trs_frame_start <= 1'b0;
+            trs_frame_end   <= 1'b0;
+            trs_line_start  <= 1'b0;
+            trs_row_start   <= 1'b0;
         end else begin
             code1    <= code;
             code2    <= code1;
@@ -92,16 +110,19 @@ module scl_capture #(
             trs_good <= preamble && code_ok;
             trs_bad  <= preamble && !code_ok;
             trs_v    <= code_v;
-            trs_h    <= code_h;
+            trs_sav  <= code_sav;
+            trs_eav  <= preamble && code_ok && code_h;
+            trs_frame_start <= code_active && prev_v;
+            trs_frame_end   <= code_sav && code_v && in_frame && !timeout;
+            trs_line_start  <= code_active && (in_frame || prev_v);
+            trs_row_start   <= code_active && (prev_v || (in_frame && below_height));
         end
     end
 
     // line and frame tracking
-    wire sav = trs_good && !trs_h;
-    wire eav = trs_good && trs_h;
+    wire sav = trs_sav;
+    wire eav = trs_eav;
 
-    reg        prev_v;
-    reg        in_frame;
     reg        in_line;
     reg        capture_row;
     reg [1:0]  skip;
@@ -112,15 +133,14 @@ module scl_capture #(
     reg [11:0] silence;
     reg [8:0]  line_index;
 
-    wire frame_start = sav && !trs_v && prev_v;
-    wire frame_end   = sav && trs_v && in_frame;
-    wire line_start  = sav && !trs_v && (in_frame || prev_v);
-    reg  below_height;
-    wire row_start   = frame_start || (line_start && below_height);
+    wire frame_start = trs_frame_start;
+    wire frame_end   = trs_frame_end;
+    wire line_start  = trs_line_start;
+    wire row_start   = trs_row_start;
     wire line_end    = in_line && (eav || sav);
     wire line_bad    = line_end && sample_count != {1'b0, cfg_src_width};
     wire pixel       = in_line && skip == 2'd0 && !trs_good;
-    wire timeout     = silence == CODE_TIMEOUT;
+    assign timeout   = silence == CODE_TIMEOUT;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -408,8 +428,13 @@ module scl_capture #(
         end
     end
 
-    // start event
+    // start event, the line compare registered because the line index
+    // settles four cycles before the delayed SAV strobe that uses it
     reg ev_flip;
+    reg at_start_line;
+
+    always @(posedge clk)
+        at_start_line <= line_index == {1'b0, cfg_start_delay};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -428,8 +453,7 @@ module scl_capture #(
                 event_pending <= 1'b1;
             else if (timeout)
                 event_pending <= 1'b0;
-            else if (event_pending && sav_delay[3] &&
-                     line_index == {1'b0, cfg_start_delay}) begin
+            else if (event_pending && sav_delay[3] && at_start_line) begin
                 event_pending <= 1'b0;
                 ev_kept       <= frame_kept;
                 ev_locked     <= frame_locked && locked;

@@ -11,8 +11,8 @@ module scl_channel (
     input  wire         clk_eng,
     input  wire         clk_pix,
     input  wire         clk_reg,
-    input  wire         arst_ch,
-    input  wire         arst_cfg,
+    input  wire [2:0]   arst_ch,
+    input  wire [2:0]   arst_cfg,
     input  wire         rst_reg,
 
     input  wire [15:0]  src_data,
@@ -55,12 +55,12 @@ module scl_channel (
     wire [4:0] cfg_rst_eng;
     wire       cfg_rst_pix;
 
-    scl_reset_tree #(.COPIES(3)) reset_src (.clk(clk_src), .arst(arst_ch), .rst(rst_src));
-    scl_reset_tree #(.COPIES(8)) reset_eng (.clk(clk_eng), .arst(arst_ch), .rst(rst_eng));
-    scl_reset_sync reset_pix (.clk(clk_pix), .arst(arst_ch), .rst(rst_pix));
-    scl_reset_sync cfg_reset_src (.clk(clk_src), .arst(arst_cfg), .rst(cfg_rst_src));
-    scl_reset_tree #(.COPIES(5)) cfg_reset_eng (.clk(clk_eng), .arst(arst_cfg), .rst(cfg_rst_eng));
-    scl_reset_sync cfg_reset_pix (.clk(clk_pix), .arst(arst_cfg), .rst(cfg_rst_pix));
+    scl_reset_tree #(.COPIES(3)) reset_src (.clk(clk_src), .arst(arst_ch[0]), .rst(rst_src));
+    scl_reset_tree #(.COPIES(8)) reset_eng (.clk(clk_eng), .arst(arst_ch[1]), .rst(rst_eng));
+    scl_reset_sync reset_pix (.clk(clk_pix), .arst(arst_ch[2]), .rst(rst_pix));
+    scl_reset_sync cfg_reset_src (.clk(clk_src), .arst(arst_cfg[0]), .rst(cfg_rst_src));
+    scl_reset_tree #(.COPIES(5)) cfg_reset_eng (.clk(clk_eng), .arst(arst_cfg[1]), .rst(cfg_rst_eng));
+    scl_reset_sync cfg_reset_pix (.clk(clk_pix), .arst(arst_cfg[2]), .rst(cfg_rst_pix));
 
     // ------------------------------------------------------------------
     // source domain

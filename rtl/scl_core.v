@@ -92,10 +92,35 @@ module scl_core (
     wire rst_status = rst_reg | reg_soft_rst;
 
     // Channel resets: every hard and soft reset that touches a domain of
-    // the channel. Each is a flop output, and scl_channel releases the OR
-    // on every one of its clocks.
-    wire arst_ch0 = rst_src0 | rst_eng | rst_pix | soft_rst[0] | soft_rst[2] | soft_rst[4];
-    wire arst_ch1 = rst_src1 | rst_eng | rst_pix | soft_rst[1] | soft_rst[3] | soft_rst[5];
+    // the channel, ORed once for each clock of the channel, which releases it
+    // through its own synchronizer. Each OR takes its own copy of every
+    // input, so it is placed by its domain and no asynchronous reset net
+    // runs across the die. Copy index 3c + d serves channel c, domain d
+    // (source, engine, pixel).
+    wire [2:0] src0_copy;
+    wire [2:0] src1_copy;
+    wire [5:0] eng_copy;
+    wire [5:0] pix_copy;
+    wire [5:0] cfg_copy;
+    reg  [5:0] soft_copy;
+
+    scl_reset_tree #(.COPIES(3), .SYNCHRONIZE(0)) src0_copies (.clk(clk_src0), .arst(rst_src0), .rst(src0_copy));
+    scl_reset_tree #(.COPIES(3), .SYNCHRONIZE(0)) src1_copies (.clk(clk_src1), .arst(rst_src1), .rst(src1_copy));
+    scl_reset_tree #(.COPIES(6), .SYNCHRONIZE(0)) eng_copies  (.clk(clk_eng),  .arst(rst_eng),  .rst(eng_copy));
+    scl_reset_tree #(.COPIES(6), .SYNCHRONIZE(0)) pix_copies  (.clk(clk_pix),  .arst(rst_pix),  .rst(pix_copy));
+    scl_reset_tree #(.COPIES(6), .SYNCHRONIZE(0)) cfg_copies  (.clk(clk_reg),  .arst(rst_reg),  .rst(cfg_copy));
+
+    genvar k;
+    generate
+        for (k = 0; k < 6; k = k + 1) begin : g_soft
+            (* keep *)
+            always @(posedge clk_reg)
+                soft_copy[k] <= soft_rst[k / 3] | soft_rst[2 + k / 3] | soft_rst[4 + k / 3];
+        end
+    endgenerate
+
+    wire [5:0] src_copy = {src1_copy, src0_copy};
+    wire [5:0] arst_ch  = src_copy | eng_copy | pix_copy | soft_copy;
 
     // channels
     wire [1:0]   activity;
@@ -114,7 +139,6 @@ module scl_core (
         for (c = 0; c < 2; c = c + 1) begin : channel
             wire        clk_src  = (c == 0) ? clk_src0 : clk_src1;
             wire [15:0] src_data = (c == 0) ? src0_data : src1_data;
-            wire        arst_ch  = (c == 0) ? arst_ch0 : arst_ch1;
             wire [`SCL_SET_W-1:0] shadow = (c == 0) ? shadow0 : shadow1;
             wire        cw_valid = (c == 0) ? cw0_valid : cw1_valid;
             wire [11:0] cw_addr  = (c == 0) ? cw0_addr : cw1_addr;
@@ -123,7 +147,7 @@ module scl_core (
 
             scl_channel channel (
                 .clk_src(clk_src), .clk_eng(clk_eng), .clk_pix(clk_pix),
-                .clk_reg(clk_reg), .arst_ch(arst_ch), .arst_cfg(rst_reg),
+                .clk_reg(clk_reg), .arst_ch(arst_ch[3*c +: 3]), .arst_cfg(cfg_copy[3*c +: 3]),
                 .rst_reg(rst_status),
                 .src_data(src_data),
                 .shadow(shadow), .commit_req(commit_req[c]),

@@ -2,7 +2,8 @@
 
 // Reset synchronizer with one registered copy per load group
 module scl_reset_tree #(
-    parameter COPIES = 4
+    parameter COPIES      = 4,
+    parameter SYNCHRONIZE = 1
 ) (
     input  wire              clk,
     input  wire              arst,
@@ -11,7 +12,13 @@ module scl_reset_tree #(
 
     wire rst_sync;
 
-    scl_reset_sync sync (.clk(clk), .arst(arst), .rst(rst_sync));
+    generate
+        if (SYNCHRONIZE) begin : g_sync
+            scl_reset_sync sync (.clk(clk), .arst(arst), .rst(rst_sync));
+        end else begin : g_direct
+            assign rst_sync = arst;
+        end
+    endgenerate
 
     // Each copy drives one unit, so no reset net spans the channel. The keep
     // attribute sits on the process because synthesis merges identical flops

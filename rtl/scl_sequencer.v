@@ -781,7 +781,39 @@ module scl_sequencer (
   always @(posedge clk)
     dec_row <= row_low[9:0];
 
-  // vertical decode, stage B
+  // vertical decode, stage B: range compares of the 16-bit differences
+  reg [5:0] near_luma;
+  reg [5:0] near_chroma;
+  reg [5:0] starts;
+  reg [2:0] tap_y    [0:5];
+  reg [2:0] tap_c    [0:5];
+  reg [2:0] near_bank  [0:5];
+  reg [5:0] near_phase [0:5];
+  reg       lowest_last;
+  reg [9:0] near_row;
+
+  generate
+    for (d = 0; d < 6; d = d + 1) begin : compare
+      always @(posedge clk) begin
+        near_luma[d]   <= dec_ok[d] && $signed(dec_diff[d]) >= -16'sd3 &&
+                          $signed(dec_diff[d]) <= 16'sd4;
+        near_chroma[d] <= dec_ok[d] && $signed(dec_diff[d]) >= -16'sd2 &&
+                          $signed(dec_diff[d]) <= 16'sd3;
+        starts[d]      <= dec_ok[d] && dec_diff[d] == 16'hfffd;
+        tap_y[d]       <= dec_diff[d][2:0] + 3'd3;
+        tap_c[d]       <= dec_diff[d][2:0] + 3'd2;
+        near_bank[d]   <= dec_bank[d];
+        near_phase[d]  <= dec_phase[d];
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    lowest_last <= dec_diff[0] == 16'd4;
+    near_row    <= dec_row;
+  end
+
+  // vertical decode, stage C
   reg [5:0]  luma_hit   [0:5];
   reg [5:0]  chroma_hit;
   reg [5:0]  vy_valid;
@@ -815,17 +847,16 @@ module scl_sequencer (
     tap        = 3'd0;
 
     for (m = 0; m < 6; m = m + 1) begin
-      chroma_hit[m] = dec_ok[m] && $signed(dec_diff[m]) >= -16'sd2 && $signed(dec_diff[m]) <= 16'sd3;
+      chroma_hit[m] = near_chroma[m];
       for (s = 0; s < 6; s = s + 1)
-        luma_hit[s][m] = dec_ok[m] && dec_bank[m] == s[2:0] &&
-                         $signed(dec_diff[m]) >= -16'sd3 && $signed(dec_diff[m]) <= 16'sd4;
+        luma_hit[s][m] = near_luma[m] && near_bank[m] == s[2:0];
     end
 
     // at most one in-flight row sits in a slot bank
     for (s = 0; s < 6; s = s + 1)
       for (m = 0; m < 6; m = m + 1)
         if (luma_hit[s][m]) begin
-          tap         = dec_diff[m][2:0] + 3'd3;
+          tap         = tap_y[m];
           vy_valid[s] = 1'b1;
           vy_first[s] = (tap == 3'd0);
           vy_last[s]  = (tap == 3'd7);
@@ -835,21 +866,21 @@ module scl_sequencer (
     // Chroma rows are a run of the in-flight rows that starts at the lowest
     // one, or at the next one when the lowest takes its last luma tap.
     for (q = 0; q < 4; q = q + 1) begin
-      m = (dec_diff[0] == 16'd4) ? q + 1 : q;
+      m = lowest_last ? q + 1 : q;
       if (chroma_hit[m]) begin
-        tap                = dec_diff[m][2:0] + 3'd2;
+        tap                = tap_c[m];
         vc_valid[q]        = 1'b1;
         vc_first[q]        = (tap == 3'd0);
-        vc_slot[3*q +: 3]  = dec_bank[m];
+        vc_slot[3*q +: 3]  = near_bank[m];
         vc_tap[3*q +: 3]   = tap;
       end
     end
 
     for (m = 0; m < 6; m = m + 1)
-      if (dec_ok[m] && dec_diff[m] == 16'hfffd) begin
+      if (starts[m]) begin
         load       = 1'b1;
-        load_slot  = dec_bank[m];
-        load_phase = dec_phase[m];
+        load_slot  = near_bank[m];
+        load_phase = near_phase[m];
       end
   end
 
@@ -857,11 +888,13 @@ module scl_sequencer (
 
   always @(posedge clk)
     ver_bundle <= {vy_valid, vy_first, vy_last, vy_tap, vc_valid, vc_first, vc_slot, vc_tap,
-                   dec_row, load, load_slot, load_phase};
+                   near_row, load, load_slot, load_phase};
 
-  // command delay, STRIPE_LAT = 6 cycles after the request
+  // command delay, STRIPE_LAT = 6 cycles after the request, two of them
+  // spent waiting for the vertical decode
+  reg [CMD_W-1:0]       cmd_early;
   reg [CMD_W-1:0]       cmd_delay;
-  reg [CMD_W+VER_W-1:0] cmd_pipe [0:4];
+  reg [CMD_W+VER_W-1:0] cmd_pipe [0:3];
 
   // vertical fields only ride on header and column commands, the load only on
   // the first header
@@ -874,28 +907,28 @@ module scl_sequencer (
 
   always @(posedge clk) begin
     if (rst) begin
+      cmd_early   <= {CMD_W{1'b0}};
       cmd_delay   <= {CMD_W{1'b0}};
       cmd_pipe[0] <= {(CMD_W+VER_W){1'b0}};
       cmd_pipe[1] <= {(CMD_W+VER_W){1'b0}};
       cmd_pipe[2] <= {(CMD_W+VER_W){1'b0}};
       cmd_pipe[3] <= {(CMD_W+VER_W){1'b0}};
-      cmd_pipe[4] <= {(CMD_W+VER_W){1'b0}};
     end else begin
-      cmd_delay   <= {cmd_valid, cmd_head, cmd_first, cmd_commit, cmd_rend, cmd_bank, cmd_col,
+      cmd_delay   <= cmd_early;
+      cmd_early   <= {cmd_valid, cmd_head, cmd_first, cmd_commit, cmd_rend, cmd_bank, cmd_col,
                       cmd_lane, cmd_ctx, cmd_hph_y, cmd_hph_c, cmd_rows, cmd_reload, cmd_reload_slot,
                       cmd_reload_phase};
       cmd_pipe[0] <= {cmd_delay, ver_masked};
       cmd_pipe[1] <= cmd_pipe[0];
       cmd_pipe[2] <= cmd_pipe[1];
       cmd_pipe[3] <= cmd_pipe[2];
-      cmd_pipe[4] <= cmd_pipe[3];
     end
   end
 
   assign {ec_valid, ec_head, ec_first_unused, ec_commit, ec_rend, ec_bank, ec_col, ec_lane, ec_ctx,
           ec_hph_y, ec_hph_c, ec_rows, ec_reload_unused,
           ec_vy_valid, ec_vy_first, ec_vy_last, ec_vy_tap, ec_vc_valid, ec_vc_first, ec_vc_slot,
-          ec_vc_tap, ec_row, ec_load, ec_load_slot, ec_load_phase} = cmd_pipe[4];
+          ec_vc_tap, ec_row, ec_load, ec_load_slot, ec_load_phase} = cmd_pipe[3];
 
   // oldest needed source row
   reg  [10:0] need_pair [0:1];

@@ -42,12 +42,11 @@ module scl_stripe #(
         .clk(wclk), .value(wr_addr), .quotient(write_q), .remainder(write_r)
     );
 
-    reg [2:0]  write_en_pipe;
-    reg [95:0] write_data_pipe;
-    reg [9:0]  bank_we;
-    reg [9:0]  bank_waddr;
-    reg [31:0] bank_wdata;
-    integer    n;
+    reg [2:0]   write_en_pipe;
+    reg [95:0]  write_data_pipe;
+    reg [9:0]   bank_we;
+    reg [99:0]  bank_waddr;
+    reg [319:0] bank_wdata;
 
     always @(posedge wclk) begin
         if (wrst)
@@ -55,12 +54,22 @@ module scl_stripe #(
         else
             write_en_pipe <= {write_en_pipe[1:0], wr_en};
         write_data_pipe <= {write_data_pipe[63:0], wr_data[31:0]};
-
-        for (n = 0; n < 10; n = n + 1)
-            bank_we[n] <= !wrst && write_en_pipe[2] && write_r == n[3:0];
-        bank_waddr <= write_q;
-        bank_wdata <= write_data_pipe[95:64];
     end
+
+    // One address and data register per bank, kept apart in synthesis, because
+    // the banks are spread over two EBR rows and a shared register missed the
+    // source clock on its routing alone.
+    genvar w;
+    generate
+        for (w = 0; w < 10; w = w + 1) begin : g_write
+            (* keep *)
+            always @(posedge wclk) begin
+                bank_we[w]             <= !wrst && write_en_pipe[2] && write_r == w;
+                bank_waddr[10*w +: 10] <= write_q;
+                bank_wdata[32*w +: 32] <= write_data_pipe[95:64];
+            end
+        end
+    endgenerate
 
     // The four pad bits of a ring word are always zero and are not stored.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -78,7 +87,8 @@ module scl_stripe #(
     generate
         for (b = 0; b < 10; b = b + 1) begin : g_bank
             scl_stripe_bank bank (
-                .wclk(wclk), .we(bank_we[b]), .waddr(bank_waddr), .wdata(bank_wdata),
+                .wclk(wclk), .we(bank_we[b]), .waddr(bank_waddr[10*b +: 10]),
+                .wdata(bank_wdata[32*b +: 32]),
                 .rclk(rclk), .raddr(bank_raddr[b*10 +: 10]),
                 .rdata(bank_rdata[b*32 +: 32])
             );
@@ -89,9 +99,16 @@ module scl_stripe #(
     // read side, stage 1: request register and row base
     // ------------------------------------------------------------------
 
-    wire [9:0]  half_width = cfg_src_width[10:1];
-    wire [9:0]  last_word  = half_width - 10'd1;
-    wire [11:0] last_pixel = {1'b0, cfg_src_width} - 12'd1;
+    // The width changes only with the active set at a frame start, well
+    // before the first request of the frame, so its derived limits are
+    // registered to keep the subtractions off the request path.
+    reg  [9:0]  last_word;
+    reg  [11:0] last_pixel;
+
+    always @(posedge rclk) begin
+        last_word  <= cfg_src_width[10:1] - 10'd1;
+        last_pixel <= {1'b0, cfg_src_width} - 12'd1;
+    end
 
     reg         after_head;
     reg [1:0]   head_count;

@@ -124,6 +124,14 @@ module scl_top (
   scl_reset_sync reset_pix  (.clk(clk_pix),  .arst(!rst_n || !lock_pix), .rst(rst_pix));
   scl_reset_sync reset_reg  (.clk(clk_reg),  .arst(!rst_n || !lock_pix), .rst(rst_reg));
 
+  // One copy of the pixel reset a port, so that no reset net runs along both
+  // sides of the die to the output registers.
+  wire [7:0] rst_port;
+
+  scl_reset_tree #(.COPIES(8)) reset_port (
+    .clk(clk_pix), .arst(!rst_n || !lock_pix), .rst(rst_port)
+  );
+
   // Source input registers
   wire [15:0] src0_reg;
   wire [15:0] src1_reg;
@@ -184,22 +192,22 @@ module scl_top (
       );
 
       OFS1P3DX #(.GSR("DISABLED")) lv_ff (
-        .D(core_lv[port_index]), .SP(1'b1), .SCLK(clk_pix), .CD(rst_pix), .Q(port_lv[port_index])
+        .D(core_lv[port_index]), .SP(1'b1), .SCLK(clk_pix), .CD(rst_port[port_index]), .Q(port_lv[port_index])
       );
 
       OFS1P3DX #(.GSR("DISABLED")) fs_ff (
-        .D(core_fs[port_index]), .SP(1'b1), .SCLK(clk_pix), .CD(rst_pix), .Q(port_fs[port_index])
+        .D(core_fs[port_index]), .SP(1'b1), .SCLK(clk_pix), .CD(rst_port[port_index]), .Q(port_fs[port_index])
       );
 
       for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin : data_out
         if (BLACK[bit_index]) begin : preset
           OFS1P3BX #(.GSR("DISABLED")) data_ff (
-            .D(core_data[16 * port_index + bit_index]), .SP(1'b1), .SCLK(clk_pix), .PD(rst_pix),
+            .D(core_data[16 * port_index + bit_index]), .SP(1'b1), .SCLK(clk_pix), .PD(rst_port[port_index]),
             .Q(port_data[16 * port_index + bit_index])
           );
         end else begin : clear
           OFS1P3DX #(.GSR("DISABLED")) data_ff (
-            .D(core_data[16 * port_index + bit_index]), .SP(1'b1), .SCLK(clk_pix), .CD(rst_pix),
+            .D(core_data[16 * port_index + bit_index]), .SP(1'b1), .SCLK(clk_pix), .CD(rst_port[port_index]),
             .Q(port_data[16 * port_index + bit_index])
           );
         end
