@@ -59,7 +59,8 @@ module scl_capture #(
     wire [9:0] half_width = cfg_src_width[10:1];
 
     // timing code decode
-    reg [7:0]  code1, code2, code3;
+    reg [7:0]  code1, code2;
+    reg        preamble;
     reg [15:0] pipe1, pipe2, pipe3, pipe4;
     reg        trs_good, trs_bad, trs_v;
     reg        trs_sav, trs_eav;
@@ -74,7 +75,6 @@ module scl_capture #(
     wire       code_f = code[6];
     wire       code_v = code[5];
     wire       code_h = code[4];
-    wire       preamble = code3 == 8'hff && code2 == 8'h00 && code1 == 8'h00;
     wire       code_ok = code[7] &&
                          code[3:0] == {code_v ^ code_h, code_f ^ code_h,
                                        code_f ^ code_v, code_f ^ code_v ^ code_h};
@@ -93,7 +93,7 @@ module scl_capture #(
         if (rst) begin
             code1    <= 8'h00;
             code2    <= 8'h00;
-            code3    <= 8'h00;
+            preamble <= 1'b0;
             trs_good <= 1'b0;
             trs_bad  <= 1'b0;
             trs_v    <= 1'b0;
@@ -106,7 +106,7 @@ module scl_capture #(
         end else begin
             code1    <= code;
             code2    <= code1;
-            code3    <= code2;
+            preamble <= code2 == 8'hff && code1 == 8'h00 && code == 8'h00;
             trs_good <= preamble && code_ok;
             trs_bad  <= preamble && !code_ok;
             trs_v    <= code_v;

@@ -43,7 +43,8 @@ module scl_stripe #(
     );
 
     reg [2:0]   write_en_pipe;
-    reg [95:0]  write_data_pipe;
+    reg [63:0]  write_data_pipe;
+    reg [63:0]  group_data;
     reg [9:0]   bank_we;
     reg [99:0]  bank_waddr;
     reg [319:0] bank_wdata;
@@ -53,20 +54,27 @@ module scl_stripe #(
             write_en_pipe <= 3'd0;
         else
             write_en_pipe <= {write_en_pipe[1:0], wr_en};
-        write_data_pipe <= {write_data_pipe[63:0], wr_data[31:0]};
+        write_data_pipe <= {write_data_pipe[31:0], wr_data[31:0]};
     end
 
-    // One address and data register per bank, kept apart in synthesis, because
-    // the banks are spread over two EBR rows and a shared register missed the
-    // source clock on its routing alone.
+    // The write data fans out through one register per group of five banks
+    // and one per bank, kept apart in synthesis, because the banks are spread
+    // over the EBR rows and a shared register missed the source clock on its
+    // routing alone.
     genvar w;
     generate
+        for (w = 0; w < 2; w = w + 1) begin : g_group
+            (* keep *)
+            always @(posedge wclk)
+                group_data[32*w +: 32] <= write_data_pipe[63:32];
+        end
+
         for (w = 0; w < 10; w = w + 1) begin : g_write
             (* keep *)
             always @(posedge wclk) begin
                 bank_we[w]             <= !wrst && write_en_pipe[2] && write_r == w;
                 bank_waddr[10*w +: 10] <= write_q;
-                bank_wdata[32*w +: 32] <= write_data_pipe[95:64];
+                bank_wdata[32*w +: 32] <= group_data[32*(w / 5) +: 32];
             end
         end
     endgenerate
