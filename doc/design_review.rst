@@ -62,8 +62,8 @@ Plan review
    * - R9
      - The right half of the die has exactly 72 multiplier sites, so a left and right split leaves engine 1 no spare site.
      - major
-     - Split by DSP row.
-     - routed run G of runs/pnr_core.md: with each channel held in its own DSP and EBR rows (sharing row 34) the whole design routes, and without it no seed did
+     - Split by DSP row first, then replaced by one channel a side with the two regions overlapping by six columns, which gives each engine its 72 sites on its own side and 12 shared spares (F10).
+     - routed run G of runs/pnr_core.md (split by row) and the side-by-side runs after it, with the multiplier and EBR counts of each region in the floorplan section of the pin and bank plan
    * - R10
      - With the oscillator on A2 alone the pixel PLL reference went through fabric routing.
      - minor
@@ -150,6 +150,16 @@ Found while specifying
      - major
      - The slot combines the remainder by 2 with the base-4 digit sum modulo 3.
      - routed one-channel run and ``make pnr`` (runs/pnr_core.md), port unit test
+   * - F9
+     - The configuration reset of a channel's engine-domain active set and the register block's synchronizer of the same reset into the engine clock are identical flops, so synthesis merged them into one net of 1,349 loads across both channels (16.7 ns routed against 11.1 ns).
+     - major
+     - Every unit of the source and engine domains takes its own kept register copy of its reset, and the channel reset OR is formed once a domain from kept copies of its inputs.
+     - synthesized netlist (largest reset nets now 1,256 loads, the sequencer of one channel) and the routed runs of runs/pnr_core.md, whose crossing check covers the reset paths
+   * - F10
+     - Both source buses are on the top edge, so a floorplan with channel 0 above and channel 1 below placed source 1 capture 60 to 80 rows from its pins or from its ring, and both channels' densest logic met in the middle rows. The source clocks missed at 114 and 120 MHz, and router2 converged on one seed of two.
+     - major
+     - One channel a side, next to its own source bus and ports, with a two-stage ring write pipeline between capture and the banks.
+     - side-by-side runs of runs/pnr_core.md (placer wirelength down by about a quarter)
    * - F6
      - With bands at multiples of four, band 0 holds the rows below 0 (7 tile rows for 720p and 540p), needs source rows 0 to 3, and the four renditions' band 0 is 5.77 lines of work in a window of 6.13 lines. Ties at row 0 ran 720p and 540p band 1 first, so source rows 10 to 12 were overrun on every kept frame at every D.
      - blocker

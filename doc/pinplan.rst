@@ -167,6 +167,46 @@ All 144 port data, line valid and frame sync outputs are registered in the I/O
 cells on the pixel clock, and every port clock comes from an ODDR in its own
 I/O cell. The pixel clock reaches all of them on the global network.
 
+Floorplan
+---------
+
+Each channel is held on the side of the die where its pins are, channel 0 on
+the left and channel 1 on the right. ``flow/floorplan.py`` gives nextpnr two
+regions, columns 0 to 63 and 58 to 125 over the full height, and constrains
+every cell of a channel to its own region except the ports, the status
+crossings and the reset copies, which the pins and their loads place well
+enough. The register block and the SPI receiver are left free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Multiplier sites
+     - EBR sites
+     - Holds
+   * - left
+     - 0 to 63
+     - 84 (28 in each of rows 10, 34 and 58)
+     - 112 (28 in each of rows 22, 46, 70 and 82)
+     - channel 0, next to source 0 (columns 15 to 65 of the top edge) and its ports on the left edge
+   * - right
+     - 58 to 125
+     - 84
+     - 112
+     - channel 1, next to source 1 (columns 71 to 101) and its ports on the right edge
+
+An engine needs 72 multipliers, which is exactly the 24 sites a side has in
+each DSP row outside the overlap. The six shared columns (58 to 63) add the 12
+sites of columns 58, 59, 62 and 63 as spares that either engine can take. A
+channel needs 93 EBR of the 112 in its region.
+
+The architecture first split the multipliers by DSP row, channel 0 above and
+channel 1 below, because the right half alone has no spare multiplier site.
+Both source buses are on the top edge, so that split put source 1 capture 60
+to 80 rows away from its ring and left both channels competing for the middle
+rows. The record of the place-and-route runs has the comparison.
+
 Checks
 ------
 

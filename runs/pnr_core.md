@@ -107,7 +107,7 @@ to clk_reg:   from src0 1.41, src1 1.86, clk_eng 2.68, clk_pix 3.16
 
 The longest, source 1 to engine at 9.82 ns, is the frame-start flags into the engine's active-set copy, within its 11.1 ns bound by 1.3 ns. `pnr_core_routed.png` is this run's placement: channel 0 (dark) in the upper half with its stripe reader at the top left, engine at the top right and sequencer across DSP row 34, channel 1 (light) in the lower half. The committed seed 1 in this configuration did not finish (run F), nor did `make pnr-seeds`, and router2 with seed 3 and with its alternative weights were still routing when this record was written. No hold analysis is available from nextpnr-ecp5.
 
-## Cause and what comes next
+### What came next after run G
 
 With one channel the design routes and meets every clock with margin, so the logic of a channel is not the limit. With two channels the router stalls in two clusters, at 58% of the LUTs, unless the floorplan holds each channel in its own rows, and even then it routes on one seed of two tried. The densest logic of a channel is the tap selection of the stripe reader (about 5,500 LUT4 and 1,500 wide-function muxes, select nets of 230 to 250 loads), the nets with more than 400 loads (engine-domain reset 1,514, engine active-set copy enable 674, frame start 419) and 510 LUT RAMs, and each channel ties them to 72 multipliers on three DSP rows and 93 EBR. Next we will:
 
@@ -116,3 +116,53 @@ With one channel the design routes and meets every clock with margin, so the log
 - move the vertical coefficient store from LUT RAM to flip-flops or block RAM;
 - copy the engine-domain configuration reset per unit and keep capture with the ring write pipeline, which are the worst paths of the routed run;
 - then rerun `make pnr` and `make pnr-seeds`.
+
+## Reset copies, capture by its pins and a side-by-side floorplan
+
+Run G missed the engine clock on the engine-domain configuration reset. The
+synthesized netlist showed why: the channel's configuration reset
+synchronizer and the register block's synchronizer of the same reset into
+the engine clock are identical flops, so synthesis merged them into one net
+of 1,349 loads across both channels and the register block. A `(* keep *)`
+on the register did not stop it, while one on the process did, and
+scl_reset_tree now gives every unit of the source and engine domains its own
+kept copy (commit fc4e70d). The engine active set is loaded in five groups
+with their own reset and load-enable copies.
+
+The floorplan of run G left capture free, and its cells spread from the
+source pins at the top edge down to the channel's banks (source 1 capture
+from row 2 to row 83). Three attempts on the netlist of fc4e70d:
+
+| Attempt | Result |
+|---|---|
+| capture and the source active set held in 55 x 12 boxes by their pins, channels above and below | the static placer's strict legaliser ran for over 25 minutes on every seed without finishing, stopped |
+| capture free, channels above and below (seed 1) | capture 0 spread over rows 5 to 53 and capture 1 over rows 47 to 67, placer estimate 98.8 MHz for source 0; router2 overuse 190 at iteration 46, 1,903 at iteration 98, stopped |
+| each channel on the side of its own pins, regions overlapping by six columns (`flow/floorplan.py` since a9d4d17) | placed in about 10 minutes with a wirelength of 460,000 to 479,000 against 614,000; seeds 1, 2 and 4 routed, seed 3 did not converge |
+
+Routed figures of the side-by-side floorplan on the netlist of fc4e70d
+(`make -k -j4 pnr-seeds` with the floorplan of a9d4d17, MHz):
+
+| Seed | clk_eng | clk_pix | clk_reg | src0 | src1 | Routing |
+|---|---|---|---|---|---|---|
+| 1 | 81.67 | 97.28 | 75.24 | 148.79 | 129.85 | legal after 76 iterations |
+| 2 | 80.93 | 61.06 | 76.47 | 146.20 | 127.71 | legal after 146 iterations |
+| 3 | | | | | | overuse 4,521 at iteration 46, stopped |
+| 4 | 79.78 | 97.61 | 72.62 | 119.29 | 125.85 | legal after 83 iterations |
+
+The worst paths of these runs were each fixed in commit 45cf530:
+
+```
+seed 1 clk_eng 12.24 ns  src_width_e -> stripe last_word -> low_tenths (the width limits, recomputed every cycle)
+seed 2 clk_eng 12.36 ns  sequencer dec_diff -> vc_valid -> load_phase (16-bit range compares and the priority pick in one stage)
+seed 4 clk_eng 12.53 ns  frame_start -> sequencer commit_now -> band_rows enable -> rows_done reset
+seed 1 src0     6.72 ns  stripe bank_waddr -> 20 EBR in two rows, 6.12 ns of it routing
+seed 2 src1     7.83 ns  capture line_index compare -> ev_kept enable, 1.82 ns to the pixel side
+seed 2 clk_pix 16.38 ns  top-level pixel reset -> output registers on both side edges, 15.88 ns routing
+seed 4 clk_pix->src0 6.79 ns  pixel reset -> channel reset OR -> source-domain reset copy, over its 6.73 ns bound
+```
+
+The band-commit path of seed 4 was not changed. The crossing check of
+`flow/timing_report.py` failed seed 4 on the last line: the channel reset
+OR sat between the three domains it feeds, so its asynchronous assertion
+crossed half the die. The OR is now formed once per domain from kept copies
+of its inputs.
