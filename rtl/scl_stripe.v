@@ -42,42 +42,25 @@ module scl_stripe #(
         .clk(wclk), .value(wr_addr), .quotient(write_q), .remainder(write_r)
     );
 
-    reg [2:0]   write_en_pipe;
-    reg [63:0]  write_data_pipe;
-    reg [63:0]  group_data;
-    reg [9:0]   bank_we;
-    reg [99:0]  bank_waddr;
-    reg [319:0] bank_wdata;
+    reg [2:0]  write_en_pipe;
+    reg [95:0] write_data_pipe;
+    reg [9:0]  bank_we;
+    reg [9:0]  bank_waddr;
+    reg [31:0] bank_wdata;
+    integer    n;
 
     always @(posedge wclk) begin
         if (wrst)
             write_en_pipe <= 3'd0;
         else
             write_en_pipe <= {write_en_pipe[1:0], wr_en};
-        write_data_pipe <= {write_data_pipe[31:0], wr_data[31:0]};
+        write_data_pipe <= {write_data_pipe[63:0], wr_data[31:0]};
+
+        for (n = 0; n < 10; n = n + 1)
+            bank_we[n] <= !wrst && write_en_pipe[2] && write_r == n[3:0];
+        bank_waddr <= write_q;
+        bank_wdata <= write_data_pipe[95:64];
     end
-
-    // The write data fans out through one register per group of five banks
-    // and one per bank, kept apart in synthesis, because the banks are spread
-    // over the EBR rows and a shared register missed the source clock on its
-    // routing alone.
-    genvar w;
-    generate
-        for (w = 0; w < 2; w = w + 1) begin : g_group
-            (* keep *)
-            always @(posedge wclk)
-                group_data[32*w +: 32] <= write_data_pipe[63:32];
-        end
-
-        for (w = 0; w < 10; w = w + 1) begin : g_write
-            (* keep *)
-            always @(posedge wclk) begin
-                bank_we[w]             <= !wrst && write_en_pipe[2] && write_r == w;
-                bank_waddr[10*w +: 10] <= write_q;
-                bank_wdata[32*w +: 32] <= group_data[32*(w / 5) +: 32];
-            end
-        end
-    endgenerate
 
     // The four pad bits of a ring word are always zero and are not stored.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -95,8 +78,7 @@ module scl_stripe #(
     generate
         for (b = 0; b < 10; b = b + 1) begin : g_bank
             scl_stripe_bank bank (
-                .wclk(wclk), .we(bank_we[b]), .waddr(bank_waddr[10*b +: 10]),
-                .wdata(bank_wdata[32*b +: 32]),
+                .wclk(wclk), .we(bank_we[b]), .waddr(bank_waddr), .wdata(bank_wdata),
                 .rclk(rclk), .raddr(bank_raddr[b*10 +: 10]),
                 .rdata(bank_rdata[b*32 +: 32])
             );
