@@ -166,3 +166,75 @@ The band-commit path of seed 4 was not changed. The crossing check of
 OR sat between the three domains it feeds, so its asynchronous assertion
 crossed half the die. The OR is now formed once per domain from kept copies
 of its inputs.
+
+### After the path fixes
+
+The netlists with the path fixes converged on fewer seeds (`make pnr-run`
+with SEED as given, static placer, the side-by-side floorplan):
+
+| Netlist | Seeds | Routed | Not converged, overuse when stopped |
+|---|---|---|---|
+| fc4e70d (above) | 1 to 4 | 1, 2, 4 | 3: 4,521 at iteration 46 |
+| 45cf530 | 1 to 6 | 4 | 1, 2, 3, 5, 6: 3,250 to 5,279 at iterations 30 to 48 |
+| 505c0e2 | 1 to 5 | none | 4,413 to 6,656 at iterations 21 to 62 |
+
+Seed 4 on 45cf530 routed with clk_eng 71.93, clk_pix 95.21, clk_reg 84.60,
+src0 129.95 and src1 125.87 MHz, and every crossing within its bound (the
+tightest clk_pix to src1, 2.70 ns against 6.73). Its worst paths were no
+longer the ones fixed, but long routes through the congested areas:
+
+```
+clk_eng 13.90 ns  stripe left_hot -> left edge AND-OR -> lane 2 chroma tap, 9.11 ns of it on one net
+src1     7.95 ns  stripe write_data_pipe -> bank data registers, 7.55 ns routing
+src0     7.70 ns  capture code2 -> preamble match -> trs_line_start (fixed in 505c0e2)
+```
+
+HeAP with a maximum density of 0.8 (seeds 1 to 3 on 505c0e2) spread the
+cells but used more wire (566,000 to 582,000 after placement against about
+480,000), and router2 stood at 8,358 to 12,023 overused wires after nine to
+eleven iterations, so those runs were stopped. A router2 congestion map of
+seed 1 at its eighth iteration puts the overuse in the engine lanes (3,022
+wire-iterations summed over their nets), the stripe reader's lanes (1,465),
+the band buffers (815) and the stripe's edge selects and window (about
+1,500). Channel 0's overuse sits in columns 16 to 47 between rows 16 and 55,
+and channel 1's in columns 88 to 111 between rows 8 and 31 and again between
+rows 64 and 79.
+
+## Committed run: seed 4 on c182b02
+
+Taking the per-bank write registers out again (c182b02) gave a netlist that
+routed on seed 4 in 70 router2 iterations (Router2 time 439 s, about 25
+minutes for the whole run with other runs sharing the machine). Seed 4 is
+now the committed seed. `make pnr` at c182b02 runs it, and
+`pnr_core_sides.png` is its placement: channel 0 on the left in dark
+colours, channel 1 on the right in light ones, stripe reader blue, sequencer
+green, engine red, ports purple, shared logic yellow, with the DSP and EBR
+rows shaded.
+
+| Clock | Target MHz | Fmax MHz | Slack ns | Worst path |
+|---|---|---|---|---|
+| clk_eng | 90.00 | 87.81 | -0.28 | channel 1 stripe lane 2 rotator start (s5_entry_y) to a luma tap, 11.39 ns, 5.16 ns on the first net |
+| clk_pix | 74.25 | 107.02 | 4.12 | 720p port column count to its line window, 9.34 ns |
+| clk_reg | 27.00 | 83.71 | 25.09 | SPI address to a shadow register, 11.95 ns |
+| src0_clk | 148.50 | 127.80 | -1.09 | capture words_left and pixel strobe to the ring write pointer, 7.83 ns in 7 LUT levels |
+| src1_clk | 148.50 | 129.08 | -0.98 | stripe shared bank write address to one EBR, 7.75 ns, 7.15 of it routing |
+
+Every crossing is within its bound, the tightest clk_pix to src0 at 2.89 ns
+against 6.73 (`flow/timing_report.py`). Both PLL references stay on their
+dedicated wires (`flow/check_top.py --routed`). Utilization after packing:
+
+| Resource | Used | Device | Architecture |
+|---|---|---|---|
+| LUT4 (logic, carry, RAM) | 45,882 (31,896, 10,926, 2,040) | 83,640 | 48,600 |
+| Flip-flops | 39,525 | 83,640 | |
+| DP16KD | 185 | 208 | 186 |
+| MULT18X18D | 144 | 156 | 144 |
+| I/O | 194 | 259 in the package | 194 |
+
+Against run G the engine clock rose from 57.39 to 87.81 MHz and the source
+clocks from 114.43 and 119.86 to 127.80 and 129.08 MHz. The paths left are
+plain logic and long routes through the congested areas. The next changes
+are a registered select per rotator stage in the stripe reader, a registered
+write enable and wrap flag for the capture write pointer, and one bank write
+address and data register per EBR row rather than per bank. Hold timing was
+not analysed, because nextpnr-ecp5 has no hold analysis.
