@@ -4,7 +4,8 @@
 import re
 import sys
 
-TIMING = re.compile(r"^ERROR: Max frequency for clock '[^']+': [\d.]+ MHz \(FAIL at [\d.]+ MHz\)$")
+# nextpnr pads the clock name with spaces to line the reports up
+TIMING = re.compile(r"^ERROR: Max frequency for clock +'[^']+': [\d.]+ MHz \(FAIL at [\d.]+ MHz\)$")
 
 
 def main(argv):

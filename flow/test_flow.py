@@ -324,6 +324,13 @@ def test_run_timing_miss_is_kept(tmp_path):
     assert run(FLOW / "check_run.py", log, 1).returncode == 0
 
 
+def test_run_padded_timing_miss_is_kept(tmp_path):
+    log = tmp_path / "nextpnr.log"
+    padded = "ERROR: Max frequency for clock                '$glbnet$clk_eng': 87.81 MHz (FAIL at 90.00 MHz)\n"
+    log.write_text(FMAX_FAIL + padded + FINISHED)
+    assert run(FLOW / "check_run.py", log, 1).returncode == 0
+
+
 def test_run_other_error_fails(tmp_path):
     log = tmp_path / "nextpnr.log"
     log.write_text(FMAX_FAIL + "ERROR: Unable to place cell 'x'\n" + FINISHED)
