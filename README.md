@@ -32,9 +32,9 @@ verilator, iverilog, python3 with NumPy and pytest, make and g++, which
 | pack | `synth_ecp5` of the whole design and `nextpnr-ecp5 --pack-only`, failing if it does not fit |
 
 The closing line adds up every check's result line. From a fresh clone with
-an empty HOME, `.ci/run` took 7 minutes 53 seconds on this 15-core machine,
-with place-and-route runs sharing it, and ended with 1,839,735 passed,
-0 failed (commit 0be08fb).
+an empty HOME, `.ci/run` took 5 minutes 56 seconds on this 15-core machine,
+with place-and-route runs sharing it, and ended with 1,839,743 passed,
+0 failed (commit 0f66afa).
 
 Full-size runs are one make target each and are not part of CI:
 
@@ -43,7 +43,7 @@ Full-size runs are one make target each and are not part of CI:
 | `make schedule` | full-size schedule model, D sweep at the drift corners, into runs/schedule/ |
 | `make tb-full` | the testbench on 1920x1080 sources, both channels, until two kept frames of every port are compared |
 | `make pnr` | place and route of scl_top on the committed seed, Fmax per clock |
-| `make pnr-seeds` | the committed seed and three others |
+| `make -k -j4 pnr-seeds` | the committed seed and three others, side by side, with the seed table and crossing check |
 | `make bit` | bitstream from the routed design |
 | `make tb-coverage` | line coverage of rtl/ over the CI scenarios |
 | `sh flow/ooc_engine.sh DIR SEED` | one engine out of context at 120 MHz |
@@ -54,19 +54,20 @@ when the content of their inputs changes.
 ## Status
 
 Figures come from the commit and make target named with each. The RTL of
-this landing is that of commit 81ab2c3; later commits change documents only.
+this landing is that of commit c182b02.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
-| Short frames, all eight ports bit-exact, every phase reached | commit 29/0, drift 28/0, loss 29/0, reset 30/0 checks passed/failed | `make test`, 0be08fb | met |
-| Full length, both channels, eight ports bit-exact, no late band | 30 passed, 0 failed; 0 late lines, 0 overruns | `make tb-full`, 0be08fb | met |
-| At least 15% of engine cycles idle on every kept frame | 83.9% busy (1,257,621 of 1,499,775 cycles) read from BUSY and FRAME_CYCLES; 31.6% on other frames | `make tb-full`, 0be08fb | met |
+| Short frames, all eight ports bit-exact, every phase reached | commit 29/0, drift 28/0, loss 29/0, reset 30/0 checks passed/failed | `make test`, c182b02 | met |
+| Full length, both channels, eight ports bit-exact, no late band | 30 passed, 0 failed; 0 late lines, 0 overruns | `make tb-full`, c182b02 | met |
+| At least 15% of engine cycles idle on every kept frame | 83.9% busy (1,257,621 of 1,499,775 cycles) read from BUSY and FRAME_CYCLES; 31.6% on other frames | `make tb-full`, c182b02 | met |
 | Schedule at full size, D range with a line of slack at both drift corners | D = 12 to 18, 84.0% busy, 0 late, 0 overruns at D = 16 | `make schedule`, fd26538 | met |
-| Line coverage of rtl/ over the CI scenarios | 95.9% (1,706 of 1,779) | `make tb-coverage`, 0be08fb | met |
-| Four-state run, no unknown control output after reset | 1,924 samples, 0 unknown | `make tb-smoke`, 0be08fb | met |
-| Fits the device | 45,868 LUT4 (31,880 logic, 10,928 carry, 2,040 RAM), 39,255 FF, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make pack`, 0be08fb | met |
+| Line coverage of rtl/ over the CI scenarios | 95.6% (1,752 of 1,832) | `make tb-coverage`, c182b02 | met |
+| Four-state run, no unknown control output after reset | 1,924 samples, 0 unknown | `make tb-smoke`, c182b02 | met |
+| Fits the device | 45,882 LUT4 (31,896 logic, 10,926 carry, 2,040 RAM), 39,525 FF, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make pack`, c182b02 | met |
 | Engine alone at 120 MHz, out of context | 115.5 to 145.9 MHz over five seeds (default placer), 132.1 to 152.1 (static) | `flow/ooc_engine.sh` | 4 of 5 seeds |
-| Every clock met after place and route, both channels | routed on seed 2 with the channel floorplan: clk_eng 57.4, clk_pix 98.3, clk_reg 76.2, src0 114.4, src1 119.9 MHz; crossings 1.4 to 9.8 ns, each within its bound; PLL references on dedicated wires. The committed seed 1 does not finish routing | run G of runs/pnr_core.md, netlist of 81ab2c3 | open |
+| Whole design placed and routed on the committed seed | seed 4 routed: clk_eng 87.81 (target 90), clk_pix 107.02, clk_reg 83.71, src0 127.80 and src1 129.08 (target 148.5) MHz; every crossing within its bound; PLL references on dedicated wires | `make pnr`, c182b02 | routed, three clocks missed |
+| Every clock met on the committed seed and one of three others | seed 4 routes and misses three clocks; seeds 1 to 3 and 5 to 8 did not converge (2,570 to 6,301 overused wires after 29 to 46 router2 iterations, stopped) | nextpnr with the options of `make pnr-run` on the netlist of c182b02, run side by side by hand | open |
 | Every clock met, one channel alone (experiment, runs/pnr_core.md) | clk_eng 108.3, clk_pix 103.7, src0 165.7, clk_reg 106.4 MHz; crossings 1.2 to 5.9 ns | copy of 81ab2c3 with one channel | met |
 
 The architecture estimated 48,600 LUTs, 186 EBR and 144 multipliers. The
@@ -77,30 +78,40 @@ Each model test was seen to fail once: `python3 tests/model/mutants.py` plants
 14 faults in a copy of the model, one or more per test, and fails unless each
 is caught by its intended test. The planted-fault check of the design
 (`tests/mutants/`) draws faults into the RTL and the LPF from a committed
-table, and all three drawn so far are caught.
+table, and all three drawn so far are caught. The crossing check of
+`flow/timing_report.py` was seen to fail on a synthetic report with one
+crossing over its bound and on a routed run whose channel reset crossed the
+die (runs/pnr_core.md).
 
 ## Known issues
 
-1. Every clock is not yet met on the whole design. With the channel
-   floorplan that `make pnr` now uses, seed 2 routes (run G of
-   runs/pnr_core.md) but misses the engine clock (57.4 MHz, the engine-domain
-   configuration reset of a channel driving 1,348 registers on one net) and
-   both source clocks (114.4 and 119.9 MHz, in capture). The committed seed 1
-   does not finish routing in that configuration (router2 came within 19
-   wires and then lost them), `make pnr-seeds` has not completed, and without
-   the floorplan no seed routes. One channel alone meets every clock.
-2. The engine out of context misses 120 MHz on one of five seeds with the
+1. The engine and source clocks are not met on the whole design. On the
+   committed seed the engine reaches 87.81 MHz against 90 (a lane's rotator
+   select in the stripe reader), and the source clocks 127.80 and
+   129.08 MHz against 148.5 (the ring writer's pointer logic in capture, and
+   the stripe's shared bank write address, 7.15 ns of routing). One channel
+   alone meets every clock, and the earlier fixes of the worst paths are in
+   runs/pnr_core.md.
+2. Routing converges on few seeds. Router2 reached a legal routing on seed 4
+   of the committed netlist and on none of seeds 1 to 3 and 5 to 8, which
+   were stopped at 2,570 to 6,301 overused wires after 29 to 46 iterations. A congestion map puts the
+   overuse in the engine lanes (the vertical chroma products routed to six
+   context slots), the stripe reader's tap selection and edge selects, and the
+   band buffers. One write register per stripe bank fixed the source path
+   above but made routing converge on one seed in nineteen, so it was taken
+   out again.
+3. The engine out of context misses 120 MHz on one of five seeds with the
    default placer (115.5 MHz, a horizontal multiplier with its registers 40
    rows away). It meets on every seed with the static placer.
-3. The stripe reader uses about four times the LUTs of its estimate (tap
+4. The stripe reader uses about four times the LUTs of its estimate (tap
    selection for three lanes from a 40-pixel window) and the sequencer about
    1.5 times. The design was not cut to match.
-4. Clock-crossing delays were checked against their bounds by reading the
-   routed reports of run G and of the one-channel run by hand; the flow has
-   no check for them yet, and nextpnr-ecp5 reports no hold analysis.
-5. The full-length run covers start-up, ten frames and the default registers;
+5. nextpnr-ecp5 reports no hold analysis, and it reports only the worst path
+   of each pair of clocks, so the crossing check bounds every crossing of a
+   pair by that one path.
+6. The full-length run covers start-up, ten frames and the default registers;
    loss, resets and commits are run on short frames only.
-6. Pin-level input and output timing is budgeted with assumed receiver and
+7. Pin-level input and output timing is budgeted with assumed receiver and
    encoder figures in the interface specification and is not timed by the
    flow.
 

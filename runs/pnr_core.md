@@ -1,8 +1,8 @@
 # Place and route of the whole design
 
-We placed the whole design (scl_top with both channels) on the LFE5U-85F, CABGA554, speed grade 8, with the committed LPF and every clock constrained (148.5 MHz twice, 90, 74.25 and 27 MHz). The first version did not route in any of five configurations. Routing one channel alone showed why the clocks missed, the fix made one channel meet every clock, and with a floorplan by channel the whole design routed on seed 2. It misses the engine clock on one reset net and the source clocks in capture.
+We placed the whole design (scl_top with both channels) on the LFE5U-85F, CABGA554, speed grade 8, with the committed LPF and every clock constrained (148.5 MHz twice, 90, 74.25 and 27 MHz). The first version did not route in any of five configurations. Routing one channel alone showed why the clocks missed, the fix made one channel meet every clock, and with a floorplan by channel the whole design routed on seed 2 (run G). Reset copies per unit, a floorplan with one channel a side and fixes of the worst paths then brought the committed seed 4 to clk_eng 87.81, clk_pix 107.02, clk_reg 83.71, src0 127.80 and src1 129.08 MHz on the netlist of c182b02, the last section below. The engine and source clocks still miss, and router2 converges on few seeds.
 
-## Utilization
+## Utilization of the first version
 
 From the pack step of `make test` at 4cdc686 and the placer log, beside the architecture's figures. The fixes below change these by a few dozen cells.
 
@@ -218,6 +218,16 @@ rows shaded.
 | clk_reg | 27.00 | 83.71 | 25.09 | SPI address to a shadow register, 11.95 ns |
 | src0_clk | 148.50 | 127.80 | -1.09 | capture words_left and pixel strobe to the ring write pointer, 7.83 ns in 7 LUT levels |
 | src1_clk | 148.50 | 129.08 | -0.98 | stripe shared bank write address to one EBR, 7.75 ns, 7.15 of it routing |
+
+`make pnr` at c182b02 rebuilt the same netlist byte for byte and wrote the
+same timing report and placement as the first run of this seed. It also
+showed that `flow/check_run.py` did not accept nextpnr's padded form of a
+missed clock name (fixed in 9fb44f7, the reports were unchanged). The same
+nextpnr options on seeds 1 to 3 and 5 to 8 of this netlist, run side by side
+by hand, stood at 2,570 to 6,301 overused wires after 29 to 46 router2
+iterations and were stopped, so the rule of the committed seed and one of
+three others is not met either. ecppack packed the routed configuration into
+a bitstream (1.65 MB compressed, not committed).
 
 Every crossing is within its bound, the tightest clk_pix to src0 at 2.89 ns
 against 6.73 (`flow/timing_report.py`). Both PLL references stay on their
