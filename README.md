@@ -99,7 +99,9 @@ die (runs/pnr_core.md).
    context slots), the stripe reader's tap selection and edge selects, and the
    band buffers. One write register per stripe bank fixed the source path
    above but made routing converge on one seed in nineteen, so it was taken
-   out again.
+   out again. A copy with the stripe rotators cut into slices routed on five
+   seeds of six, but with the engine clock at 64 to 81 MHz, so it was not
+   taken either (runs/pnr_core.md, last section).
 3. The engine out of context misses 120 MHz on one of five seeds with the
    default placer (115.5 MHz, a horizontal multiplier with its registers 40
    rows away). It meets on every seed with the static placer.

@@ -248,3 +248,33 @@ are a registered select per rotator stage in the stripe reader, a registered
 write enable and wrap flag for the capture write pointer, and one bank write
 address and data register per EBR row rather than per bank. Hold timing was
 not analysed, because nextpnr-ecp5 has no hold analysis.
+
+## Experiment after the committed run
+
+A copy of c182b02 with three more changes was placed and routed on seeds 1
+to 6 with the same options, to see which of the remaining paths could be
+shortened without losing routability. The changes: the stripe reader's
+rotators cut into 4-bit slices, each with its own kept copy of the start
+entry; one bank write address and data register for each half of the stripe
+banks; and a registered "words done" flag for the capture write pointer.
+The unit tests of capture and stripe and the four short-frame scenarios
+passed on the copy. It was not committed.
+
+| Seed | clk_eng | clk_pix | clk_reg | src0 | src1 | Routing |
+|---|---|---|---|---|---|---|
+| 1 | 78.09 | 94.69 | 80.96 | 114.82 | 137.38 | legal after 99 iterations |
+| 2 | | | | | | overuse 1,207 at iteration 38, stopped |
+| 3 | 68.04 | 105.81 | 83.06 | 141.22 | 130.79 | legal after 90 iterations |
+| 4 | 80.90 | 101.37 | 78.14 | 121.64 | 135.37 | legal after 79 iterations |
+| 5 | 63.74 | 101.07 | 74.69 | 120.61 | 119.45 | legal after 203 iterations |
+| 6 | 72.95 | 105.03 | 86.29 | 119.93 | 112.31 | legal after 134 iterations |
+
+Routing converged on five seeds of six against one of eight on c182b02, so the
+sliced rotators relieve the congestion around the stripe reader. The engine
+clock fell, though: the worst engine paths of seeds 1 and 3 are the stripe's
+edge selects (left_hot and right_hot) with 7.4 and 8.6 ns on a single net,
+and that of seed 4 a sequencer net (row_end to next_below) with 8.2 ns,
+both long detours rather than logic. Seed 4 of c182b02 therefore stays the
+committed run. The slicing is the first change to take up again, together
+with registered edge words in the stripe reader, which would remove the
+edge-select nets.
