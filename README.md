@@ -32,9 +32,8 @@ verilator, iverilog, python3 with NumPy and pytest, make and g++, which
 | pack | `synth_ecp5` of the whole design and `nextpnr-ecp5 --pack-only`, failing if it does not fit |
 
 The closing line adds up every check's result line. From a fresh clone with
-an empty HOME, `.ci/run` took 5 minutes 56 seconds on this 15-core machine,
-with place-and-route runs sharing it, and ended with 1,839,743 passed,
-0 failed (commit 0f66afa).
+an empty HOME, `.ci/run` took 5 minutes 58 seconds on this 15-core machine
+and ended with 1,839,744 passed, 0 failed (commit 2bf8a46).
 
 Full-size runs are one make target each and are not part of CI:
 
@@ -42,7 +41,7 @@ Full-size runs are one make target each and are not part of CI:
 |---|---|
 | `make schedule` | full-size schedule model, D sweep at the drift corners, into runs/schedule/ |
 | `make tb-full` | the testbench on 1920x1080 sources, both channels, until two kept frames of every port are compared |
-| `make pnr` | place and route of scl_top on the committed seed, Fmax per clock |
+| `make pnr` | place and route of scl_top on the committed seed (about 20 minutes), Fmax per clock and the crossing check, failing while a clock misses |
 | `make -k -j4 pnr-seeds` | the committed seed and three others, side by side, with the seed table and crossing check |
 | `make bit` | bitstream from the routed design |
 | `make tb-coverage` | line coverage of rtl/ over the CI scenarios |
