@@ -161,7 +161,7 @@ module scl_channel (
     wire        fr_commit;
     wire [11:0] fr_base;
     reg         fr_pulse_late;
-    reg         frame_start;
+    reg  [3:0]  frame_start;
     reg  [3:0]  frame_start_buf;
     reg         fr_kept_e;
     reg         fr_locked_e;
@@ -280,13 +280,18 @@ module scl_channel (
         end
     end
 
-    // frame start copies
-    always @(posedge clk_eng) begin
-        if (rst_eng[2])
-            frame_start <= 1'b0;
-        else
-            frame_start <= fr_pulse_late;
-    end
+    // frame start copies, four for the sequencer and one for each port
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_sequencer_start
+            (* keep *)
+            always @(posedge clk_eng) begin
+                if (rst_eng[2])
+                    frame_start[g] <= 1'b0;
+                else
+                    frame_start[g] <= fr_pulse_late;
+            end
+        end
+    endgenerate
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_frame_start

@@ -134,6 +134,7 @@ module scl_ring_writer #(
     reg [21:0] check_sum;
     reg [21:0] check_term;
     reg [9:0]  check_bits;
+    reg        check_last;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -143,6 +144,7 @@ module scl_ring_writer #(
             check_sum   <= 22'd0;
             check_term  <= 22'd0;
             check_bits  <= 10'd0;
+            check_last  <= 1'b1;
             st_overruns <= 32'd0;
         end else begin
             check_go   <= is_pair && !row_open && !flush_seen;
@@ -152,8 +154,9 @@ module scl_ring_writer #(
                 check_sum  <= 22'd0;
                 check_term <= {11'd0, rows_ahead[10:0]};
                 check_bits <= half_width;
+                check_last <= half_width == 10'd0;
             end else if (check_busy) begin
-                if (check_bits == 10'd0) begin
+                if (check_last) begin
                     check_busy <= 1'b0;
                     if (check_sum > {8'd0, RING_WORDS})
                         st_overruns <= st_overruns + 32'd1;
@@ -162,6 +165,7 @@ module scl_ring_writer #(
                         check_sum <= check_sum + check_term;
                     check_term <= check_term << 1;
                     check_bits <= check_bits >> 1;
+                    check_last <= check_bits[9:1] == 9'd0;
                 end
             end
         end

@@ -5,12 +5,14 @@
 // a time. A tile restores the band-start vertical state of its rendition, runs
 // its virtual rows and, if it is the right tile, commits the advanced state.
 // The datapath command follows each stripe request STRIPE_LAT cycles later, and
-// the vertical tap decode is done on the way.
+// the vertical tap decode is done on the way. The frame start comes in four
+// copies (control, band state, scheduler, counts), because one net to every
+// enable of the unit spans its whole side of the die.
 module scl_sequencer (
   input  wire        clk,
   input  wire        rst,
 
-  input  wire        frame_start,
+  input  wire [3:0]  frame_start,
   input  wire        fr_kept,
   input  wire        fr_locked,
   input  wire        fr_restart,
@@ -91,6 +93,11 @@ module scl_sequencer (
   // Every locked frame is set up from scratch at its start, so the restart
   // mark needs no action of its own.
   wire unused_restart = fr_restart;
+
+  wire start_ctrl  = frame_start[0];
+  wire start_band  = frame_start[1];
+  wire start_sched = frame_start[2];
+  wire start_count = frame_start[3];
 
   localparam [3:0] ST_IDLE   = 4'd0,
                    ST_LOAD0  = 4'd1,
@@ -251,6 +258,7 @@ module scl_sequencer (
   reg [31:0] hpos        [0:3];
   reg [10:0] col;
   reg [11:0] remaining;
+  reg        col_more;
   reg [9:0]  ctx;
   reg [1:0]  head_count;
   reg [5:0]  reload_bits;
@@ -317,7 +325,7 @@ module scl_sequencer (
   scl_scheduler scheduler (
     .clk          (clk),
     .rst          (rst),
-    .frame_start  (frame_start),
+    .frame_start  (start_sched),
     .rows_written (rows_written),
     .fr_base      (fr_base),
     .port_running (port_running),
@@ -381,12 +389,29 @@ module scl_sequencer (
       next_count = {10'd0, next_flags[0]};
   end
 
+  // at most one row left to reload, without the index decode
+  reg     reload_single;
+  reg     reload_seen;
+  integer r;
+
+  always @* begin
+    reload_single = 1'b1;
+    reload_seen   = 1'b0;
+    for (r = 0; r < 6; r = r + 1) begin
+      if (reload_seen && reload_bits[r])
+        reload_single = 1'b0;
+      reload_seen = reload_seen | reload_bits[r];
+    end
+  end
+
+  wire reload_none = reload_bits == 6'd0;
+
   // next state
   always @* begin
     state_next = state;
     if (rst)
       state_next = ST_IDLE;
-    else if (frame_start)
+    else if (start_ctrl)
       state_next = ST_LOAD0;
     else
       case (state)
@@ -402,8 +427,7 @@ module scl_sequencer (
                    else if (pick_take) state_next = ST_REST0;
         ST_REST0:  state_next = ST_REST1;
         ST_REST1:  state_next = side ? ST_RELOAD : ST_HEAD;
-        ST_RELOAD: if (reload_bits == 6'd0 ||
-                       (head_count == 2'd2 && (reload_bits & ~(6'd1 << reload_index)) == 6'd0))
+        ST_RELOAD: if (reload_none || (head_count == 2'd2 && reload_single))
                      state_next = ST_HEAD;
         ST_HEAD:   if (head_count == 2'd2) state_next = ST_COL;
         ST_COL:    if (row_ending) state_next = last_row ? ST_END : ST_HEAD;
@@ -412,19 +436,22 @@ module scl_sequencer (
       endcase
   end
 
-  // The vertical and horizontal position registers take their own copies of
-  // the state and of the rendition, and the frame setup its own copies of the
-  // rendition it reads, so that no single bit drives every mux of the unit.
-  // Each copy is kept, because synthesis would merge identical registers.
-  reg [3:0] state_vert, state_horz;
+  // The vertical and horizontal position registers, the setup arithmetic and
+  // the restore selection take their own copies of the state, and the frame
+  // setup its own copies of the rendition it reads, so that no single bit
+  // drives every mux of the unit. Each copy is kept, because synthesis would
+  // merge identical registers.
+  reg [3:0] state_vert, state_horz, state_setup, state_select;
   reg [1:0] rend_vert, rend_horz;
   reg [1:0] init_size, init_vert;
-  wire      rend_load = !rst && !frame_start && state == ST_PICK && active != 4'd0 && pick_take;
-  wire      init_next = !rst && !frame_start && state == ST_STORE;
+  wire      rend_load = !rst && !start_ctrl && state == ST_PICK && active != 4'd0 && pick_take;
+  wire      init_next = !rst && !start_band && state == ST_STORE;
 
   (* keep *) always @(posedge clk) state      <= state_next;
   (* keep *) always @(posedge clk) state_vert <= state_next;
   (* keep *) always @(posedge clk) state_horz <= state_next;
+  (* keep *) always @(posedge clk) state_setup <= state_next;
+  (* keep *) always @(posedge clk) state_select <= state_next;
 
   (* keep *)
   always @(posedge clk)
@@ -449,84 +476,193 @@ module scl_sequencer (
 
   (* keep *)
   always @(posedge clk)
-    if (!rst && frame_start)
+    if (!rst && start_band)
       init_rend <= 2'd0;
     else if (init_next)
       init_rend <= init_rend + 2'd1;
 
   (* keep *)
   always @(posedge clk)
-    if (!rst && frame_start)
+    if (!rst && start_band)
       init_size <= 2'd0;
     else if (init_next)
       init_size <= init_size + 2'd1;
 
   (* keep *)
   always @(posedge clk)
-    if (!rst && frame_start)
+    if (!rst && start_band)
       init_vert <= 2'd0;
     else if (init_next)
       init_vert <= init_vert + 2'd1;
 
-  // vertical steps and positions of the in-flight rows
+  // Vertical steps and positions of the in-flight rows. These and the
+  // horizontal positions are loaded again by every tile, so they take no
+  // reset or frame-start gate.
   always @(posedge clk)
-    if (!rst && !frame_start)
-      case (state_vert)
-        ST_REST0: begin
-          height <= out_height[rend_vert];
-          vstep  <= v_step[rend_vert];
-          vstep3 <= v_step3[rend_vert];
-          vstep5 <= v_step5[rend_vert];
-          pos[0] <= start_pos[rend_vert];
+    case (state_vert)
+      ST_REST0: begin
+        height <= out_height[rend_vert];
+        vstep  <= v_step[rend_vert];
+        vstep3 <= v_step3[rend_vert];
+        vstep5 <= v_step5[rend_vert];
+        pos[0] <= start_pos[rend_vert];
+      end
+      ST_REST1: begin
+        pos[1] <= pos[0] + vstep;
+        pos[2] <= pos[0] + {vstep[30:0], 1'b0};
+        pos[3] <= pos[0] + vstep3;
+        pos[4] <= pos[0] + {vstep[29:0], 2'b00};
+        pos[5] <= pos[0] + vstep5;
+      end
+      ST_COL:
+        if (row_ending && row_completes) begin
+          pos[0] <= pos[1];
+          pos[1] <= pos[2];
+          pos[2] <= pos[3];
+          pos[3] <= pos[4];
+          pos[4] <= pos[5];
+          pos[5] <= pos[5] + vstep;
         end
-        ST_REST1: begin
-          pos[1] <= pos[0] + vstep;
-          pos[2] <= pos[0] + {vstep[30:0], 1'b0};
-          pos[3] <= pos[0] + vstep3;
-          pos[4] <= pos[0] + {vstep[29:0], 2'b00};
-          pos[5] <= pos[0] + vstep5;
-        end
-        ST_COL:
-          if (row_ending && row_completes) begin
-            pos[0] <= pos[1];
-            pos[1] <= pos[2];
-            pos[2] <= pos[3];
-            pos[3] <= pos[4];
-            pos[4] <= pos[5];
-            pos[5] <= pos[5] + vstep;
-          end
-        default: ;
-      endcase
+      default: ;
+    endcase
 
   // horizontal steps and positions of the tile start and of the three lanes
   always @(posedge clk)
-    if (!rst && !frame_start)
-      case (state_horz)
-        ST_REST0: begin
-          hstep        <= h_step[rend_horz];
-          hstep3       <= h_step3[rend_horz];
-          tile_hpos[1] <= right_side[rend_horz] ? right_hpos[rend_horz] : h_init[rend_horz];
+    case (state_horz)
+      ST_REST0: begin
+        hstep        <= h_step[rend_horz];
+        hstep3       <= h_step3[rend_horz];
+        tile_hpos[1] <= right_side[rend_horz] ? right_hpos[rend_horz] : h_init[rend_horz];
+      end
+      ST_REST1: begin
+        tile_hpos[0] <= tile_hpos[1] - hstep;
+        tile_hpos[2] <= tile_hpos[1] + hstep;
+        tile_hpos[3] <= tile_hpos[1] + {hstep[30:0], 1'b0};
+      end
+      ST_HEAD: begin
+        hpos[0] <= tile_hpos[0];
+        hpos[1] <= tile_hpos[1];
+        hpos[2] <= tile_hpos[2];
+        hpos[3] <= tile_hpos[3];
+      end
+      ST_COL:
+        if (col_more) begin
+          hpos[0] <= hpos[0] + hstep3;
+          hpos[1] <= hpos[1] + hstep3;
+          hpos[2] <= hpos[2] + hstep3;
+          hpos[3] <= hpos[3] + hstep3;
         end
-        ST_REST1: begin
-          tile_hpos[0] <= tile_hpos[1] - hstep;
-          tile_hpos[2] <= tile_hpos[1] + hstep;
-          tile_hpos[3] <= tile_hpos[1] + {hstep[30:0], 1'b0};
+      default: ;
+    endcase
+
+  // Restore selection. While the pick is pending, the band-start state of the
+  // rendition that the scheduler offers is registered, so the restore reads
+  // flops instead of a rendition mux. Nothing writes these arrays in ST_PICK,
+  // and the cycle that takes the pick also loads rend from sc_rend.
+  reg        sel_right;
+  reg        sel_bank;
+  reg [10:0] sel_split_col;
+  reg [10:0] sel_width;
+  reg [9:0]  sel_split_ctx;
+  reg [8:0]  sel_index;
+  reg [8:0]  sel_final;
+  reg [15:0] sel_high;
+  reg [15:0] sel_row;
+  reg [13:0] sel_base;
+  reg [10:0] sel_done;
+  reg [2:0]  sel_slot;
+  reg [5:0]  sel_reload;
+
+  always @(posedge clk)
+    if (state_select == ST_PICK) begin
+      sel_right     <= right_side[sc_rend];
+      sel_bank      <= cfg_coef_bank[sc_rend];
+      sel_split_col <= split_col[sc_rend];
+      sel_width     <= out_width[sc_rend];
+      sel_split_ctx <= split_ctx[sc_rend];
+      sel_index     <= band_index[sc_rend];
+      sel_final     <= band_final[sc_rend];
+      sel_high      <= row_high[sc_rend];
+      sel_row       <= start_row[sc_rend];
+      sel_base      <= start_base[sc_rend];
+      sel_done      <= rows_done[sc_rend];
+      sel_slot      <= start_slot[sc_rend];
+      sel_reload    <= reload_mask[sc_rend];
+    end
+
+  // Frame setup arithmetic, one rendition at a time. A frame start restarts
+  // the setup, which loads every one of these registers again before use, so
+  // they take their enables from the state alone.
+  always @(posedge clk)
+    case (state_setup)
+      ST_LOAD0: begin
+        init_width  <= out_width[init_size];
+        init_height <= out_height[init_size];
+        init_hstep  <= h_step[init_size];
+        init_vstep  <= v_step[init_vert];
+        init_vinit  <= v_init[init_vert];
+      end
+
+      ST_LOAD1: begin
+        div_num    <= {1'b0, init_width} + 12'd11;
+        div_rem    <= 4'd0;
+        div_quot   <= 9'd0;
+        mul_acc    <= init_vinit;
+        mul_part   <= init_vstep;
+        mul_bits   <= init_height - 10'd1;
+        ring_acc   <= 14'd0;
+        ring_bits  <= first_src;
+        init_low   <= vinit_row;
+        init_count <= 4'd0;
+      end
+
+      // split by 12, (height - 1) x v_step and the ring base of the first row
+      ST_CALC: begin
+        div_num  <= {div_num[10:0], 1'b0};
+        div_rem  <= (div_try >= 5'd12) ? div_try[3:0] - 4'd12 : div_try[3:0];
+        div_quot <= {div_quot[7:0], div_try >= 5'd12};
+
+        if (mul_bits[0])
+          mul_acc <= mul_acc + mul_part;
+        mul_part <= {mul_part[30:0], 1'b0};
+        mul_bits <= {1'b0, mul_bits[9:1]};
+
+        // ring_next is below 2 x 10240 + 1024, and bit 14 is dropped
+        if (init_count < 4'd11) begin
+          ring_bits <= {ring_bits[9:0], 1'b0};
+          if (ring_next >= 15'd20480)
+            ring_acc <= ring_next[13:0] - 14'd4096;
+          else if (ring_next >= 15'd10240)
+            ring_acc <= ring_next[13:0] - 14'd10240;
+          else
+            ring_acc <= ring_next[13:0];
         end
-        ST_HEAD: begin
-          hpos[0] <= tile_hpos[0];
-          hpos[1] <= tile_hpos[1];
-          hpos[2] <= tile_hpos[2];
-          hpos[3] <= tile_hpos[3];
-        end
-        ST_COL:
-          if (!remaining[11] && remaining != 12'd0) begin
-            hpos[0] <= hpos[0] + hstep3;
-            hpos[1] <= hpos[1] + hstep3;
-            hpos[2] <= hpos[2] + hstep3;
-            hpos[3] <= hpos[3] + hstep3;
-          end
-        default: ;
-      endcase
+
+        init_count <= init_count + 4'd1;
+      end
+
+      ST_SIZE: begin
+        init_high                <= mul_acc[31:16] + 16'd4;
+        split_col[init_rend]     <= {div_quot[8:0], 2'b00} + {1'b0, div_quot[8:0], 1'b0};
+        split_ctx[init_rend]     <= ctx_base(init_rend) + {div_quot[8:0], 1'b0};
+        v_step3[init_rend]       <= init_vstep + {init_vstep[30:0], 1'b0};
+        v_step5[init_rend]       <= init_vstep + {init_vstep[29:0], 2'b00};
+        h_step3[init_rend]       <= init_hstep + {init_hstep[30:0], 1'b0};
+      end
+
+      // bands count from the first virtual row, the last one holds the
+      // bottom source row or the last virtual row
+      ST_BAND: begin
+        init_top <= ($signed(init_high) < $signed({5'd0, src_last})) ? init_high : {5'd0, src_last};
+        init_up  <= init_low + 16'd3;
+      end
+
+      ST_SPAN: begin
+        init_final <= init_span[15] ? 9'd0 : (init_span[14:9] != 6'd0) ? 9'h1ff : init_span[8:0];
+        init_row   <= init_up[15] ? 11'd0 : ($signed(init_up) > $signed({5'd0, src_last})) ? src_last : init_up[10:0];
+      end
+      default: ;
+    endcase
 
   // Band state that the scheduler reads, per rendition. The band commit
   // enable and row count are registered at the end of the tile's last row,
@@ -540,7 +676,7 @@ module scl_sequencer (
       wire store = state == ST_STORE && init_rend == b;
 
       always @(posedge clk) begin
-        if (rst || frame_start) begin
+        if (rst || start_band) begin
           rows_done[b] <= 11'd0;
           band_rows[b] <= 11'd0;
         end else if (store) begin
@@ -558,11 +694,11 @@ module scl_sequencer (
         if (rst) begin
           band_row[b]   <= 11'd0;
           band_index[b] <= 9'd0;
-        end else if (!frame_start && store) begin
+        end else if (!start_band && store) begin
           band_row[b]   <= init_row;
           band_index[b] <= 9'd0;
           start_row[b]  <= init_low;
-        end else if (!frame_start && commit_hit[b]) begin
+        end else if (!start_band && commit_hit[b]) begin
           band_row[b]   <= next_row;
           band_index[b] <= band_cur + 9'd1;
           start_row[b]  <= vrow;
@@ -631,7 +767,7 @@ module scl_sequencer (
       run_mask   <= 4'd0;
       right_side <= 4'd0;
       tag        <= 3'd0;
-    end else if (frame_start) begin
+    end else if (start_ctrl) begin
       active     <= 4'd0;
       right_side <= 4'd0;
       run_mask   <= {4{fr_locked}} & {{3{fr_kept}}, 1'b1} & port_running;
@@ -641,74 +777,6 @@ module scl_sequencer (
 
       case (state)
         ST_IDLE: ;
-
-        // frame setup, one rendition at a time
-        ST_LOAD0: begin
-          init_width  <= out_width[init_size];
-          init_height <= out_height[init_size];
-          init_hstep  <= h_step[init_size];
-          init_vstep  <= v_step[init_vert];
-          init_vinit  <= v_init[init_vert];
-        end
-
-        ST_LOAD1: begin
-          div_num    <= {1'b0, init_width} + 12'd11;
-          div_rem    <= 4'd0;
-          div_quot   <= 9'd0;
-          mul_acc    <= init_vinit;
-          mul_part   <= init_vstep;
-          mul_bits   <= init_height - 10'd1;
-          ring_acc   <= 14'd0;
-          ring_bits  <= first_src;
-          init_low   <= vinit_row;
-          init_count <= 4'd0;
-        end
-
-        // split by 12, (height - 1) x v_step and the ring base of the first row
-        ST_CALC: begin
-          div_num  <= {div_num[10:0], 1'b0};
-          div_rem  <= (div_try >= 5'd12) ? div_try[3:0] - 4'd12 : div_try[3:0];
-          div_quot <= {div_quot[7:0], div_try >= 5'd12};
-
-          if (mul_bits[0])
-            mul_acc <= mul_acc + mul_part;
-          mul_part <= {mul_part[30:0], 1'b0};
-          mul_bits <= {1'b0, mul_bits[9:1]};
-
-          // ring_next is below 2 x 10240 + 1024, and bit 14 is dropped
-          if (init_count < 4'd11) begin
-            ring_bits <= {ring_bits[9:0], 1'b0};
-            if (ring_next >= 15'd20480)
-              ring_acc <= ring_next[13:0] - 14'd4096;
-            else if (ring_next >= 15'd10240)
-              ring_acc <= ring_next[13:0] - 14'd10240;
-            else
-              ring_acc <= ring_next[13:0];
-          end
-
-          init_count <= init_count + 4'd1;
-        end
-
-        ST_SIZE: begin
-          init_high                <= mul_acc[31:16] + 16'd4;
-          split_col[init_rend]     <= {div_quot[8:0], 2'b00} + {1'b0, div_quot[8:0], 1'b0};
-          split_ctx[init_rend]     <= ctx_base(init_rend) + {div_quot[8:0], 1'b0};
-          v_step3[init_rend]       <= init_vstep + {init_vstep[30:0], 1'b0};
-          v_step5[init_rend]       <= init_vstep + {init_vstep[29:0], 2'b00};
-          h_step3[init_rend]       <= init_hstep + {init_hstep[30:0], 1'b0};
-        end
-
-        // bands count from the first virtual row, the last one holds the
-        // bottom source row or the last virtual row
-        ST_BAND: begin
-          init_top <= ($signed(init_high) < $signed({5'd0, src_last})) ? init_high : {5'd0, src_last};
-          init_up  <= init_low + 16'd3;
-        end
-
-        ST_SPAN: begin
-          init_final <= init_span[15] ? 9'd0 : (init_span[14:9] != 6'd0) ? 9'h1ff : init_span[8:0];
-          init_row   <= init_up[15] ? 11'd0 : ($signed(init_up) > $signed({5'd0, src_last})) ? src_last : init_up[10:0];
-        end
 
         ST_STORE: begin
           band_final[init_rend] <= init_final;
@@ -722,29 +790,29 @@ module scl_sequencer (
 
         // restore the band-start state and the tile start position
         ST_REST0: begin
-          side     <= right_side[rend];
-          bank     <= cfg_coef_bank[rend];
+          side     <= sel_right;
+          bank     <= sel_bank;
           slots    <= slot_count(rend);
-          tile_col <= right_side[rend] ? split_col[rend] : 11'd0;
-          tile_end <= (right_side[rend] || split_col[rend] > out_width[rend]) ? out_width[rend] : split_col[rend];
-          tile_ctx <= right_side[rend] ? split_ctx[rend] : ctx_base(rend);
-          row_end  <= (band_index[rend] == band_final[rend]) ? row_high[rend] : start_row[rend] + 16'd3;
-          band_cur <= band_index[rend];
-          next_final <= (band_index[rend] + 9'd1 == band_final[rend]);
-          vrow     <= start_row[rend];
-          base     <= start_base[rend];
-          row_low  <= rows_done[rend];
-          slot_low <= start_slot[rend];
-          reload_bits <= right_side[rend] ? reload_mask[rend] : 6'd0;
+          tile_col <= sel_right ? sel_split_col : 11'd0;
+          tile_end <= (sel_right || sel_split_col > sel_width) ? sel_width : sel_split_col;
+          tile_ctx <= sel_right ? sel_split_ctx : ctx_base(rend);
+          row_end  <= (sel_index == sel_final) ? sel_high : sel_row + 16'd3;
+          band_cur <= sel_index;
+          next_final <= (sel_index + 9'd1 == sel_final);
+          vrow     <= sel_row;
+          base     <= sel_base;
+          row_low  <= sel_done;
+          slot_low <= sel_slot;
+          reload_bits <= sel_right ? sel_reload : 6'd0;
           band_progress <= 4'd0;
-          if (!right_side[rend])
+          if (!sel_right)
             reload_mask[rend] <= 6'd0;
         end
 
         ST_REST1: begin
           tile_width   <= {1'b0, tile_end} - {1'b0, tile_col};
           rows_left    <= {1'b0, height} - row_low;
-          band_last    <= (band_cur == band_final[rend]);
+          band_last    <= (band_cur == sel_final);
           next_row     <= next_up[15] ? 11'd0 : ($signed(next_up) > $signed({5'd0, src_last})) ? src_last : next_up[10:0];
           head_count   <= 2'd0;
         end
@@ -781,6 +849,7 @@ module scl_sequencer (
           cmd_first  <= (head_count == 2'd0);
           col        <= tile_col;
           remaining  <= tile_width;
+          col_more   <= !tile_width[11] && tile_width != 12'd0;
           ctx        <= tile_ctx;
           col_count  <= 4'd0;
           row_ending <= 1'b0;
@@ -789,8 +858,10 @@ module scl_sequencer (
 
         // column cycles, padded to 9 so that one context address is revisited
         // no sooner than 12 cycles later
+        // col_more is remaining > 0, kept in a flop for the wide enables
         ST_COL: begin
-          if (!remaining[11] && remaining != 12'd0) begin
+          if (col_more) begin
+            col_more  <= remaining > 12'd3;
             rq_valid  <= 1'b1;
             rq_lane   <= {remaining > 12'd2, remaining > 12'd1, 1'b1};
             rq_xl     <= {hpos[3][28:16] - 13'd3, hpos[2][28:16] - 13'd3, hpos[1][28:16] - 13'd3};
@@ -1092,7 +1163,7 @@ module scl_sequencer (
       frame_seen      <= 1'b0;
       st_busy         <= 32'd0;
       st_frame_cycles <= 32'd0;
-    end else if (frame_start) begin
+    end else if (start_count) begin
       if (frame_seen) begin
         st_busy         <= busy_count;
         st_frame_cycles <= cycle_count;

@@ -41,7 +41,7 @@ module tb_sequencer;
 
   scl_sequencer dut (
     .clk (clk), .rst (rst),
-    .frame_start (frame_start), .fr_kept (fr_kept), .fr_locked (fr_locked), .fr_restart (fr_restart),
+    .frame_start ({4{frame_start}}), .fr_kept (fr_kept), .fr_locked (fr_locked), .fr_restart (fr_restart),
     .rows_written (rows_written), .fr_base (fr_base), .rows_needed (rows_needed),
     .port_running (port_running), .played ({played[3], played[2], played[1], played[0]}),
     .cfg_src_width (SRC_W), .cfg_src_height (SRC_H), .cfg_coef_bank (COEF_BANK),
