@@ -460,6 +460,17 @@ module scl_sequencer (
     else if (rend_load)
       rend <= sc_rend;
 
+  // one-hot rendition for the per-rendition flag and slot writes
+  reg [3:0] rend_hot;
+  integer   h;
+
+  (* keep *)
+  always @(posedge clk)
+    if (rst)
+      rend_hot <= 4'd1;
+    else if (rend_load)
+      rend_hot <= 4'd1 << sc_rend;
+
   (* keep *)
   always @(posedge clk)
     if (rst)
@@ -805,8 +816,9 @@ module scl_sequencer (
           slot_low <= sel_slot;
           reload_bits <= sel_right ? sel_reload : 6'd0;
           band_progress <= 4'd0;
-          if (!sel_right)
-            reload_mask[rend] <= 6'd0;
+          for (h = 0; h < 4; h = h + 1)
+            if (rend_hot[h] && !sel_right)
+              reload_mask[h] <= 6'd0;
         end
 
         ST_REST1: begin
@@ -895,7 +907,9 @@ module scl_sequencer (
             if (base_step)
               base <= base_next;
             if (!side && reload_hit)
-              reload_mask[rend][reload_slot] <= 1'b1;
+              for (h = 0; h < 4; h = h + 1)
+                if (rend_hot[h])
+                  reload_mask[h][reload_slot] <= 1'b1;
             if (row_completes) begin
               row_low  <= row_low + 11'd1;
               band_progress <= band_progress + 4'd1;
@@ -908,7 +922,7 @@ module scl_sequencer (
         // tile end, a right tile commits the band below
         ST_END: begin
           if (!side) begin
-            right_side[rend] <= 1'b1;
+            right_side       <= right_side | rend_hot;
             right_hpos[rend] <= hpos[1];
           end
         end
@@ -920,12 +934,14 @@ module scl_sequencer (
       if (commit_now) begin
         cmd_commit        <= 1'b1;
         cmd_rows          <= row_low;
-        right_side[rend]  <= 1'b0;
+        right_side        <= right_side & ~rend_hot;
         start_base[rend]  <= base;
-        start_slot[rend]  <= slot_low;
         start_pos[rend]   <= pos[0];
+        for (h = 0; h < 4; h = h + 1)
+          if (rend_hot[h])
+            start_slot[h] <= slot_low;
         if (band_last)
-          active[rend] <= 1'b0;
+          active <= active & port_running & ~rend_hot;
         tag <= tag + 3'd1;
       end
     end
