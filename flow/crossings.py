@@ -66,6 +66,12 @@ class Netlist:
         if missing:
             raise CrossingError(f"{path}: no net for clock {', '.join(sorted(missing))}")
 
+        self.names_of_bit = defaultdict(list)
+        for name, net in netnames.items():
+            for bit in net["bits"]:
+                if isinstance(bit, int) and not name.startswith("$"):
+                    self.names_of_bit[bit].append(name)
+
         self.driver = {}
         self.users = defaultdict(list)
         for name, cell in self.cells.items():
@@ -177,6 +183,19 @@ class Netlist:
         self.memo[bit] = result
         return result
 
+    def aliases(self, cell_name):
+        """Names a start cell answers to: its own, and for a flip-flop the net at
+        its data input. Synthesis names a flip-flop after one of the nets it
+        touches, which can lie in a neighbouring unit (a start flag of capture
+        was named after the synchronizer its output feeds), while the data
+        input stays in the unit that loads it."""
+        names = [cell_name]
+        cell = self.cells.get(cell_name)
+        if cell is not None and cell["type"] == "TRELLIS_FF":
+            for bit in cell["connections"].get("DI", []):
+                names.extend(self.names_of_bit.get(bit, []))
+        return names
+
     def sources(self, bit, clock):
         """Start cells of one clock in the cone of a bit."""
         found = set()
@@ -240,6 +259,7 @@ class Crossing:
         self.sources = sources
         # Clocks, pads included, that reach this pin: nextpnr gives one arrival for each.
         self.domains = domains
+        self.aliases = {source: [source] for source in sources}
         self.row = None
 
 
@@ -264,7 +284,9 @@ def find_crossings(netlist):
                 continue
             sources = netlist.sources(bit, launch)
             timed = {clock for clock, how in reach.items() if how == "path"}
-            crossings.append(Crossing(name, pin, role, launch, capture, kind, sorted(sources), timed))
+            crossing = Crossing(name, pin, role, launch, capture, kind, sorted(sources), timed)
+            crossing.aliases = {source: netlist.aliases(source) for source in crossing.sources}
+            crossings.append(crossing)
     for name, write, read in netlist.memories():
         crossings.append(Crossing(name, "array", "memory", write, read, "memory", [name], set()))
     return crossings
@@ -300,7 +322,8 @@ def assign_methods(crossings, rows):
             match = row["patterns"]
             if (match["from"].fullmatch(crossing.launch) and match["to"].fullmatch(crossing.capture)
                     and match["destination"].fullmatch(crossing.destination)
-                    and all(match["source"].fullmatch(source) for source in crossing.sources)):
+                    and all(any(match["source"].fullmatch(alias) for alias in crossing.aliases[source])
+                            for source in crossing.sources)):
                 crossing.row = row
                 used.add(row["number"])
                 break

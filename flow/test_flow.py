@@ -448,6 +448,13 @@ def crossing_check(tmp_path, content=None, table=TABLE):
     return run(FLOW / "crossings.py", *args)
 
 
+def crossing_check_design(tmp_path, design, table=TABLE):
+    netlist_path = tmp_path / "netlist.json"
+    netlist_path.write_text(json.dumps(design))
+    (tmp_path / "crossings.csv").write_text(table)
+    return run(FLOW / "crossings.py", netlist_path, "--table", tmp_path / "crossings.csv")
+
+
 def listed(stdout, destination):
     for line in stdout.splitlines():
         if line.endswith(")") and destination in line:
@@ -475,6 +482,24 @@ def test_crossing_unlisted_fails(tmp_path):
     result = crossing_check(tmp_path, table=TABLE.replace("clk_eng,clk_pix,mix*,a_*,level held stable by protocol,period\n", ""))
     assert result.returncode == 1
     assert "clk_eng -> clk_pix: mix_TRELLIS_FF_Q.DI (data, from a_TRELLIS_FF_Q) has no listed method" in result.stderr
+
+
+def test_crossing_source_by_net_name(tmp_path):
+    # The start register is named after a net of another unit, but the net at
+    # its data input carries the name the table lists, so the row matches.
+    design = netlist()
+    cells = design["modules"]["scl_top"]["cells"]
+    cells["other_TRELLIS_FF_Q"] = cells.pop("a_TRELLIS_FF_Q")
+    design["modules"]["scl_top"]["netnames"]["a_next"] = {"bits": [7]}
+    result = crossing_check_design(tmp_path, design)
+    assert result.returncode == 0, result.stderr
+    assert "3 crossings in 3 table rows, 0 problems" in result.stdout
+
+    # Without that net name the start register matches no row.
+    del design["modules"]["scl_top"]["netnames"]["a_next"]
+    result = crossing_check_design(tmp_path, design)
+    assert result.returncode == 1
+    assert "from other_TRELLIS_FF_Q) has no listed method" in result.stderr
 
 
 def test_crossing_wrong_source_fails(tmp_path):
