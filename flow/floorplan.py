@@ -14,10 +14,14 @@ REGIONS = {
 # The source domain of each channel (capture, the pair FIFO and the source-side
 # resets and synchronizers) sits in a band along the top edge over its own pins,
 # so that its 148.5 MHz paths stay short. The band is wider than the logic
-# needs, because tight regions stalled the static placer's legaliser.
+# needs, because tight regions stalled the static placer's legaliser: every
+# flip-flop of a logic tile must share its clock and LSR, so the band's many
+# small control sets each take whole tiles. Rows 0 to 12 left HeAP unable to
+# place a capture register, and the static placer took over 13 minutes in
+# strict legalisation on two seeds of four.
 SOURCE_REGIONS = {
-    "core.channel[0].channel.": ("source0", 12, 0, 66, 12),
-    "core.channel[1].channel.": ("source1", 68, 0, 104, 12),
+    "core.channel[0].channel.": ("source0", 12, 0, 66, 22),
+    "core.channel[1].channel.": ("source1", 68, 0, 104, 22),
 }
 SOURCE = ("capture", "pair_fifo", "reset_src", "fifo_reset_src", "cfg_reset_src",
           "src_commit", "src_levels", "src_width_s", "src_height_s", "start_delay_s")
