@@ -41,6 +41,8 @@ module scl_channel (
     output wire [31:0]  st_frame_cycles,
     output wire [31:0]  st_timing_errors,
     output wire [31:0]  st_frames,
+    output wire         st_source_valid,
+    output wire         st_engine_valid,
     output wire         st_locked,
     output wire         st_lost,
     output wire         st_clean,
@@ -514,6 +516,8 @@ module scl_channel (
             wire [9:0]  rd_row;
             wire [10:0] rd_col;
             wire [15:0] rd_data;
+            wire        written_valid_unused;
+            wire        played_valid_unused;
 
             scl_bandbuf #(.DEPTH(DEPTH), .EBRS(EBRS), .MAX_WIDTH(MAXW)) bandbuf (
                 .wclk(clk_eng), .wrst(rst_eng[4 + p]), .wframe_start(frame_start_buf[p]),
@@ -529,12 +533,14 @@ module scl_channel (
             // cleared at frame boundaries, so they cross as snapshots.
             scl_snapshot #(.W(11)) written_sync (
                 .src_clk(clk_eng), .src_rst(rst_eng[4 + p]), .src_data(written_eng[11*p +: 11]),
-                .dst_clk(clk_pix), .dst_rst(rst_pix), .dst_data(written_pix[11*p +: 11])
+                .dst_clk(clk_pix), .dst_rst(rst_pix), .dst_data(written_pix[11*p +: 11]),
+                .dst_valid(written_valid_unused)
             );
 
             scl_snapshot #(.W(11)) played_sync (
                 .src_clk(clk_pix), .src_rst(rst_pix), .src_data(played_pix[11*p +: 11]),
-                .dst_clk(clk_eng), .dst_rst(rst_eng[4 + p]), .dst_data(played_eng[11*p +: 11])
+                .dst_clk(clk_eng), .dst_rst(rst_eng[4 + p]), .dst_data(played_eng[11*p +: 11]),
+                .dst_valid(played_valid_unused)
             );
 
             scl_port port (
@@ -560,19 +566,22 @@ module scl_channel (
         .src_clk(clk_src), .src_rst(rst_src[2]),
         .src_data({src_timing_errors, src_frames}),
         .dst_clk(clk_reg), .dst_rst(rst_reg),
-        .dst_data({st_timing_errors, st_frames})
+        .dst_data({st_timing_errors, st_frames}), .dst_valid(st_source_valid)
     );
 
     scl_snapshot #(.W(96)) engine_status (
         .src_clk(clk_eng), .src_rst(rst_eng[0]),
         .src_data({eng_overruns, eng_busy, eng_frame_cycles}),
         .dst_clk(clk_reg), .dst_rst(rst_reg),
-        .dst_data({st_overruns, st_busy, st_frame_cycles})
+        .dst_data({st_overruns, st_busy, st_frame_cycles}), .dst_valid(st_engine_valid)
     );
+
+    wire late_valid_unused;
 
     scl_snapshot #(.W(128)) pixel_status (
         .src_clk(clk_pix), .src_rst(rst_pix), .src_data(late_count),
-        .dst_clk(clk_reg), .dst_rst(rst_reg), .dst_data(st_late)
+        .dst_clk(clk_reg), .dst_rst(rst_reg), .dst_data(st_late),
+        .dst_valid(late_valid_unused)
     );
 
     scl_sync #(.W(4)) status_sync (

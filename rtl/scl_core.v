@@ -153,6 +153,8 @@ module scl_core (
     wire [63:0]  st_frame_cycles;
     wire [63:0]  st_timing_errors;
     wire [63:0]  st_frames;
+    wire [1:0]   st_source_valid;
+    wire [1:0]   st_engine_valid;
     wire [1:0]   irq_loss;
     wire [1:0]   irq_lock;
     wire [1:0]   irq_late;
@@ -183,6 +185,7 @@ module scl_core (
                 .st_busy(st_busy[32*c +: 32]), .st_frame_cycles(st_frame_cycles[32*c +: 32]),
                 .st_timing_errors(st_timing_errors[32*c +: 32]),
                 .st_frames(st_frames[32*c +: 32]),
+                .st_source_valid(st_source_valid[c]), .st_engine_valid(st_engine_valid[c]),
                 .st_locked(st_locked[c]), .st_lost(st_lost[c]),
                 .st_clean(st_clean[c]), .st_armed(st_armed[c]),
                 .irq_loss(irq_loss[c]), .irq_lock(irq_lock[c]), .irq_late(irq_late[c])
@@ -202,6 +205,8 @@ module scl_core (
             // counter snapshots, which are already in the register domain.
             reg [31:0] overruns_seen;
             reg [31:0] errors_seen;
+            reg        overruns_known;
+            reg        errors_known;
             reg        overrun_event;
             reg        error_event;
 
@@ -210,17 +215,24 @@ module scl_core (
             wire [31:0] overrun_step = st_overruns[32*c +: 32] - overruns_seen;
             wire [31:0] error_step   = st_timing_errors[32*c +: 32] - errors_seen;
 
+            // The register resets clear the snapshots, so the first copy after
+            // one only sets the last-seen value. Otherwise a count that stands
+            // above zero would raise its interrupt when it reappears.
             always @(posedge clk_reg) begin
-                if (rst_reg) begin
-                    overruns_seen <= 32'd0;
-                    errors_seen   <= 32'd0;
-                    overrun_event <= 1'b0;
-                    error_event   <= 1'b0;
+                if (rst_status) begin
+                    overruns_seen  <= 32'd0;
+                    errors_seen    <= 32'd0;
+                    overruns_known <= 1'b0;
+                    errors_known   <= 1'b0;
+                    overrun_event  <= 1'b0;
+                    error_event    <= 1'b0;
                 end else begin
-                    overruns_seen <= st_overruns[32*c +: 32];
-                    errors_seen   <= st_timing_errors[32*c +: 32];
-                    overrun_event <= overrun_step != 32'd0 && !overrun_step[31];
-                    error_event   <= error_step != 32'd0 && !error_step[31];
+                    overruns_seen  <= st_overruns[32*c +: 32];
+                    errors_seen    <= st_timing_errors[32*c +: 32];
+                    overruns_known <= st_engine_valid[c];
+                    errors_known   <= st_source_valid[c];
+                    overrun_event  <= overruns_known && overrun_step != 32'd0 && !overrun_step[31];
+                    error_event    <= errors_known && error_step != 32'd0 && !error_step[31];
                 end
             end
 

@@ -9,7 +9,8 @@ module scl_snapshot #(
     input  wire [W-1:0] src_data,
     input  wire         dst_clk,
     input  wire         dst_rst,
-    output reg  [W-1:0] dst_data
+    output reg  [W-1:0] dst_data,
+    output reg          dst_valid
 );
 
     // destination request
@@ -26,15 +27,19 @@ module scl_snapshot #(
     end
 
     // The first acknowledge after a reset may belong to an older request,
-    // so its copy is skipped.
+    // so its copy is skipped. dst_valid rises with the first copy after the
+    // reset, so that a user can tell the cleared value from a copied zero.
     always @(posedge dst_clk) begin
         if (dst_rst) begin
-            req      <= 1'b0;
-            primed   <= 1'b0;
-            dst_data <= {W{1'b0}};
+            req       <= 1'b0;
+            primed    <= 1'b0;
+            dst_data  <= {W{1'b0}};
+            dst_valid <= 1'b0;
         end else if (ack_sync == req) begin
-            if (primed)
-                dst_data <= data_hold;
+            if (primed) begin
+                dst_data  <= data_hold;
+                dst_valid <= 1'b1;
+            end
             primed <= 1'b1;
             req    <= ~req;
         end

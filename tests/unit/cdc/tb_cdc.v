@@ -131,9 +131,11 @@ module tb_cdc;
     reg  [15:0] sn1_count = 16'd0;
     reg  [15:0] sn1_upper = 16'd0;
     wire [31:0] sn1_out;
+    wire        sn1_valid;
     reg  [15:0] sn2_count = 16'd0;
     reg  [15:0] sn2_upper = 16'd0;
     wire [31:0] sn2_out;
+    wire        sn2_valid;
 
     always @(posedge clk_src)
         if (!rst_src) begin
@@ -153,7 +155,8 @@ module tb_cdc;
         .src_data ({sn1_upper, ~sn1_count}),
         .dst_clk  (clk_reg),
         .dst_rst  (rst_reg),
-        .dst_data (sn1_out)
+        .dst_data (sn1_out),
+        .dst_valid(sn1_valid)
     );
 
     scl_snapshot #(.W(32)) snap_slow_to_fast (
@@ -162,7 +165,8 @@ module tb_cdc;
         .src_data ({sn2_upper, ~sn2_count}),
         .dst_clk  (clk_eng),
         .dst_rst  (rst_eng),
-        .dst_data (sn2_out)
+        .dst_data (sn2_out),
+        .dst_valid(sn2_valid)
     );
 
     // Every copy must be a value that the source held (upper half is the
@@ -204,6 +208,7 @@ module tb_cdc;
 
     // ------------------------------------------------------------------
     integer pulses_before;
+    integer wait_count;
     initial begin
         repeat (6) @(posedge clk_reg);
         @(posedge clk_src) #0.1 rst_src = 1'b0;
@@ -275,6 +280,21 @@ module tb_cdc;
         snap_run = 1'b0;
         check(sn1_mixed == 0, "snapshot coherent across a source reset");
         check(sn1_old == 0 && sn1_out[31:16] > 16'd1000, "snapshot fresh after a source reset");
+
+        // valid flag across a reset of the destination
+        check(sn1_valid === 1'b1 && sn2_valid === 1'b1, "snapshots valid while running");
+        @(posedge clk_reg) #0.1 rst_reg = 1'b1;
+        repeat (3) @(posedge clk_reg);
+        check(sn1_valid === 1'b0 && sn1_out === 32'd0, "snapshot cleared and not valid in its reset");
+        @(posedge clk_reg) #0.1 rst_reg = 1'b0;
+        wait_count = 0;
+        while (sn1_valid !== 1'b1 && wait_count < 100) begin
+            @(posedge clk_reg);
+            wait_count = wait_count + 1;
+        end
+        check(sn1_valid === 1'b1 && wait_count < 20, "snapshot valid again within 20 clocks");
+        check(sn1_out !== 32'd0 && sn1_out[31:16] === ~sn1_out[15:0],
+              "first valid copy is a source value");
 
         $display("handshake %0d/%0d words, snapshot %0d/%0d updates",
                  hs1_got, hs2_got, sn1_moves, sn2_moves);
