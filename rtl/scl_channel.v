@@ -497,6 +497,18 @@ module scl_channel (
         .irq_loss(fly_irq_loss), .irq_lock(fly_irq_lock)
     );
 
+    // A real start of port 0 comes from a locked event, which shows that the
+    // source was there through the frame before it. Every port counts the
+    // late lines of that frame then, and a loss before it drops them.
+    reg late_confirm;
+
+    always @(posedge clk_pix) begin
+        if (rst_pix)
+            late_confirm <= 1'b0;
+        else
+            late_confirm <= port_start[0] && !port_black[0];
+    end
+
     // band buffers and ports
     wire [43:0]  written_eng;
     wire [43:0]  written_pix;
@@ -548,7 +560,7 @@ module scl_channel (
                 .cfg_width(out_width_p[11*p +: 11]), .cfg_height(out_height_p[10*p +: 10]),
                 .cfg_line_len(line_len_p[13*p +: 13]), .cfg_h_start(h_start_p[13*p +: 13]),
                 .start(port_start[p]), .start_black(port_black[p]),
-                .force_black(port_force_black[p]),
+                .force_black(port_force_black[p]), .late_confirm(late_confirm),
                 .written(written_pix[11*p +: 11]),
                 .rd_en(rd_en), .rd_row(rd_row), .rd_col(rd_col), .rd_data(rd_data),
                 .data(port_data[16*p +: 16]), .lv(port_lv[p]), .fs(port_fs[p]),

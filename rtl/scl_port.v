@@ -2,9 +2,11 @@
 
 // Frame-locked timing of one encoder port. A start begins a frame of height
 // lines of line_len clocks, and each line reads its row from the band buffer if
-// the row was present at the line start, or sends black and counts a late line.
-// Line valid, frame sync and the row bookkeeping follow the band buffer read
-// latency, so the outputs carry the buffer data on the right clock.
+// the row was present at the line start, or sends black and holds a late line.
+// Held late lines are counted when the channel's next real start shows that the
+// source was still there, and dropped when the lock goes. Line valid, frame
+// sync and the row bookkeeping follow the band buffer read latency, so the
+// outputs carry the buffer data on the right clock.
 module scl_port #(
     parameter RD_LAT = 4
 ) (
@@ -18,6 +20,7 @@ module scl_port #(
     input  wire        start,
     input  wire        start_black,
     input  wire        force_black,
+    input  wire        late_confirm,
 
     input  wire [10:0] written,
     output wire        rd_en,
@@ -80,14 +83,23 @@ module scl_port #(
         if (line_start)
             line_real_q <= !black_now && row_present;
 
+    // Late lines held until confirmed
+    reg [10:0] late_held;
+
     always @(posedge clk) begin
         if (rst) begin
+            late_held  <= 11'd0;
             late_pulse <= 1'b0;
             st_late    <= 32'd0;
         end else begin
-            late_pulse <= line_late;
-            if (line_late)
-                st_late <= st_late + 32'd1;
+            late_pulse <= late_confirm && late_held != 11'd0;
+            if (late_confirm)
+                st_late <= st_late + {21'd0, late_held};
+
+            if (late_confirm || force_black)
+                late_held <= {10'd0, line_late};
+            else if (line_late)
+                late_held <= late_held + 11'd1;
         end
     end
 

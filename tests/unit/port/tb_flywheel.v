@@ -37,6 +37,12 @@ module tb_flywheel;
         .commit_apply(commit_apply), .ack_toggle(ack_toggle), .irq_loss(irq_loss), .irq_lock(irq_lock)
     );
 
+    // late lines confirmed by a real start, as in the channel
+    reg late_confirm = 0;
+
+    always @(posedge pclk)
+        late_confirm <= !rst && port_start[0] && !port_black[0];
+
     // Four ports, active time a little under the period
     reg  [10:0] width  [0:3];
     reg  [9:0]  height [0:3];
@@ -68,7 +74,7 @@ module tb_flywheel;
                 .cfg_width(width[p]), .cfg_height(height[p]), .cfg_line_len(line_len[p]),
                 .cfg_h_start(13'd5),
                 .start(port_start[p]), .start_black(port_black[p]), .force_black(port_force_black[p]),
-                .written(11'd2047), .rd_en(rd_en), .rd_row(rd_row), .rd_col(rd_col), .rd_data(rd_data),
+                .late_confirm(late_confirm), .written(11'd2047), .rd_en(rd_en), .rd_row(rd_row), .rd_col(rd_col), .rd_data(rd_data),
                 .data(data[p]), .lv(lv[p]), .fs(fs[p]),
                 .played(played), .armed(port_armed[p]), .late_pulse(late_pulse), .st_late(st_late)
             );

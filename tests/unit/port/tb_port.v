@@ -30,7 +30,7 @@ module tb_port;
     wire [10:0] written;
 
     // Port side
-    reg         rst = 1, start = 0, start_black = 0, force_black = 0;
+    reg         rst = 1, start = 0, start_black = 0, force_black = 0, late_confirm = 0;
     reg  [10:0] cfg_width = 24;
     reg  [9:0]  cfg_height = 8;
     reg  [12:0] cfg_line_len = 100, cfg_h_start = 7;
@@ -61,7 +61,7 @@ module tb_port;
         .cfg_width(cfg_width), .cfg_height(cfg_height), .cfg_line_len(cfg_line_len),
         .cfg_h_start(cfg_h_start),
         .start(start), .start_black(start_black), .force_black(force_black),
-        .written(written_sync), .rd_en(rd_en), .rd_row(rd_row), .rd_col(rd_col), .rd_data(rd_data),
+        .late_confirm(late_confirm), .written(written_sync), .rd_en(rd_en), .rd_row(rd_row), .rd_col(rd_col), .rd_data(rd_data),
         .data(data), .lv(lv), .fs(fs),
         .played(played), .armed(armed), .late_pulse(late_pulse), .st_late(st_late)
     );
@@ -154,6 +154,29 @@ module tb_port;
         end
     endtask
 
+    // the channel confirms one clock after a real start
+    task pulse_start_confirmed;
+        begin
+            @(posedge pclk);
+            start <= 1;
+            @(posedge pclk);
+            start <= 0;
+            late_confirm <= 1;
+            @(posedge pclk);
+            late_confirm <= 0;
+        end
+    endtask
+
+    task pulse_confirm;
+        begin
+            @(posedge pclk);
+            late_confirm <= 1;
+            @(posedge pclk);
+            late_confirm <= 0;
+            repeat (2) @(posedge pclk);
+        end
+    endtask
+
     task wait_frame_end;
         begin
             @(posedge pclk);
@@ -211,7 +234,11 @@ module tb_port;
         for (k = 0; k < 8; k = k + 1)
             lines_ok = lines_ok && monitor.line_class[k] == ((k == 3 || k == 4) ? 0 : 1);
         check(lines_ok, "frame B lines 3 and 4 black, others real");
-        check(st_late == 2 && late_pulses == 2, "frame B two late lines");
+        check(st_late == 0 && late_pulses == 0, "frame B late lines held until confirmed");
+        pulse_confirm;
+        check(st_late == 2 && late_pulses == 1, "frame B two late lines, one pulse on confirm");
+        pulse_confirm;
+        check(st_late == 2 && late_pulses == 1, "second confirm adds nothing");
         check(frames == 2 && completed == 2, "frame B complete");
 
         // Frame C: black frame, nothing written, no late count
@@ -222,7 +249,8 @@ module tb_port;
         lines_ok = 1;
         for (k = 0; k < 8; k = k + 1) lines_ok = lines_ok && monitor.line_class[k] == 0;
         check(lines_ok, "frame C all lines black");
-        check(st_late == 2 && late_pulses == 2, "black frame counts no late line");
+        pulse_confirm;
+        check(st_late == 2 && late_pulses == 1, "black frame counts no late line");
         check(completed == 3, "frame C complete");
 
         // Frame D: force black in line 2, rows 0 to 2 only
@@ -237,19 +265,39 @@ module tb_port;
         lines_ok = 1;
         for (k = 0; k < 8; k = k + 1) lines_ok = lines_ok && monitor.line_class[k] == (k <= 2 ? 1 : 0);
         check(lines_ok, "force black finishes the line, then black");
-        check(st_late == 2, "forced black lines are not late");
+        pulse_confirm;
+        check(st_late == 2 && late_pulses == 1, "forced black lines are not late");
         check(completed == 4, "frame D complete");
 
-        // Frame E: h_start 0, width 1 and late row 0
+        // Frame F: rows 2 to 4 late, then force black drops them
+        new_engine_frame;
+        write_rows(0, 2);
+        repeat (10) @(posedge pclk);
+        pulse_start(0);
+        while (!(dut.row == 4 && dut.hcount == 12)) @(posedge pclk);
+        force_black <= 1;
+        wait_frame_end;
+        force_black <= 0;
+        lines_ok = 1;
+        for (k = 0; k < 8; k = k + 1) lines_ok = lines_ok && monitor.line_class[k] == (k <= 1 ? 1 : 0);
+        check(lines_ok, "frame F lines 0 and 1 real, others black");
+        pulse_confirm;
+        check(st_late == 2 && late_pulses == 1, "late lines before a force black are dropped");
+        check(completed == 5, "frame F complete");
+
+        // Frame E: h_start 0, width 1 and late rows 0 and 1, the confirm on row 0
         cfg_width = 2; cfg_h_start = 0; cfg_line_len = 20; cfg_height = 3;
         new_engine_frame;
         repeat (10) @(posedge pclk);
-        pulse_start(0);
+        pulse_start_confirmed;
         while (!(dut.row == 1 && dut.hcount == 2)) @(posedge pclk);
         write_rows(0, 3);
         wait_frame_end;
         check(monitor.line_class[0] == 0 && monitor.line_class[2] == 1, "short lines, late first row");
-        check(completed == 5, "frame E complete");
+        check(completed == 6, "frame E complete");
+        check(st_late == 2 && late_pulses == 1, "frame E late lines held");
+        pulse_confirm;
+        check(st_late == 4 && late_pulses == 2, "late row 0 held in its confirm clock");
 
         // Reset in mid-frame, start in the first clock after it
         cfg_width = 24; cfg_h_start = 7; cfg_line_len = 100; cfg_height = 8;

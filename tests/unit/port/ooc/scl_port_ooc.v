@@ -20,6 +20,7 @@ module scl_port_ooc (
     input  wire        start,
     input  wire        start_black,
     input  wire        force_black,
+    input  wire        late_confirm,
     output reg  [15:0] data,
     output reg         lv,
     output reg         fs,
@@ -50,7 +51,7 @@ module scl_port_ooc (
     reg [10:0] p_width;
     reg [9:0]  p_height;
     reg [12:0] p_line_len, p_h_start;
-    reg        p_start, p_black, p_force;
+    reg        p_start, p_black, p_force, p_confirm;
 
     always @(posedge clk_pix) begin
         p_width    <= cfg_width;
@@ -60,6 +61,7 @@ module scl_port_ooc (
         p_start    <= start;
         p_black    <= start_black;
         p_force    <= force_black;
+        p_confirm  <= late_confirm;
     end
 
     wire [10:0] written;
@@ -92,6 +94,7 @@ module scl_port_ooc (
         .clk(clk_pix), .rst(rst_pix),
         .cfg_width(p_width), .cfg_height(p_height), .cfg_line_len(p_line_len), .cfg_h_start(p_h_start),
         .start(p_start), .start_black(p_black), .force_black(p_force),
+        .late_confirm(p_confirm),
         .written(written_sync), .rd_en(rd_en), .rd_row(rd_row), .rd_col(rd_col), .rd_data(rd_data),
         .data(port_data), .lv(port_lv), .fs(port_fs),
         .played(port_played), .armed(port_armed), .late_pulse(port_late), .st_late(port_st_late)
