@@ -666,8 +666,8 @@ which the SPI port receives them.
      - All their bits are set.
    * - A write of 1 to an IRQ_STATUS bit in the register clock in which its event happens again
      - The bit stays set.
-   * - Late lines of one channel that start less than one register clock (37 ns) apart, but not on the same pixel clock
-     - May raise no late-band interrupt, while LATE counts every line. With the default line lengths the lines of a channel start on the same pixel clock or at least 550 pixel clocks apart.
+   * - Late lines and a loss or channel reset in the same frame
+     - LATE0 to LATE3 take the late lines of a frame, and the late-band interrupt is raised, at the channel's next locked start event, about one source frame after the frame started. A loss or a channel reset before that event drops them, as the specification's port timing section describes.
    * - IRQ_ENABLE written while an enabled status bit is set
      - irq_n follows one register clock later.
    * - Soft reset bits and commit in the same write burst

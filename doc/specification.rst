@@ -599,6 +599,16 @@ moves on to the next row. Only lines of real frames count as late. The lines
 of a black frame and the lines forced black after a loss are black by design
 and are not counted.
 
+A port cannot tell a late band from a source that has gone, because the
+flywheel takes a stopped source as lost only one 720p line after the nominal
+period, when the port's frame has already ended. We therefore hold the late
+lines of each port's frame and add them to its LATE count at the channel's
+next locked start event, which shows that the source was still there. A loss
+or a channel reset before that event drops them. The frame that a loss cuts
+then counts no late line, and neither does a late band in the last frame
+before the loss. The late-band interrupt is raised when the held lines are
+added, so a channel raises it at most once per start event.
+
 Flywheel and black frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
