@@ -92,6 +92,7 @@ struct Channel {
     std::map<int64_t, std::string> excused;
     std::vector<Recovery> recoveries;
     bool status_exempt = false;
+    bool late_counted = false;
     int errors_injected = 0;
     bool errors_exact = true;
 
@@ -198,6 +199,7 @@ public:
     bool stop = false;
     bool aborted = false;
     std::map<std::string, uint32_t> readings;
+    std::map<std::string, ps_t> read_times;
 
     void load() {
         std::ifstream in(options.manifest);
@@ -394,6 +396,7 @@ public:
         int black_lines = 0;
         for (char b : frame.black) black_lines += b;
         bool tail_ok = black_lines == frame.black_after_real && loss_cut(c, frame);
+        if (tail_ok) frame.loss_lines = black_lines;
         auto hit = ch.excused.find(frame.source_frame);
         frame.excused = hit != ch.excused.end();
         if (black_lines && !tail_ok) {
@@ -902,6 +905,7 @@ public:
 
     void read_status(const std::string& tag) {
         action("read status " + tag, [this, tag]() {
+            read_times[tag] = now;
             queue_read(STATUS, 3, [this, tag](const std::vector<uint32_t>& words) {
                 readings[tag + " STATUS"] = words[0];
                 readings[tag + " IRQ_STATUS"] = words[1];
@@ -934,6 +938,35 @@ public:
         }
     }
 
+    // LATE of each port against the black lines of its real frames, less the
+    // black tail of a frame that a loss cut. Frames that start after the final
+    // read are left out, so the count is exact only while no late line is near
+    // the read.
+    void check_late_count(int c) {
+        std::string group = format("ch%d LATE against the lines seen late", c);
+        ps_t read_at = read_times["final"];
+        for (int r = 0; r < 4; r++) {
+            std::string name = format("final ch%d LATE%d", c, r);
+            if (!readings.count(name)) {
+                checks.fail(group, format("LATE%d was not read", r));
+                continue;
+            }
+            uint32_t late = readings[name];
+            long seen = 0, after_loss = 0;
+            for (const PortFrame& frame : monitors[4 * c + r].frames) {
+                if (frame.start_time >= read_at) continue;
+                seen += frame.late_lines;
+                after_loss += frame.loss_lines;
+            }
+            checks.info(group, format("LATE%d %u, port %d showed %ld late lines and %ld black lines after a loss",
+                                      r, late, 4 * c + r, seen, after_loss));
+            checks.check(group, late == (uint32_t)seen,
+                         format("LATE%d %u, but port %d showed %ld late lines (and %ld black lines after a loss, "
+                                "which are not late)",
+                                r, late, 4 * c + r, seen, after_loss));
+        }
+    }
+
     void check_final_status() {
         std::string group = "status registers";
         if (!readings.count("final STATUS")) {
@@ -952,7 +985,9 @@ public:
                                       value("TIMING_ERRORS"), value("FRAMES")));
             checks.check(group, (status >> (8 * c)) & 1, format("channel %d not locked at the end", c));
             checks.check(group, value("OVERRUNS") == 0, format("ch%d OVERRUNS %u", c, value("OVERRUNS")));
-            if (!ch.status_exempt)
+            if (ch.late_counted)
+                check_late_count(c);
+            else if (!ch.status_exempt)
                 for (int r = 0; r < 4; r++) {
                     uint32_t late = value(format("LATE%d", r).c_str());
                     checks.check(group, late == 0, format("ch%d LATE%d %u", c, r, late));
@@ -1393,6 +1428,7 @@ static void lose_source(Bench& b, int c) {
         std::string name = format("the loss of source %d", c);
         disturbance(b, c, name);
         ch.tails.push_back(b.now);
+        ch.late_counted = true;
 
         // Planted fault: the loss is noted one frame before it happens.
         ps_t noted = b.now - (b.options.plant == "loss-time" ? (ps_t)b.frame_ps() : 0);

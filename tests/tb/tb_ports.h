@@ -25,6 +25,7 @@ struct PortFrame {
     int real_lines = 0;
     int black_after_real = 0;
     int black_before_real = 0;
+    int loss_lines = 0;
     std::vector<uint16_t> data;
     std::vector<char> black;
     int64_t source_frame = -1;
