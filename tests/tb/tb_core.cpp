@@ -37,6 +37,7 @@ static const uint16_t CONTROL = 0x0001;
 static const uint16_t COMMIT = 0x0002;
 static const uint16_t STATUS = 0x0003;
 static const uint16_t IRQ_STATUS = 0x0004;
+static const uint16_t IRQ_ENABLE = 0x0005;
 static const uint32_t ID_VALUE = 0x5C1A0001;
 
 static uint16_t channel_base(int channel) { return 0x0100 + 0x100 * channel; }
@@ -552,6 +553,16 @@ public:
 
     bool model_level[5] = {false, false, false, false, false};
 
+    // stretches in which irq_n must stay high
+    struct IrqWatch {
+        ps_t from = 0;
+        ps_t to = NEVER;
+        std::string group;
+        long low_clocks = 0;
+        ps_t first_low = 0;
+    };
+    std::vector<IrqWatch> irq_high;
+
 #if VM_TRACE
     std::unique_ptr<VerilatedFstC> tracer;
     void trace_dump() {
@@ -605,6 +616,11 @@ public:
                                                      now * 1e-6));
             }
             monitors[p].sample(pix_cycle, now, lv, fs, data);
+        }
+        for (IrqWatch& watch : irq_high) {
+            if (now < watch.from || now > watch.to || top->irq_n) continue;
+            if (!watch.low_clocks) watch.first_low = now;
+            watch.low_clocks++;
         }
     }
 
@@ -896,6 +912,79 @@ public:
             });
         });
         wait_spi("commit flags read");
+    }
+
+    // The register soft reset with OVERRUNS or TIMING_ERRORS of channel c not
+    // zero and their interrupts enabled must leave IRQ_STATUS at zero and
+    // irq_n high. A timing error after it must still set its bit.
+    void register_reset_interrupts(int c) {
+        std::string group = format("ch%d no interrupt from the register soft reset", c);
+        uint32_t enabled = 0x18u << (8 * c);
+        uint32_t error_bit = 0x10u << (8 * c);
+
+        action("counters and interrupts before the register soft reset", [this, c, group, enabled]() {
+            queue_read(channel_base(c) + 0x84, 4, [this, c, group](const std::vector<uint32_t>& words) {
+                checks.info(group, format("OVERRUNS %u TIMING_ERRORS %u before the register soft reset", words[0],
+                                          words[3]));
+                checks.check(group, words[0] || words[3],
+                             format("ch%d OVERRUNS and TIMING_ERRORS both read zero before the reset", c));
+            });
+            queue_write(IRQ_ENABLE, {enabled});
+            queue_write(IRQ_STATUS, {0xFFFF});
+            queue_read(IRQ_STATUS, 1, [this, group](const std::vector<uint32_t>& words) {
+                checks.check(group, words[0] == 0,
+                             format("IRQ_STATUS 0x%04x after it was cleared, before the reset", words[0]));
+            });
+        });
+        wait_spi("interrupts cleared");
+
+        action("register soft reset", [this, group]() {
+            IrqWatch watch;
+            watch.from = now;
+            watch.group = group;
+            irq_high.push_back(watch);
+            queue_write(CONTROL, {0x100});
+        });
+        wait_spi("register soft reset written");
+        wait_frames(0.1);
+        action("IRQ_STATUS after the register soft reset", [this, group]() {
+            size_t watch = irq_high.size() - 1;
+            queue_read(IRQ_STATUS, 1, [this, group, watch](const std::vector<uint32_t>& words) {
+                irq_high[watch].to = now;
+                checks.check(group, words[0] == 0,
+                             format("IRQ_STATUS 0x%04x after the register soft reset, want 0", words[0]));
+            });
+            queue_write(IRQ_STATUS, {0xFFFF});
+            queue_read(IRQ_STATUS, 1, [this, group](const std::vector<uint32_t>& words) {
+                checks.check(group, words[0] == 0,
+                             format("IRQ_STATUS 0x%04x after it was cleared, before the timing error", words[0]));
+            });
+        });
+        wait_spi("IRQ_STATUS read");
+
+        // a bad protection bit in the SAV of a blanking line of the next frame
+        auto error_at = std::make_shared<int64_t>(-1);
+        action(format("corrupt a SAV of source %d", c), [this, c, error_at]() {
+            Source& s = sources[c];
+            int64_t n = s.frame_of(s.position) + 1;
+            int64_t line = timing.frame_lines - 3;
+            *error_at = n * timing.frame_words() + line * timing.line_total + timing.line_total - 4 - timing.width + 3;
+            s.corrupt[*error_at] = 0x0100;
+            channels[c].errors_injected++;
+        });
+        wait_source(c, error_at, format("source %d reaches the corrupt SAV", c));
+        wait_frames(0.05);
+        action("IRQ_STATUS after a timing error", [this, c, group, error_bit]() {
+            queue_read(IRQ_STATUS, 1, [this, c, group, error_bit](const std::vector<uint32_t>& words) {
+                checks.check(group, words[0] & error_bit,
+                             format("IRQ_STATUS 0x%04x after a timing error on source %d, timing error not set",
+                                    words[0], c));
+                checks.check(group, !top->irq_n, "irq_n high with an enabled timing error set");
+            });
+            queue_write(IRQ_STATUS, {0xFFFF});
+            queue_write(IRQ_ENABLE, {0});
+        });
+        wait_spi("interrupts cleared again");
     }
 
     // Source c reaches a word of its stream
@@ -1332,6 +1421,14 @@ public:
 
     // A reset window passes when nothing was reported in it
     void check_windows() {
+        for (const IrqWatch& watch : irq_high) {
+            if (watch.to == NEVER)
+                checks.fail(watch.group, "IRQ_STATUS was never read after the reset");
+            else
+                checks.check(watch.group, watch.low_clocks == 0,
+                             format("irq_n low for %ld pixel clocks from %.3f us, %.3f us after the reset",
+                                    watch.low_clocks, watch.first_low * 1e-6, (watch.first_low - watch.from) * 1e-6));
+        }
         for (int c = 0; c < 2; c++) {
             for (const Window& window : channels[c].windows) checks.pass(window.group);
             for (size_t i = 0; i < channels[c].quiet.size(); i++) {
@@ -1658,6 +1755,9 @@ static void scenario_reset(Bench& b) {
         b.soft_reset(0, 0x01, "source 0 with a commit pending", 20, false);
         b.wait_locked(0, 2, 2, 12, "commit after re-lock");
     }
+
+    // register soft reset with the timing errors of start-up on channel 1
+    b.register_reset_interrupts(1);
     finish(b);
 }
 
