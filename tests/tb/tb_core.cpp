@@ -50,6 +50,10 @@ struct RegisterSet {
     std::vector<Write> writes;
     int src_width = 0, src_height = 0, delay = 0, period = 0;
     Geometry geometry[4];
+
+    // a set that changes only line lengths has the samples of an earlier one
+    int samples_of = -1;
+    bool late_planned = false;
 };
 
 // A stretch around a reset in which port line faults and cut frames are
@@ -262,6 +266,7 @@ public:
     }
 
     const std::vector<uint16_t>* expected(int c, int k, int r, int64_t n) {
+        if (channels[c].sets[k].samples_of >= 0) k = channels[c].sets[k].samples_of;
         std::string name = format("%s/ch%d_set%d_r%d_f%ld.hex", expect_dir.c_str(), c, k, r, (long)n);
         auto hit = expect_cache.find(name);
         if (hit != expect_cache.end()) return &hit->second;
@@ -398,6 +403,8 @@ public:
         for (char b : frame.black) black_lines += b;
         bool tail_ok = black_lines == frame.black_after_real && loss_cut(c, frame);
         if (tail_ok) frame.loss_lines = black_lines;
+        bool planned = false;
+        for (const RegisterSet& set : ch.sets) planned |= set.late_planned && set.geometry[r] == frame.geometry;
         auto hit = ch.excused.find(frame.source_frame);
         frame.excused = hit != ch.excused.end();
         if (black_lines && !tail_ok) {
@@ -405,7 +412,7 @@ public:
             if (frame.excused)
                 checks.info(hit->second, format("port %d source frame %ld, hit by the fault: %d black lines",
                                                 frame.port, (long)frame.source_frame, black_lines));
-            else
+            else if (!planned)
                 checks.fail(format("ch%d late bands", c),
                             format("port %d frame %ld: %d black lines in a real frame", frame.port,
                                    (long)frame.source_frame, black_lines));
@@ -987,6 +994,70 @@ public:
         wait_spi("interrupts cleared again");
     }
 
+    // A set of channel c with the first set's samples and other line lengths.
+    // When late is true, its black lines are planned late lines, not failures.
+    int line_length_set(int c, const std::vector<int>& line_len, bool late) {
+        Channel& ch = channels[c];
+        RegisterSet set = ch.sets[0];
+        set.path = format("channel %d line lengths %d %d %d %d", c, line_len[0], line_len[1], line_len[2],
+                          line_len[3]);
+        set.writes.clear();
+        for (int r = 0; r < 4; r++) {
+            set.geometry[r].line_len = line_len[r];
+            set.writes.push_back({(uint16_t)(channel_base(c) + 0x15 + 0x10 * r), (uint32_t)line_len[r]});
+        }
+        set.writes.push_back({COMMIT, 1u << c});
+        set.samples_of = 0;
+        set.late_planned = late;
+        ch.sets.push_back(set);
+        for (int r = 0; r < 4; r++) {
+            std::vector<Geometry>& allowed = monitors[4 * c + r].allowed;
+            if (std::find(allowed.begin(), allowed.end(), set.geometry[r]) == allowed.end())
+                allowed.push_back(set.geometry[r]);
+        }
+        return (int)ch.sets.size() - 1;
+    }
+
+    // Late lines of two ports of channel c in the frames of set k that start
+    // one or two pixel clocks apart (13.5 or 26.9 ns, under one register clock)
+    void check_close_late_lines(int c, int k) {
+        std::string group = format("ch%d late lines less than one register clock apart", c);
+        std::vector<std::pair<int64_t, int>> starts;
+        std::string per_port;
+        for (int r = 0; r < 4; r++) {
+            const Geometry& g = channels[c].sets[k].geometry[r];
+            int frames = 0, lines = 0;
+            for (const PortFrame& frame : monitors[4 * c + r].frames) {
+                if (!frame.complete || !frame.real || !(frame.geometry == g)) continue;
+                frames++;
+                lines += frame.late_lines;
+                if (!frame.late_lines) continue;
+                for (int line = 0; line < frame.lines; line++)
+                    if (frame.black[line]) starts.push_back({frame.start_cycle + (int64_t)line * g.line_len, r});
+            }
+            per_port += format("%sport %d %d in %d frames", r ? ", " : "", 4 * c + r, lines, frames);
+        }
+        checks.info(group, "late lines: " + per_port);
+        std::sort(starts.begin(), starts.end());
+        long close = 0;
+        std::string first;
+        for (size_t i = 0; i < starts.size(); i++) {
+            for (size_t j = i + 1; j < starts.size() && starts[j].first - starts[i].first <= 2; j++) {
+                if (starts[j].first == starts[i].first || starts[j].second == starts[i].second) continue;
+                if (!close)
+                    first = format("port %d at pixel clock %ld and port %d at %ld", 4 * c + starts[i].second,
+                                   (long)starts[i].first, 4 * c + starts[j].second, (long)starts[j].first);
+                close++;
+            }
+        }
+        if (close)
+            checks.info(group, format("%ld pairs of two ports one or two pixel clocks apart, first %s", close,
+                                      first.c_str()));
+        checks.check(group, close > 0,
+                     format("no late lines of two ports one or two pixel clocks apart among %zu late lines",
+                            starts.size()));
+    }
+
     // Source c reaches a word of its stream
     void wait_source(int c, std::shared_ptr<int64_t> position, const std::string& name) {
         add(name, [this, c, position]() { return *position >= 0 && sources[c].position >= *position; }, 3);
@@ -1504,6 +1575,25 @@ static void scenario_commit(Bench& b) {
         });
         b.wait_spi("commit done flag read");
     }
+
+    // Channel 1 ports outrun the source for two kept frames and then go back
+    // to their own line lengths, and LATE must count every late line. The
+    // lengths are picked so that several late lines of two ports start one or
+    // two pixel clocks apart in every kept frame.
+    Channel& other = b.channels[1];
+    std::vector<int> own;
+    for (const Geometry& g : other.sets[0].geometry) own.push_back(g.line_len);
+    int outrun = b.line_length_set(1, {188, 203, 279, 361}, true);
+    int back = b.line_length_set(1, own, false);
+    other.late_counted = true;
+    b.wait_kept_start(1);
+    b.program(1, outrun);
+    b.wait_spi("outrunning line lengths written");
+    b.wait_locked(1, outrun, 2, 6, "line lengths that outrun the source");
+    b.action("late lines close together", [&b, outrun]() { b.check_close_late_lines(1, outrun); });
+    b.program(1, back);
+    b.wait_spi("line lengths written back");
+    b.wait_locked(1, back, 2, 6, "line lengths back");
     finish(b);
 }
 
