@@ -37,6 +37,7 @@ static const uint16_t CONTROL = 0x0001;
 static const uint16_t COMMIT = 0x0002;
 static const uint16_t STATUS = 0x0003;
 static const uint16_t IRQ_STATUS = 0x0004;
+static const uint16_t IRQ_ENABLE = 0x0005;
 static const uint32_t ID_VALUE = 0x5C1A0001;
 
 static uint16_t channel_base(int channel) { return 0x0100 + 0x100 * channel; }
@@ -49,6 +50,10 @@ struct RegisterSet {
     std::vector<Write> writes;
     int src_width = 0, src_height = 0, delay = 0, period = 0;
     Geometry geometry[4];
+
+    // a set that changes only line lengths has the samples of an earlier one
+    int samples_of = -1;
+    bool late_planned = false;
 };
 
 // A stretch around a reset in which port line faults and cut frames are
@@ -92,6 +97,7 @@ struct Channel {
     std::map<int64_t, std::string> excused;
     std::vector<Recovery> recoveries;
     bool status_exempt = false;
+    bool late_counted = false;
     int errors_injected = 0;
     bool errors_exact = true;
 
@@ -198,6 +204,7 @@ public:
     bool stop = false;
     bool aborted = false;
     std::map<std::string, uint32_t> readings;
+    std::map<std::string, ps_t> read_times;
 
     void load() {
         std::ifstream in(options.manifest);
@@ -259,6 +266,7 @@ public:
     }
 
     const std::vector<uint16_t>* expected(int c, int k, int r, int64_t n) {
+        if (channels[c].sets[k].samples_of >= 0) k = channels[c].sets[k].samples_of;
         std::string name = format("%s/ch%d_set%d_r%d_f%ld.hex", expect_dir.c_str(), c, k, r, (long)n);
         auto hit = expect_cache.find(name);
         if (hit != expect_cache.end()) return &hit->second;
@@ -394,6 +402,9 @@ public:
         int black_lines = 0;
         for (char b : frame.black) black_lines += b;
         bool tail_ok = black_lines == frame.black_after_real && loss_cut(c, frame);
+        if (tail_ok) frame.loss_lines = black_lines;
+        bool planned = false;
+        for (const RegisterSet& set : ch.sets) planned |= set.late_planned && set.geometry[r] == frame.geometry;
         auto hit = ch.excused.find(frame.source_frame);
         frame.excused = hit != ch.excused.end();
         if (black_lines && !tail_ok) {
@@ -401,7 +412,7 @@ public:
             if (frame.excused)
                 checks.info(hit->second, format("port %d source frame %ld, hit by the fault: %d black lines",
                                                 frame.port, (long)frame.source_frame, black_lines));
-            else
+            else if (!planned)
                 checks.fail(format("ch%d late bands", c),
                             format("port %d frame %ld: %d black lines in a real frame", frame.port,
                                    (long)frame.source_frame, black_lines));
@@ -549,6 +560,16 @@ public:
 
     bool model_level[5] = {false, false, false, false, false};
 
+    // stretches in which irq_n must stay high
+    struct IrqWatch {
+        ps_t from = 0;
+        ps_t to = NEVER;
+        std::string group;
+        long low_clocks = 0;
+        ps_t first_low = 0;
+    };
+    std::vector<IrqWatch> irq_high;
+
 #if VM_TRACE
     std::unique_ptr<VerilatedFstC> tracer;
     void trace_dump() {
@@ -602,6 +623,11 @@ public:
                                                      now * 1e-6));
             }
             monitors[p].sample(pix_cycle, now, lv, fs, data);
+        }
+        for (IrqWatch& watch : irq_high) {
+            if (now < watch.from || now > watch.to || top->irq_n) continue;
+            if (!watch.low_clocks) watch.first_low = now;
+            watch.low_clocks++;
         }
     }
 
@@ -895,6 +921,143 @@ public:
         wait_spi("commit flags read");
     }
 
+    // The register soft reset with OVERRUNS or TIMING_ERRORS of channel c not
+    // zero and their interrupts enabled must leave IRQ_STATUS at zero and
+    // irq_n high. A timing error after it must still set its bit.
+    void register_reset_interrupts(int c) {
+        std::string group = format("ch%d no interrupt from the register soft reset", c);
+        uint32_t enabled = 0x18u << (8 * c);
+        uint32_t error_bit = 0x10u << (8 * c);
+
+        action("counters and interrupts before the register soft reset", [this, c, group, enabled]() {
+            queue_read(channel_base(c) + 0x84, 4, [this, c, group](const std::vector<uint32_t>& words) {
+                checks.info(group, format("OVERRUNS %u TIMING_ERRORS %u before the register soft reset", words[0],
+                                          words[3]));
+                checks.check(group, words[0] || words[3],
+                             format("ch%d OVERRUNS and TIMING_ERRORS both read zero before the reset", c));
+            });
+            queue_write(IRQ_ENABLE, {enabled});
+            queue_write(IRQ_STATUS, {0xFFFF});
+            queue_read(IRQ_STATUS, 1, [this, group](const std::vector<uint32_t>& words) {
+                checks.check(group, words[0] == 0,
+                             format("IRQ_STATUS 0x%04x after it was cleared, before the reset", words[0]));
+            });
+        });
+        wait_spi("interrupts cleared");
+
+        action("register soft reset", [this, group]() {
+            IrqWatch watch;
+            watch.from = now;
+            watch.group = group;
+            irq_high.push_back(watch);
+            queue_write(CONTROL, {0x100});
+        });
+        wait_spi("register soft reset written");
+        wait_frames(0.1);
+        action("IRQ_STATUS after the register soft reset", [this, group]() {
+            size_t watch = irq_high.size() - 1;
+            queue_read(IRQ_STATUS, 1, [this, group, watch](const std::vector<uint32_t>& words) {
+                irq_high[watch].to = now;
+                checks.check(group, words[0] == 0,
+                             format("IRQ_STATUS 0x%04x after the register soft reset, want 0", words[0]));
+            });
+            queue_write(IRQ_STATUS, {0xFFFF});
+            queue_read(IRQ_STATUS, 1, [this, group](const std::vector<uint32_t>& words) {
+                checks.check(group, words[0] == 0,
+                             format("IRQ_STATUS 0x%04x after it was cleared, before the timing error", words[0]));
+            });
+        });
+        wait_spi("IRQ_STATUS read");
+
+        // a bad protection bit in the SAV of a blanking line of the next frame
+        auto error_at = std::make_shared<int64_t>(-1);
+        action(format("corrupt a SAV of source %d", c), [this, c, error_at]() {
+            Source& s = sources[c];
+            int64_t n = s.frame_of(s.position) + 1;
+            int64_t line = timing.frame_lines - 3;
+            *error_at = n * timing.frame_words() + line * timing.line_total + timing.line_total - 4 - timing.width + 3;
+            s.corrupt[*error_at] = 0x0100;
+            channels[c].errors_injected++;
+        });
+        wait_source(c, error_at, format("source %d reaches the corrupt SAV", c));
+        wait_frames(0.05);
+        action("IRQ_STATUS after a timing error", [this, c, group, error_bit]() {
+            queue_read(IRQ_STATUS, 1, [this, c, group, error_bit](const std::vector<uint32_t>& words) {
+                checks.check(group, words[0] & error_bit,
+                             format("IRQ_STATUS 0x%04x after a timing error on source %d, timing error not set",
+                                    words[0], c));
+                checks.check(group, !top->irq_n, "irq_n high with an enabled timing error set");
+            });
+            queue_write(IRQ_STATUS, {0xFFFF});
+            queue_write(IRQ_ENABLE, {0});
+        });
+        wait_spi("interrupts cleared again");
+    }
+
+    // A set of channel c with the first set's samples and other line lengths.
+    // When late is true, its black lines are planned late lines, not failures.
+    int line_length_set(int c, const std::vector<int>& line_len, bool late) {
+        Channel& ch = channels[c];
+        RegisterSet set = ch.sets[0];
+        set.path = format("channel %d line lengths %d %d %d %d", c, line_len[0], line_len[1], line_len[2],
+                          line_len[3]);
+        set.writes.clear();
+        for (int r = 0; r < 4; r++) {
+            set.geometry[r].line_len = line_len[r];
+            set.writes.push_back({(uint16_t)(channel_base(c) + 0x15 + 0x10 * r), (uint32_t)line_len[r]});
+        }
+        set.writes.push_back({COMMIT, 1u << c});
+        set.samples_of = 0;
+        set.late_planned = late;
+        ch.sets.push_back(set);
+        for (int r = 0; r < 4; r++) {
+            std::vector<Geometry>& allowed = monitors[4 * c + r].allowed;
+            if (std::find(allowed.begin(), allowed.end(), set.geometry[r]) == allowed.end())
+                allowed.push_back(set.geometry[r]);
+        }
+        return (int)ch.sets.size() - 1;
+    }
+
+    // Late lines of two ports of channel c in the frames of set k that start
+    // one or two pixel clocks apart (13.5 or 26.9 ns, under one register clock)
+    void check_close_late_lines(int c, int k) {
+        std::string group = format("ch%d late lines less than one register clock apart", c);
+        std::vector<std::pair<int64_t, int>> starts;
+        std::string per_port;
+        for (int r = 0; r < 4; r++) {
+            const Geometry& g = channels[c].sets[k].geometry[r];
+            int frames = 0, lines = 0;
+            for (const PortFrame& frame : monitors[4 * c + r].frames) {
+                if (!frame.complete || !frame.real || !(frame.geometry == g)) continue;
+                frames++;
+                lines += frame.late_lines;
+                if (!frame.late_lines) continue;
+                for (int line = 0; line < frame.lines; line++)
+                    if (frame.black[line]) starts.push_back({frame.start_cycle + (int64_t)line * g.line_len, r});
+            }
+            per_port += format("%sport %d %d in %d frames", r ? ", " : "", 4 * c + r, lines, frames);
+        }
+        checks.info(group, "late lines: " + per_port);
+        std::sort(starts.begin(), starts.end());
+        long close = 0;
+        std::string first;
+        for (size_t i = 0; i < starts.size(); i++) {
+            for (size_t j = i + 1; j < starts.size() && starts[j].first - starts[i].first <= 2; j++) {
+                if (starts[j].first == starts[i].first || starts[j].second == starts[i].second) continue;
+                if (!close)
+                    first = format("port %d at pixel clock %ld and port %d at %ld", 4 * c + starts[i].second,
+                                   (long)starts[i].first, 4 * c + starts[j].second, (long)starts[j].first);
+                close++;
+            }
+        }
+        if (close)
+            checks.info(group, format("%ld pairs of two ports one or two pixel clocks apart, first %s", close,
+                                      first.c_str()));
+        checks.check(group, close > 0,
+                     format("no late lines of two ports one or two pixel clocks apart among %zu late lines",
+                            starts.size()));
+    }
+
     // Source c reaches a word of its stream
     void wait_source(int c, std::shared_ptr<int64_t> position, const std::string& name) {
         add(name, [this, c, position]() { return *position >= 0 && sources[c].position >= *position; }, 3);
@@ -902,6 +1065,7 @@ public:
 
     void read_status(const std::string& tag) {
         action("read status " + tag, [this, tag]() {
+            read_times[tag] = now;
             queue_read(STATUS, 3, [this, tag](const std::vector<uint32_t>& words) {
                 readings[tag + " STATUS"] = words[0];
                 readings[tag + " IRQ_STATUS"] = words[1];
@@ -934,6 +1098,35 @@ public:
         }
     }
 
+    // LATE of each port against the black lines of its real frames, less the
+    // black tail of a frame that a loss cut. Frames that start after the final
+    // read are left out, so the count is exact only while no late line is near
+    // the read.
+    void check_late_count(int c) {
+        std::string group = format("ch%d LATE against the lines seen late", c);
+        ps_t read_at = read_times["final"];
+        for (int r = 0; r < 4; r++) {
+            std::string name = format("final ch%d LATE%d", c, r);
+            if (!readings.count(name)) {
+                checks.fail(group, format("LATE%d was not read", r));
+                continue;
+            }
+            uint32_t late = readings[name];
+            long seen = 0, after_loss = 0;
+            for (const PortFrame& frame : monitors[4 * c + r].frames) {
+                if (frame.start_time >= read_at) continue;
+                seen += frame.late_lines;
+                after_loss += frame.loss_lines;
+            }
+            checks.info(group, format("LATE%d %u, port %d showed %ld late lines and %ld black lines after a loss",
+                                      r, late, 4 * c + r, seen, after_loss));
+            checks.check(group, late == (uint32_t)seen,
+                         format("LATE%d %u, but port %d showed %ld late lines (and %ld black lines after a loss, "
+                                "which are not late)",
+                                r, late, 4 * c + r, seen, after_loss));
+        }
+    }
+
     void check_final_status() {
         std::string group = "status registers";
         if (!readings.count("final STATUS")) {
@@ -952,7 +1145,9 @@ public:
                                       value("TIMING_ERRORS"), value("FRAMES")));
             checks.check(group, (status >> (8 * c)) & 1, format("channel %d not locked at the end", c));
             checks.check(group, value("OVERRUNS") == 0, format("ch%d OVERRUNS %u", c, value("OVERRUNS")));
-            if (!ch.status_exempt)
+            if (ch.late_counted)
+                check_late_count(c);
+            else if (!ch.status_exempt)
                 for (int r = 0; r < 4; r++) {
                     uint32_t late = value(format("LATE%d", r).c_str());
                     checks.check(group, late == 0, format("ch%d LATE%d %u", c, r, late));
@@ -1297,6 +1492,14 @@ public:
 
     // A reset window passes when nothing was reported in it
     void check_windows() {
+        for (const IrqWatch& watch : irq_high) {
+            if (watch.to == NEVER)
+                checks.fail(watch.group, "IRQ_STATUS was never read after the reset");
+            else
+                checks.check(watch.group, watch.low_clocks == 0,
+                             format("irq_n low for %ld pixel clocks from %.3f us, %.3f us after the reset",
+                                    watch.low_clocks, watch.first_low * 1e-6, (watch.first_low - watch.from) * 1e-6));
+        }
         for (int c = 0; c < 2; c++) {
             for (const Window& window : channels[c].windows) checks.pass(window.group);
             for (size_t i = 0; i < channels[c].quiet.size(); i++) {
@@ -1372,6 +1575,25 @@ static void scenario_commit(Bench& b) {
         });
         b.wait_spi("commit done flag read");
     }
+
+    // Channel 1 ports outrun the source for two kept frames and then go back
+    // to their own line lengths, and LATE must count every late line. The
+    // lengths are picked so that several late lines of two ports start one or
+    // two pixel clocks apart in every kept frame.
+    Channel& other = b.channels[1];
+    std::vector<int> own;
+    for (const Geometry& g : other.sets[0].geometry) own.push_back(g.line_len);
+    int outrun = b.line_length_set(1, {188, 203, 279, 361}, true);
+    int back = b.line_length_set(1, own, false);
+    other.late_counted = true;
+    b.wait_kept_start(1);
+    b.program(1, outrun);
+    b.wait_spi("outrunning line lengths written");
+    b.wait_locked(1, outrun, 2, 6, "line lengths that outrun the source");
+    b.action("late lines close together", [&b, outrun]() { b.check_close_late_lines(1, outrun); });
+    b.program(1, back);
+    b.wait_spi("line lengths written back");
+    b.wait_locked(1, back, 2, 6, "line lengths back");
     finish(b);
 }
 
@@ -1393,6 +1615,7 @@ static void lose_source(Bench& b, int c) {
         std::string name = format("the loss of source %d", c);
         disturbance(b, c, name);
         ch.tails.push_back(b.now);
+        ch.late_counted = true;
 
         // Planted fault: the loss is noted one frame before it happens.
         ps_t noted = b.now - (b.options.plant == "loss-time" ? (ps_t)b.frame_ps() : 0);
@@ -1622,6 +1845,9 @@ static void scenario_reset(Bench& b) {
         b.soft_reset(0, 0x01, "source 0 with a commit pending", 20, false);
         b.wait_locked(0, 2, 2, 12, "commit after re-lock");
     }
+
+    // register soft reset with the timing errors of start-up on channel 1
+    b.register_reset_interrupts(1);
     finish(b);
 }
 
