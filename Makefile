@@ -192,8 +192,9 @@ $(PACK_DIR)/$(PACK_KEY).stamp: $(SYNTH_DIR)/$(SYNTH_KEY).stamp
 # seeds 2 and 4 of the netlist of 8531fee, so a run that passes the time
 # limit is stopped and fails. router2 rips up and reroutes the nets of failing
 # paths (--tmg-ripup), which took the engine clock of one placement from 81.97
-# to 90.08 MHz.
-PNR_TIMEOUT ?= 75m
+# to 90.08 MHz. On a placement that misses a clock the rip-up goes on to
+# iteration 1,500, about 80 minutes in all, hence the limit.
+PNR_TIMEOUT ?= 100m
 
 pnr: pnr-run
 	python3 flow/timing_report.py --netlist $(SYNTH_DIR)/scl_top.json $(PNR_DIR)

@@ -201,7 +201,11 @@ every cell of a channel to its own region. Inside it, each channel's source
 domain (capture, the pair FIFO, the source-side resets and synchronizers and
 the source copy of the active set) is held in a band along the top edge over
 its own pins, columns 12 to 66 for source 0 and 68 to 104 for source 1, rows 0
-to 12, so that its 148.5 MHz paths stay short. The band buffers and ports, the
+to 22, so that its 148.5 MHz paths stay short. The band is about twice as tall
+as its logic needs. Every flip-flop of a logic tile shares one clock and one
+LSR signal, so the many small control sets of the source domain each take
+whole tiles, and with rows 0 to 12 the placers could not legalise the band
+(runs/pnr_closure.md). The band buffers and ports, the
 status crossings, the reset synchronizers and copies, and the clean and event
 synchronizers of a channel are left free, because their pins and loads place
 them well enough and a region would only pull them away from the centre. The
@@ -226,9 +230,9 @@ register block, the SPI receiver and the top-level shell are free too.
      - 112
      - channel 1, next to source 1 (columns 71 to 101) and its ports on the right edge
    * - source0, source1
-     - 12 to 66, 68 to 104, rows 0 to 12
+     - 12 to 66, 68 to 104, rows 0 to 22
      - those of row 10 in the band
-     - none
+     - those of row 22 in the band
      - each channel's source domain over its source pins
 
 An engine needs 72 multipliers, which is exactly the 24 sites a side has in
@@ -261,8 +265,8 @@ seed of the netlist of 9d33450 routed and both source clocks met with 15% to
 23% to spare on the routed seeds of 8531fee. A region for each sequencer
 stalled the static placer's strict legalisation and was not kept
 (runs/pnr_closure.md, with the placement of the committed seed 3 in
-runs/pnr_closure_seed3.png). The placement picture of the release run will be
-added here once that run exists.
+runs/pnr_closure_seed3.png). The placement picture of the release run is
+runs/release_1.0_seed3.png.
 
 Checks
 ------

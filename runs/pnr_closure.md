@@ -152,8 +152,103 @@ runs/pnr_closure_seed3.png is the placement of the committed seed before
 routing, each channel on its side with its source domain in the band along
 the top edge.
 
+## Fourth attempt: restore in the pick cycle, timing-driven rip-up
+
+Three changes went into this run, each from the reports above.
+
+- **Sequencer.** The band-start state of the rendition that the scheduler
+  offers is registered while the pick is pending, so the tile restore reads
+  flops and the tile switch stays at 8 cycles. The setup arithmetic and the
+  position registers take their enables from their own state copies without
+  the frame-start and reset gate, the column enables come from a flop
+  (col_more) instead of a 12-bit compare, the frame start reaches the
+  sequencer in four kept copies, and a one-hot rendition flop enables the
+  per-rendition flag and slot writes. The ring writer's overrun check ends
+  on a flop instead of a 10-bit zero test (seed 1's worst path above). The
+  sequencer alone went to 164.4 MHz out of context (static placer, seed 1).
+- **Router.** `--tmg-ripup` makes router2 rip up and reroute the nets of
+  failing paths. On the placement of 8531fee seed 3 alone it took the engine
+  clock from 81.97 to 90.08 MHz, every other clock still met.
+- **Source bands to row 22.** Every flip-flop of a logic tile shares its
+  clock and LSR, and the source domain has many small control sets, so each
+  takes whole tiles of the band. With rows 0 to 12, HeAP stopped with "Unable
+  to find legal placement for cell 'core.channel[1].channel.capture.pipe2_...'"
+  and the static placer stayed over 13 minutes in strict legalisation on seeds
+  1 and 3 of the first sequencer netlist.
+
+Runs on the way, each on one seed unless noted:
+
+| Netlist | Placer, router | Seed | clk_eng (MHz) | Outcome |
+|---|---|---|---|---|
+| 8531fee | HeAP, router2 | 1 | 75.31 | clk_pix 71.28 also missed |
+| 8531fee | HeAP, router2 | 3 | - | capture register not placeable in the source band |
+| 8531fee | static, router2 with rip-up | 3 | 90.08 | every clock met |
+| f494998, bands to row 12 | static, router2 | 1 to 4 | - | 1 and 3 stalled in strict legalisation, 2 and 4 stopped to free the build folder |
+| f494998, bands to row 22 | static, router2 with rip-up | 2 | 89.72 | start_slot reset term decoded from rend, 11.15 ns |
+| f494998, bands to row 22 | static, router2 with rip-up | 1 | - | router2 held 4 or 5 overused wires and 77 to 85 failing arcs to iteration 520, stopped |
+| f494998, bands to row 22 | static, router2 with rip-up | 4 | 90.54 | src0_clk 132.70 MHz; 56 failing arcs until rip-up ended at iteration 1,500, routed after 65 minutes of router2 |
+| f494998, bands to row 22 | static, router2 with rip-up | 3 | - | overuse rose to 4,140 wires by iteration 39, stopped |
+
+Rip-up keeps rerouting while any arc fails its slack, up to iteration 1,500,
+so on a placement that cannot meet a clock router2 takes over an hour before
+it settles. The time limit of a run is now 100 minutes, so that such a seed
+still reports its figures. The one-hot rendition flop went in after
+the 89.72 MHz run, whose only failing path it removes.
+
+## Closing run
+
+RTL of 8447e5c (the fourth attempt with the status fixes of the register soft
+reset and the late count), `make -k -j4 pnr-seeds`, static placer, router2
+with rip-up, source bands to row 22. Strict legalisation took about 15
+minutes on every seed.
+
+```
+              target     seed3     seed1     seed4
+src0_clk    148.5150    168.21    173.31    156.10
+src1_clk    148.5150    187.27    189.65    186.60
+clk_eng      90.0045     93.10     92.65     96.01
+clk_pix      74.2537    105.12    108.81    100.61
+clk_reg      27.0013     82.00     82.68     85.64
+hold        slack ns     0.277     0.090     0.273
+crossings  margin ns      3.47      3.37      3.53
+result                   meets     meets     meets
+committed seed meets, 2 of 2 others meet
+```
+
+Seed 2 was still routing when this table was taken, with 660 overused wires
+and 20 failing arcs at iteration 38, the pattern of a seed that cannot meet
+the engine clock.
+
+| Clock | Target | 8531fee, seeds 3, 1 | 8447e5c, seeds 3, 1, 4 |
+|---|---|---|---|
+| src0_clk | 148.515 | 170.94, 164.58 | 168.21, 173.31, 156.10 |
+| src1_clk | 148.515 | 182.45, 170.07 | 187.27, 189.65, 186.60 |
+| clk_eng | 90.0045 | 81.97, 78.63 | 93.10, 92.65, 96.01 |
+| clk_pix | 74.2537 | 95.32, 98.90 | 105.12, 108.81, 100.61 |
+| clk_reg | 27.00135 | 65.72, 74.01 | 82.00, 82.68, 85.64 |
+
+The placer's own estimate of the engine clock rose with the sequencer change
+from 71.8 MHz (8531fee, seed 3) to 78.3 to 94.5 MHz on the four seeds. The
+engine clock's worst path on seed 3 is now the stripe reader's edge select,
+8.50 ns of one net from edge_hot to the edge_y mux:
+
+```
+clk-to-q  0.40   0.40 channel[0].channel.stripe.edge_hot[2]
+routing   8.50   8.90 edge_hot[2] (18,39) -> (21,72)
+routing   1.18  10.74 edge_y mux, three LUTs in (21,72) and (22,72)
+setup     0.00  10.74 stripe.edge_y.DI
+1.06 ns logic, 9.68 ns routing
+```
+
+| Resource | 8531fee, seed 3 | 8447e5c, seed 3 | Device |
+|---|---|---|---|
+| TRELLIS_COMB (LUT4, carry and LUT RAM halves) | 41,280 | 41,544 | 83,640 |
+| Flip-flops | 40,794 | 41,158 | 83,640 |
+| DP16KD | 185 | 185 | 208 |
+| MULT18X18D | 144 | 144 | 156 |
+
 ## Not checked
 
-Seeds 2 and 4 of the final netlist were not placed. The hold check covers
+Seeds 2 and 4 of the netlist of 8531fee were not placed. The hold check covers
 paths inside one clock only (runs/hold_and_crossings.md). The pins are not
 timed by nextpnr, and their budgets are in the interface specification.
