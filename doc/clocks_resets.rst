@@ -79,7 +79,7 @@ clocks are not constrained, because they leave the chip and their timing is
 the encoder port budget of the interface specification.
 
 The oscillator reaches each PLL on its dedicated path from the pin (0.25 ns in
-the routed design of ``make pnr`` at 6c45cb4, seed 4), and
+the release design, ``make pnr`` at 26ad279, seed 3), and
 ``flow/check_top.py --routed`` fails a run whose reference touches a fabric
 wire. A source clock reaches its global buffer 0.25 ns after its pin in the
 same run. nextpnr has no delays for the primary network beyond that, so the

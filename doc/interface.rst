@@ -139,8 +139,8 @@ of the tables, so they must be checked against the data sheet itself before
 sign-off. Cell delays of the I/O buffers and I/O registers come from the
 Project Trellis timing database for speed grade 8 (IOLOGIC in the IREG, OREG
 and ODDRX1F modes, PIO per I/O type, given as minimum to maximum). Routed
-delays come from the design of ``make pnr`` at 6c45cb4 (seed 4, the netlist of
-c182b02), read with ``flow/io_delays.py`` as in runs/io_timing.md. nextpnr
+delays come from the release design (``make pnr`` at 26ad279, seed 3), read
+with ``flow/io_delays.py`` as in runs/io_timing.md. nextpnr
 gives zero for every route from a global buffer to its loads and for the pad
 buffers, so it gives no clock insertion delay and no skew between I/O cells.
 The external figures are marked (assumed) and must be confirmed against the
@@ -185,10 +185,10 @@ Without an input delay the budget misses hold by 0.7 ns. The hold requirement co
 insertion delay, which the pin figures include. nextpnr gives 0.25 ns from the
 PCLK pin to the global buffer and nothing for the primary network, so the
 routed design can't give the insertion delay. The data path from the pin to
-the I/O register is 0.92 to 0.97 ns of LVCMOS33 input buffer and 0.05 ns of
-routing, and the I/O register needs 0.317 ns of setup and 0.258 ns of hold
-(database). The data sheet's 2.7 ns hold therefore means that the source clock
-reaches the I/O registers up to 3.4 ns after its pin. The data sheet gives its
+the I/O register is 0.92 to 0.97 ns of LVCMOS33 input buffer and 0.10 ns of
+routing through the input delay, and the I/O register needs 0.317 ns of setup
+and 0.258 ns of hold (database). The data sheet's 2.7 ns hold therefore means
+that the source clock reaches the I/O registers up to 3.5 ns after its pin. The data sheet gives its
 pin figures for a reference I/O standard, and its sysIO timing adder for
 LVCMOS33 inputs was not at hand. An input adder takes its value from the setup
 margin and adds it to the hold margin.
@@ -264,8 +264,8 @@ is the worst case for the receiver. The controller is assumed to run SCLK at
 up to 6.75 MHz (148.15 ns) with a duty cycle of 45 to 55%, to change MOSI at
 most 10 ns after the falling edge, and to need 10 ns of MISO setup and 5 ns of
 hold (all assumed). The SCLK and MOSI pins reach their first synchronizer
-flops 3.41 and 3.53 ns after the pins (input buffer 0.97 ns, routes 2.44 and
-2.56 ns).
+flops 3.63 and 2.49 ns after the pins (input buffer 0.97 ns, routes 2.66 and
+1.52 ns).
 
 .. list-table::
    :header-rows: 1
@@ -279,9 +279,9 @@ flops 3.41 and 3.53 ns after the pins (input buffer 0.97 ns, routes 2.44 and
      - 66.7 ns
      - 26.7 ns
    * - MOSI held after the rising SCLK edge, one register period and pin skew
-     - 38 ns
+     - 39 ns
      - 66.7 ns
-     - 28.7 ns
+     - 27.7 ns
    * - MOSI valid before the rising SCLK edge
      - 1 ns
      - 56.7 ns
@@ -310,23 +310,23 @@ SCLK high, and the flop sees it up to one register clock after it arrives.
      - Latest, ns
      - Earliest, ns
    * - SCLK pin to its first synchronizer flop
-     - 3.41
-     - 3.41
+     - 3.63
+     - 3.63
    * - Synchronizer and edge detect, three or two register clocks
      - 111.12
      - 74.08
-   * - MISO register clock to output 0.40, route 3.66, LVCMOS33 buffer 1.82 to 2.19
-     - 6.25
-     - 5.88
+   * - MISO register clock to output 0.40, route 3.78, LVCMOS33 buffer 1.82 to 2.19
+     - 6.37
+     - 6.00
    * - MISO change after the rising SCLK edge
-     - 120.77
-     - 83.36
+     - 121.12
+     - 83.71
    * - Controller samples on the next rising edge, 148.15 ns, less its 10 ns setup
      - 138.15
      -
    * - Margin
-     - +17.37
-     - +78.36 over the 5 ns hold
+     - +17.03
+     - +78.71 over the 5 ns hold
 
 The MISO margin sets the rate. With these figures SCLK could go up to
 7.6 MHz, and 6.75 MHz is four register clocks per bit. A read needs the
@@ -336,7 +336,7 @@ the first data bit would have to be on MISO before the controller's next
 rising edge. The turnaround byte gives it 8 SCLK periods (1,185 ns), a margin
 of 1,074 ns. spi_miso is driven 4.4 ns at most after spi_cs_n falls (input
 buffer 0.97 ns, route 0.87 ns, output enable 2.54 ns) and released as fast
-after it rises. irq_n changes 4.58 ns after its register's clock edge (clock
+after it rises. irq_n changes 3.44 ns after its register's clock edge (clock
 to output and route) plus its output buffer, and nothing samples it against a
 clock.
 
@@ -376,7 +376,7 @@ frequency ranges are in the clock and reset plan.
      - a glitch that the supervisor lets through resets part or all of the chip
      - open
    * - Reset assertion
-     - asynchronous, 2.78 to 9.82 ns from the pin to the synchronizers (routed, nextpnr's asynchronous paths)
+     - asynchronous, 3.76 to 16.10 ns from the pin to the synchronizers (routed, the worst of nextpnr's asynchronous paths into each domain)
      - none, every domain is released by its own synchronizer
      - met
    * - Reset release

@@ -240,17 +240,17 @@ each DSP row outside the overlap. The six shared columns (58 to 63) add the 12
 sites of columns 58, 59, 62 and 63 as spares that either engine can take. A
 channel needs 93 EBR of the 112 in its region.
 
-In the committed run (``make pnr`` at 6c45cb4, seed 4, the netlist of c182b02,
-picture runs/pnr_core_sides.png) each side settles the same way. Capture sits
-in the top rows under its source pins, with the two register stages of the ring
-write between it and the stripe banks. The stripe ring and its reader fill the
-upper outer corner, the sequencer takes the columns towards the centre line
-over most of the height, and the engine the lower outer part, with its
-multipliers in all three DSP rows of its side. The band buffers and port
-timing lie among the engine's cells in the middle of the lower half, and the
-output registers are in the I/O cells of the side banks. The register block and SPI receiver settle between
-the two channels near the top, with the status crossings, the flywheels and
-the reset logic of both channels along the centre line.
+In the release run (``make pnr`` at 26ad279, seed 3, picture
+runs/release_1.0_seed3.png) each side settles the same way. Capture sits in
+the top rows under its source pins, next to the ring writer. The stripe ring
+and its reader fill the outer columns of the upper three quarters, the engine
+the outer part from row 16 down with its multipliers in all three DSP rows of
+its side, and the sequencer spreads over most of its side between them. The
+band buffers and port timing lie towards the centre line in the middle and
+lower rows, and the output registers are in the I/O cells of the side banks.
+The SPI receiver, the status crossings and the flywheels settle near the
+centre line in the upper third, and the register block's shadow sets spread
+over both sides next to the channels that read them.
 
 The architecture first split the multipliers by DSP row, channel 0 above and
 channel 1 below, because the right half alone has no spare multiplier site.

@@ -35,9 +35,9 @@ verilator, iverilog, python3 with NumPy and pytest, make and g++, which
 | pack | `synth_ecp5` of the whole design and `nextpnr-ecp5 --pack-only`, failing if it does not fit or a clock crossing has no method in `flow/crossings.csv` |
 
 The closing line adds up every check's result line. From a fresh clone with
-an empty HOME, `.ci/run` took 7 minutes 34 seconds on this 15-core machine,
-with other runs beside it, and ended with 1,839,960 passed, 0 failed (commit
-bb4dc09).
+an empty HOME, `.ci/run` took 9 minutes 18 seconds on this 15-core machine,
+with the release runs beside it, and ended with 1,839,967 passed, 0 failed
+(commit 26ad279).
 
 Full-size runs are one make target each and are not part of CI:
 
@@ -47,7 +47,7 @@ Full-size runs are one make target each and are not part of CI:
 | `make tb-full` | the testbench on 1920x1080 sources, both channels: start-up, loss and return of one source, and a commit of new ratios on one channel, side by side |
 | `make tb-netlist` | the synthesized scl_top in Verilator with the ECP5 cell models, SPI programming and one kept frame of every port compared with the model (about 15 minutes to build and 22 to run) |
 | `make tb-netlist-icarus` | the same testbench four-state in Icarus, about 44 hours, not yet run to the end |
-| `make pnr` | place and route of scl_top on the committed seed with nextpnr's detailed timing report (about 20 minutes), then Fmax per clock, hold and every clock crossing against its bound, failing while a clock misses, hold fails or a crossing is unlisted or over its bound |
+| `make pnr` | place and route of scl_top on the committed seed with nextpnr's detailed timing report (about 30 minutes), then Fmax per clock, hold and every clock crossing against its bound, failing while a clock misses, hold fails or a crossing is unlisted or over its bound |
 | `make -k -j4 pnr-seeds` | the committed seed and three others side by side, with Fmax per clock, hold and crossings of all four in one table and the seed rule |
 | `make bit` | bitstream from the routed design |
 | `make tb-coverage` | line coverage of rtl/ over the CI scenarios |
@@ -58,32 +58,37 @@ when the content of their inputs changes.
 
 ## Status
 
-Figures come from the commit and make target named with each. The RTL of
-this landing is that of commit 8531fee; later commits change tests, flow
-scripts and documents only.
+Release 1.0 is commit 26ad279. Every figure below comes from the full-size
+targets run on that commit from a fresh clone (runs/release_1.0.md lists the
+commands and what each printed); later commits change documents only. Every
+target of the requirements is met except those in the known issues.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
-| Short frames, all eight ports bit-exact, every phase reached | commit 29/0, drift 28/0, loss 32/0, loss-kept 31/0, reset 59/0, reset-cadence 31/0, codes 34/0, board 33/0, return 30/0 checks passed/failed | `make test`, 8531fee | met |
-| Full length, both channels, eight ports bit-exact, no late band | start-up 30/0, loss and return of source 1 34/0, commit of new ratios on channel 0 31/0; 0 overruns, and 0 late lines except the lost channel's LATE0 of 458 (known issue 12) | `make tb-full`, 8531fee | met |
-| At least 15% of engine cycles idle on every kept frame | 83.9% busy (1,257,621 of 1,499,775 cycles) read from BUSY and FRAME_CYCLES; 31.6% on other frames | `make tb-full`, 8531fee | met |
-| Schedule at full size, D range with a line of slack at both drift corners | D = 12 to 18, 84.0% busy, 0 late, 0 overruns at D = 16 | `make schedule`, fd26538 | met |
-| Line coverage of rtl/ over the CI scenarios | 96.7% (1,936 of 2,002) | `make tb-coverage`, 8531fee | met |
-| Four-state run, no unknown control output after reset | 1,924 samples, 0 unknown | `make tb-smoke`, 8531fee | met |
-| Smoke test on the synthesized netlist | 24 passed, 0 failed: SPI programming, one kept frame of every port bit-exact, 17.1 ms simulated in 1,017 s (Verilator, no four-state) | `make tb-netlist`, netlist of 8531fee with the input-delay model of c40e70d | met, four-state open |
-| Fits the device | 38,296 LUT4 after packing, 40,794 FF, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make -k -j4 pnr-seeds`, seed 3, 8531fee | met |
-| Source clocks at 148.515 MHz | seed 3: src0 170.94, src1 182.45 MHz; seed 1: 164.58, 170.07 MHz | `make -k -j4 pnr-seeds`, 8531fee | met on both routed seeds |
-| Engine clock at 90.0045 MHz | seed 3: 81.97 MHz; seed 1: 78.63 MHz (best on any committed netlist so far: 87.81 MHz at 90.0, c182b02) | `make -k -j4 pnr-seeds`, 8531fee | missed |
-| Pixel clock at 74.2537 MHz, register clock at 27.00135 MHz | seed 3: 95.32 and 65.72 MHz; seed 1: 98.90 and 74.01 MHz | `make -k -j4 pnr-seeds`, 8531fee | met |
-| Hold | nextpnr's hold check passed on seeds 3 and 1, slack 0.090 ns | `make -k -j4 pnr-seeds`, 8531fee | met within each clock |
-| Every clock crossing listed and bounded in the routed delays | 3,066 crossings in 36 methods, smallest margin 2.28 ns (seed 3) and 2.81 ns (seed 1) | `make -k -j4 pnr-seeds`, 8531fee | met |
-| Every clock met on the committed seed and one of three others | seeds 3 and 1 routed and miss the engine clock; seeds 2 and 4 stalled in the static placer's strict legalisation and were stopped after 20 minutes | `make -k -j4 pnr-seeds`, 8531fee (seed 4 then committed) | open |
-| External interfaces closed with numbers | source bus 0.8 ns setup and 2.0 ns hold margin with the input delays, encoder ports 3.39 and 4.94 ns, MISO 17.4 ns at 6.75 MHz | doc/interface.rst, budgets from the routed design of 6c45cb4 and the data sheet | met, with assumed external figures |
+| Short frames, all eight ports bit-exact, every phase reached | commit 32/0, drift 28/0, loss 33/0, loss-kept 32/0, reset 60/0, reset-cadence 31/0, codes 34/0, board 33/0, return 30/0 checks passed/failed | `.ci/run` (`make test`), 26ad279 | met |
+| Full length, both channels, eight ports bit-exact, no late band | start-up 30/0, loss and return of source 1 35/0, commit of new ratios on channel 0 31/0; 0 overruns and 0 late lines on every port | `make tb-full`, 26ad279 | met |
+| At least 15% of engine cycles idle on every kept frame | 83.9% busy (1,257,621 of 1,499,775 cycles) read from BUSY and FRAME_CYCLES; 31.6% on other frames | `make tb-full`, 26ad279 | met |
+| Schedule at full size, D range with a line of slack at both drift corners | D = 12 to 18, 84.0% busy, 0 late, 0 overruns at D = 16 | `make schedule`, 26ad279 | met |
+| Line coverage of rtl/ over the CI scenarios | 96.9% (1,996 of 2,059 lines) | `make tb-coverage`, 26ad279 | met |
+| Four-state run, no unknown control output after reset | 1,924 samples, 0 unknown | `make tb-smoke`, 26ad279 | met |
+| Smoke test on the synthesized netlist | 24 passed, 0 failed: SPI programming, one kept frame of every port bit-exact, 17.1 ms simulated in 1,406 s (Verilator, two-state) | `make tb-netlist`, 26ad279 | met, four-state open |
+| Fits the device | 41,544 logic cells (TRELLIS_COMB: LUT4, carry and LUT RAM halves) and 41,158 FF of 83,640, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make pnr`, seed 3, 26ad279 | met |
+| Source clocks at 148.515 MHz | seeds 3, 1, 4: src0 168.21, 173.31, 156.10 MHz; src1 187.27, 189.65, 186.60 MHz | `make -k -j4 pnr-seeds`, 26ad279 | met |
+| Engine clock at 90.0045 MHz | seeds 3, 1, 4: 93.10, 92.65, 96.01 MHz | `make -k -j4 pnr-seeds`, 26ad279 | met |
+| Pixel clock at 74.2537 MHz, register clock at 27.00135 MHz | seeds 3, 1, 4: 105.12, 108.81, 100.61 MHz and 82.00, 82.68, 85.64 MHz | `make -k -j4 pnr-seeds`, 26ad279 | met |
+| Hold | nextpnr's hold check passed on seeds 3, 1 and 4, slack 0.277, 0.090 and 0.273 ns | `make -k -j4 pnr-seeds`, 26ad279 | met within each clock |
+| Every clock crossing listed and bounded in the routed delays | 3,066 crossings in 36 methods, smallest margin 3.47, 3.37 and 3.53 ns on seeds 3, 1 and 4 | `make -k -j4 pnr-seeds`, 26ad279 | met |
+| Every clock met on the committed seed and one of three others | committed seed 3 and seeds 1 and 4 meet every clock, hold and crossing bound; seed 2 stopped at the 100-minute limit without figures, so the target exits with an error (known issue 1) | `make -k -j4 pnr-seeds`, 26ad279 | met on three seeds, seed 2 unreported |
+| Bitstream | 1,595,170 bytes from the committed seed | `make bit`, 26ad279 | met |
+| External interfaces closed with numbers | source bus 0.8 ns setup and 2.0 ns hold margin with the input delays, encoder ports 3.39 and 4.94 ns, MISO 17.0 ns at 6.75 MHz | doc/interface.rst, routed figures of `make pnr` at 26ad279 and the data sheet | met, with assumed external figures |
 
 The architecture estimated 48,600 LUTs, 186 EBR and 144 multipliers. The
 multiplier count differs from the requirements' table (112) for the reason
 given in the specification's Multipliers section. The closure runs and their
-causes are in runs/pnr_closure.md.
+causes are in runs/pnr_closure.md. The engine clock was closed by taking the
+tile restore's rendition selection into the pick cycle, removing the frame
+and reset gate from the sequencer's setup and position enables, timing-driven
+rip-up in router2, and taller source bands in the floorplan.
 
 Each model test was seen to fail once: `python3 tests/model/mutants.py` plants
 14 faults in a copy of the model, one or more per test, and fails unless each
@@ -94,51 +99,56 @@ table, and all three drawn so far are caught. The crossing check
 netlists and reports, on the netlist of the pair FIFO before its rows were
 added (241 problems), and on a capture register that synthesis renamed. The
 hold check was seen to fail on a small design with a skewed clock
-(runs/hold_and_crossings.md).
+(runs/hold_and_crossings.md). The testbench checks of the register soft reset
+and of LATE after a loss failed on the RTL before their fixes.
 
 ## Known issues
 
-1. The engine clock misses on the whole design: 81.97 MHz on the committed
-   seed 3 and 78.63 MHz on seed 1 against 90.0045 MHz. Every limiting path
-   lies in the sequencer's frame setup and band state, whose cells spread
-   over most of their side (on seed 3, the frame start through the setup
-   counter to ring_acc, 10.6 ns of routing). Three attempts are recorded in
-   runs/pnr_closure.md: the source-domain and stripe reader changes (79.5 to
-   85.4 MHz), a placement region per sequencer (the static placer's
-   legalisation stalled) and one-hot setup enables (67 to 73 MHz, reverted).
-2. The seed rule is not met. Seeds 2 and 4 of the final netlist stalled in
-   the static placer's strict legalisation for 20 minutes and were stopped,
-   and seeds 1 and 3 routed but miss the engine clock. Each nextpnr run now
-   fails after 75 minutes instead of hanging.
-3. The stripe reader takes one edge word a request, so a source narrower than
+1. Seed 2 of the release netlist left no figures. Its placement estimate
+   of the engine clock was 86.81 MHz, and router2's timing-driven rip-up
+   then drove the overuse up instead of down (10,313 overused wires and
+   3,589 failing arcs at iteration 67), until the 100-minute limit stopped
+   it. `flow/timing_report.py` requires every seed to report, so
+   `make -k -j4 pnr-seeds` exits with an error at the release although the
+   committed seed and two of the three others meet every clock. This seed
+   was not run without rip-up.
+2. The stripe reader takes one edge word a request, so a source narrower than
    22 pixels can get a wrong edge tap. 22 pixels is now the narrowest
    supported source, and the 20-pixel case stays as a failing test,
    `make -C tests/unit/stripe_width below-minimum` (design review C6).
-4. A clock that stops and comes back with a new phase and no code time-out
+3. A clock that stops and comes back with a new phase and no code time-out
    can still start ports 1 to 3 on a frame that port 0 misses, because the
    flywheel does not yet take a locked start that finds port 0 inside its
    frame as a loss (the open half of design review C4). No test covers it.
-5. nextpnr-ecp5 checks hold only within one clock, against the largest hold
+   Such a frame's held late lines would also be counted.
+4. nextpnr-ecp5 checks hold only within one clock, against the largest hold
    time of the speed grade 8 tables and with no skew on the global clock
    networks, so on this design it cannot fail, and it checks no crossing for
    hold. The crossing check bounds each crossing by its own routed arrival,
    but nextpnr does not say which clock each arrival at a register input
    belongs to, so an input that its own clock reaches too is bounded by its
    largest arrival (runs/hold_and_crossings.md).
-6. The netlist smoke test runs in Verilator, which has no unknown values, so
+5. The netlist smoke test runs in Verilator, which has no unknown values, so
    it checks the netlist's logic but not four-state behaviour, and it takes
-   about 37 minutes, so it is not in CI. The Icarus run of the same
+   about 39 minutes, so it is not in CI. The Icarus run of the same
    testbench would take about 44 hours and has not been run to the end
    (runs/netlist_smoke.md).
-7. The external budgets take the receiver's and encoder's figures as
+6. The external budgets take the receiver's and encoder's figures as
    assumptions, and the data sheet figures were read from a summary of its
    tables and not yet checked against the data sheet. The PLL input jitter
    and duty-cycle limits and the primary clock skew were not found, so those
    rows are open. nextpnr cannot set DRIVE on the 1.8 V outputs.
-8. A register soft reset sets the overrun and timing-error interrupt bits
-   when those counters are non-zero, where the interface specification
-   promises no interrupt. No test covers it, nor a coefficient read in the
-   cycle of its write, nor two late-band events within one register clock.
+7. No test covers an engine read of a coefficient in the engine clock cycle
+   of its write. The testbench cannot place a word's arrival on a chosen
+   engine cycle through the crossing, and the specification promises nothing
+   for the affected samples until the next frame.
+8. Late lines are counted at the channel's next locked start event, so the
+   late lines of the last frame before a loss or a channel reset are
+   dropped with the black lines, and LATE and the late-band interrupt follow
+   a late band about one source frame later. The `codes` and `return`
+   scenarios still exempt the disturbed channel's LATE (42, 31, 21, 15 and
+   29 lines), because the specification does not say whether lines hit by
+   those faults count.
 9. The frame starts at the pins D + 16.09 to D + 16.97 pixel clocks after
    the SAV of line D (one input and one output register more than at the
    core, where it is D + 14.5 to D + 15.5). The specification does not say
@@ -149,14 +159,11 @@ hold check was seen to fail on a small design with a skewed clock
 11. The stripe reader uses about three times the LUTs of its estimate
     (4,667 a channel against 1,500) and the sequencer about 1.5 times. The
     design was not cut to match.
-12. After a loss, LATE0 of the lost channel counts the lines of the 720p
-    frame that the loss cut (458 in the full-length loss scenario), where
-    the specification says that black lines after a loss are not counted as
-    late. The testbench exempts the lost channel's final status and checks
-    that LATE does not move after the re-lock.
-13. Release 1.0 has not been made: the engine clock and the seed rule are
-    open, and the full-size targets have not been run from a clean checkout
-    of one commit.
+12. Place and route is slow and seed-dependent. The static placer's strict
+    legalisation takes about 15 minutes on this design, and on a placement
+    that misses a clock, router2's timing-driven rip-up goes on to iteration
+    1,500, so such a seed takes about 80 minutes. Some seeds of earlier
+    netlists did not leave strict legalisation at all (runs/pnr_closure.md).
 
 ## Layout
 

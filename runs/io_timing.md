@@ -56,6 +56,30 @@ SLEWRATE on any output but DRIVE only on 3.3 V pins ("Trellis limitation:
 DRIVE can only be set on 3V3 IO pins"), which is why the pin table gives the
 LVCMOS18 outputs the drive of their base type.
 
+## Release design
+
+The same script on the release design (`make pnr` at 26ad279, seed 3, routed
+with the source input delays) gave:
+
+```
+io_delays: src0_data pad to input registers              0.100 to  0.100 ns over 16 loads
+io_delays: src1_data pad to input registers              0.100 to  0.100 ns over 16 loads
+io_delays: clk_pix PLL output to its feedback input      0.696 to  0.696 ns over 1 loads
+io_delays: port data, lv, fs register to pad             0.100 to  0.100 ns over 144 loads
+io_delays: osc_a pad to engine PLL                       0.250 to  0.250 ns over 1 loads
+io_delays: rst_n pad to reset logic                      1.922 to  4.531 ns over 3 loads
+io_delays: spi_sclk pad to first synchronizer flop       2.656 to  2.656 ns over 1 loads
+io_delays: spi_mosi pad to first synchronizer flop       1.519 to  1.519 ns over 1 loads
+io_delays: spi_cs_n pad to spi_miso enable               0.865 to  0.865 ns over 1 loads
+io_delays: MISO register to spi_miso pad                 3.777 to  3.777 ns over 1 loads
+io_delays: irq_n register to pad                         3.035 to  3.035 ns over 1 loads
+```
+
+The source data route now passes through the input delay (0.10 ns). The SPI
+routes moved with the placement: SCLK reaches its flop 1.14 ns after MOSI, so
+the MOSI hold requirement grew to 39 ns, and the MISO margin fell from 17.37
+to 17.03 ns. The interface specification's budgets carry these figures.
+
 ## Not checked
 
 The data sheet figures (tSU, tH, tSU_DEL, tH_DEL and the PLL ranges) were read

@@ -69,6 +69,16 @@ one cycle, and that step now takes two.
 | Bands counted from the first virtual row | frame setup, last band from vhi and vlo | 124.2 (123.6, 123.2) |
 | Last band setup split over two cycles | vertical decode, band commit enable | 135.5 (138.7, 133.3) |
 
+## Restore in the pick cycle
+
+The whole design's engine clock was limited by the sequencer's tile restore
+and setup enables once the unit was spread over its side
+(runs/pnr_closure.md). After the restore selection moved into the pick cycle,
+the setup arithmetic lost its frame-start gate and the column enables came
+from a flop (f494998), the unit alone gave 164.39 MHz at 120 MHz with the
+static placer on seed 1 (`sh flow/ooc_sequencer.sh DIR 1 static`). Other
+seeds and HeAP were not run on this version.
+
 ## Not checked
 
 The run sets no input or output delays, so paths from the input ports (the cfg

@@ -216,8 +216,9 @@ committed seed meets, 2 of 2 others meet
 ```
 
 Seed 2 was still routing when this table was taken, with 660 overused wires
-and 20 failing arcs at iteration 38, the pattern of a seed that cannot meet
-the engine clock.
+and 20 failing arcs at iteration 38, and was stopped to free the machine for
+the release run. In the release run of the same RTL (runs/release_1.0.md) it
+reached the 100-minute limit with the overuse still growing.
 
 | Clock | Target | 8531fee, seeds 3, 1 | 8447e5c, seeds 3, 1, 4 |
 |---|---|---|---|
