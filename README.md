@@ -104,14 +104,14 @@ and of LATE after a loss failed on the RTL before their fixes.
 
 ## Known issues
 
-1. Seed 2 of the release netlist left no figures. Its placement estimate
-   of the engine clock was 86.81 MHz, and router2's timing-driven rip-up
-   then drove the overuse up instead of down (10,313 overused wires and
-   3,589 failing arcs at iteration 67), until the 100-minute limit stopped
-   it. `flow/timing_report.py` requires every seed to report, so
-   `make -k -j4 pnr-seeds` exits with an error at the release although the
-   committed seed and two of the three others meet every clock. This seed
-   was not run without rip-up.
+1. Seed 2 of the release netlist left no figures. Its placement does not
+   route: with timing-driven rip-up the overuse grew to 10,313 wires by
+   iteration 67, until the 100-minute limit stopped the run, and a run of
+   the same seed without rip-up grew from 926 overused wires at iteration 17
+   to 2,245 at iteration 50 before it was stopped. `flow/timing_report.py`
+   requires every seed to report, so `make -k -j4 pnr-seeds` exits with an
+   error at the release although the committed seed and two of the three
+   others meet every clock.
 2. The stripe reader takes one edge word a request, so a source narrower than
    22 pixels can get a wrong edge tap. 22 pixels is now the narrowest
    supported source, and the 20-pixel case stays as a failing test,

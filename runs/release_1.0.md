@@ -74,6 +74,12 @@ error although the committed seed and seeds 1 and 4 meet every clock, hold
 and crossing bound. Seeds 3, 1 and 4 placed and routed exactly as in the run
 of the same RTL before the release (runs/pnr_closure.md).
 
+To see whether the rip-up caused this, seed 2 of the release netlist was
+placed and routed again without `--tmg-ripup`, outside make. router2's
+overuse fell to 926 wires at iteration 17 and then grew again, to 2,245 at
+iteration 50, where the run was stopped. The placement of this seed is too
+congested for router2 with or without the rip-up.
+
 The Icarus run of the netlist testbench (`make tb-netlist-icarus`, about 44
 hours) was not run. nextpnr's hold check covers paths inside one clock only,
 as the README's known issues say.
