@@ -194,9 +194,8 @@ module scl_channel (
     reg [127:0] v_step_e;
     reg [127:0] v_init_e;
     reg [51:0]  line_len_e;
-    reg [43:0]  win_x0_e;
-    reg [43:0]  win_width_e;
-    reg [3:0]   whole_row_e;
+    wire [43:0] win_x0_e;
+    wire [43:0] win_width_e;
 
     // The set is loaded in five groups, each with its own reset and load
     // enable copy, so no control net spans the channel. Loading a cycle after
@@ -232,16 +231,12 @@ module scl_channel (
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_rendition_set
-            // crop window, bit 0 ignored and width 0 for the whole row
-            wire [10:0] window_x0    = shadow[`SCL_WIN_X0(g)] & 11'h7fe;
-            wire [10:0] window_width = shadow[`SCL_WIN_WIDTH(g)] & 11'h7fe;
-
-            // The zero test is registered on the pulse, a cycle ahead of the
-            // load. Mapped together with the substitution it took about
-            // 700 LUTs, because the mapper copied it into every bit.
-            always @(posedge clk_eng)
-                if (fr_pulse && fr_commit)
-                    whole_row_e[g] <= window_width == 11'd0;
+            scl_window_load window_load (
+                .clk(clk_eng), .rst(cfg_rst_eng[g]), .pulse(fr_pulse && fr_commit), .load(load_e[g]),
+                .shadow_x0(shadow[`SCL_WIN_X0(g)]), .shadow_width(shadow[`SCL_WIN_WIDTH(g)]),
+                .shadow_src_width(shadow[`SCL_SRC_WIDTH]),
+                .win_x0(win_x0_e[11*g +: 11]), .win_width(win_width_e[11*g +: 11])
+            );
 
             always @(posedge clk_eng) begin
                 if (cfg_rst_eng[g]) begin
@@ -252,8 +247,6 @@ module scl_channel (
                     v_step_e[32*g +: 32]     <= STEP_RESET[32*g +: 32];
                     v_init_e[32*g +: 32]     <= INIT_RESET[32*g +: 32];
                     line_len_e[13*g +: 13]   <= LINE_LEN_RESET[13*g +: 13];
-                    win_x0_e[11*g +: 11]     <= 11'd0;
-                    win_width_e[11*g +: 11]  <= 11'd1920;
                 end else if (load_e[g]) begin
                     out_width_e[11*g +: 11]  <= shadow[`SCL_OUT_WIDTH(g)];
                     out_height_e[10*g +: 10] <= shadow[`SCL_OUT_HEIGHT(g)];
@@ -262,8 +255,6 @@ module scl_channel (
                     v_step_e[32*g +: 32]     <= shadow[`SCL_V_STEP(g)];
                     v_init_e[32*g +: 32]     <= shadow[`SCL_V_INIT(g)];
                     line_len_e[13*g +: 13]   <= shadow[`SCL_LINE_LEN(g)];
-                    win_x0_e[11*g +: 11]     <= whole_row_e[g] ? 11'd0 : window_x0;
-                    win_width_e[11*g +: 11]  <= whole_row_e[g] ? shadow[`SCL_SRC_WIDTH] : window_width;
                 end
             end
         end
