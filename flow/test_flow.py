@@ -838,3 +838,105 @@ def test_unit_luts_bad_baseline_fails(tmp_path):
     result = run(UNIT_LUTS, write_stat(tmp_path / "stat.txt"), "--baseline", baseline)
     assert result.returncode == 1
     assert "do not match" in result.stderr
+
+
+# Cause table
+
+CAUSE_TABLE = FLOW / "cause_table.py"
+SEQUENCER = r"core.channel\[0\].channel.sequencer.start_TRELLIS_FF_Q"
+DECODE = r"core.channel\[0\].channel.engine.pick_LUT4_Z"
+ENGINE = r"core.channel\[0\].channel.engine.rend_TRELLIS_FF_Q"
+RAM = r"core.channel\[0\].channel.engine.g_lane\[0\].u_lane.u_luma0.mem.0.0"
+
+SDF = f"""(DELAYFILE
+  (SDFVERSION "3.0")
+  (TIMESCALE 1ps)
+  (CELL
+    (CELLTYPE "top")
+    (INSTANCE )
+    (DELAY
+      (ABSOLUTE
+        (INTERCONNECT \\$gbuf\\$clk_eng/CLKO {SEQUENCER}/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \\$gbuf\\$clk_eng/CLKO {ENGINE}/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT {SEQUENCER}/Q {DECODE}/A (2800:2900:3000) (2800:2900:3000))
+        (INTERCONNECT {DECODE}/F {ENGINE}/M (400:450:500) (400:450:500))
+      )
+    )
+  )
+"""
+for name in (SEQUENCER, ENGINE):
+    SDF += f"""  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE {name})
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
+    )
+  )
+"""
+SDF += f"""  (CELL
+    (CELLTYPE "DP16KD")
+    (INSTANCE {RAM})
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE {DECODE})
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (153:166:180) (153:166:180))
+      )
+    )
+  )
+)
+"""
+
+
+def cause_files(tmp_path, arrival=4.075, drop=None, sdf=SDF):
+    names = [name.replace("\\", "") for name in (SEQUENCER, DECODE, ENGINE, RAM)]
+    event = "posedge $glbnet$clk_eng"
+    report = {
+        "fmax": {"$glbnet$clk_eng": {"achieved": 245.4, "constraint": 90.009}},
+        "critical_paths": [{"from": event, "to": event, "path": [{"delay": 0.395}, {"delay": 3.0}, {"delay": 0.18}, {"delay": 0.5}]}],
+        "detailed_net_timings": [{"driver": names[1], "port": "F", "net": "core.channel[0].channel.engine.pick", "event": event,
+                                  "endpoints": [{"cell": names[2], "port": "M", "event": event, "delay": [arrival, arrival]}]}],
+    }
+    if drop:
+        del report[drop]
+    places = dict(zip(names, ("X10/Y10/0", "X10/Y40/0", "X11/Y41/0", "X12/Y46/0")))
+    placement = {"modules": {"scl_top": {"cells": {name: {"attributes": {"NEXTPNR_BEL": bel}} for name, bel in places.items()}}}}
+    (tmp_path / "routed.sdf").write_text(sdf)
+    (tmp_path / "report.json").write_text(json.dumps(report))
+    (tmp_path / "placement.json").write_text(json.dumps(placement))
+    return run(CAUSE_TABLE, "--label", "seed1", "--sdf", tmp_path / "routed.sdf",
+               "--report", tmp_path / "report.json", "--placement", tmp_path / "placement.json")
+
+
+def test_cause_table_groups_path(tmp_path):
+    result = cause_files(tmp_path)
+    assert result.returncode == 0, result.stderr
+    assert "4.08 ns  kind a" in result.stdout
+    assert "crossing ch0 sequencer -> ch0 engine" in result.stdout
+    assert "flop  fanout 1  rows 1  3.00 ns" in result.stdout
+    assert "seed1: 1 paths, a 1" in result.stdout
+
+
+def test_cause_table_missing_section_fails(tmp_path):
+    result = cause_files(tmp_path, drop="detailed_net_timings")
+    assert result.returncode == 1
+    assert "no 'detailed_net_timings' section" in result.stderr
+
+
+def test_cause_table_arrival_mismatch_fails(tmp_path):
+    result = cause_files(tmp_path, arrival=4.5)
+    assert result.returncode == 1
+    assert "traced at 4.075 ns, report 4.500 ns" in result.stderr
+
+
+def test_cause_table_unparsed_sdf_fails(tmp_path):
+    result = cause_files(tmp_path, sdf=SDF.replace("(IOPATH A F", "(IOPATH A F garbage"))
+    assert result.returncode == 1
+    assert "unparsed line" in result.stderr

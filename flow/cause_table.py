@@ -1,0 +1,413 @@
+#!/usr/bin/env python3
+"""Worst engine-clock paths of a routed run, each with the kind of its cause."""
+
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+
+CLOCK = "clk_eng"
+EVENT = "posedge $glbnet$clk_eng"
+
+# The detailed report only gives arrival times at register inputs, so the
+# paths are traced in the SDF that nextpnr writes for the routed design
+# (--no-pack --no-place --no-route --sdf), and every arrival traced here must
+# equal the report's to the picosecond.
+TOLERANCE = 0.002
+
+# About one endpoint in a thousand arrives up to 0.02 ns apart from the report
+# (the last picoseconds of a few LSR and carry arcs), which changes no kind.
+PATH_TOLERANCE = 0.02
+
+# The SDF gives the upper half of a carry pair the lower half's carry arcs,
+# while nextpnr's own analysis (and its report) uses these.
+UPPER_CARRY = {("FCI", "FCO"): 0.0, ("FCI", "F"): 0.293}
+
+# Kind thresholds, in ns of routing and in tiles
+LONG_ROUTE = 2.0
+DETOUR_TILES = 20
+CONTROL_FANOUT = 32
+RESET_COPY = re.compile(r"reset_\w+\.g_copy")
+CONTROL_PINS = ("CE", "LSR")
+SHOWN_ROUTE = 0.3
+BLOCKS = ("DP16KD", "MULT18X18D")
+
+KINDS = {
+    "a": "net between two units",
+    "b": "RAM or multiplier output",
+    "c": "high-fanout enable or control net",
+    "d": "cell placed far from its neighbours",
+    "-": "inside one unit",
+}
+
+
+class CauseError(Exception):
+    pass
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def split_pin(text):
+    cell, _, pin = unescape(text).rpartition("/")
+    if not cell:
+        raise CauseError(f"unparsed SDF pin {text!r}")
+    return cell, pin
+
+
+def worst(triples):
+    return max(int(value) for value in triples) / 1000.0
+
+
+INTERCONNECT = re.compile(r"\(INTERCONNECT (\S+) (\S+) \((\d+):(\d+):(\d+)\) \((\d+):(\d+):(\d+)\)\)")
+IOPATH = re.compile(r"\(IOPATH (\S+) (\S+) \((\d+):(\d+):(\d+)\) \((\d+):(\d+):(\d+)\)\)")
+SETUP = re.compile(r"\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \(posedge (\S+)\) \((\d+):(\d+):(\d+)\)")
+CELLTYPE = re.compile(r'\(CELLTYPE "([^"]*)"\)')
+INSTANCE = re.compile(r"\(INSTANCE ?(.*)\)")
+SKIPPED = re.compile(r"\(?(DELAYFILE|SDFVERSION|DESIGN|VENDOR|PROGRAM|DIVIDER|TIMESCALE|CELL|DELAY|ABSOLUTE|TIMINGCHECK)\b|\)+$")
+
+
+class Design:
+    def __init__(self):
+        self.types = {}
+        self.routes = defaultdict(list)
+        self.arcs = defaultdict(list)
+        self.setups = {}
+        self.clock_pins = {}
+
+    def fanout(self, pin):
+        return len(self.routes.get(pin, ()))
+
+
+def read_sdf(path):
+    design = Design()
+    cell = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            match = INTERCONNECT.match(text)
+            if match:
+                source = split_pin(match.group(1))
+                sink = split_pin(match.group(2))
+                design.routes[source].append((sink, worst(match.groups()[2:])))
+                if source[0] == f"$gbuf${CLOCK}" and source[1] == "CLKO":
+                    design.clock_pins[sink] = True
+                continue
+            match = IOPATH.match(text)
+            if match:
+                delay = worst(match.groups()[2:])
+                if cell.endswith("$CCU2_COMB1"):
+                    delay = UPPER_CARRY.get(match.group(1, 2), delay)
+                design.arcs[(cell, match.group(1))].append(((cell, match.group(2)), delay))
+                continue
+            match = SETUP.match(text)
+            if match:
+                pin = (cell, match.group(1))
+                setup = worst(match.groups()[2:])
+                design.setups[pin] = (max(setup, design.setups.get(pin, (0.0,))[0]), (cell, match.group(2)))
+                continue
+            match = CELLTYPE.match(text)
+            if match:
+                kind = match.group(1)
+                continue
+            match = INSTANCE.match(text)
+            if match:
+                cell = unescape(match.group(1))
+                design.types[cell] = kind
+                continue
+            if text and not SKIPPED.match(text):
+                raise CauseError(f"{path}:{number}: unparsed line {text[:80]!r}")
+    if not design.clock_pins:
+        raise CauseError(f"{path}: no pin on the {CLOCK} buffer")
+    return design
+
+
+def trace(design):
+    """Latest arrival at every pin reached from an engine-clocked register,
+    with the pin it came from."""
+    arrival = {}
+    previous = {}
+    for clock_pin in design.clock_pins:
+        for out, delay in design.arcs.get(clock_pin, ()):
+            if delay > arrival.get(out, -1.0):
+                arrival[out] = delay
+                previous[out] = (clock_pin, "clk-to-q", delay)
+
+    # Kahn order over the cone of those launch pins
+    def successors(pin):
+        for sink, delay in design.routes.get(pin, ()):
+            yield sink, "routing", delay
+        if pin not in design.clock_pins:
+            for out, delay in design.arcs.get(pin, ()):
+                yield out, "logic", delay
+
+    indegree = defaultdict(int)
+    seen = set(arrival)
+    stack = list(arrival)
+    while stack:
+        pin = stack.pop()
+        for sink, _, _ in successors(pin):
+            indegree[sink] += 1
+            if sink not in seen:
+                seen.add(sink)
+                stack.append(sink)
+    ready = [pin for pin in arrival if indegree[pin] == 0]
+    done = 0
+    while ready:
+        pin = ready.pop()
+        done += 1
+        for sink, step, delay in successors(pin):
+            if arrival[pin] + delay > arrival.get(sink, -1.0):
+                arrival[sink] = arrival[pin] + delay
+                previous[sink] = (pin, step, delay)
+            indegree[sink] -= 1
+            if indegree[sink] == 0:
+                ready.append(sink)
+    if done != len(seen):
+        raise CauseError(f"combinational loop among {len(seen) - done} pins of the {CLOCK} cone")
+    return arrival, previous
+
+
+def read_report(path):
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, json.JSONDecodeError) as error:
+        raise CauseError(f"{path}: {error}")
+    for section in ("fmax", "critical_paths", "detailed_net_timings"):
+        if section not in report:
+            raise CauseError(f"{path}: no '{section}' section")
+    paths = [entry for entry in report["critical_paths"]
+             if entry.get("from") == EVENT and entry.get("to") == EVENT]
+    if len(paths) != 1:
+        raise CauseError(f"{path}: {len(paths)} critical paths of {CLOCK}, expected one")
+    try:
+        critical = sum(float(step["delay"]) for step in paths[0]["path"])
+        constraint = float(report["fmax"][f"$glbnet${CLOCK}"]["constraint"])
+        arrivals = {}
+        names = {}
+        for net in report["detailed_net_timings"]:
+            names[(net["driver"], net["port"])] = net["net"]
+            if net["event"] != EVENT:
+                continue
+            for endpoint in net["endpoints"]:
+                if endpoint["event"] == EVENT:
+                    key = (endpoint["cell"], endpoint["port"])
+                    arrivals[key] = max(float(endpoint["delay"][1]), arrivals.get(key, 0.0))
+    except (KeyError, TypeError, ValueError, IndexError):
+        raise CauseError(f"{path}: unparsed {CLOCK} timing entry")
+    if not arrivals:
+        raise CauseError(f"{path}: no {CLOCK} endpoint in the detailed timing")
+    return critical, constraint, arrivals, names
+
+
+def read_placement(path):
+    try:
+        with open(path) as handle:
+            cells = json.load(handle)["modules"]["scl_top"]["cells"]
+        places = {}
+        for name, cell in cells.items():
+            x, y, _ = cell["attributes"]["NEXTPNR_BEL"].split("/")
+            places[name] = (int(x[1:]), int(y[1:]))
+    except (OSError, json.JSONDecodeError, KeyError, TypeError, ValueError) as error:
+        raise CauseError(f"{path}: unparsed placement ({error})")
+    return places
+
+
+def unit(cell):
+    """The RTL unit of a cell: channel, sequencer, scheduler, engine, lane k,
+    stripe, port k, bandbuf k and so on."""
+    if cell.startswith("$nextpnr"):
+        return None
+    match = re.match(r"core\.channel\[(\d)\]\.channel\.(.*)$", cell)
+    if not match:
+        return cell.split(".")[0]
+    channel, rest = match.groups()
+    parts = rest.split(".")
+    if len(parts) == 1:
+        name = "channel"
+    elif parts[0] == "sequencer" and parts[1] == "scheduler":
+        name = "scheduler"
+    elif parts[0] == "engine" and len(parts) > 2 and parts[2] == "u_lane":
+        name = "lane " + re.sub(r"\D", "", parts[1])
+    elif parts[0].startswith("port_slice") and len(parts) > 2:
+        name = parts[1] + " " + re.sub(r"\D", "", parts[0])
+    else:
+        name = parts[0]
+    return f"ch{channel} {name}"
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def steps_of(end, previous):
+    steps = []
+    pin = end
+    while pin in previous:
+        source, step, delay = previous[pin]
+        steps.append((source, pin, step, delay))
+        if step == "clk-to-q":
+            break
+        pin = source
+    return list(reversed(steps))
+
+
+def classify(steps, end, design, places):
+    routes = [(source, sink, delay) for source, sink, step, delay in steps if step == "routing"]
+    start_type = design.types.get(steps[0][0][0])
+    multiplier = any(design.types.get(source[0]) == "MULT18X18D" for source, _, step, _ in steps if step == "logic")
+
+    # cells whose input and output both run far, between neighbours close to each other
+    long_routes = [route for route in routes if route[2] >= LONG_ROUTE]
+    for into, out in zip(long_routes, long_routes[1:]):
+        cells = (into[0][0], into[1][0], out[0][0], out[1][0])
+        if any(design.types.get(cell) in BLOCKS for cell in cells[1:3]):
+            continue
+        before, here, there, after = (places.get(cell) for cell in cells)
+        if None in (before, here, there, after):
+            continue
+        if distance(before, here) + distance(there, after) >= 2 * distance(before, after) + DETOUR_TILES:
+            return "d", {"cell": cells[1], "at": here, "last": cells[2], "last_at": there,
+                         "before": before, "after": after}
+
+    for source, sink, delay in reversed(long_routes):
+        fanout = design.fanout(source)
+        reset = RESET_COPY.search(source[0])
+        if fanout >= CONTROL_FANOUT and (sink[1] in CONTROL_PINS or reset):
+            return "c", {"net": source, "fanout": fanout}
+    if start_type in BLOCKS or multiplier:
+        return "b", {"start": start_type, "multiplier": multiplier}
+
+    between = [route for route in long_routes
+               if None not in (unit(route[0][0]), unit(route[1][0])) and unit(route[0][0]) != unit(route[1][0])]
+    if between:
+        return "a", {"net": max(between, key=lambda route: route[2])[0]}
+    return "-", {}
+
+
+def bus(name):
+    """A register's name without its bit, so that the bits of one bus count once."""
+    return re.sub(r"(_\d+)?(\$\w+)?$", "", re.sub(r"\[\d+\]", "[]", name))
+
+
+def analyse(sdf, report, placement, count):
+    design = read_sdf(sdf)
+    critical, constraint, reported, names = read_report(report)
+    places = read_placement(placement)
+    arrival, previous = trace(design)
+
+    endpoints = []
+    for pin, (setup, clock_pin) in design.setups.items():
+        if clock_pin in design.clock_pins and pin in arrival:
+            endpoints.append((arrival[pin] + setup, pin))
+    if not endpoints:
+        raise CauseError(f"{sdf}: no {CLOCK} endpoint")
+    endpoints.sort(reverse=True)
+
+    if abs(endpoints[0][0] - critical) > TOLERANCE:
+        raise CauseError(f"{sdf}: worst {CLOCK} path {endpoints[0][0]:.3f} ns, report {critical:.3f} ns")
+
+    paths = []
+    groups = set()
+    for delay, end in endpoints:
+        steps = steps_of(end, previous)
+        group = (bus(steps[0][0][0]), bus(end[0]), end[1])
+        if group in groups:
+            continue
+        groups.add(group)
+        if end not in reported:
+            raise CauseError(f"{sdf}: {end[0]}.{end[1]} has no arrival in the report")
+        if abs(arrival[end] - reported[end]) > PATH_TOLERANCE:
+            raise CauseError(f"{sdf}: {end[0]}.{end[1]} traced at {arrival[end]:.3f} ns, report {reported[end]:.3f} ns")
+        kind, detail = classify(steps, end, design, places)
+        paths.append({"delay": delay, "end": end, "steps": steps, "kind": kind, "detail": detail})
+        if len(paths) == count:
+            break
+    return design, names, places, paths, 1000.0 / constraint
+
+
+def net_name(pin, names):
+    return names.get(pin, f"{pin[0]}.{pin[1]}")
+
+
+def describe(path, design, names, places):
+    lines = []
+    start = path["steps"][0][0]
+    lines.append(f"{path['delay']:6.2f} ns  kind {path['kind']}  {start[0]} -> {path['end'][0]}.{path['end'][1]}")
+    for source, sink, step, delay in path["steps"]:
+        if step != "routing" or delay < SHOWN_ROUTE:
+            continue
+        lines.append(f"    {delay:5.2f} {unit(source[0])} {places.get(source[0])} -> {unit(sink[0])} "
+                     f"{places.get(sink[0])}  {net_name(source, names)}  fanout {design.fanout(source)}"
+                     f"  from {design.types.get(source[0])}")
+    detail = path["detail"]
+    if path["kind"] == "d":
+        lines.append(f"    far cells {detail['cell']} at {detail['at']} to {detail['last']} at {detail['last_at']}, "
+                     f"neighbours {detail['before']} and {detail['after']}")
+    if path["kind"] == "c":
+        lines.append(f"    control net {net_name(detail['net'], names)} fanout {detail['fanout']}")
+    return lines
+
+
+def block_rows(design, places):
+    rows = sorted({places[name][1] for name, kind in design.types.items() if kind in BLOCKS and name in places})
+    if not rows:
+        raise CauseError("no RAM or multiplier in the placement")
+    return rows
+
+
+def crossings(paths, design, names, places):
+    """Nets on the listed paths whose driver and load sit in different units,
+    with the number of RAM or multiplier rows nearest to their loads."""
+    rows = block_rows(design, places)
+    found = {}
+    for path in paths:
+        for source, sink, step, delay in path["steps"]:
+            if step != "routing" or None in (unit(source[0]), unit(sink[0])) or unit(source[0]) == unit(sink[0]):
+                continue
+            loads = [places[cell] for (cell, _), _ in design.routes[source] if cell in places]
+            nearest = {min(rows, key=lambda row: abs(row - y)) for _, y in loads}
+            name = net_name(source, names)
+            entry = found.setdefault(name, {"from": unit(source[0]), "to": set(), "flop": design.types.get(source[0]) == "TRELLIS_FF",
+                                            "fanout": design.fanout(source), "rows": len(nearest), "delay": 0.0})
+            entry["to"].add(unit(sink[0]))
+            entry["delay"] = max(entry["delay"], delay)
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--label", required=True)
+    parser.add_argument("--sdf", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--placement", required=True)
+    parser.add_argument("--paths", type=int, default=10)
+    parser.add_argument("--failing", action="store_true", help="only paths over the clock period")
+    arguments = parser.parse_args()
+
+    try:
+        design, names, places, paths, period = analyse(arguments.sdf, arguments.report, arguments.placement, arguments.paths)
+        found = crossings(paths, design, names, places)
+    except CauseError as error:
+        print(f"cause_table: {error}", file=sys.stderr)
+        return 1
+
+    if arguments.failing:
+        paths = [path for path in paths if path["delay"] > period]
+    counts = defaultdict(int)
+    for path in paths:
+        counts[path["kind"]] += 1
+        print("\n".join(describe(path, design, names, places)))
+    for name, entry in sorted(found.items(), key=lambda item: -item[1]["delay"]):
+        print(f"crossing {entry['from']} -> {', '.join(sorted(entry['to']))}  {name}  "
+              f"{'flop' if entry['flop'] else 'logic'}  fanout {entry['fanout']}  rows {entry['rows']}  {entry['delay']:.2f} ns")
+    summary = ", ".join(f"{kind} {counts[kind]}" for kind in KINDS if counts[kind])
+    print(f"{arguments.label}: {len(paths)} paths, {summary or 'none'}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
