@@ -326,7 +326,9 @@ def analyse(sdf, report, placement, count):
         paths.append({"delay": delay, "end": end, "steps": steps, "kind": kind, "detail": detail})
         if len(paths) == count:
             break
-    return design, names, places, paths, 1000.0 / constraint
+    period = 1000.0 / constraint
+    failing = sum(1 for delay, _ in endpoints if delay > period)
+    return design, names, places, paths, period, failing
 
 
 def net_name(pin, names):
@@ -389,7 +391,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        design, names, places, paths, period = analyse(arguments.sdf, arguments.report, arguments.placement, arguments.paths)
+        design, names, places, paths, period, failing = analyse(arguments.sdf, arguments.report, arguments.placement, arguments.paths)
         found = crossings(paths, design, names, places)
     except CauseError as error:
         print(f"cause_table: {error}", file=sys.stderr)
@@ -405,7 +407,7 @@ def main():
         print(f"crossing {entry['from']} -> {', '.join(sorted(entry['to']))}  {name}  "
               f"{'flop' if entry['flop'] else 'logic'}  fanout {entry['fanout']}  rows {entry['rows']}  {entry['delay']:.2f} ns")
     summary = ", ".join(f"{kind} {counts[kind]}" for kind in KINDS if counts[kind])
-    print(f"{arguments.label}: {len(paths)} paths, {summary or 'none'}")
+    print(f"{arguments.label}: {len(paths)} paths, {summary or 'none'}, {failing} endpoints over {period:.3f} ns")
     return 0
 
 

@@ -921,7 +921,7 @@ def test_cause_table_groups_path(tmp_path):
     assert "4.08 ns  kind a" in result.stdout
     assert "crossing ch0 sequencer -> ch0 engine" in result.stdout
     assert "flop  fanout 1  rows 1  3.00 ns" in result.stdout
-    assert "seed1: 1 paths, a 1" in result.stdout
+    assert "seed1: 1 paths, a 1, 0 endpoints over 11.110 ns" in result.stdout
 
 
 def test_cause_table_missing_section_fails(tmp_path):
