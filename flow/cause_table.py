@@ -392,13 +392,13 @@ def main():
 
     try:
         design, names, places, paths, period, failing = analyse(arguments.sdf, arguments.report, arguments.placement, arguments.paths)
+        if arguments.failing:
+            paths = [path for path in paths if path["delay"] > period]
         found = crossings(paths, design, names, places)
     except CauseError as error:
         print(f"cause_table: {error}", file=sys.stderr)
         return 1
 
-    if arguments.failing:
-        paths = [path for path in paths if path["delay"] > period]
     counts = defaultdict(int)
     for path in paths:
         counts[path["kind"]] += 1
