@@ -380,17 +380,81 @@ def crossings(paths, design, names, places):
     return found
 
 
+ITERATION = re.compile(r"^Info: +iter=(\d+) wires=\d+ overused=(\d+) overuse=\d+(?: tmgfail=(\d+))?")
+ESTIMATE = re.compile(r"Max frequency for clock +'\$glbnet\$clk_eng': ([\d.]+) MHz")
+SAMPLES = (1, 10, 20, 30, 50, 100, 200, 300)
+
+
+def router(path):
+    """Overused wires and failing arcs of router2 by iteration, with the
+    placer's estimate of the engine clock before routing."""
+    estimate = None
+    iterations = []
+    finished = False
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CauseError(f"{path}: {error}")
+    for line in lines:
+        match = ITERATION.match(line)
+        if match:
+            iterations.append(tuple(None if value is None else int(value) for value in match.groups()))
+            continue
+        match = ESTIMATE.search(line)
+        if match and not iterations and estimate is None:
+            estimate = match.group(1)
+        if "Router2 time" in line:
+            finished = True
+    if estimate is None or not iterations:
+        raise CauseError(f"{path}: no placer estimate or no router2 iteration")
+
+    lowest = min(iterations, key=lambda entry: (entry[1], entry[0]))
+    failing = [entry for entry in iterations if entry[2]]
+    last = iterations[-1]
+    samples = " ".join(f"{entry[0]}:{entry[1]}" + ("" if entry[2] is None else f"/{entry[2]}")
+                       for entry in iterations if entry[0] in SAMPLES or entry in (lowest, last))
+    first = f"{failing[0][0]} ({failing[0][2]} arcs)" if failing else "never" if last[2] is not None else "not logged"
+    return (f"estimate {estimate} MHz, first failing arcs at {first}, fewest overused {lowest[1]} at {lowest[0]}, "
+            f"last {last[1]} at {last[0]}, {'finished' if finished else 'not finished'}\n    {samples}")
+
+
+def density(path, size=6):
+    places = read_placement(path)
+    grid = defaultdict(int)
+    for x, y in places.values():
+        grid[(x, y)] += 1
+    sums = sorted((sum(grid.get((x + i, y + j), 0) for i in range(size) for j in range(size)), x, y)
+                  for x in range(0, 127 - size) for y in range(0, 96 - size))
+    top, x, y = sums[-1]
+    percentile = sums[int(len(sums) * 0.99)][0]
+    return f"{len(places)} cells, densest {size}x{size} tiles {top} cells at ({x}, {y}), 99th percentile {percentile}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--label", required=True)
-    parser.add_argument("--sdf", required=True)
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--placement", required=True)
-    parser.add_argument("--paths", type=int, default=10)
-    parser.add_argument("--failing", action="store_true", help="only paths over the clock period")
+    commands = parser.add_subparsers(dest="command", required=True)
+    paths_parser = commands.add_parser("paths", help="worst engine-clock paths by kind")
+    paths_parser.add_argument("--label", required=True)
+    paths_parser.add_argument("--sdf", required=True)
+    paths_parser.add_argument("--report", required=True)
+    paths_parser.add_argument("--placement", required=True)
+    paths_parser.add_argument("--paths", type=int, default=10)
+    paths_parser.add_argument("--failing", action="store_true", help="only paths over the clock period")
+    router_parser = commands.add_parser("router", help="router2 overuse by iteration")
+    router_parser.add_argument("logs", nargs="+")
+    density_parser = commands.add_parser("density", help="densest placed windows")
+    density_parser.add_argument("placements", nargs="+")
     arguments = parser.parse_args()
 
     try:
+        if arguments.command == "router":
+            for log in arguments.logs:
+                print(f"{log}: {router(log)}")
+            return 0
+        if arguments.command == "density":
+            for placement in arguments.placements:
+                print(f"{placement}: {density(placement)}")
+            return 0
         design, names, places, paths, period, failing = analyse(arguments.sdf, arguments.report, arguments.placement, arguments.paths)
         if arguments.failing:
             paths = [path for path in paths if path["delay"] > period]

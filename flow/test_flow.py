@@ -911,7 +911,7 @@ def cause_files(tmp_path, arrival=4.075, drop=None, sdf=SDF):
     (tmp_path / "routed.sdf").write_text(sdf)
     (tmp_path / "report.json").write_text(json.dumps(report))
     (tmp_path / "placement.json").write_text(json.dumps(placement))
-    return run(CAUSE_TABLE, "--label", "seed1", "--sdf", tmp_path / "routed.sdf",
+    return run(CAUSE_TABLE, "paths", "--label", "seed1", "--sdf", tmp_path / "routed.sdf",
                "--report", tmp_path / "report.json", "--placement", tmp_path / "placement.json")
 
 
@@ -940,3 +940,27 @@ def test_cause_table_unparsed_sdf_fails(tmp_path):
     result = cause_files(tmp_path, sdf=SDF.replace("(IOPATH A F", "(IOPATH A F garbage"))
     assert result.returncode == 1
     assert "unparsed line" in result.stderr
+
+
+ROUTER_LOG = """Info: Max frequency for clock                '$glbnet$clk_eng': 76.08 MHz (FAIL at 90.01 MHz)
+Info: Running router2...
+Info:     iter=1 wires=990053 overused=74300 overuse=86900 tmgfail=42 archfail=NA
+Info:     iter=2 wires=1027797 overused=3422 overuse=3436 tmgfail=0 archfail=NA
+Info:     iter=3 wires=1043217 overused=27567 overuse=28354 tmgfail=29 archfail=NA
+"""
+
+
+def test_cause_table_router_trajectory(tmp_path):
+    log = tmp_path / "nextpnr.log"
+    log.write_text(ROUTER_LOG)
+    result = run(CAUSE_TABLE, "router", log)
+    assert result.returncode == 0, result.stderr
+    assert "estimate 76.08 MHz, first failing arcs at 1 (42 arcs), fewest overused 3422 at 2, last 27567 at 3" in result.stdout
+
+
+def test_cause_table_router_without_iterations_fails(tmp_path):
+    log = tmp_path / "nextpnr.log"
+    log.write_text(ROUTER_LOG.replace("iter=", "round="))
+    result = run(CAUSE_TABLE, "router", log)
+    assert result.returncode == 1
+    assert "no router2 iteration" in result.stderr
