@@ -12,9 +12,11 @@ be traced to the paths it removes. No place and route was run for it.
 nextpnr's report gives one critical path per clock, so each routed design was
 read again and written out as SDF, and flow/cause_table.py traced every
 engine-clock path in it. The worst path it traces equals the report's critical
-path to the picosecond on all eleven routed runs, and every listed endpoint
-arrives within 0.02 ns of the report's detailed timing (a few carry and LSR
-arcs differ by up to 0.02 ns). The bits of one bus count once, at their worst
+path to the picosecond on all eleven routed runs, and every endpoint that the
+report's detailed timing puts at or above the listed paths agrees with it
+within 0.02 ns. About one endpoint in a thousand differs, by up to 0.02 ns on
+some carry and LSR arcs and by up to 1.69 ns on paths of 3 ns or less into
+the window-width registers. The bits of one bus count once, at their worst
 bit, so "ten paths" are ten different register pairs.
 
 ```
