@@ -148,7 +148,15 @@ failing arcs in only three of those iterations, and the run without it
 reached 562. Seed 2 is the exception. With rip-up it stayed between 1 and 51
 overused wires from iteration 100 to 275 and then grew to 20,160, while
 without it the same placement routed at iteration 110 and missed the engine
-clock at 78.72 MHz.
+clock at 78.72 MHz. That run, traced like the others, failed on 8 endpoints
+of four register pairs, all of kinds seen above but with longer routes:
+
+```
+12.70 ns  stripe edge_hot -> edge_y, 9.83 ns from a flop of fanout 32     (inside one unit)
+12.41 ns  engine rend1 -> lane 0 u_chroma0 ADB10, chroma_addr[5] 7.58 ns  (a)
+11.66 ns  stripe fill_en -> window[12] CE, 10.38 ns, fanout 32            (c)
+11.50 ns  stripe g_bank[3] -> window[3], 7.24 ns                          (b)
+```
 
 ## Signals between units
 
@@ -164,7 +172,7 @@ paths above. Rows counts the RAM and multiplier rows (block RAM at y = 22, 46,
 | reset copies | stripe | rst_eng[8] (fanout 149) | yes | 2 | 8.00 ns |
 | running_sync | sequencer | d_sync decode (fanout 47) | no | 2 | 4.69 ns |
 | engine | lane 0, 2 | luma_addr[1, 2, 4, 18, 21, 22] (fanout 3) | no | 2 | 4.25 ns |
-| engine | lane 2 | chroma_addr[20] (fanout 2) | no | 2 | 4.05 ns |
+| engine | lane 0, 2 | chroma_addr[5, 20] (fanout 2) | no | 2 | 7.58 ns (seed 2 without rip-up), 4.05 ns |
 | scheduler | sequencer | sc_rend[1] (fanout 207) | yes | 5 to 6 | 3.68 ns |
 | sequencer | scheduler | band_rows sum into the next_rows and next_key enables (fanout 35) | no | 2 | 2.18 ns |
 | sequencer | running_sync | head_count decode (fanout 42) | no | 4 | 1.49 ns |
@@ -186,5 +194,4 @@ so a kind that appears only below them is not counted. The kind rules are
 thresholds of this script, and a path can fit more than one kind. The
 router2 source that says when failing arcs are rerouted was read in the
 public nextpnr repository, not in the installed nextpnr-0.11.1. The runs
-without rip-up on seeds 3, 4 and 5 had not finished, and the routed seed 2
-without rip-up was not traced for its paths.
+without rip-up on seeds 3, 4 and 5 had not finished.
