@@ -3,16 +3,16 @@
 Release 1.1 (9c0bfd1) routed on seeds 1, 6, 7 and 8 and met the engine clock
 on all four, with 0.3% to 9% to spare. Seeds 2 to 5 never routed. The two
 netlists before it (770a3e2 and b52b4cf) routed on seven of eight seeds and
-missed the engine clock on two seeds each. This record sorts the engine-clock (clk_eng)
-paths of those runs into kinds of cause, so that each fix of release 1.2 can
-be traced to the paths it removes. No place and route was run for it.
+missed the engine clock on two seeds each. This record sorts the
+engine-clock (clk_eng) paths of those runs into kinds of cause, so that each
+fix of release 1.2 can be traced to the paths it removes. No place and route was run for it.
 
 ## How the paths were read
 
 nextpnr's report gives one critical path per clock, so each routed design was
 read again and written out as SDF, and flow/cause_table.py traced every
 engine-clock path in it. The worst path it traces equals the report's critical
-path to the picosecond on all eleven routed runs, and every endpoint that the
+path to the picosecond on all twelve routed runs, and every endpoint that the
 report's detailed timing puts at or above the listed paths agrees with it
 within 0.02 ns. About one endpoint in a thousand differs, by up to 0.02 ns on
 some carry and LSR arcs and by up to 1.69 ns on paths of 3 ns or less into
@@ -31,14 +31,16 @@ python3 flow/cause_table.py density placement.json ...
 
 The runs are those of `make -k -j4 pnr-seeds` on 9c0bfd1 (seeds 1 to 4), on
 the same netlist with `SEED=5 OTHER_SEEDS="6 7 8"`, and on 770a3e2 and
-b52b4cf (seeds 1 to 4). A path takes the first kind that fits, in the order d,
-c, b, a. A long route is one of at least 2 ns.
+b52b4cf (seeds 1 to 4), and seed 2 of 9c0bfd1 routed without
+`--tmg-ripup` (the same Makefile with that option removed). A path takes the
+first kind that fits, in the order d, c, b, a. A long route is one of at
+least 2 ns.
 
 - (d) Two long routes meet at cells placed at least 20 tiles off the line
   from their driver to their loads (the detour is at least twice the direct
   distance plus 20 tiles). RAM and multiplier sites are excluded.
 - (c) A long route on a net of fanout 32 or more that ends at a CE or LSR pin,
-  or leaves an engine reset copy.
+  or leaves a reset copy of the engine domain.
 - (b) The path starts at a block RAM output or passes through a multiplier.
 - (a) A long route joins two units (sequencer, scheduler, engine, lane k,
   stripe, channel registers, reset copies and so on).
@@ -93,8 +95,9 @@ most of a channel's region.
 770a3e2 seed1 11.06 ns  load_e[2] (114, 6) -> out_width_e CE (74, 66)  10.67 ns, fanout 183 (met)
 ```
 
-(d) The logs do not say whether the analytic placer or the legaliser put
-these cells there. All five on 9c0bfd1 seed 8 are the rend1 path of kind
+(d) These cells sit far off the line from their driver to their loads. The
+logs do not say whether the analytic placer or the legaliser put them there.
+All five on 9c0bfd1 seed 8 are the rend1 path of kind
 (a), with the phase LUT RAM and address LUTs placed about 50 rows from both
 ends.
 
@@ -127,12 +130,12 @@ their nets, and the log has no line of its own for the start of the rip-up, so
 the first iteration with failing arcs is taken as the start. Entries are
 overused wires / failing arcs at that iteration.
 
-| Seed | Placer estimate | Failing arcs first | Iteration 20 | Iteration 50 | Fewest overused | Last | Without rip-up |
+| Seed | Placer estimate | First failing arcs | Iteration 20 | Iteration 50 | Fewest overused | Last | Without rip-up |
 |---|---|---|---|---|---|---|---|
 | 1 | 80.68 | 1 (24 arcs) | 207 / 0 | 6 / 0 | 0 at 75 | routed, 91.87 MHz | not run |
-| 2 | 84.90 | 24 (1 arc) | 373 / 0 | 57 / 13 | 1 at 119 | 20,160 / 6,797 at 337, limit | routed at 110, 78.72 MHz |
-| 3 | 76.08 | 1 (42 arcs) | 3,486 / 51 | - | 3,422 at 18 | 29,560 / 6,133 at 44, limit | 3,235 at 18, 18,859 at 38, running |
-| 4 | 94.81 | 35 (5 arcs) | 488 / 0 | 493 / 0 | 237 at 30 | 22,903 / 5,696 at 86, limit | 237 at 30, 13,883 at 79, running |
+| 2 | 84.90 | 24 (1 arc) | 373 / 0 | 57 / 13 | 1 at 119 | 20,160 / 6,797 at 337, time limit | routed at 110, 78.72 MHz |
+| 3 | 76.08 | 1 (42 arcs) | 3,486 / 51 | - | 3,422 at 18 | 29,560 / 6,133 at 44, time limit | 3,235 at 18, 18,859 at 38, running |
+| 4 | 94.81 | 35 (5 arcs) | 488 / 0 | 493 / 0 | 237 at 30 | 22,903 / 5,696 at 86, time limit | 237 at 30, 13,883 at 79, running |
 | 5 | 80.82 | 9 (5 arcs) | 1,500 / 0 | 11,022 / 1,367 | 1,500 at 20 | 23,753 / 4,178 at 56, stopped | 1,158 at 25, 16,461 at 58, running |
 | 6 | 88.74 | 9 (2 arcs) | 301 / 0 | 23 / 0 | 0 at 116 | routed, 90.28 MHz | not run |
 | 7 | 87.23 | 2 (12 arcs) | 243 / 0 | 24 / 0 | 0 at 76 | routed, 98.37 MHz | not run |
@@ -179,7 +182,7 @@ paths above. Rows counts the RAM and multiplier rows (block RAM at y = 22, 46,
 
 The set load enable load_e[2] (fanout 183, 10.67 ns on 770a3e2 seed 1) stays
 inside the channel registers by this grouping, but it is the widest enable
-found. Three of the paths are loops through block RAM. The partial-sum
+found. Three loops through block RAM appear on these paths. The partial-sum
 read-modify-write appears on b52b4cf seed 2, where the new_chroma adder feeds
 word12, which writes the slot's u_ctx RAM (DIA11). The context RAM's read
 address appears on 9c0bfd1 seed 7 (addr9 into u_ctx ADB13). The window fill
