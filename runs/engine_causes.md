@@ -134,7 +134,7 @@ overused wires / failing arcs at that iteration.
 |---|---|---|---|---|---|---|---|
 | 1 | 80.68 | 1 (24 arcs) | 207 / 0 | 6 / 0 | 0 at 75 | routed, 91.87 MHz | not run |
 | 2 | 84.90 | 24 (1 arc) | 373 / 0 | 57 / 13 | 1 at 119 | 20,160 / 6,797 at 337, time limit | routed at 110, 78.72 MHz |
-| 3 | 76.08 | 1 (42 arcs) | 3,486 / 51 | - | 3,422 at 18 | 29,560 / 6,133 at 44, time limit | 3,235 at 18, 18,859 at 38, running |
+| 3 | 76.08 | 1 (42 arcs) | 3,486 / 51 | - | 3,422 at 18 | 29,560 / 6,133 at 44, time limit | 3,235 at 18, 19,950 at 39, running |
 | 4 | 94.81 | 35 (5 arcs) | 488 / 0 | 493 / 0 | 237 at 30 | 22,903 / 5,696 at 86, time limit | 237 at 30, 13,883 at 79, running |
 | 5 | 80.82 | 9 (5 arcs) | 1,500 / 0 | 11,022 / 1,367 | 1,500 at 20 | 23,753 / 4,178 at 56, stopped | 1,158 at 25, 16,461 at 58, running |
 | 6 | 88.74 | 9 (2 arcs) | 301 / 0 | 23 / 0 | 0 at 116 | routed, 90.28 MHz | not run |
