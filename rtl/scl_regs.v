@@ -4,7 +4,9 @@
 // handshake here. A commit flips the channel's request toggle, and until the
 // acknowledge toggle from the pixel domain matches it the shadow set is frozen.
 // Coefficient writes are not held by the commit and go straight to the engine
-// domain through one handshake crossing per channel.
+// domain through one handshake crossing per channel. Each commit also starts a
+// serial check of the held set (crop windows and port frame lengths), whose
+// verdict STATUS shows from the acknowledge on.
 `default_nettype none
 
 `include "scl_regmap.vh"
@@ -59,6 +61,7 @@ module scl_regs (
 );
 
     localparam [31:0] DESIGN_ID = 32'h5C1A0001;
+    localparam [10:0] FRAME_LINES_RESET = 11'd1125;
 
     // full-size defaults
     function [`SCL_SET_W-1:0] default_set;
@@ -148,6 +151,7 @@ module scl_regs (
                 8'h01:   field_mask = 32'h000000FF;
                 8'h02:   field_mask = 32'h001FFFFF;
                 8'h03:   field_mask = 32'h0000000F;
+                8'h04:   field_mask = 32'h000007FF;
                 default: case (offset[3:0])
                     4'h0:    field_mask = 32'h03FF07FF;
                     4'h5:    field_mask = 32'h00001FFF;
@@ -203,7 +207,7 @@ module scl_regs (
     wire       global_hit = bus_addr[15:8] == 8'h00;
     wire [1:0] channel_hit = {bus_addr[15:8] == 8'h02, bus_addr[15:8] == 8'h01};
     wire [7:0] offset = bus_addr[7:0];
-    wire       shadow_offset = offset <= 8'h03 ||
+    wire       shadow_offset = offset <= 8'h04 ||
                                (offset[7:4] >= 4'h1 && offset[7:4] <= 4'h4 && offset[3:0] <= 4'h7);
 
     wire       coef_hit = bus_addr[15] && bus_addr[14:12] <= 3'd2 && bus_addr[2:0] <= 3'd4;
@@ -215,10 +219,11 @@ module scl_regs (
     reg  [15:0] irq_enable;
 
     wire [1:0]  pending = commit_req ^ commit_ack_seen;
-    wire [15:0] status  = {2'b00, st_armed[1], pending[1], st_clock_active[1], st_clean[1],
-                           st_lost[1], st_locked[1],
-                           2'b00, st_armed[0], pending[0], st_clock_active[0], st_clean[0],
-                           st_lost[0], st_locked[0]};
+    reg  [1:0]  set_error;
+    wire [15:0] status  = {1'b0, set_error[1], st_armed[1], pending[1], st_clock_active[1],
+                           st_clean[1], st_lost[1], st_locked[1],
+                           1'b0, set_error[0], st_armed[0], pending[0], st_clock_active[0],
+                           st_clean[0], st_lost[0], st_locked[0]};
 
     assign soft_rst = control;
 
@@ -305,6 +310,8 @@ module scl_regs (
         if (|channel_hit && shadow_offset) begin
             if (mirror_written[{bus_addr[8], bus_addr[6:4], bus_addr[2:0]}])
                 from_mirror <= 1'b1;
+            else if (offset == 8'h04)
+                read_word <= {21'd0, FRAME_LINES_RESET};
             else
                 read_word <= set_read(DEFAULT_SET, offset);
         end
@@ -344,6 +351,191 @@ module scl_regs (
                 else if (shadow_write[1] && !pending[1])
                     shadow1[LOW +: WIDTH] <= written1[LOW +: WIDTH];
             end
+        end
+    endgenerate
+
+    // frame lines, kept beside the packed sets because only the check reads them
+    reg [10:0] frame_lines0;
+    reg [10:0] frame_lines1;
+    wire       frame_lines_write = offset == 8'h04;
+
+    always @(posedge clk) begin
+        if (set_rst[0])
+            frame_lines0 <= FRAME_LINES_RESET;
+        else if (shadow_write[0] && !pending[0] && frame_lines_write)
+            frame_lines0 <= bus_wdata[10:0];
+    end
+
+    always @(posedge clk) begin
+        if (set_rst[5])
+            frame_lines1 <= FRAME_LINES_RESET;
+        else if (shadow_write[1] && !pending[1] && frame_lines_write)
+            frame_lines1 <= bus_wdata[10:0];
+    end
+
+    // Set check. For every rendition R the port frame must end a line
+    // before the next frame start can come at the +100/-50 ppm corner:
+    //   OUT_HEIGHT x LINE_LEN x FRAME_LINES x 100000
+    //     <= FRAME_PERIOD x (FRAME_LINES - START_DELAY - 1) x 99985
+    // Both sides go through one shift-and-add multiplier, one multiplier bit
+    // a clock, and the check ends at most 152 clocks after the commit. The
+    // shadow set holds still that long even if the acknowledge comes first,
+    // because a channel register write after a commit needs a new SPI
+    // transfer of 56 bits, about 200 clocks even at 7.6 MHz SCLK.
+    wire [1:0] check_start = commit_ask & ~pending;
+
+    genvar n;
+    generate
+        for (n = 0; n < 2; n = n + 1) begin : check
+            localparam [2:0] STEP_PERIOD = 3'd0;
+            localparam [2:0] STEP_DRIFT  = 3'd1;
+            localparam [2:0] STEP_SCALE  = 3'd2;
+            localparam [2:0] STEP_NEXT   = 3'd3;
+            localparam [2:0] STEP_LENGTH = 3'd4;
+            localparam [2:0] STEP_HEIGHT = 3'd5;
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [`SCL_SET_W-1:0] set = (n == 0) ? shadow0 : shadow1;
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire [10:0] lines = (n == 0) ? frame_lines0 : frame_lines1;
+            wire [11:0] margin_lines = {1'b0, lines} - {4'd0, set[`SCL_START_DELAY]} - 12'd1;
+
+            reg        busy;
+            reg        owed;
+            reg        error;
+            reg [2:0]  step;
+            reg [1:0]  rend;
+            reg [50:0] acc;
+            reg [50:0] mcand;
+            reg [16:0] mplier;
+            reg [48:0] bound;
+            reg [27:0] scale;
+
+            // fields of the rendition under check
+            reg [9:0]  height;
+            reg [12:0] line_len;
+            /* verilator lint_off UNUSEDSIGNAL */
+            reg [10:0] x0;
+            reg [10:0] width;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            always @* begin
+                case (rend)
+                    2'd0: begin
+                        height   = set[`SCL_OUT_HEIGHT(0)];
+                        line_len = set[`SCL_LINE_LEN(0)];
+                        x0       = set[`SCL_WIN_X0(0)];
+                        width    = set[`SCL_WIN_WIDTH(0)];
+                    end
+                    2'd1: begin
+                        height   = set[`SCL_OUT_HEIGHT(1)];
+                        line_len = set[`SCL_LINE_LEN(1)];
+                        x0       = set[`SCL_WIN_X0(1)];
+                        width    = set[`SCL_WIN_WIDTH(1)];
+                    end
+                    2'd2: begin
+                        height   = set[`SCL_OUT_HEIGHT(2)];
+                        line_len = set[`SCL_LINE_LEN(2)];
+                        x0       = set[`SCL_WIN_X0(2)];
+                        width    = set[`SCL_WIN_WIDTH(2)];
+                    end
+                    default: begin
+                        height   = set[`SCL_OUT_HEIGHT(3)];
+                        line_len = set[`SCL_LINE_LEN(3)];
+                        x0       = set[`SCL_WIN_X0(3)];
+                        width    = set[`SCL_WIN_WIDTH(3)];
+                    end
+                endcase
+            end
+
+            // window rule, bit 0 of X0 and W ignored
+            wire [10:0] window_x0    = {x0[10:1], 1'b0};
+            wire [10:0] window_width = {width[10:1], 1'b0};
+            wire [11:0] window_end   = {1'b0, window_x0} + {1'b0, window_width};
+            wire        window_bad   = window_width != 11'd0 &&
+                                       (window_width < 11'd22 ||
+                                        window_end > {1'b0, set[`SCL_SRC_WIDTH]});
+
+            // shift and add
+            wire [50:0] sum  = acc + (mplier[0] ? mcand : 51'd0);
+            wire        idle = mplier == 17'd0;
+            wire        over = acc > {2'b00, bound};
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    busy <= 1'b0;
+                end else if (check_start[n]) begin
+                    busy   <= 1'b1;
+                    error  <= margin_lines[11];
+                    step   <= STEP_PERIOD;
+                    rend   <= 2'd0;
+                    acc    <= 51'd0;
+                    mcand  <= {30'd0, set[`SCL_FRAME_PERIOD]};
+                    mplier <= {6'd0, margin_lines[10:0]};
+                end else if (busy && !idle) begin
+                    acc    <= sum;
+                    mcand  <= mcand << 1;
+                    mplier <= mplier >> 1;
+                end else if (busy) begin
+                    case (step)
+                        STEP_PERIOD: begin
+                            step   <= STEP_DRIFT;
+                            mcand  <= acc;
+                            mplier <= 17'd99985;
+                            acc    <= 51'd0;
+                        end
+                        STEP_DRIFT: begin
+                            bound  <= acc[48:0];
+                            step   <= STEP_SCALE;
+                            mcand  <= {40'd0, lines};
+                            mplier <= 17'd100000;
+                            acc    <= 51'd0;
+                        end
+                        STEP_SCALE: begin
+                            scale <= acc[27:0];
+                            step  <= STEP_NEXT;
+                        end
+                        STEP_NEXT: begin
+                            step   <= STEP_LENGTH;
+                            mcand  <= {23'd0, scale};
+                            mplier <= {4'd0, line_len};
+                            acc    <= 51'd0;
+                        end
+                        STEP_LENGTH: begin
+                            step   <= STEP_HEIGHT;
+                            mcand  <= acc;
+                            mplier <= {7'd0, height};
+                            acc    <= 51'd0;
+                        end
+                        default: begin
+                            error <= error | over | window_bad;
+                            rend  <= rend + 2'd1;
+                            step  <= STEP_NEXT;
+                            busy  <= rend != 2'd3;
+                        end
+                    endcase
+                end
+            end
+
+            // verdict at the acknowledge, or at the end of the check if that comes later
+            always @(posedge clk) begin
+                if (rst) begin
+                    owed         <= 1'b0;
+                    set_error[n] <= 1'b0;
+                end else if ((commit_done[n] || owed) && busy) begin
+                    owed <= 1'b1;
+                end else if (commit_done[n] || owed) begin
+                    owed         <= 1'b0;
+                    set_error[n] <= error;
+                end
+            end
+
+`ifndef SYNTHESIS
+            always @(posedge clk)
+                if (!rst && busy && (check_start[n] || (shadow_write[n] && !pending[n])))
+                    $fatal(1, "set check of channel %0d: set changed while checking at %0t",
+                           n, $time);
+`endif
         end
     endgenerate
 
@@ -411,7 +603,6 @@ module scl_regs (
 
     // One word waits per channel. The crossing returns ready within about
     // six register clocks, far inside the 128 clocks between SPI words.
-    genvar n;
     generate
         for (n = 0; n < 2; n = n + 1) begin : coef
             reg        hold_valid;

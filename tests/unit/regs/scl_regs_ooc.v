@@ -1,6 +1,8 @@
 // Out-of-context harness for scl_spi and scl_regs
 `default_nettype none
 
+`include "scl_regmap.vh"
+
 module scl_regs_ooc (
     input  wire       clk,
     input  wire       rst,
@@ -66,7 +68,7 @@ module scl_regs_ooc (
     reg [7:0] fold;
     always @(posedge clk) begin
         fold = 8'd0;
-        for (i = 0; i < 1510; i = i + 1)
+        for (i = 0; i < 2 * `SCL_SET_W; i = i + 1)
             fold[i % 8] = fold[i % 8] ^ (i < `SCL_SET_W ? shadow0[i] : shadow1[i - `SCL_SET_W]);
         shadow_sum <= fold;
         misc_sum   <= soft_rst ^ {commit_req, commit_ack_seen, 2'b00};

@@ -413,6 +413,8 @@ module tb_scl_regs;
     task commit_tests;
         reg [31:0] value;
         begin
+            // port 0 back to a legal frame length after the burst test
+            spi_write1(16'h0115, 32'd1650);
             spi_write1(16'h0111, 32'd100000);
             spi_write1(16'h0002, 32'd1);
             check(commit_req == 2'b01, "commit flips the request toggle");
