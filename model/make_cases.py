@@ -129,6 +129,7 @@ def read_yuv(path, width, height):
 def default_writes(channel):
     """Reset values plus a bank 0 designed for each nominal ratio."""
     chset = ChannelSet()
+    check_frame_lengths(chset)
     writes = regset.channel_writes(channel, chset)
     for r in range(RENDITIONS):
         writes += regset.bank_writes(channel, 0, r, make_bank(NOMINAL[r]))
@@ -138,7 +139,8 @@ def default_writes(channel):
 
 def short_channel(channel):
     chset = ChannelSet(src_width=SHORT.width, src_height=SHORT.height,
-                       start_delay=16, frame_period=25600)
+                       start_delay=16, frame_period=25600,
+                       frame_lines=SHORT.frame_lines)
     chset.out_width = [128, 96, 64, 48]
     chset.out_height = [72, 54, 36, 27]
     chset.line_len = [300, 400, 600, 800]
@@ -171,6 +173,16 @@ def check_steps(chset):
     for r in range(RENDITIONS):
         assert 65536 <= chset.h_step[r] <= 278528
         assert floors[r] <= chset.v_step[r] <= 278528
+
+
+def check_frame_lengths(chset):
+    """Every port frame ends within the bound that the register side
+    checks, so no generated set raises the set error."""
+    for r in range(RENDITIONS):
+        assert not regset.frame_too_long(chset, r), (
+            r, chset.out_height[r] * chset.line_len[r],
+            regset.longest_port_frame(chset.frame_period, chset.frame_lines,
+                                      chset.start_delay))
 
 
 def chroma_phases(init, step, width):
@@ -287,6 +299,7 @@ def write_short(folder):
     for channel in range(2):
         chset = short_channel(channel)
         check_steps(chset)
+        check_frame_lengths(chset)
         writes = regset.channel_writes(channel, chset)
         writes += coefficient_writes(channel)
         writes.append((regset.COMMIT, 1 << channel))
@@ -299,6 +312,7 @@ def write_short(folder):
             set_b = short_channel(0)
             set_b.coef_bank = chset.coef_bank ^ 0xF
             set_b.h_init[3] = SET_B_H_INIT3
+            check_frame_lengths(set_b)
             check_coverage(chset, set_b)
             writes_b = [
                 (regset.channel_address(0, regset.COEF_BANK), set_b.coef_bank),
@@ -315,6 +329,7 @@ def write_short(folder):
             check_union([chset, set_b] + extra)
             for letter, shifted in zip("cd", extra):
                 check_steps(shifted)
+                check_frame_lengths(shifted)
                 writes_x = []
                 for r in range(RENDITIONS):
                     writes_x.append((regset.rendition_address(0, r, regset.H_INIT),
@@ -368,9 +383,9 @@ def full_second_set():
         chset.h_init[r] = (chset.h_step[r] - 65536) // 2
         chset.v_init[r] = (chset.v_step[r] - 65536) // 2
         chset.line_len[r] = -(-chset.v_step[r] * 1100 // 65536)
-        assert height * chset.line_len[r] < chset.frame_period
     chset.coef_bank = 0xF
     check_steps(chset)
+    check_frame_lengths(chset)
     writes = regset.channel_writes(0, chset)
     for r in range(RENDITIONS):
         writes += regset.bank_writes(0, 1, r,
@@ -460,6 +475,7 @@ def short_crop_set(channel, windows, h_start):
         chset.h_step[r], chset.h_init[r] = covering_step(span, out_width)
         chset.h_start[r] = h_start.get(r, chset.h_start[r])
     check_steps(chset)
+    check_frame_lengths(chset)
     return chset
 
 
@@ -531,6 +547,7 @@ def write_full_crop(folder, channel):
     windows = CUT_4_3 if channel == 0 else CUT_VERTICAL
     chset = crop_set(windows)
     check_steps(chset)
+    check_frame_lengths(chset)
     assert not any(window_error(chset, r) for r in range(RENDITIONS))
     sizes = ", ".join(f"{chset.out_width[r]}x{chset.out_height[r]}"
                       for r in range(RENDITIONS))

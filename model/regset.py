@@ -3,6 +3,7 @@
 from dataclasses import dataclass, field
 
 from .coeffs import Bank, zero_bank
+from .scaler import window_error
 
 RENDITIONS = 4
 CHANNELS = 2
@@ -23,6 +24,7 @@ SRC_SIZE = 0x00
 START_DELAY = 0x01
 FRAME_PERIOD = 0x02
 COEF_BANK = 0x03
+FRAME_LINES = 0x04
 REND_BASE = 0x10
 REND_STRIDE = 0x10
 OUT_SIZE = 0x0
@@ -75,6 +77,7 @@ class ChannelSet:
     start_delay: int = 16
     frame_period: int = 1237500
     coef_bank: int = 0
+    frame_lines: int = 1125
     out_width: list = field(default_factory=lambda: [1280, 960, 640, 480])
     out_height: list = field(default_factory=lambda: [720, 540, 360, 270])
     h_step: list = field(
@@ -102,6 +105,34 @@ class ChannelSet:
         return self.win_x0[rendition] & ~1, width
 
 
+def longest_port_frame(frame_period, frame_lines, start_delay):
+    """Longest port frame in pixel clocks that a set may have.
+
+    The frame must end FRAME_LINES - D - 1 source lines after its start
+    with the source at +100 ppm and the oscillator at -50 ppm, where a
+    source line is FRAME_PERIOD / FRAME_LINES x 0.99985 pixel clocks.
+    The result is negative when D + 1 exceeds FRAME_LINES.
+    """
+    return (frame_period * (frame_lines - start_delay - 1) * 99985
+            // (frame_lines * 100000))
+
+
+def frame_too_long(chset, rendition):
+    """True if the rendition's port frame breaks the bound, computed as
+    the register side does, without a division."""
+    length = chset.out_height[rendition] * chset.line_len[rendition]
+    margin = chset.frame_lines - chset.start_delay - 1
+    return (length * chset.frame_lines * 100000
+            > chset.frame_period * margin * 99985)
+
+
+def set_error(chset):
+    """STATUS set error of a committed set: an illegal crop window or a
+    port frame too long on some rendition."""
+    return any(window_error(chset, r) or frame_too_long(chset, r)
+               for r in range(RENDITIONS))
+
+
 def default_channel():
     """Register reset values. The coefficient memory has no reset and is
     modelled as zero."""
@@ -122,6 +153,8 @@ def _write_channel(chset, offset, data):
         chset.frame_period = data & 0x1FFFFF
     elif offset == COEF_BANK:
         chset.coef_bank = data & 0xF
+    elif offset == FRAME_LINES:
+        chset.frame_lines = data & 0x7FF
     elif REND_BASE <= offset < REND_BASE + REND_STRIDE * RENDITIONS:
         rendition, field_offset = divmod(offset - REND_BASE, REND_STRIDE)
         if field_offset == OUT_SIZE:
@@ -198,6 +231,7 @@ def channel_writes(channel, chset):
         (channel_address(channel, START_DELAY), chset.start_delay),
         (channel_address(channel, FRAME_PERIOD), chset.frame_period),
         (channel_address(channel, COEF_BANK), chset.coef_bank),
+        (channel_address(channel, FRAME_LINES), chset.frame_lines),
     ]
     for r in range(RENDITIONS):
         fields = [

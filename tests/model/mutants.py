@@ -75,6 +75,12 @@ MUTANTS = [
     Mutant("header cycles", "model/schedule.py",
            "HEADER_CYCLES = 3", "HEADER_CYCLES = 2",
            ("test_schedule::test_kept_frame_cycles",)),
+    Mutant("frame bound without its line of margin", "model/regset.py",
+           "margin = chset.frame_lines - chset.start_delay - 1", "margin = chset.frame_lines - chset.start_delay",
+           ("test_frame_length::test_bound_edges", "test_frame_length::test_product_form_matches_division")),
+    Mutant("frame bound at nominal clocks", "model/regset.py",
+           "> chset.frame_period * margin * 99985", "> chset.frame_period * margin * 100000",
+           ("test_frame_length::test_bound_edges", "test_frame_length::test_product_form_matches_division")),
 ]
 
 
