@@ -459,7 +459,7 @@ Global registers
      - 15:0
      - 0
      - RO
-     - per channel n in bits 8n+5 to 8n: 0 locked, 1 lost, 2 source clean, 3 source clock active, 4 commit pending, 5 all ports armed
+     - per channel n in bits 8n+6 to 8n: 0 locked, 1 lost, 2 source clean, 3 source clock active, 4 commit pending, 5 all ports armed, 6 set error (Set check)
    * - 0x0004
      - IRQ_STATUS
      - 15:0
@@ -477,10 +477,10 @@ A soft reset bit asserts the reset about 0.2 us after the last rising SCLK
 edge of the CONTROL word, and each domain of the channel leaves reset on its
 own clock a few cycles after the bit is cleared. The register soft reset
 clears the SPI receiver, IRQ_STATUS and the register side's copies of the
-status. It leaves CONTROL, IRQ_ENABLE, the shadow sets and every commit in
-progress as they are, and it raises no interrupt itself. The register hard
-reset comes from rst_n and from the pixel PLL's lock, and returns every
-register to its reset value.
+status. It leaves CONTROL, IRQ_ENABLE, the shadow sets, the set error bits
+and every commit in progress as they are, and it raises no interrupt itself.
+The register hard reset comes from rst_n and from the pixel PLL's lock, and
+returns every register to its reset value.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -517,6 +517,11 @@ every domain of the channel on the same frame. Reads return the shadow value.
      - 3:0
      - 0
      - bit R selects the coefficient bank of rendition R
+   * - 0x04
+     - FRAME_LINES
+     - 10:0
+     - 1125
+     - source lines per frame, active and blanking, read only by the set check
    * - 0x10 + 0x10 R
      - OUT_SIZE
      - 10:0, 25:16
@@ -559,6 +564,8 @@ every domain of the channel on the same frame. Reads return the shadow value.
      - crop window of rendition R, first source column X0 and width W (W = 0 is the whole source width)
 
 The reset values of the rendition registers are the full-size defaults.
+FRAME_LINES is held by a pending commit and read back like the other channel
+registers, but it is not copied to the channel, which never needs it.
 
 WINDOW selects the source columns X0 to X0 + W - 1 of rendition R. A legal
 window has X0 and W even, W at least 22 and X0 + W no greater than the source
@@ -607,6 +614,38 @@ from the frame on which it takes effect.
      - 262144
      - 98304
      - 4400
+
+Set check
+~~~~~~~~~
+
+Every commit starts a check of the set that it takes. The register side reads
+the held shadow set in the 152 register clocks after the COMMIT word and
+flags the set if some rendition has either of these controller errors:
+
+- an illegal window, that is W not 0 and, with bit 0 of X0 and W ignored,
+  W < 22 or X0 + W greater than the source width,
+- a port frame (OUT_HEIGHT x LINE_LEN pixel clocks) longer than the bound in
+  the specification's section Port timing, which takes FRAME_PERIOD,
+  FRAME_LINES and START_DELAY from the same set.
+
+STATUS bit 8n+6 (set error) takes the verdict in the register clock in which
+commit done is raised, so it always describes the set that channel n is
+running. The register hard reset clears it, and the reset set passes the
+check. A flagged set is committed and applied like any other. For example,
+the full-size defaults pass, and the same set with LINE_LEN 1700 on rendition
+0 is flagged, because its 720 rows outlast the bound at D = 16. The sets of
+the short test frames (192x108 active, 128 lines, FRAME_PERIOD 25,600) write
+FRAME_LINES = 128.
+
+A rendition with an illegal window behaves as given under WINDOW. A port frame
+that is too long affects the whole channel. The first frame start that finds
+the port still in its frame is a loss, so the channel raises the loss
+interrupt, sends black frames, re-locks by the start-up procedure a few frames
+later and loses the lock again at the next frame start. Its ports are black
+most of the time. They never send a malformed line, the channel's counters
+stay bounded, and the other channel is not disturbed. A commit is taken while
+the channel is unlocked, so the next commit of a legal set brings the channel
+back through the start-up procedure.
 
 Channel status
 ~~~~~~~~~~~~~~
@@ -694,6 +733,8 @@ which the SPI port receives them.
      - Written within about 0.2 us. Until the next frame of that rendition its output samples are not specified, because rows in flight keep their vertical coefficients, columns read the memory as they go, and a word read in the engine clock in which it is written has no defined value. From the next frame on the outputs are bit-exact with the new coefficients.
    * - Coefficient write while the engine domain of its channel is in reset (its engine or pixel soft reset, or the engine PLL out of lock)
      - Lost without a flag. The controller must write the coefficients again after the reset. A source reset alone does not reset the engine, so writes during it are taken.
+   * - Acknowledge of a commit before its set check has ended
+     - Set error keeps its previous value until the check ends, at most 152 register clocks after the COMMIT word, and then shows the new verdict.
    * - Coefficient word 5 to 7 or channel select 3 to 7
      - Ignored.
    * - Status read while a counter updates

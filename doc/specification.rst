@@ -627,11 +627,68 @@ A frame period is 1,237,500 pixel clocks, so every port has 49,500 clocks of
 vertical blanking after its active lines. A 30-frame port sends its lines
 during the kept source frame and stays in blanking through the next one,
 because there is no frame store to hold its rows for a second source frame.
-A register set must end every port's frame (height x line_len clocks) before
-the channel's next start event, which comes one source frame after the frame
-began, 1,237,314 pixel clocks with the source at +100 ppm and the oscillator
-at -50 ppm. A locked event that finds a port still inside its frame is taken
-as a loss (Flywheel and black frames).
+
+Every port must finish its frame before the next source frame can start. A
+port frame starts at the start event, D source lines after the first active
+line, and the next frame's first active line comes frame_lines - D source
+lines later, where frame_lines is the source's total line count (the
+FRAME_LINES register, 1125 at full size). A frame start that finds a port
+still in its frame is a loss (Flywheel and black frames), so height x line_len
+must fit in frame_lines - D source lines. We keep one of those lines as margin
+for the latencies between the source's frame start and the ports. A source
+line is shortest in pixel clocks with the source at +100 ppm and the
+oscillator at -50 ppm, where it lasts frame_period / frame_lines x 0.99985
+clocks. The exact factor is 0.999850015, so rounding it down only tightens
+the bound. The rule for every rendition is therefore::
+
+    height x line_len <= frame_period / frame_lines x (frame_lines - D - 1) x 0.99985
+
+The register side evaluates it in integers as::
+
+    height x line_len x frame_lines x 100000 <= frame_period x (frame_lines - D - 1) x 99985
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - D
+     - Source lines from the start event to the next frame
+     - Longest port frame without margin
+     - Longest port frame
+   * - 1920x1080, 1125 lines, frame_period 1,237,500
+     - 12
+     - 1113
+     - 1,224,116
+     - 1,223,016
+   * - 1920x1080, 1125 lines, frame_period 1,237,500
+     - 16
+     - 1109
+     - 1,219,717
+     - 1,218,617
+   * - 1920x1080, 1125 lines, frame_period 1,237,500
+     - 18
+     - 1107
+     - 1,217,517
+     - 1,216,417
+   * - 192x108 test frame, 128 lines, frame_period 25,600
+     - 16
+     - 112
+     - 22,396
+     - 22,196
+
+The default port frames last 1,188,000 clocks, about 28 source lines inside
+the bound at D = 16. The bound is much tighter than the frame period. For
+example, port 0 at line_len 1700 with 720 rows lasts 1,224,000 clocks, which
+fits in the 1,237,314 clocks of a source frame at the drift corner, but it
+ends 1112.9 source lines after its start, 3.9 lines after the next frame has
+started at D = 16.
+
+The register side checks every rendition against the bound whenever a set is
+committed, and STATUS reports a set that breaks it as a set error (interface
+specification, Set check). The set is still applied. The channel then takes a
+loss at each frame start that finds the long port in its frame and re-locks by
+the start-up procedure, so its ports are black most of the time until a legal
+set is committed.
 
 Start events
 ~~~~~~~~~~~~
