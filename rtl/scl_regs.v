@@ -378,10 +378,10 @@ module scl_regs (
     //   OUT_HEIGHT x LINE_LEN x FRAME_LINES x 100000
     //     <= FRAME_PERIOD x (FRAME_LINES - START_DELAY - 1) x 99985
     // Both sides go through one shift-and-add multiplier, one multiplier bit
-    // a clock, and the check ends at most 152 clocks after the commit. The
-    // shadow set holds still that long even if the acknowledge comes first,
-    // because a channel register write after a commit needs a new SPI
-    // transfer of 56 bits, about 200 clocks even at 7.6 MHz SCLK.
+    // a clock, and the check ends 152 clocks after the commit. The shadow set
+    // holds still that long even if the acknowledge comes first, because a
+    // channel register write after a commit needs a new SPI transfer of 56
+    // bits, about 200 clocks even at 7.6 MHz SCLK.
     wire [1:0] check_start = commit_ask & ~pending;
 
     genvar n;
@@ -406,8 +406,8 @@ module scl_regs (
             reg [2:0]  step;
             reg [1:0]  rend;
             reg [50:0] acc;
-            reg [50:0] mcand;
-            reg [16:0] mplier;
+            reg [40:0] mcand;
+            reg [17:0] mplier;
             reg [48:0] bound;
             reg [27:0] scale;
 
@@ -456,9 +456,11 @@ module scl_regs (
                                        (window_width < 11'd22 ||
                                         window_end > {1'b0, set[`SCL_SRC_WIDTH]});
 
-            // shift and add
-            wire [50:0] sum  = acc + (mplier[0] ? mcand : 51'd0);
-            wire        idle = mplier == 17'd0;
+            // Shift and add from the top multiplier bit down. Each multiplier is
+            // loaded with a marker 1 below its last bit, so a product ends when
+            // only the marker is left, whatever the operand's width.
+            wire [50:0] sum  = {acc[49:0], 1'b0} + (mplier[17] ? {10'd0, mcand} : 51'd0);
+            wire        idle = mplier[16:0] == 17'd0;
             wire        over = acc > {2'b00, bound};
 
             always @(posedge clk) begin
@@ -470,25 +472,24 @@ module scl_regs (
                     step   <= STEP_PERIOD;
                     rend   <= 2'd0;
                     acc    <= 51'd0;
-                    mcand  <= {30'd0, set[`SCL_FRAME_PERIOD]};
-                    mplier <= {6'd0, margin_lines[10:0]};
+                    mcand  <= {20'd0, set[`SCL_FRAME_PERIOD]};
+                    mplier <= {margin_lines[10:0], 1'b1, 6'd0};
                 end else if (busy && !idle) begin
                     acc    <= sum;
-                    mcand  <= mcand << 1;
-                    mplier <= mplier >> 1;
+                    mplier <= mplier << 1;
                 end else if (busy) begin
                     case (step)
                         STEP_PERIOD: begin
                             step   <= STEP_DRIFT;
-                            mcand  <= acc;
-                            mplier <= 17'd99985;
+                            mcand  <= acc[40:0];
+                            mplier <= {17'd99985, 1'b1};
                             acc    <= 51'd0;
                         end
                         STEP_DRIFT: begin
                             bound  <= acc[48:0];
                             step   <= STEP_SCALE;
-                            mcand  <= {40'd0, lines};
-                            mplier <= 17'd100000;
+                            mcand  <= {30'd0, lines};
+                            mplier <= {17'd100000, 1'b1};
                             acc    <= 51'd0;
                         end
                         STEP_SCALE: begin
@@ -497,14 +498,14 @@ module scl_regs (
                         end
                         STEP_NEXT: begin
                             step   <= STEP_LENGTH;
-                            mcand  <= {23'd0, scale};
-                            mplier <= {4'd0, line_len};
+                            mcand  <= {13'd0, scale};
+                            mplier <= {line_len, 1'b1, 4'd0};
                             acc    <= 51'd0;
                         end
                         STEP_LENGTH: begin
                             step   <= STEP_HEIGHT;
-                            mcand  <= acc;
-                            mplier <= {7'd0, height};
+                            mcand  <= acc[40:0];
+                            mplier <= {height, 1'b1, 7'd0};
                             acc    <= 51'd0;
                         end
                         default: begin
