@@ -15,13 +15,16 @@ test: $(BUILD)/tb.vvp
 lint:
 	verilator --lint-only -Wall --top-module scl_engine $(RTL)
 
-# Every planted model fault must make the test fail
+# Every planted model fault must make the test fail. Fault 3 checks the
+# samples that a write in their read cycle leaves unspecified, and plant.py
+# plants read-during-write faults in a copy of the memories.
 plant: $(BUILD)/tb.vvp
-	for n in 1 2; do \
+	for n in 1 2 3; do \
 	  vvp -n $(BUILD)/tb.vvp +plant=$$n > $(BUILD)/plant_$$n.log; \
 	  if grep -q "^[0-9]* passed, 0 failed$$" $(BUILD)/plant_$$n.log; then \
 	    echo "plant $$n not caught"; exit 1; fi; \
 	done
+	python3 plant.py --build $(BUILD)/plant
 	@echo "planted faults caught"
 
 $(BUILD)/tb.vvp: tb_scl_engine.v $(RTL)

@@ -74,6 +74,21 @@ module tb_scl_engine;
   reg [10:0] exp_col    [0:63];
   reg [10:0] exp_rows   [0:63];
   reg [47:0] exp_data   [0:63];
+  reg        exp_free   [0:63];
+
+  // Writes to the bank in use in the engine cycle of a read of the same
+  // word. The rendition's samples are unspecified from then to the end of
+  // its frame, and every other output stays exact.
+  reg        unspecified [0:3];
+  reg        hit_now = 1'b0;
+  integer    hit_rend = -1, hit_v = 0, hit_header = 0, hit_index = 0, hit_lane = 0, hit_word = 0;
+  integer    hits = 0, hits_seen = 0, hit_edge = -1;
+  reg [11:0] hit_addr  [0:7];
+  integer    hit_reads [0:7];
+  reg        count_reads = 1'b0;
+  integer    collisions = 0, live_collisions = 0, stray_collisions = 0;
+  integer    free_samples = 0, exact_beside_hit = 0;
+  integer    garbage_seed = 99;
 
   integer edges = 0;
   integer passed = 0, failed = 0;
@@ -105,6 +120,18 @@ module tb_scl_engine;
     end
   endfunction
 
+  // Reads of the rewritten words in the frame after their write
+  task note_read;
+    input [11:0] word;
+    integer h;
+    begin
+      if (count_reads)
+        for (h = 0; h < hits; h = h + 1)
+          if (word == hit_addr[h])
+            hit_reads[h] = hit_reads[h] + 1;
+    end
+  endtask
+
   // Reference of one command, applied in command order
   task model_step;
     integer l, s, q, k, sum, h_y, h_c, luma, chroma, wide, product;
@@ -121,6 +148,7 @@ module tb_scl_engine;
       exp_col[addr]    = ec_col;
       exp_rows[addr]   = ec_rows;
       exp_data[addr]   = 48'd0;
+      exp_free[addr]   = unspecified[ec_rend] && plant != 3;
       if (ec_commit)
         commits_expected = commits_expected + 1;
 
@@ -131,6 +159,8 @@ module tb_scl_engine;
       if (ec_head && head_index < 2)
         for (s = 3*head_index; s < 3*head_index + 3; s = s + 1)
           for (k = 0; k < 8; k = k + 1) begin
+            if (k < 5)
+              note_read({ec_bank, ec_rend, phase[{ec_rend, s[2:0]}], k[2:0]});
             vert_y[{ec_rend, s[2:0], k[2:0]}] = mem_y[{ec_bank, ec_rend, phase[{ec_rend, s[2:0]}], k[2:0]}];
             if (k < 6)
               vert_c[{ec_rend, s[2:0], k[2:0]}] = mem_c[{ec_bank, ec_rend, phase[{ec_rend, s[2:0]}], k[2:0]}];
@@ -142,6 +172,8 @@ module tb_scl_engine;
           if (ec_lane[l]) begin
             base_y = {ec_bank, ec_rend, ec_hph_y[6*l +: 6], 3'd0};
             base_c = {ec_bank, ec_rend, ec_hph_c[6*l +: 6], 3'd0};
+            for (k = 0; k < 5; k = k + 1)
+              note_read((k < 3 ? base_y : base_c) + k);
             sum = 0;
             for (k = 0; k < 8; k = k + 1)
               sum = sum + tp_y[(8*l + k)*8 +: 8] * signed10(mem_y[base_y + k]);
@@ -177,6 +209,8 @@ module tb_scl_engine;
                     chroma_on_last = chroma_on_last + 1;
                 end
               if (ec_vy_last[s]) begin
+                if (!exp_free[addr] && (unspecified[0] || unspecified[1] || unspecified[2] || unspecified[3]))
+                  exact_beside_hit = exact_beside_hit + 1;
                 y_out = round_clamp(luma);
                 c_out = round_clamp(chroma);
                 exp_valid[addr][l] = 1'b1;
@@ -215,9 +249,9 @@ module tb_scl_engine;
         if (bo_rend !== exp_rend[i]
             || (bo_valid != 3'd0 && (bo_row !== exp_row[i] || bo_col !== exp_col[i]))
             || (bo_commit && bo_rows !== exp_rows[i])
-            || (bo_valid[0] && bo_data[15:0]  !== exp_data[i][15:0])
-            || (bo_valid[1] && bo_data[31:16] !== exp_data[i][31:16])
-            || (bo_valid[2] && bo_data[47:32] !== exp_data[i][47:32])) begin
+            || (bo_valid[0] && !exp_free[i] && bo_data[15:0]  !== exp_data[i][15:0])
+            || (bo_valid[1] && !exp_free[i] && bo_data[31:16] !== exp_data[i][31:16])
+            || (bo_valid[2] && !exp_free[i] && bo_data[47:32] !== exp_data[i][47:32])) begin
           failed = failed + 1;
           if (failed < 20)
             $display("FAIL cycle %0d: rend %0d row %0d col %0d rows %0d data %h, expected %0d %0d %0d %0d %h",
@@ -226,13 +260,50 @@ module tb_scl_engine;
         end else begin
           passed = passed + 1;
           samples_checked = samples_checked + bo_valid[0] + bo_valid[1] + bo_valid[2];
+          if (exp_free[i])
+            free_samples = free_samples + bo_valid[0] + bo_valid[1] + bo_valid[2];
           commits_checked = commits_checked + bo_commit;
         end
       end
     end
     exp_valid[i]  = 3'd0;
     exp_commit[i] = 1'b0;
+    exp_free[i]   = 1'b0;
   end
+
+  // A DP16KD read of the word written on the same edge has no defined value,
+  // so the testbench puts a random word on the read data of every such
+  // collision. A collision is live when a header or an active lane uses it.
+`define COLLISION(l, ram) \
+  always @(posedge clk) \
+    if (dut.g_lane[l].u_lane.ram.wr_en \
+        && dut.g_lane[l].u_lane.ram.wr_addr == dut.g_lane[l].u_lane.ram.rd_addr) begin \
+      collisions = collisions + 1; \
+      if (dut.head1 || dut.active1[l]) begin \
+        live_collisions = live_collisions + 1; \
+        if (edges != hit_edge) \
+          stray_collisions = stray_collisions + 1; \
+        else if (hit_lane == l) \
+          hits_seen = hits_seen + 1; \
+      end \
+      #0.1 dut.g_lane[l].u_lane.ram.rd_data = {$random(garbage_seed)}; \
+    end
+
+  `COLLISION(0, u_luma0)
+  `COLLISION(0, u_luma1)
+  `COLLISION(0, u_luma2)
+  `COLLISION(0, u_chroma0)
+  `COLLISION(0, u_chroma1)
+  `COLLISION(1, u_luma0)
+  `COLLISION(1, u_luma1)
+  `COLLISION(1, u_luma2)
+  `COLLISION(1, u_chroma0)
+  `COLLISION(1, u_chroma1)
+  `COLLISION(2, u_luma0)
+  `COLLISION(2, u_luma1)
+  `COLLISION(2, u_luma2)
+  `COLLISION(2, u_chroma0)
+  `COLLISION(2, u_chroma1)
 
   // Coefficient writes wait in a queue and go out at most once every 8 cycles
   reg [11:0] cw_queue [0:4095];
@@ -267,11 +338,72 @@ module tb_scl_engine;
     end
   endfunction
 
+  function [29:0] memory_word;
+    input [11:0] a;
+    integer t, b;
+    begin
+      memory_word = 30'd0;
+      for (t = 0; t < 3; t = t + 1) begin
+        b = 3*(a[2:0] < 3 ? a[2:0] : a[2:0] - 3) + t;
+        if (a[2:0] < 3) begin
+          if (b < 8)
+            memory_word[10*t +: 10] = mem_y[{a[11:3], 3'd0} + b];
+        end else
+          memory_word[10*t +: 10] = mem_c[{a[11:3], 3'd0} + b];
+      end
+    end
+  endfunction
+
+  // New taps of one table word, smoothing ones so that the change shows in
+  // unclamped samples
+  task new_taps;
+    input [11:0] a;
+    integer t, b;
+    begin
+      while (table_word(a) == memory_word(a))
+        for (t = 0; t < 3; t = t + 1) begin
+          b = 3*(a[2:0] < 3 ? a[2:0] : a[2:0] - 3) + t;
+          if (a[2:0] < 3) begin
+            if (b < 8)
+              table_y[{a[11:3], 3'd0} + b] = $random(rng) % 40;
+          end else
+            table_c[{a[11:3], 3'd0} + b] = $random(rng) % 40;
+        end
+    end
+  endtask
+
+  // Phase that lane l reads on this header
+  function [5:0] header_phase;
+    input integer l;
+    reg [2:0] slot;
+    begin
+      slot = head_index == 1 ? l + 3 : l;
+      header_phase = ec_load && head_index == 0 && ec_load_slot == slot ? ec_load_phase
+                   : phase[{ec_rend, slot}];
+    end
+  endfunction
+
   // One engine cycle: the fields set by the caller go out, then return to idle
   task issue;
+    reg [5:0] read_phase;
     begin
       cw_valid = 1'b0;
-      if (cw_head != cw_tail && cw_gap == 0) begin
+      if (hit_now) begin
+        hit_now = 1'b0;
+        if (ec_head)
+          read_phase = header_phase(hit_lane);
+        else
+          read_phase = hit_word < 3 ? ec_hph_y[6*hit_lane +: 6] : ec_hph_c[6*hit_lane +: 6];
+        hit_addr[hits] = {ec_bank, ec_rend, read_phase, hit_word[2:0]};
+        hit_reads[hits] = 0;
+        new_taps(hit_addr[hits]);
+        cw_valid = 1'b1;
+        cw_addr = hit_addr[hits];
+        cw_data = table_word(cw_addr);
+        unspecified[ec_rend] = 1'b1;
+        hits = hits + 1;
+        hit_edge = edges + 1;
+      end else if (cw_head != cw_tail && cw_gap == 0) begin
         cw_valid = 1'b1;
         cw_addr  = cw_queue[cw_head % 4096];
         cw_data  = table_word(cw_addr);
@@ -407,6 +539,7 @@ module tb_scl_engine;
         ec_vy_tap = vy_tap;
         ec_vc_valid = vc_valid; ec_vc_first = vc_first;
         ec_vc_slot = vc_slot; ec_vc_tap = vc_tap;
+        hit_now = rend == hit_rend && v == hit_v && hit_header && h == hit_index;
         issue;
       end
 
@@ -431,8 +564,16 @@ module tb_scl_engine;
           ec_rows = rend_done[rend];
           commit_here = 1'b1;
         end
+        hit_now = rend == hit_rend && v == hit_v && !hit_header && c0 == hit_index;
+        if (hit_now && !ec_lane[hit_lane]) begin
+          $display("FAIL: hit lane %0d is not active on column %0d", hit_lane, c0);
+          failed = failed + 1;
+        end
         issue;
-        if (($random(rng) & 15) == 0)
+
+        // A hit on the last column of a row goes straight on to the next
+        // tile row, so that a read after it belongs to another rendition.
+        if (($random(rng) & 15) == 0 && !(rend == hit_rend && v == hit_v && !hit_header))
           issue;
       end
 
@@ -458,6 +599,8 @@ module tb_scl_engine;
     input interleave;
     integer v;
     begin
+      for (v = 0; v < 4; v = v + 1)
+        unspecified[v] = 1'b0;
       rend_done[0] = 0;
       rend_done[2] = 0;
       rend_done[3] = 0;
@@ -524,7 +667,48 @@ module tb_scl_engine;
     end
   endtask
 
+  task plan_hit;
+    input integer rend, v, header, index, lane, word;
+    begin
+      hit_rend = rend;
+      hit_v = v;
+      hit_header = header;
+      hit_index = index;
+      hit_lane = lane;
+      hit_word = word;
+    end
+  endtask
+
+  // A frame with one write to the bank in use in the cycle of a read of the
+  // same word, then the same frame again, exact with the new word
+  task frame_with_hit;
+    input interleave;
+    integer first, h, unread;
+    begin
+      first = hits;
+      frame(1'b0, interleave);
+      repeat (LATENCY + 4) issue;
+      hit_rend = -1;
+      count_reads = 1'b1;
+      frame(1'b0, interleave);
+      repeat (LATENCY + 4) issue;
+      count_reads = 1'b0;
+      unread = 0;
+      for (h = first; h < hits; h = h + 1) begin
+        $display("write %0d to bank %0d rendition %0d phase %0d word %0d, read %0d times in the next frame",
+                 h, hit_addr[h][11], hit_addr[h][10:9], hit_addr[h][8:3], hit_addr[h][2:0], hit_reads[h]);
+        unread = unread + (hit_reads[h] == 0);
+      end
+      if (hits != first + 1 || unread) begin
+        $display("FAIL: the planned write was not made or its word was not read in the next frame");
+        failed = failed + 1;
+      end
+    end
+  endtask
+
   initial begin
+    for (i = 0; i < 4; i = i + 1)
+      unspecified[i] = 1'b0;
     if (!$value$plusargs("plant=%d", plant))
       plant = 0;
     if (!$value$plusargs("seed=%d", rng))
@@ -582,6 +766,27 @@ module tb_scl_engine;
     column_on_slot(2, 5, 3, 0, 1'b0, 1'b0);
     column_on_slot(2, 7, 5, 3, 1'b0, 1'b1);
     repeat (LATENCY + 4) issue;
+
+    // Writes to bank 0 while it is in use, each in the cycle of a read of
+    // the word it writes: the last column of a 720p row with a 360p header
+    // right behind it, a 270p header that loads a row phase, a second
+    // header of a 360p row and a 360p column in mid-row.
+    plan_hit(0, 5, 0, 30, 0, 0);
+    frame_with_hit(1'b1);
+    plan_hit(3, 6, 1, 0, 2, 3);
+    frame_with_hit(1'b1);
+    plan_hit(2, 4, 1, 1, 1, 4);
+    frame_with_hit(1'b0);
+    plan_hit(2, 7, 0, 9, 2, 2);
+    frame_with_hit(1'b0);
+    $display("writes in the cycle of a read of their word %0d, seen at the memories %0d, live collisions %0d of %0d, %0d of them unplanned",
+             hits, hits_seen, live_collisions, collisions, stray_collisions);
+    $display("unspecified samples %0d, exact samples of other renditions beside them %0d",
+             free_samples, exact_beside_hit);
+    if (hits_seen != hits || stray_collisions || free_samples == 0 || exact_beside_hit == 0) begin
+      $display("FAIL: a write missed its read cycle, or a live collision was not planned");
+      failed = failed + 1;
+    end
 
     $display("samples %0d of %0d, commits %0d of %0d, wraps %0d, unclamped luma %0d, chroma on a last row %0d",
              samples_checked, samples_expected, commits_checked, commits_expected,
