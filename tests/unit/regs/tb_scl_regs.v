@@ -125,13 +125,16 @@ module tb_scl_regs;
         end
     endtask
 
+    // set error of each channel's last commit
+    reg [1:0] set_error_want = 2'b00;
+
     function [31:0] status_word;
         input [1:0] pending;
         integer n;
         begin
             status_word = 32'd0;
             for (n = 0; n < 2; n = n + 1)
-                status_word[8*n +: 8] = {2'b00, st_armed[n], pending[n], st_clock_active[n],
+                status_word[8*n +: 8] = {1'b0, set_error_want[n], st_armed[n], pending[n], st_clock_active[n],
                                          st_clean[n], st_lost[n], st_locked[n]};
         end
     endfunction
@@ -660,6 +663,316 @@ module tb_scl_regs;
         end
     endtask
 
+    // ------------------------------------------------------------------
+    // FRAME_LINES and the set error bit
+
+    // the channel registers as written, index 4n + R for a rendition
+    reg [10:0] set_src_width [0:1];
+    reg [7:0]  set_delay     [0:1];
+    reg [20:0] set_period    [0:1];
+    reg [10:0] set_lines     [0:1];
+    reg [9:0]  set_height    [0:7];
+    reg [10:0] set_width     [0:7];
+    reg [12:0] set_line_len  [0:7];
+    reg [10:0] set_x0        [0:7];
+    reg [10:0] set_window    [0:7];
+    reg [9:0]  nominal_height [0:7];
+    reg [12:0] nominal_line_len [0:7];
+
+    function [15:0] channel_address;
+        input integer n;
+        input [7:0] offset;
+        channel_address = 16'h0100 + 16'h0100 * n + offset;
+    endfunction
+
+    // A port frame is too long when H x L x FRAME_LINES x 100,000 exceeds
+    // FRAME_PERIOD x (FRAME_LINES - D - 1) x 99,985.
+    function frame_too_long;
+        input [31:0] clocks;
+        input [10:0] lines;
+        input [20:0] period;
+        input [7:0] delay;
+        reg signed [63:0] left, right, span;
+        begin
+            left = clocks;
+            left = left * lines * 100000;
+            span = lines;
+            span = span - delay - 1;
+            right = period;
+            right = right * span * 99985;
+            frame_too_long = left > right;
+        end
+    endfunction
+
+    function set_error;
+        input integer n;
+        integer r;
+        reg [11:0] x0, width;
+        reg [31:0] clocks;
+        begin
+            set_error = 1'b0;
+            for (r = 4 * n; r < 4 * n + 4; r = r + 1) begin
+                x0 = set_x0[r] & 11'h7fe;
+                width = set_window[r] & 11'h7fe;
+                if (set_window[r] != 0 && (width < 22 || x0 + width > set_src_width[n]))
+                    set_error = 1'b1;
+                clocks = set_height[r];
+                clocks = clocks * set_line_len[r];
+                if (frame_too_long(clocks, set_lines[n], set_period[n], set_delay[n]))
+                    set_error = 1'b1;
+            end
+        end
+    endfunction
+
+    task write_channel;
+        input integer n;
+        input [10:0] src_width;
+        input [10:0] src_height;
+        input [7:0]  delay;
+        input [20:0] period;
+        input [10:0] lines;
+        begin
+            set_src_width[n] = src_width;
+            set_delay[n] = delay;
+            set_period[n] = period;
+            set_lines[n] = lines;
+            wbuf[0] = {5'd0, src_height, 5'd0, src_width};
+            wbuf[1] = delay;
+            wbuf[2] = period;
+            spi_write(channel_address(n, 8'h00), 3);
+            spi_write1(channel_address(n, 8'h04), lines);
+        end
+    endtask
+
+    task write_rendition;
+        input integer n, r;
+        input [9:0]  height;
+        input [12:0] line_len;
+        input [10:0] x0;
+        input [10:0] window;
+        begin
+            set_height[4*n + r] = height;
+            set_line_len[4*n + r] = line_len;
+            set_x0[4*n + r] = x0;
+            set_window[4*n + r] = window;
+            spi_write1(channel_address(n, 8'h10 + 8'h10 * r), {6'd0, height, 5'd0, set_width[4*n + r]});
+            spi_write1(channel_address(n, 8'h15 + 8'h10 * r), line_len);
+            spi_write1(channel_address(n, 8'h17 + 8'h10 * r), {5'd0, window, 5'd0, x0});
+        end
+    endtask
+
+    task nominal_rendition;
+        input integer n, r;
+        write_rendition(n, r, nominal_height[4*n + r], nominal_line_len[4*n + r], 11'd0, 11'd0);
+    endtask
+
+    // The acknowledge comes from the pixel domain, which the testbench plays.
+    task acknowledge;
+        input integer n;
+        begin
+            @(posedge clk);
+            #1 commit_ack[n] = commit_req[n];
+            repeat (5) @(posedge clk);
+        end
+    endtask
+
+    task check_set_error;
+        input [8*64-1:0] what;
+        begin
+            spi_read(16'h0003, 1);
+            check_eq(rbuf[0], status_word(commit_req ^ commit_ack), what);
+        end
+    endtask
+
+    task commit_check;
+        input integer n;
+        input [8*64-1:0] what;
+        begin
+            spi_write1(16'h0002, 32'd1 << n);
+            acknowledge(n);
+            set_error_want[n] = set_error(n);
+            check_set_error(what);
+        end
+    endtask
+
+    // one rendition's port frame just inside or just outside the bound
+    task frame_case;
+        input integer n, r;
+        input [9:0]  height;
+        input [12:0] line_len;
+        input outside;
+        input [8*64-1:0] what;
+        begin
+            write_rendition(n, r, height, line_len, 11'd0, 11'd0);
+            if (set_error(n) != outside) begin
+                failed = failed + 1;
+                $display("FAIL: testbench case %0s, rendition %0d, %0d x %0d is not %0s the bound", what, r,
+                         height, line_len, outside ? "outside" : "inside");
+            end
+            commit_check(n, what);
+            nominal_rendition(n, r);
+        end
+    endtask
+
+    // Pairs of output height and line length closest to the bound from
+    // below and from above, one with nominal height and one of any height.
+    task frame_cases;
+        input integer n;
+        input [31:0] bound;
+        input [8*64-1:0] what;
+        integer r, h, best_h, best_l, l, above;
+        begin
+            for (r = 0; r < 4; r = r + 1) begin
+                h = nominal_height[4*n + r];
+                frame_case(n, r, h, bound / h, 1'b0, what);
+                frame_case(n, r, h, bound / h + 1, 1'b1, what);
+                for (above = 0; above <= 1; above = above + 1) begin
+                    best_h = 0;
+                    best_l = 0;
+                    for (h = 100; h < 1024; h = h + 1) begin
+                        l = bound / h + above;
+                        if (l < 8192 && (best_h == 0 || (above ? h * l < best_h * best_l : h * l > best_h * best_l))) begin
+                            best_h = h;
+                            best_l = l;
+                        end
+                    end
+                    if (r == 0)
+                        $display("%0s: %0d x %0d = %0d clocks, bound %0d", what, best_h, best_l, best_h * best_l,
+                                 bound);
+                    frame_case(n, r, best_h, best_l, above, what);
+                end
+            end
+        end
+    endtask
+
+    task window_case;
+        input integer n, r;
+        input [10:0] x0, window;
+        input [8*64-1:0] what;
+        begin
+            write_rendition(n, r, nominal_height[4*n + r], nominal_line_len[4*n + r], x0, window);
+            commit_check(n, what);
+        end
+    endtask
+
+    task window_cases;
+        input integer n;
+        integer r, w;
+        begin
+            w = set_src_width[n];
+            for (r = 0; r < 4; r = r + 1) begin
+                window_case(n, r, 0, 20, "window W = 20");
+                window_case(n, r, 0, 22, "window W = 22");
+                window_case(n, r, w - 20, 22, "window X0 + W = width + 2");
+                window_case(n, r, w - 22, 22, "window X0 + W = width");
+                window_case(n, r, 0, 21, "window W = 21, bit 0 ignored");
+                window_case(n, r, w - 21, 22, "window X0 = width - 21, bit 0 ignored");
+                window_case(n, r, w - 22, 23, "window W = 23 at the right edge, bit 0 ignored");
+                window_case(n, r, 2047, 0, "window W = 0, X0 = 2047");
+                window_case(n, r, 2046, 1900, "window X0 + W past 2047");
+                window_case(n, r, 0, w, "window of the whole width");
+                nominal_rendition(n, r);
+            end
+        end
+    endtask
+
+    task frame_lines_tests;
+        integer n, r;
+        begin
+            // full size on channel 0, the short frames on channel 1
+            for (r = 0; r < 4; r = r + 1) begin
+                nominal_height[r] = r == 0 ? 720 : r == 1 ? 540 : r == 2 ? 360 : 270;
+                nominal_line_len[r] = r == 0 ? 1650 : r == 1 ? 2200 : r == 2 ? 3300 : 4400;
+                set_width[r] = r == 0 ? 1280 : r == 1 ? 960 : r == 2 ? 640 : 480;
+                nominal_height[4 + r] = nominal_height[r] / 10;
+                nominal_line_len[4 + r] = nominal_line_len[r] * 2 / 11;
+                set_width[4 + r] = set_width[r] / 10;
+            end
+
+            // the interface's figures at full size
+            check(!frame_too_long(1223016, 1125, 1237500, 12) && frame_too_long(1223017, 1125, 1237500, 12),
+                  "testbench bound at D = 12");
+            check(!frame_too_long(1218617, 1125, 1237500, 16) && frame_too_long(1218618, 1125, 1237500, 16),
+                  "testbench bound at D = 16");
+            check(!frame_too_long(1216417, 1125, 1237500, 18) && frame_too_long(1216418, 1125, 1237500, 18),
+                  "testbench bound at D = 18");
+            check(!frame_too_long(22196, 128, 25600, 16) && frame_too_long(22197, 128, 25600, 16),
+                  "testbench bound on short frames");
+
+            // reset value and read-back
+            spi_read(16'h0100, 5);
+            check_eq(rbuf[4], 32'd1125, "FRAME_LINES 0 default");
+            check_eq(rbuf[2], 32'd1237500, "FRAME_PERIOD next to FRAME_LINES");
+            read_check(16'h0204, 32'd1125, "FRAME_LINES 1 default");
+            spi_write1(16'h0104, 32'hFFFF_FFFF);
+            read_check(16'h0104, 32'h0000_07FF, "FRAME_LINES mask");
+            read_check(16'h0204, 32'd1125, "FRAME_LINES 1 untouched");
+            spi_write1(16'h0204, 32'd128);
+            read_check(16'h0204, 32'd128, "FRAME_LINES 1 read back");
+            read_check(16'h0003, status_word(2'b00), "no set error before any commit");
+
+            write_channel(0, 1920, 1080, 12, 1237500, 1125);
+            write_channel(1, 192, 108, 16, 25600, 128);
+            for (n = 0; n < 2; n = n + 1)
+                for (r = 0; r < 4; r = r + 1)
+                    nominal_rendition(n, r);
+            commit_check(0, "nominal full-size set");
+            commit_check(1, "nominal short set");
+            check(set_error_want == 2'b00, "testbench nominal sets legal");
+
+            frame_cases(0, 1223016, "full size, D = 12");
+            spi_write1(channel_address(0, 8'h01), 16);
+            set_delay[0] = 16;
+            frame_cases(0, 1218617, "full size, D = 16");
+            spi_write1(channel_address(0, 8'h01), 18);
+            set_delay[0] = 18;
+            frame_cases(0, 1216417, "full size, D = 18");
+            frame_cases(1, 22196, "short frames, D = 16");
+            window_cases(0);
+            window_cases(1);
+
+            // The bit follows the set that the last commit took, not the shadow set.
+            commit_check(0, "legal set before two commits");
+            write_rendition(0, 2, 360, 3300, 0, 20);
+            spi_write1(16'h0002, 32'd1);
+            check_set_error("illegal set pending, last commit legal");
+            spi_write1(16'h0104, 32'd1000);
+            read_check(16'h0104, 32'd1125, "FRAME_LINES write dropped while pending");
+            acknowledge(0);
+            set_error_want[0] = 1'b1;
+            check_set_error("illegal set acknowledged");
+            nominal_rendition(0, 2);
+            check_set_error("legal shadow set, not committed");
+            spi_write1(16'h0002, 32'd1);
+            check_set_error("legal set pending, last commit illegal");
+            acknowledge(0);
+            set_error_want[0] = 1'b0;
+            check_set_error("legal set acknowledged");
+
+            // two sets in error in a row, and the other channel's commit
+            write_rendition(1, 3, 27, 1057, 0, 0);
+            commit_check(1, "short frame 27 x 1057 on channel 1");
+            write_rendition(1, 3, 27, 800, 0, 120);
+            write_rendition(1, 1, 54, 400, 100, 94);
+            commit_check(1, "window past the right edge on channel 1");
+            check(set_error_want == 2'b10, "testbench error on channel 1 only");
+            spi_write1(16'h0002, 32'd1);
+            acknowledge(0);
+            check_set_error("channel 0 commit leaves channel 1 flagged");
+
+            // the register hard reset clears it, and the pixel domain's toggles with it
+            @(posedge clk);
+            #1 rst = 1'b1;
+            commit_ack = 2'b00;
+            repeat (4) @(posedge clk);
+            #1 rst = 1'b0;
+            repeat (4) @(posedge clk);
+            set_error_want = 2'b00;
+            read_check(16'h0003, status_word(2'b00), "register hard reset clears the set error");
+            read_check(16'h0104, 32'd1125, "FRAME_LINES back at its default");
+        end
+    endtask
+
     integer i;
     initial begin
         for (i = 0; i < 9; i = i + 1) begin
@@ -681,6 +994,7 @@ module tb_scl_regs;
         soft_reset_tests;
         coefficient_tests;
         reset_tests;
+        frame_lines_tests;
 
         // the same at 1 MHz
         half = 500.0;
@@ -692,7 +1006,7 @@ module tb_scl_regs;
     end
 
     initial begin
-        #20_000_000;
+        #80_000_000;
         $display("FAIL: time-out");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;
