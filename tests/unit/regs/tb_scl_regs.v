@@ -769,10 +769,15 @@ module tb_scl_regs;
     endtask
 
     // The acknowledge comes from the pixel domain, which the testbench plays.
+    // In the chip it comes at least D source lines (12 x 14.8 us, about
+    // 4,800 register clocks) after the commit, and here 200 clocks after it
+    // unless ack_delay says otherwise.
+    integer ack_delay = 200;
+
     task acknowledge;
         input integer n;
         begin
-            @(posedge clk);
+            repeat (ack_delay) @(posedge clk);
             #1 commit_ack[n] = commit_req[n];
             repeat (5) @(posedge clk);
         end
@@ -961,6 +966,18 @@ module tb_scl_regs;
             spi_write1(16'h0002, 32'd1);
             acknowledge(0);
             check_set_error("channel 0 commit leaves channel 1 flagged");
+
+            // An acknowledge a few register clocks after the commit, faster than
+            // the chip can give one. STATUS must still show the new verdict
+            // once commit done is set.
+            write_rendition(0, 1, 540, 2200, 1900, 40);
+            ack_delay = 0;
+            commit_check(0, "window past the edge, quick acknowledge");
+            nominal_rendition(0, 1);
+            commit_check(0, "legal set, quick acknowledge");
+            ack_delay = 200;
+            spi_read(16'h0003, 1);
+            check_eq(rbuf[0], status_word(2'b00), "legal set, a read after the quick acknowledge");
 
             // the register hard reset clears it, and the pixel domain's toggles with it
             @(posedge clk);
