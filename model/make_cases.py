@@ -345,6 +345,8 @@ def write_short(folder):
                 sets.append(name_x)
 
         sets += write_short_crops(folder, channel)
+        if channel == 0:
+            sets += write_short_frame_lengths(folder)
 
         images = []
         for index in range(SHORT_IMAGES):
@@ -513,6 +515,40 @@ def write_short_crops(folder, channel):
         regset.write_file(os.path.join(folder, name), writes,
                           f"{HEADER}\nChannel {channel}, {text}, applied on "
                           "top of the first set")
+        names.append(name)
+    return names
+
+
+def write_short_frame_lengths(folder):
+    """Channel 0 sets of the frame length scenario, on top of the first set.
+
+    The first makes port 0's frame one source line longer than the bound,
+    so the register side flags it. The second is the longest legal port 0
+    frame at the same height. Only LINE_LEN of rendition 0 differs from the
+    first set, so both have its samples.
+    """
+    chset = short_channel(0)
+    longest = regset.longest_port_frame(chset.frame_period, chset.frame_lines,
+                                        chset.start_delay)
+    line = chset.frame_period // chset.frame_lines
+    height = chset.out_height[0]
+    sets = [("regs_ch0_frame_long.txt", -(-(longest + line) // height),
+             "port 0 frame one source line past the bound"),
+            ("regs_ch0_frame_legal.txt", longest // height,
+             "the longest legal port 0 frame")]
+    names = []
+    for name, line_len, text in sets:
+        chset.line_len[0] = line_len
+        frame = height * line_len
+        flagged = name == "regs_ch0_frame_long.txt"
+        assert regset.set_error(chset) == flagged, (name, frame, longest)
+        assert frame - longest >= line if flagged else frame <= longest
+        writes = regset.channel_writes(0, chset)
+        writes.append((regset.COMMIT, 1))
+        regset.write_file(os.path.join(folder, name), writes,
+                          f"{HEADER}\nChannel 0, {text} ({height} x "
+                          f"{line_len} = {frame} pixel clocks, bound "
+                          f"{longest}), applied on top of the first set")
         names.append(name)
     return names
 

@@ -92,5 +92,6 @@ def test_short_cases_within_bound():
     for channel, name, chset in sets:
         assert chset.frame_lines == 128, name
         flagged = regset.set_error(chset)
-        assert flagged == (name == "regs_ch0_crop_illegal.txt"), name
-        assert not any(regset.frame_too_long(chset, r) for r in range(regset.RENDITIONS)), name
+        assert flagged == (name in ("regs_ch0_crop_illegal.txt", "regs_ch0_frame_long.txt")), name
+        too_long = [r for r in range(regset.RENDITIONS) if regset.frame_too_long(chset, r)]
+        assert too_long == ([0] if name == "regs_ch0_frame_long.txt" else []), name

@@ -55,6 +55,9 @@ struct RegisterSet {
     int samples_of = -1;
     bool late_planned = false;
 
+    // a set that the register side flags need not show on every port
+    bool flagged = false;
+
     // crop window of each rendition as written, and the model's verdict
     int window_x0[4] = {0, 0, 0, 0};
     int window_width[4] = {0, 0, 0, 0};
@@ -106,6 +109,7 @@ struct Channel {
     std::vector<Window> windows;
     std::vector<Window> quiet;
     std::map<int64_t, std::string> excused;
+    std::vector<Window> unchecked;
     std::vector<Recovery> recoveries;
     bool status_exempt = false;
     bool overruns_bounded = false;
@@ -375,6 +379,14 @@ public:
         return false;
     }
 
+    // Frames of channel c that start in such a stretch are checked for whole
+    // lines only. A bit-exact frame still counts as one.
+    std::string unchecked_group(int c, ps_t t) const {
+        for (const Window& window : channels[c].unchecked)
+            if (t >= window.from && t < window.to) return window.group;
+        return "";
+    }
+
     double source_line_ps(int c) { return src_clock(c).period_ps() * timing.line_total; }
     double frame_ps() { return src_clock(0).period_ps() * timing.frame_words(); }
 
@@ -424,11 +436,12 @@ public:
         bool planned = false;
         for (const RegisterSet& set : ch.sets) planned |= set.late_planned && set.geometry[r] == frame.geometry;
         auto hit = ch.excused.find(frame.source_frame);
-        frame.excused = hit != ch.excused.end();
+        std::string excuse = hit != ch.excused.end() ? hit->second : unchecked_group(c, frame.start_time);
+        frame.excused = !excuse.empty();
         if (black_lines && !tail_ok) {
             frame.late_lines = black_lines;
             if (frame.excused)
-                checks.info(hit->second, format("port %d source frame %ld, hit by the fault: %d black lines",
+                checks.info(excuse, format("port %d source frame %ld, hit by the fault: %d black lines",
                                                 frame.port, (long)frame.source_frame, black_lines));
             else if (!planned)
                 checks.fail(format("ch%d late bands", c),
@@ -506,7 +519,7 @@ public:
                 first_error = format("set %d: %ld samples differ, first at %s", k, mismatches, first.c_str());
         }
         if (frame.excused) {
-            checks.info(hit->second, format("port %d source frame %ld, hit by the fault: %s", frame.port,
+            checks.info(excuse, format("port %d source frame %ld, hit by the fault: %s", frame.port,
                                             (long)frame.source_frame, first_error.c_str()));
             return;
         }
@@ -1481,7 +1494,8 @@ public:
             std::map<int64_t, int> starts;
             for (int p = 4 * c; p < 4 * c + 4; p++)
                 for (const PortFrame& frame : monitors[p].frames)
-                    if (frame.complete && frame.real && frame.source_frame >= 0)
+                    if (frame.complete && frame.real && frame.source_frame >= 0 &&
+                        unchecked_group(c, frame.start_time).empty())
                         starts[frame.start_cycle] |= 1 << (p % 4);
             for (const auto& entry : starts) {
                 int mask = entry.second;
@@ -1493,6 +1507,10 @@ public:
                 const PortFrame* last = nullptr;
                 for (const PortFrame& frame : monitors[p].frames) {
                     if (!frame.complete || !frame.real || frame.source_frame < 0) continue;
+                    if (!unchecked_group(c, frame.start_time).empty()) {
+                        last = nullptr;
+                        continue;
+                    }
                     if (last && epoch(c, last->start_time) == epoch(c, frame.start_time)) {
                         int64_t step = frame.source_frame - last->source_frame;
                         int64_t want = p % 4 == 0 ? 1 : 2;
@@ -1513,7 +1531,7 @@ public:
             std::sort(real_starts.begin(), real_starts.end());
             for (int p = 4 * c; p < 4 * c + 4; p++) {
                 for (const PortFrame& frame : monitors[p].frames) {
-                    if (!frame.complete || frame.real) continue;
+                    if (!frame.complete || frame.real || !unchecked_group(c, frame.start_time).empty()) continue;
                     bool legal = real_starts.empty() || frame.start_time < real_starts.front();
                     for (ps_t d : ch.disturb) {
                         ps_t relock = NEVER;
@@ -1564,7 +1582,7 @@ public:
             for (const auto& entry : ch.switch_frame) {
                 std::string group = format("ch%d commit", c);
                 int k = entry.first;
-                if (k == 0) continue;
+                if (k == 0 || ch.sets[k].flagged) continue;
                 const auto& ports = entry.second;
                 std::set<int64_t> frames;
                 std::string taken;
@@ -1589,7 +1607,7 @@ public:
                     checks.info(group, format("set %d taken from source frame %ld", k, (long)*frames.begin()));
             }
             for (int k = 1; k < (int)ch.sets.size(); k++)
-                if (ch.commit_time.count(k) && !ch.switch_frame.count(k))
+                if (ch.commit_time.count(k) && !ch.switch_frame.count(k) && !ch.sets[k].flagged)
                     checks.fail(format("ch%d commit", c), format("set %d was committed but never seen", k));
         }
     }
@@ -2604,6 +2622,132 @@ static void scenario_relock(Bench& b, int kept) {
     });
 }
 
+// ----------------------------------------------------------------------
+// port frame longer than the bound
+
+// Reads STATUS until the commit of channel c is no longer pending, then
+// checks the set error bit of both channels.
+static void expect_set_error(Bench& b, int c, bool flagged, const std::string& what) {
+    auto state = std::make_shared<int>(0);
+    auto next = std::make_shared<ps_t>(0);
+    b.add(format("commit of %s done", what.c_str()), [&b, c, flagged, what, state, next]() {
+        if (*state == 2) return true;
+        if (*state == 1 || b.now < *next || !b.spi.idle()) return false;
+        *state = 1;
+        b.queue_read(STATUS, 1, [&b, c, flagged, what, state, next](const std::vector<uint32_t>& words) {
+            if ((words[0] >> (8 * c + 4)) & 1) {
+                *state = 0;
+                *next = b.now + 20000000;
+                return;
+            }
+            *state = 2;
+            std::string group = format("ch%d set error in STATUS", c);
+            b.checks.info(group, format("%s: STATUS 0x%04x", what.c_str(), words[0]));
+            b.checks.check(group, ((words[0] >> (8 * c + 6)) & 1) == flagged,
+                           format("%s: STATUS 0x%04x, set error of ch%d %s", what.c_str(), words[0], c,
+                                  flagged ? "clear" : "set"));
+            b.checks.check(group, !((words[0] >> (8 * (1 - c) + 6)) & 1),
+                           format("%s: STATUS 0x%04x, set error of ch%d set", what.c_str(), words[0], 1 - c));
+        });
+        return false;
+    }, 12);
+}
+
+// OVERRUNS of channel c may rise by one a source row while the flagged set
+// is in force, and LATE of a port by the black lines that it sent in that
+// time. Neither rises once the legal set is back.
+static void check_flagged_counters(Bench& b, int c, const Window& stretch, const std::string& before,
+                                   const std::string& after, const std::string& last) {
+    std::string group = format("ch%d counters across the long port 0 frame", c);
+    for (const std::string& tag : {before, after, last})
+        if (!b.read_times.count(tag)) b.checks.fail(group, "status was never read " + tag);
+    if (!b.read_times.count(before) || !b.read_times.count(after)) return;
+
+    auto value = [&](const std::string& tag, const std::string& name) { return b.reading(tag, c, name, group); };
+    double frames = (b.read_times[after] - b.read_times[before]) / b.frame_ps();
+    long rows = (long)std::ceil(frames + 1) * b.timing.height;
+    uint32_t overruns[3] = {value(before, "OVERRUNS"), value(after, "OVERRUNS"), value(last, "OVERRUNS")};
+    b.checks.info(group, format("OVERRUNS %u, %u, %u, at most %ld rows in %.1f source frames", overruns[0],
+                                overruns[1], overruns[2], rows, frames));
+    b.checks.check(group, overruns[1] - overruns[0] <= (uint32_t)rows,
+                   format("OVERRUNS rose from %u to %u with the long frame", overruns[0], overruns[1]));
+    b.checks.check(group, overruns[2] == overruns[1],
+                   format("OVERRUNS rose from %u to %u with the legal set back", overruns[1], overruns[2]));
+    for (int r = 0; r < 4; r++) {
+        std::string name = format("LATE%d", r);
+        uint32_t late[3] = {value(before, name), value(after, name), value(last, name)};
+        long black = 0;
+        for (const PortFrame& frame : b.monitors[4 * c + r].frames) {
+            if (frame.start_time < stretch.from || frame.start_time >= b.read_times[after]) continue;
+            for (char line : frame.black) black += line;
+        }
+        b.checks.info(group, format("%s %u, %u, %u, port %d sent %ld black lines", name.c_str(), late[0], late[1],
+                                    late[2], 4 * c + r, black));
+        b.checks.check(group, late[1] - late[0] <= (uint32_t)black,
+                       format("%s rose from %u to %u, more than the %ld black lines of port %d", name.c_str(),
+                              late[0], late[1], black, 4 * c + r));
+        b.checks.check(group, late[2] == late[1],
+                       format("%s rose from %u to %u with the legal set back", name.c_str(), late[1], late[2]));
+    }
+}
+
+// Channel 0 takes a set whose port 0 frame is one source line longer than
+// the bound, which the register side flags. A frame start that finds port 0
+// still in its frame may drop the lock, so channel 0 owes only whole lines
+// and bounded counters until a legal set has taken effect and re-locked,
+// and from then on it is bit-exact. Channel 1 is bit-exact throughout.
+static void scenario_framelen(Bench& b) {
+    startup(b, 3);
+    Channel& ch = b.channels[0];
+    int longer = b.set_named(0, "regs_ch0_frame_long.txt");
+    int legal = b.set_named(0, "regs_ch0_frame_legal.txt");
+    ch.sets[longer].flagged = true;
+    ch.status_exempt = true;
+    ch.overruns_bounded = true;
+    std::string name = "the long port 0 frame";
+    for (const std::string& group : {std::string("ch0 set error in STATUS"), "ch0 counters across " + name,
+                                     "ch0 lines across " + name, std::string("ch0 bit-exact from the legal set"),
+                                     "ch1 undisturbed by " + name + " on ch0"})
+        b.checks.group(group);
+
+    b.read_status("before the long frame");
+    b.wait_kept_start(0);
+    b.action("long frame committed", [&b, name]() {
+        Window stretch;
+        stretch.from = b.now;
+        stretch.group = "ch0 frames of " + name;
+        b.channels[0].unchecked.push_back(stretch);
+    });
+    b.program(0, longer);
+    b.wait_spi("long frame written");
+    expect_set_error(b, 0, true, name);
+    b.wait_frames(6);
+    b.read_status("with the long frame");
+
+    b.program(0, legal);
+    b.wait_spi("legal set written");
+    expect_set_error(b, 0, false, "the legal set");
+    b.wait_locked(0, legal, 3, 20, "legal set after the long frame");
+    b.read_status("after the long frame");
+    b.wait_frames(2);
+    finish(b);
+
+    b.action("checks across the long frame", [&b, legal, name]() {
+        Channel& ch = b.channels[0];
+        Window& stretch = ch.unchecked.back();
+        for (int r = 0; r < 4; r++)
+            for (const PortFrame& frame : b.monitors[r].frames)
+                if (frame.matched && frame.set == legal && frame.start_time > stretch.from)
+                    stretch.to = std::min(stretch.to, frame.start_time);
+        b.checks.info("ch0 bit-exact from the legal set",
+                      format("frames unchecked from %.3f to %.3f ms", stretch.from * 1e-9, stretch.to * 1e-9));
+        check_flagged_counters(b, 0, stretch, "before the long frame", "with the long frame", "final");
+        b.check_lines_since(0, stretch.from, name);
+        b.check_bit_exact_from(0, legal, "the legal set");
+        b.check_undisturbed(1, stretch.from, b.now, name + " on ch0");
+    });
+}
+
 int main(int argc, char** argv) {
     Bench b;
     Options& o = b.options;
@@ -2653,6 +2797,7 @@ int main(int argc, char** argv) {
             finish(b);
         } else if (o.scenario == "commit") scenario_commit(b);
         else if (crop_scenario(b, o.scenario)) {}
+        else if (o.scenario == "framelen") scenario_framelen(b);
         else if (o.scenario == "drift") scenario_drift(b);
         else if (o.scenario == "loss") scenario_loss(b, 3);
         else if (o.scenario == "loss-kept") scenario_loss_kept(b);
