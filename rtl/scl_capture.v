@@ -25,10 +25,12 @@ module scl_capture (
     output reg         ev_kept,
     output reg         ev_locked,
     output reg         ev_commit,
+    output reg         ev_early,
 
     output reg         src_clean,
     input  wire        pix_lost,
     input  wire        pix_armed,
+    input  wire        pix_idle,
 
     input  wire        commit_req,
     output reg         commit_take,
@@ -58,6 +60,7 @@ module scl_capture (
     reg        in_frame;
     reg        below_height;
     wire       timeout;
+    wire       early_start;
 
     // The input registers sit in the I/O cells along 30 to 50 columns of the
     // die edge. The code byte is reduced to five registered features right
@@ -230,6 +233,12 @@ module scl_capture (
                          (line_start && !frame_start && !below_height)) begin
                 frame_bad <= 1'b1;
             end
+
+            // An early start ends the clean verdict as a close does. The
+            // source stays not clean until the pixel domain has seen the
+            // loss, so pix_lost is not cleared again as soon as it rises.
+            if (early_start)
+                last_clean <= 1'b0;
         end
     end
 
@@ -295,6 +304,7 @@ module scl_capture (
     reg frame_kept;
     reg frame_locked;
     reg frame_commit;
+    reg frame_early;
     reg retake;
 
     // A commit is taken at a kept frame start while locked, and at any frame
@@ -302,11 +312,14 @@ module scl_capture (
     // the frame was cut short or the stream was closed, is taken again.
     wire kept_now       = !parity;
     wire lock_now       = !locked && kept_now && last_clean && pix_armed && !pix_lost;
-    wire locked_now     = (locked && !pix_lost) || lock_now;
+    wire early_now      = locked && !pix_lost && !pix_idle;
+    wire locked_now     = (locked && !pix_lost && pix_idle) || lock_now;
     wire commit_missed  = event_pending && frame_commit;
     wire commit_pending = commit_req != taken || retake;
     wire commit_now     = commit_pending && (kept_now || !locked_now);
     wire frame_open     = frame_start && !closed;
+
+    assign early_start = frame_start && early_now;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -327,6 +340,12 @@ module scl_capture (
 
     // A frame that starts while the stream is closed is not sent, so it
     // takes no commit, no lock and no start event.
+    //
+    // A locked frame start that finds a port still inside its frame is a
+    // loss. We drop the lock there, before the engine begins the frame, so
+    // that no row of the new frame reaches a band buffer that a port still
+    // plays from. The event carries the early flag, which makes the pixel
+    // domain raise pix_lost as for a locked event that it cannot take.
     always @(posedge clk) begin
         commit_take <= 1'b0;
         if (closed) begin
@@ -334,6 +353,7 @@ module scl_capture (
             frame_kept   <= 1'b0;
             frame_locked <= 1'b0;
             frame_commit <= 1'b0;
+            frame_early  <= 1'b0;
         end else begin
             // A source that returns within a frame with other timing must
             // re-lock at a frame boundary, so the code time-out drops the lock.
@@ -344,6 +364,7 @@ module scl_capture (
                 frame_kept   <= kept_now;
                 frame_locked <= locked_now;
                 frame_commit <= commit_now;
+                frame_early  <= early_now;
                 commit_take  <= commit_now;
             end
         end
@@ -426,6 +447,7 @@ module scl_capture (
             ev_kept    <= 1'b0;
             ev_locked  <= 1'b0;
             ev_commit  <= 1'b0;
+            ev_early   <= 1'b0;
         end else begin
             event_fire <= event_due;
             ev_flip    <= event_fire;
@@ -435,6 +457,7 @@ module scl_capture (
                 ev_kept   <= frame_kept;
                 ev_locked <= frame_locked && locked;
                 ev_commit <= frame_commit;
+                ev_early  <= frame_early;
             end
         end
     end

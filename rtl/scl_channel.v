@@ -79,11 +79,14 @@ module scl_channel (
     wire        ev_kept;
     wire        ev_locked;
     wire        ev_commit;
+    wire        ev_early;
     wire        src_clean;
     wire        pix_lost;
     wire        pix_armed;
+    wire        pix_idle;
     wire        pix_lost_src;
     wire        pix_armed_src;
+    wire        pix_idle_src;
     wire        commit_req_src;
     wire        commit_take;
     wire [31:0] src_timing_errors;
@@ -93,6 +96,10 @@ module scl_channel (
         .clk(clk_src), .rst(rst_src[1]),
         .d({pix_lost, pix_armed}),
         .q({pix_lost_src, pix_armed_src})
+    );
+
+    scl_sync #(.W(1)) idle_sync (
+        .clk(clk_src), .rst(rst_src[1]), .d(pix_idle), .q(pix_idle_src)
     );
 
     // The request is synchronized outside the channel reset, because capture
@@ -137,8 +144,9 @@ module scl_channel (
         .cfg_start_delay(start_delay_s),
         .stream_rst(fifo_wrst), .entry_valid(entry_valid), .entry(entry),
         .ev_toggle(ev_toggle), .ev_kept(ev_kept), .ev_locked(ev_locked),
-        .ev_commit(ev_commit),
+        .ev_commit(ev_commit), .ev_early(ev_early),
         .src_clean(src_clean), .pix_lost(pix_lost_src), .pix_armed(pix_armed_src),
+        .pix_idle(pix_idle_src),
         .commit_req(commit_req_src), .commit_take(commit_take),
         .st_timing_errors(src_timing_errors), .st_frames(src_frames),
         .activity(activity)
@@ -505,11 +513,12 @@ module scl_channel (
         .cfg_frame_period(frame_period_p), .cfg_line_len0(line_len_p[12:0]),
         .ev(ev_pulse || relock_drop), .ev_kept(ev_kept),
         .ev_locked(ev_locked && !relock_drop), .ev_commit(ev_commit && ev_pulse),
+        .ev_early(ev_early && ev_pulse),
         .src_clean(src_clean_pix && !relock_sync),
         .port_armed(port_armed),
         .port_start(port_start), .port_black(port_black),
         .port_force_black(port_force_black),
-        .pix_lost(pix_lost), .pix_armed(pix_armed), .running(running),
+        .pix_lost(pix_lost), .pix_armed(pix_armed), .pix_idle(pix_idle), .running(running),
         .commit_apply(commit_apply), .ack_toggle(fly_ack_unused),
         .irq_loss(fly_irq_loss), .irq_lock(fly_irq_lock)
     );

@@ -18,6 +18,7 @@ module scl_flywheel (
     input  wire        ev_kept,
     input  wire        ev_locked,
     input  wire        ev_commit,
+    input  wire        ev_early,
     input  wire        src_clean,
     input  wire [3:0]  port_armed,
 
@@ -26,6 +27,7 @@ module scl_flywheel (
     output wire [3:0]  port_force_black,
     output reg         pix_lost,
     output reg         pix_armed,
+    output reg         pix_idle,
     output reg         running,
     output reg         commit_apply,
     output reg         ack_toggle,
@@ -56,10 +58,10 @@ module scl_flywheel (
     wire        loss_due   = elapsed == loss_limit;
     wire        free_due   = elapsed == free_limit;
 
-    // A source clock that stops and comes back with its frame timing moved
-    // runs no code time-out, so its next event can still be locked while port
-    // 0 is inside its frame. Ports 1 to 3 would then start a frame that port 0
-    // misses, so such an event is a loss.
+    // A locked event that finds a port inside its frame would start ports 1
+    // to 3 on a frame that port 0 misses, so it is a loss. Capture already
+    // drops its lock at a frame start that finds a port inside its frame, so
+    // this backs up that check.
     wire in_step = ev_kept ? all_armed : port_armed[0];
 
     wire take = ev && ev_locked && ((locked && in_step) || (holding && ev_kept && pix_armed));
@@ -122,8 +124,9 @@ module scl_flywheel (
                 irq_loss  <= 1'b1;
 
                 // After an expiry or a locked event the source domain still
-                // holds its lock, so raise lost to make it let go.
-                if (!ev || ev_locked)
+                // holds its lock, so raise lost to make it let go. An early
+                // start has let go already, and lost empties the pair FIFO.
+                if (!ev || ev_locked || ev_early)
                     pix_lost <= 1'b1;
             end
         end else if (holding) begin
@@ -194,9 +197,11 @@ module scl_flywheel (
     always @(posedge clk) begin
         if (rst) begin
             pix_armed <= 1'b0;
+            pix_idle  <= 1'b0;
             running   <= 1'b0;
         end else begin
             pix_armed <= holding && all_armed;
+            pix_idle  <= all_armed;
             running   <= locked || pix_armed;
         end
     end

@@ -26,11 +26,12 @@ module tb_capture;
     reg  [11:0] rows_needed = 12'd0;
     reg         pix_lost = 1'b0;
     reg         pix_armed = 1'b0;
+    reg         pix_idle = 1'b1;
     reg         commit_req = 1'b0;
 
     wire        entry_valid;
     wire [33:0] entry;
-    wire        ev_toggle, ev_kept, ev_locked, ev_commit;
+    wire        ev_toggle, ev_kept, ev_locked, ev_commit, ev_early;
     wire        src_clean;
     wire        commit_take;
     wire [31:0] st_timing_errors, st_frames, st_overruns;
@@ -50,8 +51,9 @@ module tb_capture;
         .cfg_start_delay(cfg_start_delay),
         .stream_rst(fifo_wrst), .entry_valid(entry_valid), .entry(entry),
         .ev_toggle(ev_toggle), .ev_kept(ev_kept), .ev_locked(ev_locked),
-        .ev_commit(ev_commit),
+        .ev_commit(ev_commit), .ev_early(ev_early),
         .src_clean(src_clean), .pix_lost(pix_lost), .pix_armed(pix_armed),
+        .pix_idle(pix_idle),
         .commit_req(commit_req), .commit_take(commit_take),
         .st_timing_errors(st_timing_errors), .st_frames(st_frames),
         .activity(activity)
@@ -217,7 +219,7 @@ module tb_capture;
     integer takes = 0;
     integer ev_line = 0;
     reg     ev_seen = 1'b0;
-    reg     ev_last_kept, ev_last_locked, ev_last_commit;
+    reg     ev_last_kept, ev_last_locked, ev_last_commit, ev_last_early;
     integer activity_edges = 0;
     reg     activity_seen = 1'b0;
 
@@ -228,6 +230,7 @@ module tb_capture;
             ev_last_kept = ev_kept;
             ev_last_locked = ev_locked;
             ev_last_commit = ev_commit;
+            ev_last_early = ev_early;
         end
         ev_seen = ev_toggle;
         if (commit_take)
@@ -330,6 +333,7 @@ module tb_capture;
             check(ev_last_kept == expect_kept, "event kept");
             check(ev_last_locked == expect_locked, "event locked");
             check(ev_last_commit == expect_commit, "event commit");
+            check(!ev_last_early, "event not early");
             check(rows_written == ((rows_before + rows) & 12'hfff), "rows written");
             check(st_timing_errors == errors_before + expect_errors, "timing errors");
             check(writes == writes_before + rows * (stream_width / 2) -
@@ -738,6 +742,46 @@ module tb_capture;
         check(!src_clean, "not clean after a loss inside a frame");
         frame(16, 1'b0, -1, 1, 0, 0, 0, 0);
         check(src_clean, "clean after the first whole frame since the loss");
+
+        // A locked frame start that finds a port inside its frame is a loss.
+        // The frame and its event go out unlocked and the event carries the
+        // early flag. A pending commit is taken although the frame is not
+        // kept, and the source is not clean until the pixel domain has
+        // raised the loss at the event and a whole frame has come since.
+        frame(16, 1'b0, -1, 0, 0, 0, 0, 0);
+        frame(16, 1'b0, -1, 1, 1, 1, 0, 0);
+        frame(16, 1'b0, -1, 0, 1, 0, 0, 0);
+        frame(16, 1'b0, -1, 1, 1, 0, 0, 0);
+        check(src_clean == 1'b0 && ev_last_locked, "locked before the early start");
+        commit_req = !commit_req;
+        pix_idle = 1'b0;
+        takes_before = takes;
+        events_before = ev_count;
+        frames_before = fr_count;
+        fork
+            send_frame(16, 1'b0, -1);
+            begin
+                wait (line_index == cfg_start_delay + 1);
+                repeat (10) @(negedge clk);
+                check(fr_count == frames_before + 1 && !last_kept && !last_locked &&
+                      !last_restart && last_commit, "early frame unlocked, with the commit");
+                check(ev_count == events_before + 1 && !ev_last_kept && !ev_last_locked &&
+                      ev_last_early && ev_last_commit, "early event unlocked and flagged");
+                check(takes == takes_before + 1, "commit taken at the early frame");
+                check(!src_clean, "not clean after the early start");
+                lose;
+            end
+        join
+        settle;
+        check(!src_clean, "not clean after the frame cut by the loss");
+
+        // Only a locked frame start can be early.
+        frame(16, 1'b0, -1, 1, 0, 0, 0, 0);
+        check(src_clean, "clean after a whole frame since the loss");
+        frame(16, 1'b0, -1, 0, 0, 0, 0, 0);
+        frame(16, 1'b0, -1, 1, 1, 1, 0, 0);
+        pix_idle = 1'b1;
+        frame(16, 1'b0, -1, 0, 1, 0, 0, 0);
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;

@@ -23,17 +23,17 @@ module tb_flywheel;
     reg         rst = 1;
     reg  [20:0] cfg_frame_period = 3000;
     reg  [12:0] cfg_line_len0 = 30;
-    reg         ev = 0, ev_kept = 0, ev_locked = 0, ev_commit = 0;
+    reg         ev = 0, ev_kept = 0, ev_locked = 0, ev_commit = 0, ev_early = 0;
     wire        src_clean;
     wire [3:0]  port_armed, port_start, port_black, port_force_black;
-    wire        pix_lost, pix_armed, running, commit_apply, ack_toggle, irq_loss, irq_lock;
+    wire        pix_lost, pix_armed, pix_idle, running, commit_apply, ack_toggle, irq_loss, irq_lock;
 
     scl_flywheel dut (
         .clk(pclk), .rst(rst), .cfg_frame_period(cfg_frame_period), .cfg_line_len0(cfg_line_len0),
-        .ev(ev), .ev_kept(ev_kept), .ev_locked(ev_locked), .ev_commit(ev_commit),
+        .ev(ev), .ev_kept(ev_kept), .ev_locked(ev_locked), .ev_commit(ev_commit), .ev_early(ev_early),
         .src_clean(src_clean), .port_armed(port_armed),
         .port_start(port_start), .port_black(port_black), .port_force_black(port_force_black),
-        .pix_lost(pix_lost), .pix_armed(pix_armed), .running(running),
+        .pix_lost(pix_lost), .pix_armed(pix_armed), .pix_idle(pix_idle), .running(running),
         .commit_apply(commit_apply), .ack_toggle(ack_toggle), .irq_loss(irq_loss), .irq_lock(irq_lock)
     );
 
@@ -92,8 +92,10 @@ module tb_flywheel;
         end
     endgenerate
 
-    // Source lock model
-    reg     src_on = 0, clean_ok = 1, no_lock = 0, commit_req = 0;
+    // Source lock model. With early_rule set, the next frame start that
+    // finds a port inside its frame drops the lock and the verdict, as
+    // capture does.
+    reg     src_on = 0, clean_ok = 1, no_lock = 0, commit_req = 0, early_rule = 0, frame_early = 0;
     reg     locked_src = 0, clean_last = 0, kept_next = 1, frame_kept = 0, frame_locked = 0;
     integer ev_period = 3000, ev_timer = 0, frames_since_on = 0;
 
@@ -109,6 +111,12 @@ module tb_flywheel;
                 frame_kept = kept_next;
                 clean_last = clean_ok && frames_since_on >= 1;
                 frames_since_on = frames_since_on + 1;
+                frame_early = early_rule && locked_src && !pix_lost && !pix_idle;
+                if (frame_early) begin
+                    locked_src = 0;
+                    clean_last = 0;
+                    early_rule = 0;
+                end
                 if (!locked_src && clean_last && pix_armed && !pix_lost && frame_kept && !no_lock)
                     locked_src = 1;
                 frame_locked = locked_src;
@@ -118,6 +126,7 @@ module tb_flywheel;
                 ev_kept <= frame_kept;
                 ev_locked <= frame_locked;
                 ev_commit <= frame_locked && frame_kept && commit_req;
+                ev_early <= frame_early;
                 if (frame_locked && frame_kept)
                     commit_req = 0;
                 kept_next = !kept_next;
@@ -138,12 +147,15 @@ module tb_flywheel;
 
     // Start log
     integer cycle = 0, starts = 0, last_start = 0, prev_start = 0, last_event = 0, last_apply = 0;
-    integer black_starts = 0, real_starts = 0, losses = 0, locks = 0, applies = 0;
+    integer black_starts = 0, real_starts = 0, losses = 0, locks = 0, applies = 0, events = 0;
     reg [3:0] last_mask = 0, last_black = 0, start_armed = 0, apply_armed = 0;
 
     always @(negedge pclk) begin
         cycle = cycle + 1;
-        if (ev) last_event = cycle;
+        if (ev) begin
+            last_event = cycle;
+            events = events + 1;
+        end
         if (commit_apply) begin
             last_apply = cycle;
             apply_armed = port_armed;
@@ -445,6 +457,44 @@ module tb_flywheel;
               "re-lock on a kept event with every port armed");
         check(losses == b0 + 1 && locks == l0 + 1 && applies == a0 + 1 && ack_toggle != ack_before,
               "one loss, one lock and one commit");
+
+        // Kept frame start early inside port 0's frame. The source drops its
+        // lock at the frame start, so the event is unlocked and flagged early.
+        // It is a loss that raises lost, lost stays up while the source is
+        // not clean, and the channel re-locks at the second kept event after it.
+        while (last_black != 0 || last_mask != 4'b1111) wait_start;
+        wait_start;
+        check(last_black == 0 && last_mask == 4'b0001, "real start of port 0 before the early start");
+        s0 = last_start;
+        wait_clocks(3);
+        check(!pix_idle, "not idle with port 0 inside its frame");
+        n = starts;
+        b0 = losses;
+        l0 = locks;
+        wait_clocks(2000);
+        early_rule = 1;
+        ev_timer = D + 1;
+        wait_loss(D + 40);
+        a0 = events;
+        check(!ev_locked && ev_early && ev_kept && !port_armed[0], "early event unlocked and flagged, port 0 in its frame");
+        wait_clocks(1);
+        check(starts == n && pix_lost && !running && port_force_black == 4'b1111,
+              "early event starts no port, drops the lock and raises lost");
+        wait_clocks(200);
+        check(pix_lost, "lost held while the source is not clean");
+        wait_start;
+        check(last_black == 4'b1111 && last_mask == 4'b1111 && start_armed == 4'b1111 && last_start - s0 <= 2700 + 10,
+              "first black start kept, as soon as port 0 ends its frame");
+        wait_clocks(2);
+        check(pix_idle == 0, "not idle in a black frame");
+        while (port_armed != 4'b1111) @(negedge pclk);
+        wait_clocks(2);
+        check(pix_idle, "idle once every port is armed");
+        while (!irq_lock) @(negedge pclk);
+        wait_start;
+        check(last_black == 0 && last_mask == 4'b1111 && events == a0 + 2,
+              "re-lock at the second kept event after the early one");
+        check(losses == b0 + 1 && locks == l0 + 1, "one loss and one lock interrupt");
 
         // Full-size period with the slowest source, run outside CI
         if ($test$plusargs("full")) begin
