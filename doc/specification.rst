@@ -671,25 +671,25 @@ one 720p line after the nominal period, so a slow source (-100 ppm against a
 expiry. A locked channel takes any of the following as the loss of its source:
 
 - an expiry, which means that the source has stopped,
+- a frame start that comes while a port of the channel is still inside its
+  frame, which the source domain judges and passes on as a start event with
+  ev_early (Early frame starts, below),
 - a start event without ev_locked, which comes after the code time-out, or
   the lock-drop request of a reset of another domain of the channel (Resets),
   which the flywheel sees as such an event,
 - a locked start event that finds a port it would start still inside its
   frame, that is port 0 on any event and any port on a kept event.
 
-The last case is a source clock that stops for less than a frame and comes
-back with its frame timing moved. No code time-out runs while the clock is
-stopped, so the source domain keeps its lock and the returning frame's event
-is locked. A frame start that comes earlier than port 0's blanking allows
-(frame_period - height x line_len(0) clocks, 49,500 or 45 source lines at full
-size) sends its event while port 0 is still in its frame, and taking it would
-start ports 1 to 3 on a frame that port 0 misses.
+The source domain already judges every frame start by the rule of the second
+case, and a start event comes at least one source line before the next frame
+start, so the last case is a second check of the same rule.
 
 On a loss the channel drops its lock, raises the loss interrupt, ignores source
 events until it re-locks, and starts a black frame as soon as every port is
-armed. After an expiry or a locked event the flywheel also raises pix_lost,
-because the source domain still holds its lock, and pix_lost makes it let go
-and empties the pair FIFO. Each port finishes its current line and sends black
+armed. After an expiry, a locked event or an event with ev_early the flywheel
+also raises pix_lost, which empties the pair FIFO. After the first two the
+source domain still holds its lock, and pix_lost makes it let go. Each port
+finishes its current line and sends black
 lines until its frame ends. After that the flywheel issues starts every
 frame_period clocks with alternating parity, and every port sends black frames
 at its own rate. The first black frame of port 0 starts within one frame
@@ -737,21 +737,146 @@ still cuts frame N, because the flywheel cannot tell when in the period the
 source went. Timing codes that vanish after line D of frame N cut frame N, at
 the unlocked event that follows or at the expiry if they do not come back.
 Before line D the event of frame N never goes out, so they cut frame N - 1. A
-frame start that comes more than 45 lines early cuts frame N at its early
-event.
+frame start that comes while a port is still inside frame N cuts frame N at
+that frame start, and the black lines that end frame N never count.
 
 A fault that leaves the lock in place cuts no frame, so every late line that
 it causes counts. Such faults are a timing code with bad protection bits, an
 EAV two words early, and a source clock that stops and comes back with its
-next start event less than one 720p line late or early by no more than port
-0's blanking. Rows that the source did not deliver because of the stop then go
-out black in that frame and count. When the frame start comes early by more
-than port 0's blanking less D lines (29 to 45 lines at full size and D = 16),
-the engine also starts the new frame and clears the band buffers' written
-counts while the ports still play their last rows. Up to D / 1.5 rows of port
-0 (11 at D = 16), and after a kept event up to D / 2, D / 3 and D / 4 rows of
-ports 1 to 3, then go out black and count as late, and the line in progress
-may carry part of a row of the new frame.
+next frame start less than one 720p line late, or so little early that every
+port has already ended its frame (Early frame starts). Rows that the source
+did not deliver because of the stop then go out black in that frame and count.
+
+Early frame starts
+~~~~~~~~~~~~~~~~~~
+
+A frame start comes early when the frame before it is shorter than 1125
+lines, for example when a source clock stops for less than a frame and comes
+back with its frame timing moved. The channel judges it where the engine would
+begin the new frame, at the first active line, where capture decides the lock,
+the commit and the frame start entry to the engine. The rule is that a frame
+start that comes while any port of the channel still owes rows of its current
+frame is a loss.
+
+Capture then drops its lock at that frame start, so the frame start entry
+reaches the engine unlocked and the sequencer sets up no rendition of the new
+frame. Capture also ends its clean verdict there, and the frame's start event
+goes out D lines later without ev_locked and with ev_early. The flywheel takes
+that event as a loss and raises pix_lost, which empties the pair FIFO inside
+the new frame and stays up until a whole frame has been decoded after it. The
+ports finish the cut frame in black lines (Start-up and re-lock), no line
+carries rows of two frames, and no row of a frame that the ports keep goes
+out black.
+
+A port sends its last active row height x line_len pixel clocks after its
+start, which comes D source lines after the frame start, and a source line is
+1100 pixel clocks. At full size every port's frame lasts 1,188,000 clocks or
+1080 source lines, port 0's and the 30-frame ports' alike, so every port ends
+its frame 45 - D lines before the next nominal frame start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - D
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+   * - Lines from the end of every port's frame to the next nominal frame start
+     - 33
+     - 32
+     - 31
+     - 30
+     - 29
+     - 28
+     - 27
+
+A rendition with a smaller OUT_SIZE height ends earlier. A 1280x540 cut on
+port 0, for example, ends 180 x 1650 / 1100 = 270 lines earlier, while a
+narrower width changes nothing because the line length stays. In general, with
+L the frame length in source lines of the port that ends last, every port is in
+blanking for the last 1125 - D - L lines before the next nominal frame start.
+At +100 ppm on the source and -50 ppm on the oscillator a port frame lasts
+0.16 source lines longer. The bound on the length of a port frame in Port
+timing keeps this time above one line for every legal set.
+
+Capture sees the ports through pix_idle, all four armed flags registered in
+the pixel domain, and a 2-flop synchronizer, so the level is up to one pixel
+clock and three source clocks (34 ns) old. A port that ends its frame less than
+34 ns before capture decides the frame start, a few source clocks after the
+SAV of the first active line, still counts as inside its frame.
+
+The outcome of frame N + 1 starting E source lines before its nominal time,
+1125 lines after frame N started, is given below for full size (L = 1080).
+Frame N was taken by a locked start event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - E (source lines)
+     - Ports at the frame start
+     - Outcome
+   * - 1
+     - every port in blanking
+     - Taken. The start event comes a line early and the ports take it as
+       usual, so nothing is lost.
+   * - below 45 - D
+     - every port in blanking
+     - Taken in the same way.
+   * - from 45 - D, below 1125 - D
+     - port 0 inside frame N, and every port if N was kept
+     - Loss at the frame start. Each port sends the rest of frame N in black
+       lines. The first black frame starts as soon as every port is armed,
+       at the event of N + 1 for E up to 45 and at the end of frame N for a
+       larger E.
+   * - from 1125 - D up to 1123.5
+     - every port in blanking, because frame N ended before line D and its
+       event never went out
+     - The frame start is taken, but the flywheel expires one frame period
+       and a 720p line after the event of N - 1, before the event of N + 1
+       comes. That is a loss by expiry, pix_lost empties the pair FIFO, and
+       the event of N + 1 never goes out.
+   * - over 1123.5 (frame N shorter than a 720p line and a half)
+     - every port in blanking
+     - Taken. The event of N + 1 comes within the flywheel's loss limit, and
+       every port skips frame N. N + 1 has the kept parity of N - 1.
+
+After a loss at the frame start the channel re-locks by the start-up
+procedure. pix_lost closes the stream inside N + 1, so N + 2 is the first
+whole frame decoded since, and the source is clean at its last active line.
+The flywheel's first black start has the parity after frame N, so it is kept
+when N was not kept. Black starts then follow every frame period until the
+hold, which begins at the end of N + 2 once a kept black start has been
+issued, and the ports are armed when the last black frame started before the
+hold has ended. The second black start comes one frame period after the
+first, and its frame ends L lines after it.
+
+- After a kept N + 1 the second black start runs port 0 alone. Its frame ends
+  1125 - D - L lines (45 - D) before N + 3 when E is at most 1125 - L (45),
+  and 2250 - D - 2L - E lines (90 - D - E) before N + 3 for a larger E. The
+  channel therefore re-locks at N + 3 while E is below 2250 - D - 2L lines
+  (90 - D, which is 78, 74 and 72 at D = 12, 16 and 18), and at N + 5 from
+  there on.
+- After an N + 1 that was not kept, the second black start is the first kept
+  one and runs every port. It ends before N + 4, and N + 3 is not kept, so the
+  channel re-locks at N + 4.
+
+For example, at D = 16 a kept frame that comes 35 lines early after a frame
+that was not kept finds port 0 in the last 6 source lines (4 of its lines) of
+frame N. Port 0 sends them black, every port sends black frames through
+N + 1 and N + 2, port 0 one more than the others, and every port takes N + 3.
+A frame that is not kept and comes 35 lines early is followed by black frames
+through N + 3 and a re-lock at N + 4.
+
+An early frame start is unlocked, so it takes a pending commit whether it is
+kept or not, as every unlocked frame does (Register commit). The engine copies
+the set at that frame start, and the pixel domain applies it at the first
+black start, when every port is armed, and acknowledges it there. When frame N
+ended before line D, a commit that it carried has no start event and is taken
+again at the next frame start that qualifies.
 
 Start-up and re-lock
 ~~~~~~~~~~~~~~~~~~~~
@@ -771,18 +896,19 @@ Start-up and re-lock are the same procedure.
    frames.
 
 The ports never take a start event in the middle of a frame, and the engine
-never fills a band buffer whose port is not waiting for that frame, except in
-the D lines between an early frame start and its event.
+never fills a band buffer whose port is not waiting for that frame.
 
 A loss in the middle of a frame ends the engine's work on it. The running
 level falls with the lock, and the sequencer drops every rendition of the
-frame in progress, so the rows of the cut frame are discarded. After an early
-frame start the engine has already begun the new frame when its event is
-taken as a loss, and the ports' lines in those D lines go out black or, when
-the frame start came within a few lines of the old frame's own start, may
-carry rows of the new frame. They belong to the cut frame and their content is
-not specified. The engine restarts at the re-lock with the frame that carries
-the restart flag.
+frame in progress, so the rows of the cut frame are discarded. An early frame
+start reaches the engine as an unlocked frame start entry, D lines before the
+flywheel takes the loss. The sequencer drops the cut frame there and sets up
+no rendition of the new one, and the band buffers' written counts are cleared
+as at every frame start. Each port finishes the line that it is playing, from
+rows of the cut frame already in its buffer, and sends the rest of the cut
+frame in black lines, which are lines of the loss. The engine restarts at the
+re-lock with the frame that carries the restart flag, two to four source
+frames after an early frame start (Early frame starts).
 
 A commit carried by an event that is taken as a loss has already been copied
 by the source domain and the engine at that frame's start. The pixel domain
@@ -836,8 +962,10 @@ twice would move the acknowledge one toggle out of step with the register
 side, which would then report the next commit done at once.
 
 A commit that changes START_DELAY moves the start event of its frame by the
-change in D. Lowering D brings the event earlier, and it is taken as long as
-port 0 is already in its blanking (up to 45 source lines at full size). Raising D by two lines or more brings the
+change in D, while the frame start stays where it was. Lowering D within the
+legal range is always taken, because the frame start is judged against the
+ports' frames of the old D (Early frame starts), which have then ended, and
+the earlier event finds every port armed. Raising D by two lines or more brings the
 event later than the flywheel's loss limit, the nominal period plus one 720p
 line (1,650 pixel clocks, 1.5 source lines). The channel then takes a loss,
 sends one black frame and re-locks with the new D at the next kept frame
@@ -991,7 +1119,7 @@ Clock crossings
      - below one engine period
    * - Source
      - Pixel
-     - start event, kept, commit mark
+     - start event, kept, commit mark, early flag
      - toggle, 2-flop synchronizer, flags held stable until the next event
      - below one pixel period
    * - Source
@@ -1001,7 +1129,7 @@ Clock crossings
      - below one pixel period
    * - Pixel
      - Source
-     - pix_lost, pix_armed
+     - pix_lost, pix_armed, pix_idle
      - 2-flop level synchronizer
      - below one source period
    * - Register
@@ -1095,7 +1223,7 @@ Lock and frame signals
    * - Signal
      - From, to
      - Meaning
-   * - ev_toggle, ev_kept, ev_locked, ev_commit
+   * - ev_toggle, ev_kept, ev_locked, ev_commit, ev_early
      - source to pixel
      - start event; flags set before the toggle and held until the next event
    * - src_clean
@@ -1103,10 +1231,13 @@ Lock and frame signals
      - level: the source domain is unlocked and its last frame was clean
    * - pix_lost
      - pixel to source
-     - level: the flywheel expired or took a locked event as a loss while locked; cleared when the pixel domain sees src_clean; holds the pair FIFO in reset
+     - level: the flywheel expired, or took a locked event or an event with ev_early as a loss while locked; cleared when the pixel domain sees src_clean; holds the pair FIFO in reset
    * - pix_armed
      - pixel to source
      - level: all four ports hold armed in vertical blanking with the flywheel stopped
+   * - pix_idle
+     - pixel to source
+     - level: all four ports armed, registered in the pixel domain
    * - pair, row end and frame start entries
      - source to engine
      - the capture stream through the pair FIFO; the frame start carries kept, locked, restart (the first locked frame) and the commit mark
@@ -1118,13 +1249,22 @@ The source domain locks at a kept frame start when it is unlocked, its last
 frame was clean, pix_armed is high, pix_lost is low and the pair FIFO is out of
 reset. That frame is kept, its events carry ev_locked and its frame start entry
 carries the restart flag. It unlocks when pix_lost rises, when the pair FIFO is
-held in reset, and when the code time-out fires (4,095 source clocks without a
-valid timing code). The time-out matters for a source whose codes stop and come
+held in reset, when the code time-out fires (4,095 source clocks without a
+valid timing code), and at a frame start that finds pix_idle low (Early frame
+starts). That frame start and its event go out unlocked, and the event carries
+ev_early. The time-out matters for a source whose codes stop and come
 back within a frame with other timing. With it, the returning frame goes out
 unlocked, and the channel re-locks at a frame boundary by the start-up
 procedure. A stopped source clock runs no time-out, so a clock that comes back
-with other timing is caught in the pixel domain instead, when its first event
-finds a port inside its frame.
+with other timing is caught at its first frame start instead, when that start
+finds a port inside its frame, or by the flywheel's expiry when it comes late.
+
+pix_idle is cleared by the pixel hard reset and its synchronizer by the
+channel's source-domain reset. Every reset of the channel leaves capture
+unlocked, and capture reads pix_idle only while locked, so a reset never makes
+a frame start early. ev_early is cleared and held like the other event flags,
+and it reaches the flywheel only with a real start event, never with the
+lock-drop request.
 
 Closing the stream, on a loss or a channel reset, ends the clean verdict, so
 the source is clean again only after a whole frame decoded since the close. A
@@ -1138,7 +1278,8 @@ next whole frame is enough.
 The pixel domain leaves its hold state and locks on the first event with
 ev_locked and ev_kept set. A locked pixel domain treats as a loss an event
 without ev_locked and a locked event that finds a port it would start inside
-its frame (Flywheel and black frames).
+its frame (Flywheel and black frames). An event with ev_early also raises
+pix_lost.
 
 Units and internal interfaces
 -----------------------------
