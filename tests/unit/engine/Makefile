@@ -15,7 +15,7 @@ test: $(BUILD)/tb.vvp
 lint:
 	verilator --lint-only -Wall --top-module scl_engine $(RTL)
 
-# Every planted model fault must make the test fail. Fault 3 checks the
+# Every planted model fault must make the test fail. Fault 3 compares the
 # samples that a write in their read cycle leaves unspecified, and plant.py
 # plants read-during-write faults in a copy of the memories.
 plant: $(BUILD)/tb.vvp
