@@ -979,6 +979,15 @@ module tb_scl_regs;
             spi_read(16'h0003, 1);
             check_eq(rbuf[0], status_word(2'b00), "legal set, a read after the quick acknowledge");
 
+            // no source line left after D, or fewer lines than D
+            write_channel(0, 1920, 1080, 16, 1237500, 17);
+            commit_check(0, "FRAME_LINES = D + 1");
+            write_channel(0, 1920, 1080, 16, 1237500, 10);
+            commit_check(0, "FRAME_LINES below D");
+            write_channel(0, 1920, 1080, 16, 1237500, 1125);
+            commit_check(0, "FRAME_LINES back at 1125");
+            check(set_error_want == 2'b10, "testbench error on channel 1 only at the end");
+
             // the register hard reset clears it, and the pixel domain's toggles with it
             @(posedge clk);
             #1 rst = 1'b1;
