@@ -101,7 +101,6 @@ struct Channel {
     // faults, losses and resets, and what each allows or demands
     std::vector<ps_t> disturb;
     std::vector<Loss> losses;
-    std::vector<ps_t> tails;
     std::vector<int64_t> cuts;
     std::vector<Window> windows;
     std::vector<Window> quiet;
@@ -389,13 +388,6 @@ public:
         return best;
     }
 
-    // A loss and a soft reset both drop the lock, which ends the frame in black lines.
-    bool loss_cut(int c, const PortFrame& frame) {
-        for (ps_t t : channels[c].tails)
-            if (t >= frame.start_time - (ps_t)frame_ps() && t <= now) return true;
-        return false;
-    }
-
     void frame_done(PortFrame& frame) {
         int c = frame.port / 4;
         int r = frame.port % 4;
@@ -415,11 +407,11 @@ public:
             return;
         }
 
-        // Black lines in a real frame are late bands, except after a loss or
-        // a reset. A frame that a fault hit is only noted.
+        // Black lines in a real frame are late bands, except in a frame that
+        // a loss or a soft reset cut. A frame that a fault hit is only noted.
         int black_lines = 0;
         for (char b : frame.black) black_lines += b;
-        bool tail_ok = (black_lines == frame.black_after_real && loss_cut(c, frame)) || fault_cut(c, frame);
+        bool tail_ok = fault_cut(c, frame);
         if (tail_ok) frame.loss_lines = black_lines;
         bool planned = false;
         for (const RegisterSet& set : ch.sets) planned |= set.late_planned && set.geometry[r] == frame.geometry;
@@ -432,8 +424,8 @@ public:
                                                 frame.port, (long)frame.source_frame, black_lines));
             else if (!planned)
                 checks.fail(format("ch%d late bands", c),
-                            format("port %d frame %ld: %d black lines in a real frame", frame.port,
-                                   (long)frame.source_frame, black_lines));
+                            format("port %d frame %ld: %d black lines in a real frame (%s)", frame.port,
+                                   (long)frame.source_frame, black_lines, black_ranges(frame).c_str()));
         } else if (!frame.excused) {
             checks.pass(format("ch%d late bands", c));
         }
@@ -513,6 +505,19 @@ public:
         dump(frame, candidates.back());
         checks.fail(compare, format("frame at %.3f us, source frame %ld: %s", frame.start_time * 1e-6,
                                     (long)frame.source_frame, first_error.c_str()));
+    }
+
+    // black lines of a frame as ranges, such as "lines 3, 40-71"
+    static std::string black_ranges(const PortFrame& frame) {
+        std::string text;
+        for (int line = 0; line < frame.lines; line++) {
+            if (!frame.black[line] || (line && frame.black[line - 1])) continue;
+            int last = line;
+            while (last + 1 < frame.lines && frame.black[last + 1]) last++;
+            text += format("%s%d", text.empty() ? "lines " : ", ", line);
+            if (last > line) text += format("-%d", last);
+        }
+        return text.empty() ? "no black line" : text;
     }
 
     int dumps = 0;
@@ -1121,7 +1126,7 @@ public:
             queue_write(CONTROL, {bits}, [this, c, label]() {
                 Channel& ch = channels[c];
                 ch.disturb.push_back(now);
-                ch.tails.push_back(now);
+                late_except_cut(c);
                 ch.status_exempt = true;
                 ch.errors_exact = false;
                 ch.losses.push_back({now, format("ch%d black frames after %s", c, label.c_str())});
@@ -1361,8 +1366,8 @@ public:
         }
     }
 
-    // LATE of each port against the black lines of its real frames, less the
-    // black tail of a frame that a loss cut. Frames that start after the final
+    // LATE of each port against the black lines of its real frames, less
+    // those of the frames that a loss cut. Frames that start after the final
     // read are left out, so the count is exact only while no late line is near
     // the read.
     void check_late_count(int c) {
@@ -1380,11 +1385,15 @@ public:
                 if (frame.start_time >= read_at) continue;
                 seen += frame.late_lines;
                 after_loss += frame.loss_lines;
+                if (frame.late_lines || frame.loss_lines)
+                    checks.info(group, format("port %d frame at %.3f us (source frame %ld), %s: %s", 4 * c + r,
+                                              frame.start_time * 1e-6, (long)frame.source_frame,
+                                              frame.loss_lines ? "cut" : "late", black_ranges(frame).c_str()));
             }
-            checks.info(group, format("LATE%d %u, port %d showed %ld late lines and %ld black lines after a loss",
+            checks.info(group, format("LATE%d %u, port %d showed %ld late lines and %ld black lines in cut frames",
                                       r, late, 4 * c + r, seen, after_loss));
             checks.check(group, late == (uint32_t)seen,
-                         format("LATE%d %u, but port %d showed %ld late lines (and %ld black lines after a loss, "
+                         format("LATE%d %u, but port %d showed %ld late lines (and %ld black lines in cut frames, "
                                 "which are not late)",
                                 r, late, 4 * c + r, seen, after_loss));
         }
@@ -2179,8 +2188,7 @@ static void lose_source(Bench& b, int c) {
         Channel& ch = b.channels[c];
         std::string name = format("the loss of source %d", c);
         disturbance(b, c, name);
-        ch.tails.push_back(b.now);
-        ch.late_counted = true;
+        b.late_except_cut(c);
 
         // Planted fault: the loss is noted one frame before it happens.
         ps_t noted = b.now - (b.options.plant == "loss-time" ? (ps_t)b.frame_ps() : 0);
@@ -2436,7 +2444,7 @@ static void scenario_reset_cadence(Bench& b) {
         b.queue_write(CONTROL, {0x01}, [&b, name, reset_at]() {
             *reset_at = b.now;
             disturbance(b, 0, name);
-            b.channels[0].tails.push_back(b.now);
+            b.late_except_cut(0);
         });
     });
     b.wait_spi("CONTROL written");
