@@ -514,6 +514,7 @@ def write_full(folder):
     channel1 = dict(generated, sets=list(generated["sets"]))
     for channel, entry in enumerate([channel0, channel1]):
         entry["sets"].append(write_full_crop(folder, channel))
+        entry["sets"].append(write_full_crop_port0(folder, channel))
     case = {
         "generator": GENERATOR,
         "timing": timing_dict(FULL),
@@ -542,6 +543,27 @@ def write_full_crop(folder, channel):
     regset.write_file(os.path.join(folder, name), writes,
                       f"{HEADER}\nChannel {channel}, crop windows ({cuts}) "
                       f"scaled to {sizes}, applied on top of the defaults")
+    return name
+
+
+def write_full_crop_port0(folder, channel):
+    """The 4:3 cut on rendition 0 alone at D = 18, the other renditions at
+    their defaults. The schedule model leaves this set no row of 540p band
+    buffer room to spare with the source at +100 ppm and the oscillator at
+    -50 ppm, the least of the crop sets."""
+    chset = crop_set({0: CUT_4_3[0]})
+    chset.start_delay = 18
+    check_steps(chset)
+    assert not any(window_error(chset, r) for r in range(RENDITIONS))
+    x0, width, _ = CUT_4_3[0]
+    name = f"regs_ch{channel}_crop_port0.txt"
+    writes = regset.channel_writes(channel, chset)
+    writes.append((regset.COMMIT, 1 << channel))
+    regset.write_file(os.path.join(folder, name), writes,
+                      f"{HEADER}\nChannel {channel}, crop window on rendition 0 "
+                      f"alone (X0 {x0} W {width}) scaled to "
+                      f"{chset.out_width[0]}x{chset.out_height[0]}, START_DELAY "
+                      f"{chset.start_delay}, applied on top of the defaults")
     return name
 
 
