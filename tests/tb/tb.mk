@@ -53,7 +53,9 @@ tb-run-%: $(TB_DIR)/obj/tb_core $(TB_SHORT)
 
 # Full-length runs, outside CI. Each scenario is its own process, and they
 # run side by side.
-TB_FULL_SCENARIOS = full full-loss full-commit full-relock full-crop full-crop-d12 full-crop-d18
+TB_FULL_SCENARIOS = full full-loss full-commit full-relock full-crop full-crop-d12 full-crop-d18 \
+  full-crop-port0
+TB_ARGS_full-crop-port0 = --ppm-src0 100 --ppm-src1 100 --ppm-osc -50
 TB_FULL_JOBS ?= 3
 TB_FULL_ARGS ?=
 
@@ -74,7 +76,7 @@ tb-full: $(TB_DIR)/obj_full/tb_core $(TB_FULL)
 tb-full-run-%: $(TB_DIR)/obj_full/tb_core $(TB_FULL)
 	@mkdir -p $(TB_DIR)/full/$*
 	@$(TB_DIR)/obj_full/tb_core --manifest $(TB_FULL) --scenario $* --frame-reads \
-	  --dump-dir $(TB_DIR)/full/$* $(TB_FULL_ARGS) > $(TB_DIR)/full/$*.log 2>&1; status=$$?; \
+	  --dump-dir $(TB_DIR)/full/$* $(TB_ARGS_$*) $(TB_FULL_ARGS) > $(TB_DIR)/full/$*.log 2>&1; status=$$?; \
 	  cat $(TB_DIR)/full/$*.log; exit $$status
 
 # Four-state run, control outputs must be known after reset

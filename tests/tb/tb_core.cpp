@@ -2063,16 +2063,15 @@ static void scenario_crop_illegal(Bench& b) {
     });
 }
 
-// Full size: the 4:3 cut on every rendition of channel 0 and the vertical
-// cut on renditions 0 and 1 of channel 1, committed at D = delay. The
-// channels start up at that D too, because a commit that raises D by two
-// lines while locked brings the start event later than the flywheel's
-// expiry, which drops the lock for a frame.
-static void scenario_full_crop(Bench& b, int delay) {
+// Full size: the crop sets regs_ch0_<name>.txt and regs_ch1_<name>.txt,
+// committed at D = delay. The channels start up at that D too, because a
+// commit that raises D by two lines while locked brings the start event
+// later than the flywheel's expiry, which drops the lock for a frame.
+static void scenario_full_crop(Bench& b, int delay, const std::string& name = "crop") {
     auto first = std::make_shared<std::vector<int>>();
     auto crop = std::make_shared<std::vector<int>>();
     for (int c = 0; c < 2; c++) {
-        int k = b.set_named(c, format("regs_ch%d_crop.txt", c));
+        int k = b.set_named(c, format("regs_ch%d_%s.txt", c, name.c_str()));
         first->push_back(b.channels[c].sets[0].delay == delay ? 0 : b.delay_set(c, 0, delay));
         crop->push_back(b.channels[c].sets[k].delay == delay ? k : b.delay_set(c, k, delay));
         b.checks.group(format("ch%d engine busy with crop windows", c));
@@ -2108,6 +2107,14 @@ static bool crop_scenario(Bench& b, const std::string& name) {
     else if (name == "full-crop") scenario_full_crop(b, 16);
     else if (name == "full-crop-d12") scenario_full_crop(b, 12);
     else if (name == "full-crop-d18") scenario_full_crop(b, 18);
+    else if (name == "full-crop-port0") {
+        // the set with the least band-buffer room in the schedule model, at its corner
+        bool corner = b.options.ppm_src[0] == 100 && b.options.ppm_src[1] == 100 && b.options.ppm_osc == -50;
+        b.checks.check("drift corner", corner,
+                       format("sources %+g and %+g ppm, oscillator %+g ppm, want +100, +100 and -50",
+                              b.options.ppm_src[0], b.options.ppm_src[1], b.options.ppm_osc));
+        scenario_full_crop(b, 18, "crop_port0");
+    }
     else return false;
     return true;
 }
