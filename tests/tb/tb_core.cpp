@@ -2073,7 +2073,11 @@ static void scenario_full_crop(Bench& b, int delay, const std::string& name = "c
     for (int c = 0; c < 2; c++) {
         int k = b.set_named(c, format("regs_ch%d_%s.txt", c, name.c_str()));
         first->push_back(b.channels[c].sets[0].delay == delay ? 0 : b.delay_set(c, 0, delay));
-        crop->push_back(b.channels[c].sets[k].delay == delay ? k : b.delay_set(c, k, delay));
+
+        // The testbench takes sets in the order of their index, so a crop set
+        // that already has this D still gets a copy after the start-up set.
+        bool in_order = b.channels[c].sets[k].delay == delay && k > first->back();
+        crop->push_back(in_order ? k : b.delay_set(c, k, delay));
         b.checks.group(format("ch%d engine busy with crop windows", c));
     }
 
