@@ -104,7 +104,6 @@ struct Channel {
     // faults, losses and resets, and what each allows or demands
     std::vector<ps_t> disturb;
     std::vector<Loss> losses;
-    std::vector<ps_t> tails;
     std::vector<int64_t> cuts;
     std::vector<Window> windows;
     std::vector<Window> quiet;
@@ -401,13 +400,6 @@ public:
         return best;
     }
 
-    // A loss and a soft reset both drop the lock, which ends the frame in black lines.
-    bool loss_cut(int c, const PortFrame& frame) {
-        for (ps_t t : channels[c].tails)
-            if (t >= frame.start_time - (ps_t)frame_ps() && t <= now) return true;
-        return false;
-    }
-
     void frame_done(PortFrame& frame) {
         int c = frame.port / 4;
         int r = frame.port % 4;
@@ -427,11 +419,11 @@ public:
             return;
         }
 
-        // Black lines in a real frame are late bands, except after a loss or
-        // a reset. A frame that a fault hit is only noted.
+        // Black lines in a real frame are late bands, except in a frame that
+        // a loss or a soft reset cut. A frame that a fault hit is only noted.
         int black_lines = 0;
         for (char b : frame.black) black_lines += b;
-        bool tail_ok = (black_lines == frame.black_after_real && loss_cut(c, frame)) || fault_cut(c, frame);
+        bool tail_ok = fault_cut(c, frame);
         if (tail_ok) frame.loss_lines = black_lines;
         bool planned = false;
         for (const RegisterSet& set : ch.sets) planned |= set.late_planned && set.geometry[r] == frame.geometry;
@@ -445,8 +437,8 @@ public:
                                                 frame.port, (long)frame.source_frame, black_lines));
             else if (!planned)
                 checks.fail(format("ch%d late bands", c),
-                            format("port %d frame %ld: %d black lines in a real frame", frame.port,
-                                   (long)frame.source_frame, black_lines));
+                            format("port %d frame %ld: %d black lines in a real frame (%s)", frame.port,
+                                   (long)frame.source_frame, black_lines, black_ranges(frame).c_str()));
         } else if (!frame.excused) {
             checks.pass(format("ch%d late bands", c));
         }
@@ -526,6 +518,19 @@ public:
         dump(frame, candidates.back());
         checks.fail(compare, format("frame at %.3f us, source frame %ld: %s", frame.start_time * 1e-6,
                                     (long)frame.source_frame, first_error.c_str()));
+    }
+
+    // black lines of a frame as ranges, such as "lines 3, 40-71"
+    static std::string black_ranges(const PortFrame& frame) {
+        std::string text;
+        for (int line = 0; line < frame.lines; line++) {
+            if (!frame.black[line] || (line && frame.black[line - 1])) continue;
+            int last = line;
+            while (last + 1 < frame.lines && frame.black[last + 1]) last++;
+            text += format("%s%d", text.empty() ? "lines " : ", ", line);
+            if (last > line) text += format("-%d", last);
+        }
+        return text.empty() ? "no black line" : text;
     }
 
     int dumps = 0;
@@ -1134,7 +1139,7 @@ public:
             queue_write(CONTROL, {bits}, [this, c, label]() {
                 Channel& ch = channels[c];
                 ch.disturb.push_back(now);
-                ch.tails.push_back(now);
+                late_except_cut(c);
                 ch.status_exempt = true;
                 ch.errors_exact = false;
                 ch.losses.push_back({now, format("ch%d black frames after %s", c, label.c_str())});
@@ -1374,8 +1379,8 @@ public:
         }
     }
 
-    // LATE of each port against the black lines of its real frames, less the
-    // black tail of a frame that a loss cut. Frames that start after the final
+    // LATE of each port against the black lines of its real frames, less
+    // those of the frames that a loss cut. Frames that start after the final
     // read are left out, so the count is exact only while no late line is near
     // the read.
     void check_late_count(int c) {
@@ -1393,11 +1398,15 @@ public:
                 if (frame.start_time >= read_at) continue;
                 seen += frame.late_lines;
                 after_loss += frame.loss_lines;
+                if (frame.late_lines || frame.loss_lines)
+                    checks.info(group, format("port %d frame at %.3f us (source frame %ld), %s: %s", 4 * c + r,
+                                              frame.start_time * 1e-6, (long)frame.source_frame,
+                                              frame.loss_lines ? "cut" : "late", black_ranges(frame).c_str()));
             }
-            checks.info(group, format("LATE%d %u, port %d showed %ld late lines and %ld black lines after a loss",
+            checks.info(group, format("LATE%d %u, port %d showed %ld late lines and %ld black lines in cut frames",
                                       r, late, 4 * c + r, seen, after_loss));
             checks.check(group, late == (uint32_t)seen,
-                         format("LATE%d %u, but port %d showed %ld late lines (and %ld black lines after a loss, "
+                         format("LATE%d %u, but port %d showed %ld late lines (and %ld black lines in cut frames, "
                                 "which are not late)",
                                 r, late, 4 * c + r, seen, after_loss));
         }
@@ -2072,18 +2081,21 @@ static void scenario_crop_illegal(Bench& b) {
     });
 }
 
-// Full size: the 4:3 cut on every rendition of channel 0 and the vertical
-// cut on renditions 0 and 1 of channel 1, committed at D = delay. The
-// channels start up at that D too, because a commit that raises D by two
-// lines while locked brings the start event later than the flywheel's
-// expiry, which drops the lock for a frame.
-static void scenario_full_crop(Bench& b, int delay) {
+// Full size: the crop sets regs_ch0_<name>.txt and regs_ch1_<name>.txt,
+// committed at D = delay. The channels start up at that D too, because a
+// commit that raises D by two lines while locked brings the start event
+// later than the flywheel's expiry, which drops the lock for a frame.
+static void scenario_full_crop(Bench& b, int delay, const std::string& name = "crop") {
     auto first = std::make_shared<std::vector<int>>();
     auto crop = std::make_shared<std::vector<int>>();
     for (int c = 0; c < 2; c++) {
-        int k = b.set_named(c, format("regs_ch%d_crop.txt", c));
+        int k = b.set_named(c, format("regs_ch%d_%s.txt", c, name.c_str()));
         first->push_back(b.channels[c].sets[0].delay == delay ? 0 : b.delay_set(c, 0, delay));
-        crop->push_back(b.channels[c].sets[k].delay == delay ? k : b.delay_set(c, k, delay));
+
+        // The testbench takes sets in the order of their index, so a crop set
+        // that already has this D still gets a copy after the start-up set.
+        bool in_order = b.channels[c].sets[k].delay == delay && k > first->back();
+        crop->push_back(in_order ? k : b.delay_set(c, k, delay));
         b.checks.group(format("ch%d engine busy with crop windows", c));
     }
 
@@ -2117,6 +2129,14 @@ static bool crop_scenario(Bench& b, const std::string& name) {
     else if (name == "full-crop") scenario_full_crop(b, 16);
     else if (name == "full-crop-d12") scenario_full_crop(b, 12);
     else if (name == "full-crop-d18") scenario_full_crop(b, 18);
+    else if (name == "full-crop-port0") {
+        // the set with the least band-buffer room in the schedule model, at its corner
+        bool corner = b.options.ppm_src[0] == 100 && b.options.ppm_src[1] == 100 && b.options.ppm_osc == -50;
+        b.checks.check("drift corner", corner,
+                       format("sources %+g and %+g ppm, oscillator %+g ppm, want +100, +100 and -50",
+                              b.options.ppm_src[0], b.options.ppm_src[1], b.options.ppm_osc));
+        scenario_full_crop(b, 18, "crop_port0");
+    }
     else return false;
     return true;
 }
@@ -2197,8 +2217,7 @@ static void lose_source(Bench& b, int c) {
         Channel& ch = b.channels[c];
         std::string name = format("the loss of source %d", c);
         disturbance(b, c, name);
-        ch.tails.push_back(b.now);
-        ch.late_counted = true;
+        b.late_except_cut(c);
 
         // Planted fault: the loss is noted one frame before it happens.
         ps_t noted = b.now - (b.options.plant == "loss-time" ? (ps_t)b.frame_ps() : 0);
@@ -2454,7 +2473,7 @@ static void scenario_reset_cadence(Bench& b) {
         b.queue_write(CONTROL, {0x01}, [&b, name, reset_at]() {
             *reset_at = b.now;
             disturbance(b, 0, name);
-            b.channels[0].tails.push_back(b.now);
+            b.late_except_cut(0);
         });
     });
     b.wait_spi("CONTROL written");
