@@ -106,7 +106,7 @@ NETLIST_TB = tests/netlist/tb_netlist.v tests/netlist/ecp5_models.v
 NETLIST_TIMEOUT ?= 3600
 NETLIST_ICARUS_TIMEOUT ?= 345600
 
-.PHONY: tb-netlist tb-netlist-icarus
+.PHONY: tb-netlist tb-netlist-icarus tb-netlist-4state
 
 $(NETLIST_DIR)/scl_top.v: $(SYNTH_DIR)/$(SYNTH_KEY).stamp
 	mkdir -p $(NETLIST_DIR)
@@ -143,6 +143,16 @@ $(NETLIST_DIR)/icarus/tb_netlist.vvp: $(NETLIST_V) $(NETLIST_CASE) $(NETLIST_TB)
 tb-netlist-icarus: $(NETLIST_DIR)/icarus/tb_netlist.vvp
 	python3 tests/netlist/run.py --timeout $(NETLIST_ICARUS_TIMEOUT) --log $(NETLIST_DIR)/icarus.log \
 	  vvp -n $<
+
+# Four-state run of the netlist from power-up through reset, the ID read,
+# three register transfers and a status read to the first two lines of every
+# port, about 0.09 ms simulated. Icarus takes about half an hour to compile
+# the netlist and a quarter of an hour to run it.
+NETLIST_4STATE_TIMEOUT ?= 3600
+
+tb-netlist-4state: $(NETLIST_DIR)/icarus/tb_netlist.vvp
+	python3 tests/netlist/run.py --timeout $(NETLIST_4STATE_TIMEOUT) --log $(NETLIST_DIR)/icarus_4state.log \
+	  vvp -n $< +lines=2 +transfers=3
 
 # Full-size schedule model, outside CI
 schedule:

@@ -10,6 +10,7 @@ module tb_netlist;
     parameter real SRC0_PPM = 100.0;
     parameter real SRC1_PPM = -100.0;
     parameter real TIMEOUT_MS = 20.0;
+    parameter real SHORT_LIMIT_US = 500.0;
 
     localparam [15:0] BLACK = 16'h1080;
     localparam [31:0] ID_VALUE = 32'h5C1A0001;
@@ -209,6 +210,7 @@ module tb_netlist;
     reg [31:0] burst [0:63];
     reg [31:0] received [0:15];
     integer    transfers = 0;
+    integer    transfer_limit = 1 << 30;
 
     task automatic spi_byte(input [7:0] value, input check, output [7:0] in);
         integer i;
@@ -266,7 +268,7 @@ module tb_netlist;
             $sformat(name, "%0s/writes.hex", case_dir(1'b0));
             $readmemh(name, writes);
             index = 0;
-            while (index < WRITES) begin
+            while (index < WRITES && transfers < transfer_limit) begin
                 address = writes[index][47:32];
                 count = 0;
                 while (index < WRITES && (count == 0 || writes[index][51:48] == 4'd0)) begin
@@ -338,6 +340,7 @@ module tb_netlist;
             real    frame_time = 0.0;
             integer line_cycle = 0;
             integer lines = 0;
+            integer lines_seen = 0;
             integer column = 0;
             integer source_frame = -1;
             integer base = 0;
@@ -447,6 +450,7 @@ module tb_netlist;
                     end else begin
                         pass(G_LINES + port);
                         lines = lines + 1;
+                        lines_seen = lines_seen + 1;
                         if (line_black) begin
                             black_lines = black_lines + 1;
                         end else begin
@@ -564,6 +568,91 @@ module tb_netlist;
     integer r;
     reg [8*120-1:0] text;
 
+    // Four-state run from power-up to the first lines of every port
+    // (+lines=N, +transfers=M). Icarus covers about 0.1 us of the netlist a
+    // second, so the run stops after the first few SPI transfers, a status
+    // read and N lines on every port, before any frame can be compared.
+    integer short_lines = 0;
+
+    function automatic all_lines;
+        input dummy;
+        integer p;
+        begin
+            all_lines = 1'b1;
+            for (p = 0; p < 8; p = p + 1)
+                if (port_lines(p) < short_lines) all_lines = 1'b0;
+        end
+    endfunction
+
+    function automatic integer port_lines;
+        input integer p;
+        case (p)
+            0: port_lines = monitor[0].lines_seen;
+            1: port_lines = monitor[1].lines_seen;
+            2: port_lines = monitor[2].lines_seen;
+            3: port_lines = monitor[3].lines_seen;
+            4: port_lines = monitor[4].lines_seen;
+            5: port_lines = monitor[5].lines_seen;
+            6: port_lines = monitor[6].lines_seen;
+            default: port_lines = monitor[7].lines_seen;
+        endcase
+    endfunction
+
+    task automatic short_run;
+        integer group;
+        integer passed;
+        integer failed;
+        reg [8*24-1:0] name;
+        begin
+            if (!$value$plusargs("transfers=%d", transfer_limit)) transfer_limit = 8;
+
+            #3000000;
+            spi_transfer(1'b1, 16'h0000, 1);
+            if (received[0] === ID_VALUE) pass(G_SPI);
+            else begin
+                $sformat(text, "ID reads %h", received[0]);
+                fail(G_SPI, text);
+            end
+            program_registers;
+            $display("%0d register writes in %0d transfers done at %.3f us", written, transfers,
+                     $realtime * 1.0e-6);
+
+            spi_transfer(1'b1, 16'h0003, 1);
+            $display("STATUS %h", received[0]);
+            if (^received[0] === 1'bx) fail(G_STATUS, "STATUS has unknown bits");
+            else pass(G_STATUS);
+
+            while (!all_lines(1'b0) && $realtime < SHORT_LIMIT_US * 1.0e6)
+                #(100000.0);
+            for (p = 0; p < 8; p = p + 1)
+                if (port_lines(p) >= short_lines) pass(G_SCENARIO);
+                else begin
+                    $sformat(text, "time-out, port %0d sent %0d lines", p, port_lines(p));
+                    fail(G_SCENARIO, text);
+                end
+
+            // Frames are not compared in so short a run, so only the line,
+            // SPI, status, unknown-value and scenario groups report.
+            passed = 0;
+            failed = 0;
+            for (group = 0; group < GROUPS; group = group + 1)
+                if (group < G_COMPARE || group == G_SPI || group == G_STATUS || group >= G_UNKNOWN) begin
+                    group_name(group, name);
+                    if (passes[group] + fails[group] == 0)
+                        $display("FAIL %0s: nothing was checked", name);
+                    else
+                        $display("%0s %0s: %0d checks, %0d failed", fails[group] == 0 ? "PASS" : "FAIL", name,
+                                 passes[group] + fails[group], fails[group]);
+                    if (fails[group] == 0 && passes[group] > 0) passed = passed + 1;
+                    else failed = failed + 1;
+                end
+            for (p = 0; p < 8; p = p + 1)
+                $display("port %0d: %0d lines", p, port_lines(p));
+            $display("simulated %.3f ms, %0d pixel clocks on port 0", $realtime * 1.0e-9, monitor[0].cycle);
+            $display("netlist: %0d passed, %0d failed", passed, failed);
+        end
+    endtask
+
     initial begin : scenario
         latency_low[0] = 1.0e9;
         latency_low[1] = 1.0e9;
@@ -571,6 +660,11 @@ module tb_netlist;
         latency_high[1] = -1.0e9;
 
         #2000000 checking = 1'b1;
+
+        if ($value$plusargs("lines=%d", short_lines)) begin
+            short_run;
+            $finish;
+        end
 
         // ID, then both channels' register files
         #3000000;
