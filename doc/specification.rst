@@ -764,9 +764,9 @@ frame. Capture also ends its clean verdict there, and the frame's start event
 goes out D lines later without ev_locked and with ev_early. The flywheel takes
 that event as a loss and raises pix_lost, which empties the pair FIFO inside
 the new frame and stays up until a whole frame has been decoded after it. The
-ports finish the cut frame in black lines (Start-up and re-lock), no line
-carries rows of two frames, and no row of a frame that the ports keep goes
-out black.
+ports end the cut frame as Start-up and re-lock describes. No line carries
+rows of two frames, and an early start sends no row of a frame that the ports
+keep black.
 
 A port sends its last active row height x line_len pixel clocks after its
 start, which comes D source lines after the frame start, and a source line is
@@ -828,8 +828,9 @@ Frame N was taken by a locked start event.
      - Taken in the same way.
    * - from 45 - D, below 1125 - D
      - port 0 inside frame N, and every port if N was kept
-     - Loss at the frame start. Each port sends the rest of frame N in black
-       lines. The first black frame starts as soon as every port is armed,
+     - Loss at the frame start. The ports end frame N with rows already in
+       their buffers or black lines. The first black frame starts as soon as
+       every port is armed,
        at the event of N + 1 for E up to 45 and at the end of frame N for a
        larger E.
    * - from 1125 - D up to 1123.5
@@ -904,9 +905,12 @@ frame in progress, so the rows of the cut frame are discarded. An early frame
 start reaches the engine as an unlocked frame start entry, D lines before the
 flywheel takes the loss. The sequencer drops the cut frame there and sets up
 no rendition of the new one, and the band buffers' written counts are cleared
-as at every frame start. Each port finishes the line that it is playing, from
-rows of the cut frame already in its buffer, and sends the rest of the cut
-frame in black lines, which are lines of the loss. The engine restarts at the
+as at every frame start. Until the start event brings the loss to the ports,
+a port still plays a row of the cut frame that its buffer holds and its
+written count shows, and it sends a black line otherwise. From the event on,
+each port finishes its line in progress and sends the rest of the cut frame in
+black lines. These lines of the cut frame are lines of the loss, and every
+row that they carry is a row of the cut frame. The engine restarts at the
 re-lock with the frame that carries the restart flag, two to four source
 frames after an early frame start (Early frame starts).
 
