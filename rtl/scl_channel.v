@@ -92,14 +92,10 @@ module scl_channel (
     wire [31:0] src_timing_errors;
     wire [31:0] src_frames;
 
-    scl_sync #(.W(2)) src_levels (
+    scl_sync #(.W(3)) src_levels (
         .clk(clk_src), .rst(rst_src[1]),
-        .d({pix_lost, pix_armed}),
-        .q({pix_lost_src, pix_armed_src})
-    );
-
-    scl_sync #(.W(1)) idle_sync (
-        .clk(clk_src), .rst(rst_src[1]), .d(pix_idle), .q(pix_idle_src)
+        .d({pix_lost, pix_armed, pix_idle}),
+        .q({pix_lost_src, pix_armed_src, pix_idle_src})
     );
 
     // The request is synchronized outside the channel reset, because capture
