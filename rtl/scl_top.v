@@ -32,24 +32,40 @@ module scl_top (
   wire lock_eng;
   wire lock_pix;
 
-  // Engine PLL, 27 / 3 x 10 = 90 MHz, VCO 540 MHz
+  // Both PLLs run their phase detectors at the full 27 MHz (CLKI_DIV 1). With
+  // CLKOP feedback that would need a feedback ratio of 3.33 or 2.75, so each
+  // loop closes through CLKOS divided down to 27 MHz, and CLKFB_DIV stays 1.
+  // The four loop attributes are the charge-pump and filter values that the
+  // Project Trellis calculator writes, which we take as given.
+
+  // Engine PLL, VCO 27 x 20 = 540 MHz, clk_eng 540 / 6 = 90 MHz. Its CLKOS has
+  // no other load, so the loop closes inside the PLL (INT_OS) and leaves no
+  // feedback net to route or constrain.
+  wire eng_feedback;
+
   (* BEL = "X1/Y4/EHXPLL_UL" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
-    .CLKI_DIV         (3),
-    .CLKFB_DIV        (10),
+    .CLKI_DIV         (1),
+    .CLKFB_DIV        (1),
     .CLKOP_DIV        (6),
     .CLKOP_CPHASE     (5),
     .CLKOP_FPHASE     (0),
     .CLKOP_ENABLE     ("ENABLED"),
-    .FEEDBK_PATH      ("CLKOP"),
+    .CLKOS_DIV        (20),
+    .CLKOS_CPHASE     (19),
+    .CLKOS_FPHASE     (0),
+    .CLKOS_ENABLE     ("ENABLED"),
+    .FEEDBK_PATH      ("INT_OS"),
     .OUTDIVIDER_MUXA  ("DIVA"),
+    .OUTDIVIDER_MUXB  ("DIVB"),
     .PLLRST_ENA       ("DISABLED"),
     .INTFB_WAKE       ("DISABLED"),
     .STDBY_ENABLE     ("DISABLED"),
     .DPHASE_SOURCE    ("DISABLED")
   ) pll_engine (
     .CLKI         (osc_a),
-    .CLKFB        (clk_eng),
+    .CLKFB        (eng_feedback),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),
     .PHASEDIR     (1'b0),
@@ -64,17 +80,19 @@ module scl_top (
     .ENCLKOS3     (1'b0),
     .CLKOP        (clk_eng),
     /* verilator lint_off PINCONNECTEMPTY */
-    // The engine PLL has no secondary clock.
     .CLKOS        (),
     /* verilator lint_on PINCONNECTEMPTY */
+    .CLKINTFB     (eng_feedback),
     .LOCK         (lock_eng)
   );
 
-  // Pixel PLL, 27 / 4 x 11 = 74.25 MHz, VCO 594 MHz, register clock 594 / 22 = 27 MHz
+  // Pixel PLL, VCO 27 x 22 = 594 MHz, clk_pix 594 / 8 = 74.25 MHz, and the
+  // feedback output is the register clock
   (* BEL = "X125/Y4/EHXPLL_UR" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
-    .CLKI_DIV         (4),
-    .CLKFB_DIV        (11),
+    .CLKI_DIV         (1),
+    .CLKFB_DIV        (1),
     .CLKOP_DIV        (8),
     .CLKOP_CPHASE     (7),
     .CLKOP_FPHASE     (0),
@@ -83,7 +101,7 @@ module scl_top (
     .CLKOS_CPHASE     (21),
     .CLKOS_FPHASE     (0),
     .CLKOS_ENABLE     ("ENABLED"),
-    .FEEDBK_PATH      ("CLKOP"),
+    .FEEDBK_PATH      ("CLKOS"),
     .OUTDIVIDER_MUXA  ("DIVA"),
     .OUTDIVIDER_MUXB  ("DIVB"),
     .PLLRST_ENA       ("DISABLED"),
@@ -92,7 +110,7 @@ module scl_top (
     .DPHASE_SOURCE    ("DISABLED")
   ) pll_pixel (
     .CLKI         (osc_b),
-    .CLKFB        (clk_pix),
+    .CLKFB        (clk_reg),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),
     .PHASEDIR     (1'b0),
@@ -107,6 +125,9 @@ module scl_top (
     .ENCLKOS3     (1'b0),
     .CLKOP        (clk_pix),
     .CLKOS        (clk_reg),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .CLKINTFB     (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .LOCK         (lock_pix)
   );
 
