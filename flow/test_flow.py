@@ -838,3 +838,142 @@ def test_unit_luts_bad_baseline_fails(tmp_path):
     result = run(UNIT_LUTS, write_stat(tmp_path / "stat.txt"), "--baseline", baseline)
     assert result.returncode == 1
     assert "do not match" in result.stderr
+
+
+# PLL settings in the routed configuration
+
+def pll_group(tile, clkop_div, clkos_div, feedback):
+    bits = lambda value: format(value, "07b")
+    return f"""
+.tile_group {tile}
+word: CLKI_DIV 0000000
+word: CLKFB_DIV 0000000
+word: CLKOP_DIV {bits(clkop_div - 1)}
+word: CLKOP_CPHASE {bits(clkop_div - 1)}
+word: CLKOP_FPHASE 000
+word: CLKOS_DIV {bits(clkos_div - 1)}
+word: CLKOS_CPHASE {bits(clkos_div - 1)}
+word: CLKOS_FPHASE 000
+word: KVCO 000
+word: LPF_CAPACITOR 00
+word: LPF_RESISTOR 0001000
+word: ICP_CURRENT 01100
+word: MFG_GMCREF_SEL 10
+word: MFG_ENABLE_FILTEROPAMP 1
+enum: MODE EHXPLLL
+enum: CLKOP_ENABLE ENABLED
+enum: CLKOS_ENABLE ENABLED
+enum: FEEDBK_PATH {feedback}
+enum: OUTDIVIDER_MUXA DIVA
+enum: OUTDIVIDER_MUXB DIVB
+"""
+
+
+PLL_CONFIG = (""".device LFE5U-85F
+
+.comment Part: LFE5U-85F-8CABGA554
+
+.tile CIB_R4C1:CIB_PLL0
+arc: E3_H06E0003 JF0
+arc: PLLCSOUT_PLLREFCS CLK0_PLLREFCS
+
+.tile MIB_R4C0:PLL0_UL
+arc: E1_CLKFB E1_CLKINTFB
+arc: E1_REFCLK0 E1_JREFCLK0_4
+
+.tile MIB_R4C126:PLL0_UR
+arc: W1_CLKFB W1_JCLKFB3
+arc: W1_REFCLK0 W1_JREFCLK0_4
+
+.bram_init 0
+000 000 000 000 000 000 000 000
+"""
+              + pll_group("MIB_R4C0:PLL0_UL MIB_R5C0:PLL1_UL", 6, 20, "INT_OS")
+              + pll_group("MIB_R4C126:PLL0_UR MIB_R5C126:PLL1_UR", 8, 22, "CLKOS"))
+
+
+def pll_design(pixel_feedback="CLKOS"):
+    engine = {"CLKI": [2], "CLKOP": [3], "CLKINTFB": [4], "CLKFB": [4]}
+    pixel = {"CLKI": [5], "CLKOP": [6], "CLKOS": [7]}
+    pixel["CLKFB"] = pixel[pixel_feedback]
+    cells = {
+        "pll_engine": {"type": "EHXPLLL", "attributes": {"NEXTPNR_BEL": "X1/Y4/EHXPLL_UL"}, "connections": engine},
+        "pll_pixel": {"type": "EHXPLLL", "attributes": {"NEXTPNR_BEL": "X125/Y4/EHXPLL_UR"}, "connections": pixel},
+    }
+    return {"modules": {"scl_top": {"cells": cells, "netnames": {}}}}
+
+
+def check_pll(tmp_path, config=PLL_CONFIG, design=None):
+    (tmp_path / "scl_top.config").write_text(config)
+    (tmp_path / "routed.json").write_text(json.dumps(design or pll_design()))
+    return run(FLOW / "check_pll.py", tmp_path / "scl_top.config", tmp_path / "routed.json")
+
+
+def test_pll_settings_good(tmp_path):
+    result = check_pll(tmp_path)
+    assert result.returncode == 0, result.stderr
+    assert "CLKOS_DIV 20, feedback INT_OS (CLKFB from E1_CLKINTFB), PFD 27.00135 MHz, VCO 540.027 MHz" in result.stdout
+    assert "CLKOS_DIV 22, feedback CLKOS (CLKFB from W1_JCLKFB3), PFD 27.00135 MHz, VCO 594.030 MHz" in result.stdout
+
+
+def test_pll_wrong_divider_fails(tmp_path):
+    result = check_pll(tmp_path, PLL_CONFIG.replace("word: CLKOS_DIV 0010101", "word: CLKOS_DIV 0010100"))
+    assert result.returncode == 1
+    assert "pll_pixel: CLKOS_DIV 21, expected 22" in result.stderr
+
+
+def test_pll_release_dividers_fail(tmp_path):
+    config = PLL_CONFIG.replace("word: CLKI_DIV 0000000\nword: CLKFB_DIV 0000000\nword: CLKOP_DIV 0000101",
+                                "word: CLKI_DIV 0000010\nword: CLKFB_DIV 0001001\nword: CLKOP_DIV 0000101")
+    result = check_pll(tmp_path, config)
+    assert result.returncode == 1
+    assert "pll_engine: CLKI_DIV 3, expected 1" in result.stderr
+    assert "pll_engine: phase detector at 9.00045 MHz, outside 10.0 to 400.0 MHz" in result.stderr
+
+
+def test_pll_wrong_feedback_path_fails(tmp_path):
+    result = check_pll(tmp_path, PLL_CONFIG.replace("enum: FEEDBK_PATH CLKOS", "enum: FEEDBK_PATH CLKOP"))
+    assert result.returncode == 1
+    assert "pll_pixel: FEEDBK_PATH CLKOP, expected CLKOS" in result.stderr
+
+
+def test_pll_feedback_from_other_output_fails(tmp_path):
+    result = check_pll(tmp_path, design=pll_design(pixel_feedback="CLKOP"))
+    assert result.returncode == 1
+    assert "pll_pixel: CLKFB is not driven by its own CLKOS" in result.stderr
+
+
+def test_pll_external_engine_feedback_fails(tmp_path):
+    result = check_pll(tmp_path, PLL_CONFIG.replace("arc: E1_CLKFB E1_CLKINTFB", "arc: E1_CLKFB E1_JCLKFB3"))
+    assert result.returncode == 1
+    assert "pll_engine: CLKFB from E1_JCLKFB3, expected CLKINTFB" in result.stderr
+
+
+def test_pll_missing_fails(tmp_path):
+    config = PLL_CONFIG.replace(pll_group("MIB_R4C0:PLL0_UL MIB_R5C0:PLL1_UL", 6, 20, "INT_OS"), "")
+    result = check_pll(tmp_path, config)
+    assert result.returncode == 1
+    assert "pll_engine: no PLL configuration for tile MIB_R4C0:PLL0_UL" in result.stderr
+
+
+def test_pll_missing_setting_fails(tmp_path):
+    result = check_pll(tmp_path, PLL_CONFIG.replace("word: ICP_CURRENT 01100\n", "", 1))
+    assert result.returncode == 1
+    assert "pll_engine: no word ICP_CURRENT" in result.stderr
+
+
+def test_pll_unparsable_config_fails(tmp_path):
+    result = check_pll(tmp_path, PLL_CONFIG.replace("enum: MODE EHXPLLL", "enum MODE EHXPLLL", 1))
+    assert result.returncode == 1
+    assert "unparsed line 'enum MODE EHXPLLL'" in result.stderr
+    result = check_pll(tmp_path, "")
+    assert result.returncode == 1
+    assert "device None, expected LFE5U-85F" in result.stderr
+
+
+def test_pll_unparsable_design_fails(tmp_path):
+    (tmp_path / "scl_top.config").write_text(PLL_CONFIG)
+    (tmp_path / "routed.json").write_text(json.dumps(pll_design())[:40])
+    result = run(FLOW / "check_pll.py", tmp_path / "scl_top.config", tmp_path / "routed.json")
+    assert result.returncode == 1
+    assert "cannot read results" in result.stderr
