@@ -2,9 +2,9 @@
 `timescale 1ps / 1fs
 
 // PLL, outputs derived from the measured reference and the instance's dividers.
-// Only the feedback from CLKOP and the two outputs that scl_top uses are
-// modelled, with their rising edges aligned at lock. A divider setting outside
-// the device's PFD and VCO ranges stops the run.
+// Only feedback from CLKOP or CLKOS, external or internal, and the two outputs
+// that scl_top uses are modelled, with their rising edges aligned at lock. A
+// divider setting outside the device's PFD and VCO ranges stops the run.
 module EHXPLLL #(
     parameter integer CLKI_DIV = 1,
     parameter integer CLKFB_DIV = 1,
@@ -37,7 +37,8 @@ module EHXPLLL #(
 ) (
     input  wire CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOADREG,
     input  wire STDBY, PLLWAKESYNC, RST, ENCLKOP, ENCLKOS, ENCLKOS2, ENCLKOS3,
-    output reg  CLKOP, CLKOS, LOCK
+    output reg  CLKOP, CLKOS, LOCK,
+    output wire CLKINTFB
 );
 
     real    reference_start;
@@ -49,6 +50,11 @@ module EHXPLLL #(
     real    vco_mhz;
     integer feedback_edges;
     integer op_edges;
+    integer fed_back_edges;
+
+    localparam FROM_OS = FEEDBK_PATH == "CLKOS" || FEEDBK_PATH == "INT_OS";
+
+    assign CLKINTFB = FROM_OS ? CLKOS : CLKOP;
 
     initial begin
         CLKOP = 1'b0;
@@ -56,10 +62,12 @@ module EHXPLLL #(
         LOCK = 1'b0;
         feedback_edges = 0;
         op_edges = 0;
+        fed_back_edges = 0;
 
-        if (FEEDBK_PATH != "CLKOP" || OUTDIVIDER_MUXA != "DIVA" || OUTDIVIDER_MUXB != "DIVB"
+        if (!(FEEDBK_PATH == "CLKOP" || FEEDBK_PATH == "INT_OP" || FROM_OS)
+            || (FROM_OS && CLKOS_ENABLE != "ENABLED") || OUTDIVIDER_MUXA != "DIVA" || OUTDIVIDER_MUXB != "DIVB"
             || CLKOP_ENABLE != "ENABLED" || CLKOS2_ENABLE == "ENABLED" || CLKOS3_ENABLE == "ENABLED")
-            $fatal(1, "%m: only CLKOP feedback and the DIVA and DIVB outputs are modelled");
+            $fatal(1, "%m: only CLKOP and CLKOS feedback and the DIVA and DIVB outputs are modelled");
         if (CLKOP_CPHASE != CLKOP_DIV - 1 || CLKOP_FPHASE != 0
             || (CLKOS_ENABLE == "ENABLED" && (CLKOS_CPHASE != CLKOS_DIV - 1 || CLKOS_FPHASE != 0)))
             $fatal(1, "%m: phase shifts are not modelled");
@@ -72,10 +80,10 @@ module EHXPLLL #(
 
         // Device ranges
         pfd_mhz = 1.0e6 / (reference_period * CLKI_DIV);
-        vco_mhz = pfd_mhz * CLKFB_DIV * CLKOP_DIV;
+        vco_mhz = pfd_mhz * CLKFB_DIV * (FROM_OS ? CLKOS_DIV : CLKOP_DIV);
         if (pfd_mhz < 3.125 || pfd_mhz > 400.0 || vco_mhz < 400.0 || vco_mhz > 800.0)
             $fatal(1, "%m: PFD %.3f MHz or VCO %.3f MHz out of range", pfd_mhz, vco_mhz);
-        op_half = 0.5e6 / (pfd_mhz * CLKFB_DIV);
+        op_half = 0.5e6 * CLKOP_DIV / vco_mhz;
         os_half = 0.5e6 * CLKOS_DIV / vco_mhz;
         $display("%m: reference %.5f MHz, CLKOP %.5f MHz, CLKOS %.5f MHz, VCO %.3f MHz",
                  1.0e6 / reference_period, 0.5e6 / op_half,
@@ -89,6 +97,7 @@ module EHXPLLL #(
         wait (LOCK);
         op_edges = op_edges + 1;
         #(lock_time + op_edges * op_half - $realtime) CLKOP = !CLKOP;
+        if (!FROM_OS) fed_back_edges = fed_back_edges + 1;
     end
 
     generate
@@ -99,15 +108,17 @@ module EHXPLLL #(
                 wait (LOCK);
                 os_edges = os_edges + 1;
                 #(lock_time + os_edges * os_half - $realtime) CLKOS = !CLKOS;
+                if (FROM_OS) fed_back_edges = fed_back_edges + 1;
             end
         end
     endgenerate
 
-    // The feedback must be CLKOP itself, or the real loop runs at another rate
+    // The feedback must be the output that FEEDBK_PATH names, or the real loop
+    // runs at another rate
     always @(posedge CLKFB) begin
         feedback_edges = feedback_edges + 1;
-        if (feedback_edges == 64 && (op_edges < 126 || op_edges > 128))
-            $fatal(1, "%m: CLKFB is not CLKOP (%0d CLKOP edges at 64 CLKFB edges)", op_edges);
+        if (feedback_edges == 64 && (fed_back_edges < 126 || fed_back_edges > 128))
+            $fatal(1, "%m: CLKFB is not %0s (%0d of its edges at 64 CLKFB edges)", FEEDBK_PATH, fed_back_edges);
     end
 
 endmodule
