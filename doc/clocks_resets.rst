@@ -97,10 +97,20 @@ PLLs
 
 Both PLLs are placed on fixed sites by a BEL attribute in rtl/scl_top.v, so
 that their references arrive on the dedicated pins. Neither has its reset,
-standby or dynamic phase inputs in use, and each feeds back from CLKOP through
-the fabric (0.70 ns routed), so the PLLs don't cancel the insertion delay of
-their global networks. No interface needs that, because the port clocks are
-forwarded from the same network as their data.
+standby or dynamic phase inputs in use. Each takes the oscillator undivided,
+so its phase detector compares at 27 MHz, and closes its loop through its
+secondary output CLKOS divided down to 27 MHz. Feedback from CLKOP would need
+CLKFB_DIV to be 10/3 for the engine and 11/4 for the pixel clock with the
+reference undivided, which is why the loop goes through CLKOS.
+
+The engine PLL's CLKOS has no other use, so its loop closes inside the PLL
+(FEEDBK_PATH INT_OS, CLKFB from CLKINTFB). Its feedback takes one dedicated
+arc in the PLL tile and no fabric route, and leaves no extra clock net for
+nextpnr to constrain. The pixel PLL's CLKOS is the register clock clk_reg, which
+reaches CLKFB through the fabric ahead of its global buffer. Neither PLL
+cancels the insertion delay of its global network. No interface needs that,
+because the port clocks are forwarded from the same network as their data,
+and no crossing depends on the phase of a PLL output.
 
 .. list-table::
    :header-rows: 1
@@ -114,42 +124,58 @@ forwarded from the same network as their data.
    * - Reference
      - osc_a
      - osc_b
-   * - CLKI_DIV
-     - 3
-     - 4
-   * - CLKFB_DIV
-     - 10
-     - 11
+   * - CLKI_DIV, CLKFB_DIV
+     - 1, 1
+     - 1, 1
    * - FEEDBK_PATH
-     - CLKOP
-     - CLKOP
+     - INT_OS
+     - CLKOS, through the clk_reg net
    * - CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE
      - 6, 5, 0
      - 8, 7, 0
    * - CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE
-     - not used
+     - 20, 19, 0
      - 22, 21, 0
    * - PFD, nominal and at the constraint
-     - 9.000, 9.00045 MHz
-     - 6.750, 6.75034 MHz
+     - 27.0, 27.00135 MHz
+     - 27.0, 27.00135 MHz
    * - VCO, nominal and at the constraint
      - 540.0, 540.027 MHz
      - 594.0, 594.030 MHz
    * - CLKOP
-     - 90.0, 90.0045 MHz
-     - 74.25, 74.2537 MHz
+     - 90.0, 90.0045 MHz (clk_eng)
+     - 74.25, 74.2537 MHz (clk_pix)
    * - CLKOS
-     -
-     - 27.0, 27.00135 MHz
+     - 27.0, 27.00135 MHz, feedback only
+     - 27.0, 27.00135 MHz (clk_reg and feedback)
+   * - Loop settings (assumed)
+     - ICP_CURRENT 12, LPF_RESISTOR 8, MFG_ENABLE_FILTEROPAMP 1, MFG_GMCREF_SEL 2
+     - the same
    * - LOCK
      - holds the engine domains in reset
      - holds the pixel and register domains in reset
 
-The output frequency is the PFD frequency times CLKFB_DIV, because the
-feedback comes from CLKOP, and the VCO runs at the output times CLKOP_DIV. The
-phase settings are the customary ones (CPHASE one less than the divider,
-FPHASE 0). Nothing in the design depends on the phase of a PLL output, since
-every crossing between the PLL clocks is made safe in the RTL.
+The feedback divider output runs at the phase detector frequency, so with
+feedback from CLKOS the frequencies are::
+
+   f_PFD   = f_osc / CLKI_DIV
+   f_VCO   = f_PFD x CLKFB_DIV x CLKOS_DIV
+   f_CLKOP = f_VCO / CLKOP_DIV
+   f_CLKOS = f_VCO / CLKOS_DIV
+
+For example, at the oscillator constraint of 27.00135 MHz the engine PLL's
+VCO runs at 27.00135 x 20 = 540.027 MHz and clk_eng at 540.027 / 6 =
+90.0045 MHz. nextpnr derives its output constraints by the same formula, with
+the CLKOS divider for both CLKOS and INT_OS feedback. The phase settings are
+the customary ones (CPHASE one less than the divider, FPHASE 0).
+
+The data sheet gives no charge-pump or loop filter settings that we could
+read. We use the four values that the Project Trellis calculator (ecppll)
+writes for every configuration, whatever its frequencies, and treat them as
+assumed. Release 1.1 set none of them, and nextpnr then writes zero in all four
+words, charge-pump current included. ``flow/check_pll.py`` reads the dividers,
+phases, enables, feedback path and these four words back from the routed
+configuration in ``make pnr-run`` and fails on any difference from this table.
 
 .. list-table::
    :header-rows: 1
@@ -165,10 +191,10 @@ every crossing between the PLL clocks is made safe in the RTL.
      - 27.00135 MHz
      - data sheet, sysCLOCK PLL Timing
    * - PFD
-     - 3.125 to 400 MHz
-     - 9.00045 MHz
-     - 6.75034 MHz
-     - limits of the Project Trellis PLL calculator
+     - 10 to 400 MHz (secondary copies of the data sheet), 3.125 to 400 MHz (Project Trellis calculator)
+     - 27.00135 MHz
+     - 27.00135 MHz
+     - data sheet, sysCLOCK PLL Timing, and the calculator's limits
    * - VCO
      - 400 to 800 MHz
      - 540.027 MHz
@@ -176,17 +202,17 @@ every crossing between the PLL clocks is made safe in the RTL.
      - data sheet, sysCLOCK PLL Timing
    * - Outputs
      - 3.125 to 400 MHz
-     - 90.0045 MHz
+     - 90.0045 and 27.00135 MHz
      - 74.2537 and 27.00135 MHz
      - data sheet, sysCLOCK PLL Timing
 
-Every figure is inside its range, the closest being the pixel PLL's PFD at
-twice its minimum. Secondary copies of the data sheet's sysCLOCK PLL Timing
-table give 10 MHz as the lowest PFD frequency instead, which both PLLs
-undercut. The data sheet itself could not be read to settle it, so the PFD
-row is open in the oscillator budget of the interface specification, as are
-the input jitter and duty-cycle limits. The PLL settings are those of
-release 1.0 and were not changed.
+Every figure is inside its range. Secondary copies of the data sheet's
+sysCLOCK PLL Timing table give 10 MHz as the lowest PFD frequency, while the
+Project Trellis calculator allows 3.125 MHz. Both phase detectors run at
+27 MHz, 2.7 times the higher of the two minimums, so the design meets either
+reading and the data sheet no longer has to settle it. The closest figures to
+a limit are now the two VCOs, 35% above the minimum (engine) and 26% below the
+maximum (pixel).
 
 Resets
 ------

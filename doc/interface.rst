@@ -370,9 +370,9 @@ frequency ranges are in the clock and reset plan.
      - PLL input 8 to 400 MHz (data sheet, sysCLOCK PLL Timing, as given by secondary copies of the table)
      - met
    * - PLL phase detector frequency at the constraint
-     - 9.00045 MHz (engine), 6.75034 MHz (pixel)
+     - 27.00135 MHz (both PLLs, reference undivided)
      - 10 to 400 MHz in the secondary copies of sysCLOCK PLL Timing, 3.125 MHz minimum in the Project Trellis calculator
-     - open, below 10 MHz
+     - met under either reading
    * - Oscillator duty cycle
      - 45 to 55% (assumed)
      - PLL input high and low time (data sheet, sysCLOCK PLL Timing, figure not found)
@@ -401,9 +401,11 @@ frequency ranges are in the clock and reset plan.
 The duty-cycle and jitter rows need the data sheet's PLL input figures and
 the oscillator part. The secondary sources disagree on the lowest phase
 detector frequency. Those that look like extracts of the PLL table give
-10 MHz, while the Project Trellis calculator, whose limit the clock and
-reset plan uses, allows 3.125 MHz. Both PLLs run their phase detectors below
-10 MHz, so the data sheet must settle the limit before sign-off.
+10 MHz, while the Project Trellis calculator allows 3.125 MHz. Both PLLs take
+the oscillator undivided and close their loops through a 27 MHz secondary
+output, so their phase detectors run at 27 MHz and the row is met under
+either reading, without waiting for the data sheet. The dividers are in the
+clock and reset plan.
 
 rst_n has hysteresis, which nextpnr enables on every 3.3 V input, but no
 filter, so every low pulse that reaches the flip-flops asserts the resets it

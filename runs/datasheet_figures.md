@@ -83,7 +83,8 @@ VCO frequency: 594
 | Pixel | 4 | 6.75034 MHz | below |
 
 If the data sheet confirms 10 MHz, both PLLs need other dividers. The clock
-and reset plan still lists 3.125 MHz from the calculator.
+and reset plan still lists 3.125 MHz from the calculator. The next section
+closes the row with new dividers.
 
 ## Rows changed in doc/interface.rst
 
@@ -107,3 +108,48 @@ Nothing here was compared with the data sheet's own text. The clock and reset
 plan, runs/io_timing.md and the README still describe the figures as read
 from a summary, and the clock and reset plan still gives 3.125 MHz for the
 phase detector.
+
+## Phase detector row closed by new PLL settings
+
+Rather than wait for the data sheet, both PLLs now take the oscillator
+undivided (CLKI_DIV 1, CLKFB_DIV 1) and close their loops through CLKOS at
+27 MHz: CLKOS_DIV 20 inside the engine PLL (FEEDBK_PATH INT_OS) and
+CLKOS_DIV 22 on the pixel PLL, whose CLKOS is the register clock and feeds
+CLKFB through the fabric. CLKOP_DIV, the VCOs and every output stay as they
+were. The clock and reset plan gives the settings and both readings of the
+limit.
+
+| PLL | PFD before | PFD after | Against 10 MHz | Against 3.125 MHz |
+|---|---|---|---|---|
+| Engine | 9.00045 MHz | 27.00135 MHz | met, 2.7 times | met, 8.6 times |
+| Pixel | 6.75034 MHz | 27.00135 MHz | met, 2.7 times | met, 8.6 times |
+
+`ecppll` (version 1.4-12-ge821bcb here) can write CLKOS feedback
+(`--feedback_clkout 1`, and INT_OS with `--internal_feedback`), but it still
+picks its dividers as for CLKOP feedback:
+
+```
+$ ecppll -i 27 -o 74.25 --clkout1 27 --feedback_clkout 1 -f pll.v
+Refclk divisor: 4
+Feedback divisor: 11
+clkout0 divisor: 8
+clkout1 divisor: 22
+VCO frequency: 594
+$ grep -E 'FEEDBK_PATH|CLKFB\(' pll.v
+        .FEEDBK_PATH("CLKOS"),
+        .CLKFB(clkout1),
+```
+
+With CLKOS closing the loop those dividers would put the VCO at
+27 / 4 x 11 x 22 = 1633.5 MHz, so we took no dividers from the calculator.
+What we did take are its loop settings (ICP_CURRENT 12, LPF_RESISTOR 8,
+MFG_ENABLE_FILTEROPAMP 1, MFG_GMCREF_SEL 2), which it wrote unchanged for
+every one of seven runs at 90 and 74.25 MHz, with and without a second
+output, internal feedback or its high-resolution mode. The clock and reset
+plan marks them as assumed. The release 1.1 instances had no such attributes,
+and a small design with those instances, run through nextpnr-ecp5 0.11.1,
+wrote 0 into all four words of both PLLs.
+
+| Budget and row | Before | After |
+|---|---|---|
+| Oscillator, phase detector frequency | open, both PLLs below 10 MHz | met under either reading, 27.00135 MHz |
