@@ -72,10 +72,10 @@ Clocks
      - receiver clock on a PCLK pin, may stop
    * - Engine (both channels)
      - 90 MHz
-     - upper-left PLL from the 27 MHz oscillator on A2, 27 / 3 x 10, VCO 540 MHz
+     - upper-left PLL from the 27 MHz oscillator on A2, 27 x 20 / 6, VCO 540 MHz
    * - Pixel (all eight ports)
      - 74.25 MHz
-     - upper-right PLL from the oscillator on A24, 27 / 4 x 11, VCO 594 MHz
+     - upper-right PLL from the oscillator on A24, 27 x 22 / 8, VCO 594 MHz
    * - Register
      - 27 MHz
      - secondary output of the pixel PLL, 594 / 22

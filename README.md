@@ -185,11 +185,9 @@ cut to zero.
    with secondary copies of its sysCLOCK PLL Timing table, the pin setup and
    hold figures still come from an unchecked summary, and the PLL input
    jitter and duty-cycle limits, the PLL output duty cycle and the primary
-   clock skew were found in no source, so those rows stay open. The
-   secondary copies give a lowest phase detector frequency of 10 MHz, which
-   both PLLs undercut (9.0 and 6.75 MHz), while the Project Trellis
-   calculator allows 3.125 MHz. The data sheet must settle it. nextpnr
-   cannot set DRIVE on the 1.8 V outputs.
+   clock skew were found in no source, so those rows stay open. The PLL
+   loop settings are the Project Trellis calculator's, marked as assumed.
+   nextpnr cannot set DRIVE on the 1.8 V outputs.
 7. No test covers an engine read of a coefficient in the engine clock cycle
    of its write. The testbench cannot place a word's arrival on a chosen
    engine cycle through the crossing, and the specification promises nothing
