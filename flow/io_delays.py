@@ -52,7 +52,6 @@ for source in (0, 1):
 outputs = [f"port_data[{bit}]$TRELLIS_IO_OUT" for bit in range(128)]
 outputs += [f"port_{kind}[{port}]$TRELLIS_IO_OUT" for kind in ("lv", "fs") for port in range(8)]
 span("clk_pix PLL to global buffer", ["clk_pix"], ("DCCA",))
-span("clk_pix PLL output to its feedback input", ["clk_pix"], ("EHXPLLL",))
 span("clk_pix global buffer to port registers", ["$glbnet$clk_pix"], io_cells, ("CLK",))
 span("port data, lv, fs register to pad", outputs, ("TRELLIS_IO",))
 span("port_clk ODDR to pad", [f"port_clk[{port}]$TRELLIS_IO_OUT" for port in range(8)], ("TRELLIS_IO",))
@@ -61,6 +60,10 @@ span("port_clk ODDR to pad", [f"port_clk[{port}]$TRELLIS_IO_OUT" for port in ran
 span("osc_a pad to engine PLL", ["osc_a$TRELLIS_IO_IN"], ("EHXPLLL",))
 span("osc_b pad to pixel PLL", ["osc_b$TRELLIS_IO_IN"], ("EHXPLLL",))
 span("rst_n pad to reset logic", ["rst_n$TRELLIS_IO_IN"])
+
+# PLL feedback
+span("engine PLL CLKINTFB to its feedback input", ["eng_feedback"], ("EHXPLLL",), ("CLKFB",))
+span("clk_reg PLL output to its feedback input", ["clk_reg"], ("EHXPLLL",), ("CLKFB",))
 
 # SPI
 span("spi_sclk pad to first synchronizer flop", ["spi_sclk$TRELLIS_IO_IN"], ("TRELLIS_FF",))
