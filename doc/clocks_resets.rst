@@ -105,9 +105,11 @@ reference undivided, which is why the loop goes through CLKOS.
 
 The engine PLL's CLKOS has no other use, so its loop closes inside the PLL
 (FEEDBK_PATH INT_OS, CLKFB from CLKINTFB). Its feedback takes one dedicated
-arc in the PLL tile and no fabric route, and leaves no extra clock net for
-nextpnr to constrain. The pixel PLL's CLKOS is the register clock clk_reg, which
-reaches CLKFB through the fabric ahead of its global buffer. Neither PLL
+arc in the PLL tile (0.15 ns) and no fabric route, and leaves no extra clock
+net for nextpnr to constrain. The pixel PLL's CLKOS is the register clock
+clk_reg, which reaches CLKFB through the fabric ahead of its global buffer
+(0.70 ns). Both figures are from the routed design of ``make pnr-run SEED=1``
+at c04c072, read with ``flow/io_delays.py``. Neither PLL
 cancels the insertion delay of its global network. No interface needs that,
 because the port clocks are forwarded from the same network as their data,
 and no crossing depends on the phase of a PLL output.

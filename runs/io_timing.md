@@ -80,6 +80,58 @@ routes moved with the placement: SCLK reaches its flop 1.14 ns after MOSI, so
 the MOSI hold requirement grew to 39 ns, and the MISO margin fell from 17.37
 to 17.03 ns. The interface specification's budgets carry these figures.
 
+## PLL feedback from CLKOS
+
+The PLLs now close their loops through CLKOS at 27 MHz: inside the engine PLL
+(FEEDBK_PATH INT_OS) and through the clk_reg net on the pixel PLL. The script
+measured the pixel PLL's feedback on clk_pix, which now has no PLL load, and
+stopped on the new design:
+
+```
+RuntimeError: io_delays: no routed loads for clk_pix PLL output to its feedback input
+```
+
+It now measures the engine PLL's CLKINTFB to CLKFB arc and the clk_reg route
+to the pixel PLL's CLKFB. On the routed design of `make pnr-run SEED=1` at
+c04c072 (all clocks met, engine clock 93.84 MHz) it gave:
+
+```
+io_delays: src0_data pad to input registers              0.100 to  0.100 ns over 16 loads
+io_delays: src1_data pad to input registers              0.100 to  0.100 ns over 16 loads
+io_delays: clk_pix PLL to global buffer                  0.150 to  0.150 ns over 1 loads
+io_delays: port data, lv, fs register to pad             0.100 to  0.100 ns over 144 loads
+io_delays: osc_a pad to engine PLL                       0.250 to  0.250 ns over 1 loads
+io_delays: osc_b pad to pixel PLL                        0.250 to  0.250 ns over 1 loads
+io_delays: rst_n pad to reset logic                      0.834 to  3.373 ns over 3 loads
+io_delays: engine PLL CLKINTFB to its feedback input     0.150 to  0.150 ns over 1 loads
+io_delays: clk_reg PLL output to its feedback input      0.696 to  0.696 ns over 1 loads
+io_delays: spi_sclk pad to first synchronizer flop       2.637 to  2.637 ns over 1 loads
+io_delays: spi_mosi pad to first synchronizer flop       2.581 to  2.581 ns over 1 loads
+io_delays: spi_cs_n pad to spi_miso enable               0.865 to  0.865 ns over 1 loads
+io_delays: MISO register to spi_miso pad                 3.959 to  3.959 ns over 1 loads
+io_delays: irq_n register to pad                         3.550 to  3.550 ns over 1 loads
+```
+
+| Path | Release design (26ad279, seed 3) | New PLLs (c04c072, seed 1) |
+|---|---|---|
+| Pixel PLL feedback | 0.696 ns on clk_pix | 0.696 ns on clk_reg |
+| Engine PLL feedback | through the fabric on clk_eng | 0.150 ns, internal arc |
+| Oscillator pads to PLLs | 0.250 ns | 0.250 ns |
+| Source data, port outputs | 0.100 ns | 0.100 ns |
+| rst_n pad to reset logic | 1.922 to 4.531 ns | 0.834 to 3.373 ns |
+| spi_sclk, spi_mosi to their first flops | 2.656, 1.519 ns | 2.637, 2.581 ns |
+| MISO register to pad | 3.777 ns | 3.959 ns |
+| irq_n register to pad | 3.035 ns | 3.550 ns |
+
+The PLL paths and every pin path that uses a dedicated route or an I/O
+register are the same as before. The reset, SPI and interrupt routes go
+through the fabric and moved with the placement of another seed, not with the
+PLLs. The interface budgets keep the release design's figures for them until
+the next release run on the committed seed. With this run's figures the MISO
+margin would fall by 0.16 ns, to +16.87 ns (SCLK route 0.02 ns shorter, MISO
+route 0.18 ns longer), and the MOSI hold requirement would shrink, because
+SCLK now reaches its flop only 0.06 ns after MOSI.
+
 ## Not checked
 
 The data sheet figures (tSU, tH, tSU_DEL, tH_DEL and the PLL ranges) were read
