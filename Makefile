@@ -232,6 +232,7 @@ $(PNR_DIR)/$(PNR_KEY).stamp: $(SYNTH_DIR)/$(SYNTH_KEY).stamp
 	  python3 flow/check_run.py $(PNR_DIR)/nextpnr.log $$status
 	python3 flow/check_utilization.py $(PNR_DIR)/nextpnr.log
 	python3 flow/check_top.py $(PNR_DIR)/nextpnr.log --routed $(PNR_DIR)/routed.json
+	python3 flow/check_pll.py $(PNR_DIR)/scl_top.config $(PNR_DIR)/routed.json
 	python3 flow/placement_png.py $(PNR_DIR)/placement.json $(PNR_DIR)/placed.png
 	touch $@
 
