@@ -109,10 +109,10 @@ arc in the PLL tile (0.15 ns) and no fabric route, and leaves no extra clock
 net for nextpnr to constrain. The pixel PLL's CLKOS is the register clock
 clk_reg, which reaches CLKFB through the fabric ahead of its global buffer
 (0.70 ns). Both figures are from the routed design of ``make pnr-run SEED=1``
-at c04c072, read with ``flow/io_delays.py``. Neither PLL
-cancels the insertion delay of its global network. No interface needs that,
-because the port clocks are forwarded from the same network as their data,
-and no crossing depends on the phase of a PLL output.
+at c04c072, read with ``flow/io_delays.py``. Neither PLL cancels the insertion
+delay of its global network. No interface needs that, because the port clocks
+are forwarded from the same network as their data, and no crossing depends on
+the phase of a PLL output.
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +168,10 @@ feedback from CLKOS the frequencies are::
 For example, at the oscillator constraint of 27.00135 MHz the engine PLL's
 VCO runs at 27.00135 x 20 = 540.027 MHz and clk_eng at 540.027 / 6 =
 90.0045 MHz. nextpnr derives its output constraints by the same formula, with
-the CLKOS divider for both CLKOS and INT_OS feedback. The phase settings are
-the customary ones (CPHASE one less than the divider, FPHASE 0).
+the CLKOS divider for both CLKOS and INT_OS feedback, so clk_eng, clk_pix and
+clk_reg are timed at 90.0045, 74.2537 and 27.00135 MHz as before, and no other
+net gets a derived clock. The phase settings are the customary ones (CPHASE
+one less than the divider, FPHASE 0).
 
 The data sheet gives no charge-pump or loop filter settings that we could
 read. We use the four values that the Project Trellis calculator (ecppll)
@@ -178,6 +180,9 @@ assumed. Release 1.1 set none of them, and nextpnr then writes zero in all four
 words, charge-pump current included. ``flow/check_pll.py`` reads the dividers,
 phases, enables, feedback path and these four words back from the routed
 configuration in ``make pnr-run`` and fails on any difference from this table.
+External feedback from CLKOP and from CLKOS share one encoding in the
+configuration, so the check also reads the CLKFB arc of each PLL tile and the
+driver of the CLKFB net in the routed design.
 
 .. list-table::
    :header-rows: 1
