@@ -55,18 +55,18 @@ module scl_channel (
     // Resets, one copy per unit in the source and engine domains. The pixel
     // domain takes only its own hard reset, so that its ports keep their line
     // timing through every other reset of the channel.
-    wire [2:0] rst_src;
-    wire [8:0] rst_eng;
-    wire       rst_pix;
-    wire       cfg_rst_src;
-    wire [4:0] cfg_rst_eng;
-    wire       cfg_rst_pix;
+    wire [2:0]  rst_src;
+    wire [8:0]  rst_eng;
+    wire        rst_pix;
+    wire        cfg_rst_src;
+    wire [20:0] cfg_rst_eng;
+    wire        cfg_rst_pix;
 
     scl_reset_tree #(.COPIES(3)) reset_src (.clk(clk_src), .arst(arst_src), .rst(rst_src));
     scl_reset_tree #(.COPIES(9)) reset_eng (.clk(clk_eng), .arst(arst_eng), .rst(rst_eng));
     scl_reset_sync reset_pix (.clk(clk_pix), .arst(arst_pix), .rst(rst_pix));
     scl_reset_sync cfg_reset_src (.clk(clk_src), .arst(arst_cfg[0]), .rst(cfg_rst_src));
-    scl_reset_tree #(.COPIES(5)) cfg_reset_eng (.clk(clk_eng), .arst(arst_cfg[1]), .rst(cfg_rst_eng));
+    scl_reset_tree #(.COPIES(21)) cfg_reset_eng (.clk(clk_eng), .arst(arst_cfg[1]), .rst(cfg_rst_eng));
     scl_reset_sync cfg_reset_pix (.clk(clk_pix), .arst(arst_cfg[2]), .rst(cfg_rst_pix));
 
     // ------------------------------------------------------------------
@@ -161,6 +161,7 @@ module scl_channel (
     wire        fr_locked;
     wire        fr_restart;
     wire        fr_commit;
+    wire        fr_load;
     wire [11:0] fr_base;
     reg         fr_pulse_late;
     reg  [3:0]  frame_start;
@@ -197,14 +198,16 @@ module scl_channel (
     wire [43:0] win_x0_e;
     wire [43:0] win_width_e;
 
-    // The set is loaded in five groups, each with its own reset and load
-    // enable copy, so no control net spans the channel. Loading a cycle after
-    // the pulse keeps the enables registered.
-    reg [4:0] load_e;
+    // The set is loaded in 21 groups, each with its own reset and load
+    // enable copy: five a rendition (sizes, horizontal, vertical, line length,
+    // window), whose loads sit in different rows, and one for the source size
+    // and coefficient bank. Loading a cycle after the pulse keeps the enables
+    // registered.
+    reg [20:0] load_e;
 
     genvar g;
     generate
-        for (g = 0; g < 5; g = g + 1) begin : g_load
+        for (g = 0; g < 21; g = g + 1) begin : g_load
             (* keep *)
             always @(posedge clk_eng)
                 load_e[g] <= fr_pulse && fr_commit;
@@ -212,11 +215,11 @@ module scl_channel (
     endgenerate
 
     always @(posedge clk_eng) begin
-        if (cfg_rst_eng[4]) begin
+        if (cfg_rst_eng[20]) begin
             src_width_e  <= 11'd1920;
             src_height_e <= 11'd1080;
             coef_bank_e  <= 4'd0;
-        end else if (load_e[4]) begin
+        end else if (load_e[20]) begin
             src_width_e  <= shadow[`SCL_SRC_WIDTH];
             src_height_e <= shadow[`SCL_SRC_HEIGHT];
             coef_bank_e  <= shadow[`SCL_COEF_BANK];
@@ -232,30 +235,47 @@ module scl_channel (
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_rendition_set
             scl_window_load window_load (
-                .clk(clk_eng), .rst(cfg_rst_eng[g]), .pulse(fr_pulse && fr_commit), .load(load_e[g]),
+                .clk(clk_eng), .rst(cfg_rst_eng[5*g + 4]), .pulse(fr_load), .load(load_e[5*g + 4]),
                 .shadow_x0(shadow[`SCL_WIN_X0(g)]), .shadow_width(shadow[`SCL_WIN_WIDTH(g)]),
                 .shadow_src_width(shadow[`SCL_SRC_WIDTH]),
                 .win_x0(win_x0_e[11*g +: 11]), .win_width(win_width_e[11*g +: 11])
             );
 
             always @(posedge clk_eng) begin
-                if (cfg_rst_eng[g]) begin
+                if (cfg_rst_eng[5*g]) begin
                     out_width_e[11*g +: 11]  <= OUT_WIDTH_RESET[11*g +: 11];
                     out_height_e[10*g +: 10] <= OUT_HEIGHT_RESET[10*g +: 10];
-                    h_step_e[32*g +: 32]     <= STEP_RESET[32*g +: 32];
-                    h_init_e[32*g +: 32]     <= INIT_RESET[32*g +: 32];
-                    v_step_e[32*g +: 32]     <= STEP_RESET[32*g +: 32];
-                    v_init_e[32*g +: 32]     <= INIT_RESET[32*g +: 32];
-                    line_len_e[13*g +: 13]   <= LINE_LEN_RESET[13*g +: 13];
-                end else if (load_e[g]) begin
+                end else if (load_e[5*g]) begin
                     out_width_e[11*g +: 11]  <= shadow[`SCL_OUT_WIDTH(g)];
                     out_height_e[10*g +: 10] <= shadow[`SCL_OUT_HEIGHT(g)];
-                    h_step_e[32*g +: 32]     <= shadow[`SCL_H_STEP(g)];
-                    h_init_e[32*g +: 32]     <= shadow[`SCL_H_INIT(g)];
-                    v_step_e[32*g +: 32]     <= shadow[`SCL_V_STEP(g)];
-                    v_init_e[32*g +: 32]     <= shadow[`SCL_V_INIT(g)];
-                    line_len_e[13*g +: 13]   <= shadow[`SCL_LINE_LEN(g)];
                 end
+            end
+
+            always @(posedge clk_eng) begin
+                if (cfg_rst_eng[5*g + 1]) begin
+                    h_step_e[32*g +: 32] <= STEP_RESET[32*g +: 32];
+                    h_init_e[32*g +: 32] <= INIT_RESET[32*g +: 32];
+                end else if (load_e[5*g + 1]) begin
+                    h_step_e[32*g +: 32] <= shadow[`SCL_H_STEP(g)];
+                    h_init_e[32*g +: 32] <= shadow[`SCL_H_INIT(g)];
+                end
+            end
+
+            always @(posedge clk_eng) begin
+                if (cfg_rst_eng[5*g + 2]) begin
+                    v_step_e[32*g +: 32] <= STEP_RESET[32*g +: 32];
+                    v_init_e[32*g +: 32] <= INIT_RESET[32*g +: 32];
+                end else if (load_e[5*g + 2]) begin
+                    v_step_e[32*g +: 32] <= shadow[`SCL_V_STEP(g)];
+                    v_init_e[32*g +: 32] <= shadow[`SCL_V_INIT(g)];
+                end
+            end
+
+            always @(posedge clk_eng) begin
+                if (cfg_rst_eng[5*g + 3])
+                    line_len_e[13*g +: 13] <= LINE_LEN_RESET[13*g +: 13];
+                else if (load_e[5*g + 3])
+                    line_len_e[13*g +: 13] <= shadow[`SCL_LINE_LEN(g)];
             end
         end
     endgenerate
@@ -267,7 +287,7 @@ module scl_channel (
         .wr_en(ring_en), .wr_addr(ring_addr), .wr_data(ring_data),
         .rows_written(rows_written), .rows_needed(rows_needed),
         .fr_pulse(fr_pulse), .fr_kept(fr_kept), .fr_locked(fr_locked),
-        .fr_restart(fr_restart), .fr_commit(fr_commit), .fr_base(fr_base),
+        .fr_restart(fr_restart), .fr_commit(fr_commit), .fr_load(fr_load), .fr_base(fr_base),
         .st_overruns(eng_overruns)
     );
 
@@ -403,14 +423,20 @@ module scl_channel (
         .st_busy(eng_busy), .st_frame_cycles(eng_frame_cycles)
     );
 
-    // engine datapath
-    wire [2:0]  bo_valid;
-    wire [1:0]  bo_rend;
-    wire [9:0]  bo_row;
-    wire [10:0] bo_col;
-    wire [47:0] bo_data;
-    wire        bo_commit;
-    wire [10:0] bo_rows;
+    // engine datapath, with band buffer writes in one copy a port
+    wire [2:0]   bo_valid_unused;
+    wire [1:0]   bo_rend_unused;
+    wire [9:0]   bo_row_unused;
+    wire [10:0]  bo_col_unused;
+    wire [47:0]  bo_data_unused;
+    wire         bo_commit_unused;
+    wire [10:0]  bo_rows_unused;
+    wire [11:0]  bw_valid;
+    wire [39:0]  bw_row;
+    wire [43:0]  bw_col;
+    wire [191:0] bw_data;
+    wire [3:0]   bw_commit;
+    wire [43:0]  bw_rows;
 
     scl_engine engine (
         .clk(clk_eng), .rst(rst_eng[3]),
@@ -425,9 +451,11 @@ module scl_channel (
         .ec_load_phase(ec_load_phase), .ec_rows(ec_rows),
         .tp_y(tp_y), .tp_c(tp_c),
         .cw_valid(cw_valid), .cw_addr(cw_addr), .cw_data(cw_data),
-        .bo_valid(bo_valid), .bo_rend(bo_rend), .bo_row(bo_row),
-        .bo_col(bo_col), .bo_data(bo_data), .bo_commit(bo_commit),
-        .bo_rows(bo_rows)
+        .bo_valid(bo_valid_unused), .bo_rend(bo_rend_unused), .bo_row(bo_row_unused),
+        .bo_col(bo_col_unused), .bo_data(bo_data_unused), .bo_commit(bo_commit_unused),
+        .bo_rows(bo_rows_unused),
+        .bw_valid(bw_valid), .bw_row(bw_row), .bw_col(bw_col), .bw_data(bw_data),
+        .bw_commit(bw_commit), .bw_rows(bw_rows)
     );
 
     // ------------------------------------------------------------------
@@ -540,7 +568,6 @@ module scl_channel (
             localparam integer EBRS  = (p == 0) ? 10 : (p == 1) ? 6 : (p == 2) ? 3 : 2;
             localparam integer MAXW  = (p == 0) ? 1280 : (p == 1) ? 960 : (p == 2) ? 640 : 480;
 
-            wire        mine = (bo_rend == p);
             wire        rd_en;
             wire [9:0]  rd_row;
             wire [10:0] rd_col;
@@ -550,9 +577,9 @@ module scl_channel (
 
             scl_bandbuf #(.DEPTH(DEPTH), .EBRS(EBRS), .MAX_WIDTH(MAXW)) bandbuf (
                 .wclk(clk_eng), .wrst(rst_eng[4 + p]), .wframe_start(frame_start_buf[p]),
-                .wr_valid(mine ? bo_valid : 3'b000), .wr_row(bo_row),
-                .wr_col(bo_col), .wr_data(bo_data),
-                .wr_commit(bo_commit && mine), .wr_rows(bo_rows),
+                .wr_valid(bw_valid[3*p +: 3]), .wr_row(bw_row[10*p +: 10]),
+                .wr_col(bw_col[11*p +: 11]), .wr_data(bw_data[48*p +: 48]),
+                .wr_commit(bw_commit[p]), .wr_rows(bw_rows[11*p +: 11]),
                 .written(written_eng[11*p +: 11]),
                 .rclk(clk_pix), .rrst(rst_pix), .rd_en(rd_en), .rd_row(rd_row),
                 .rd_col(rd_col), .rd_data(rd_data)

@@ -50,7 +50,14 @@ module scl_engine (
   output reg  [10:0]  bo_col,
   output wire [47:0]  bo_data,
   output reg          bo_commit,
-  output reg  [10:0]  bo_rows
+  output reg  [10:0]  bo_rows,
+
+  output reg  [11:0]  bw_valid,
+  output reg  [39:0]  bw_row,
+  output reg  [43:0]  bw_col,
+  output wire [191:0] bw_data,
+  output reg  [3:0]   bw_commit,
+  output reg  [43:0]  bw_rows
 );
 
   genvar l, s, q;
@@ -74,9 +81,6 @@ module scl_engine (
   reg [10:0]  rows1;
   reg [191:0] tp_y1;
   reg [143:0] tp_c1;
-  reg         cw_valid1;
-  reg [11:0]  cw_addr1;
-  reg [29:0]  cw_data1;
 
   // Headers come in groups of three, and head_index counts within a group.
   always @(posedge clk) begin
@@ -86,14 +90,12 @@ module scl_engine (
       load1       <= 1'b0;
       commit1     <= 1'b0;
       active1     <= 3'd0;
-      cw_valid1   <= 1'b0;
     end else begin
       head1       <= ec_head;
       head_index1 <= (ec_head && head1 && head_index1 != 2'd2) ? head_index1 + 2'd1 : 2'd0;
       load1       <= ec_head && ec_load;
       commit1     <= ec_commit;
       active1     <= ec_valid ? ec_lane : 3'd0;
-      cw_valid1   <= cw_valid;
     end
     rend1       <= ec_rend;
     bank1       <= ec_bank;
@@ -115,8 +117,6 @@ module scl_engine (
     rows1       <= ec_rows;
     tp_y1       <= tp_y;
     tp_c1       <= tp_c;
-    cw_addr1    <= cw_addr;
-    cw_data1    <= cw_data;
   end
 
   // Chroma products sorted by slot bank
@@ -147,8 +147,8 @@ module scl_engine (
   reg [131:0] rows_line;
   reg [69:0]  ctx_line;
   reg [35:0]  vy_tap_line, chroma_tap_line;
-  reg [59:0]  chroma_valid_line, chroma_first_line;
-  reg [59:0]  vy_valid_line, vy_first_line, vy_last_line;
+  reg [53:0]  chroma_valid_line, chroma_first_line;
+  reg [53:0]  vy_valid_line, vy_first_line, vy_last_line;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -168,24 +168,19 @@ module scl_engine (
     ctx_line          <= {ctx_line[59:0], ctx1};
     vy_tap_line       <= {vy_tap_line[17:0], vy_tap1};
     chroma_tap_line   <= {chroma_tap_line[17:0], chroma_tap1};
-    chroma_valid_line <= {chroma_valid_line[53:0], chroma_valid1};
-    chroma_first_line <= {chroma_first_line[53:0], chroma_first1};
-    vy_valid_line     <= {vy_valid_line[53:0], vy_valid1};
-    vy_first_line     <= {vy_first_line[53:0], vy_first1};
-    vy_last_line      <= {vy_last_line[53:0], vy_last1};
+    chroma_valid_line <= {chroma_valid_line[47:0], chroma_valid1};
+    chroma_first_line <= {chroma_first_line[47:0], chroma_first1};
+    vy_valid_line     <= {vy_valid_line[47:0], vy_valid1};
+    vy_first_line     <= {vy_first_line[47:0], vy_first1};
+    vy_last_line      <= {vy_last_line[47:0], vy_last1};
   end
 
   wire [17:0] vy_tap3        = vy_tap_line[35:18];
   wire [17:0] chroma_tap3    = chroma_tap_line[35:18];
   wire [3:0]  chroma_valid4  = chroma_valid_line[15:12];
   wire [1:0]  chroma_valid9  = chroma_valid_line[43:42];
-  wire [5:0]  chroma_valid11 = chroma_valid_line[59:54];
-  wire [5:0]  chroma_first11 = chroma_first_line[59:54];
   wire [9:0]  ctx8           = ctx_line[69:60];
   wire [2:0]  active11       = active_line[29:27];
-  wire [5:0]  vy_valid11     = vy_valid_line[59:54];
-  wire [5:0]  vy_first11     = vy_first_line[59:54];
-  wire [5:0]  vy_last11      = vy_last_line[59:54];
 
   // Phase of the row in every slot bank and rendition. Only the first header
   // of a group carries a load, and its own reads of slot banks 0 to 2 take
@@ -226,20 +221,25 @@ module scl_engine (
   // Header flags of each lane, kept apart in synthesis. The lane captures its
   // header read at stage 2, and the taps of its two slot banks are picked and
   // written at stage 3.
-  wire [2:0] lane_head2, lane_head3;
-  wire [5:0] lane_index3;
+  // Each coefficient RAM of a lane gets its own stage 2 flag.
+  wire [14:0] lane_head2;
+  wire [2:0]  lane_head3;
+  wire [5:0]  lane_index3;
 
   generate
     for (l = 0; l < 3; l = l + 1) begin : g_lane_head
-      reg       head2_copy, head3_copy;
+      reg [4:0] head2_copy;
+      reg       head3_copy;
       reg [1:0] index3_copy;
 
-      (* keep *)
-      always @(posedge clk)
-        if (rst)
-          head2_copy <= 1'b0;
-        else
-          head2_copy <= head1;
+      for (q = 0; q < 5; q = q + 1) begin : g_memory
+        (* keep *)
+        always @(posedge clk)
+          if (rst)
+            head2_copy[q] <= 1'b0;
+          else
+            head2_copy[q] <= head1;
+      end
 
       (* keep *)
       always @(posedge clk)
@@ -252,7 +252,7 @@ module scl_engine (
       always @(posedge clk)
         index3_copy <= head_index2;
 
-      assign lane_head2[l]         = head2_copy;
+      assign lane_head2[5*l +: 5]  = head2_copy;
       assign lane_head3[l]         = head3_copy;
       assign lane_index3[2*l +: 2] = index3_copy;
     end
@@ -314,19 +314,50 @@ module scl_engine (
     coef_c8 <= coef_c7;
   end
 
-  // Chroma product routing, stage 10. Bit 4s + n sends product n to slot
-  // bank s.
-  reg  [1:0]  shared10;
-  wire [23:0] route10 = {shared10[1], 1'b0, !shared10[1], 1'b0,
-                         1'b0, shared10[0], 1'b0, !shared10[0],
-                         16'b1000_0100_0010_0001};
+  // Lanes. Every lane takes its own copy of the coefficient write, of the
+  // stage 10 chroma routing and of the stage 11 slot bank flags, because
+  // the lanes' RAMs and multipliers sit in different rows.
+  wire [191:0] lane_sample;
 
-  always @(posedge clk)
-    shared10 <= chroma_valid9;
-
-  // Lanes
   generate
     for (l = 0; l < 3; l = l + 1) begin : g_lane
+      reg        cw_valid1;
+      reg [11:0] cw_addr1;
+      reg [29:0] cw_data1;
+      reg [1:0]  shared10;
+      reg [5:0]  vy_valid11, vy_first11, vy_last11, chroma_valid11, chroma_first11;
+
+      (* keep *)
+      always @(posedge clk)
+        if (rst)
+          cw_valid1 <= 1'b0;
+        else
+          cw_valid1 <= cw_valid;
+
+      (* keep *)
+      always @(posedge clk) begin
+        cw_addr1 <= cw_addr;
+        cw_data1 <= cw_data;
+      end
+
+      (* keep *)
+      always @(posedge clk)
+        shared10 <= chroma_valid9;
+
+      (* keep *)
+      always @(posedge clk) begin
+        vy_valid11     <= vy_valid_line[53:48];
+        vy_first11     <= vy_first_line[53:48];
+        vy_last11      <= vy_last_line[53:48];
+        chroma_valid11 <= chroma_valid_line[53:48];
+        chroma_first11 <= chroma_first_line[53:48];
+      end
+
+      // Bit 4s + n sends product n to slot bank s
+      wire [23:0] route10 = {shared10[1], 1'b0, !shared10[1], 1'b0,
+                             1'b0, shared10[0], 1'b0, !shared10[0],
+                             16'b1000_0100_0010_0001};
+
       scl_engine_lane u_lane (
         .clk         (clk),
         .cw_valid    (cw_valid1),
@@ -336,7 +367,7 @@ module scl_engine (
         .chroma_addr (chroma_addr[9*l +: 9]),
         .taps_y      (tp_y1[64*l +: 64]),
         .taps_c      (tp_c1[48*l +: 48]),
-        .load        (lane_head2[l]),
+        .load        (lane_head2[5*l +: 5]),
         .coef_y      (lane_coef_y[80*l +: 80]),
         .coef_c      (lane_coef_c[60*l +: 60]),
         .ctx_addr    (ctx8),
@@ -349,13 +380,17 @@ module scl_engine (
         .vc_valid    (chroma_valid11),
         .vc_first    (chroma_first11),
         .last        (vy_last11),
-        .sample      (bo_data[16*l +: 16])
+        .sample      (lane_sample[64*l +: 64])
       );
     end
   endgenerate
 
   // Band buffer outputs, stage 14
   reg [2:0] done12, done13;
+  reg       last11;
+
+  always @(posedge clk)
+    last11 <= |vy_last_line[53:48];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -364,7 +399,7 @@ module scl_engine (
       bo_valid  <= 3'd0;
       bo_commit <= 1'b0;
     end else begin
-      done12    <= active11 & {3{|vy_last11}};
+      done12    <= active11 & {3{last11}};
       done13    <= done12;
       bo_valid  <= done13;
       bo_commit <= commit_line[11];
@@ -374,6 +409,35 @@ module scl_engine (
     bo_col  <= col_line[131:121];
     bo_rows <= rows_line[131:121];
   end
+
+  assign bo_data = {lane_sample[128 +: 16], lane_sample[64 +: 16], lane_sample[0 +: 16]};
+
+  // The same outputs once for each band buffer, with the rendition decoded
+  generate
+    for (q = 0; q < 4; q = q + 1) begin : g_port
+      wire mine = rend_line[23:22] == q;
+
+      (* keep *)
+      always @(posedge clk)
+        if (rst) begin
+          bw_valid[3*q +: 3] <= 3'd0;
+          bw_commit[q]       <= 1'b0;
+        end else begin
+          bw_valid[3*q +: 3] <= mine ? done13 : 3'd0;
+          bw_commit[q]       <= mine && commit_line[11];
+        end
+
+      (* keep *)
+      always @(posedge clk) begin
+        bw_row[10*q +: 10]  <= row_line[119:110];
+        bw_col[11*q +: 11]  <= col_line[131:121];
+        bw_rows[11*q +: 11] <= rows_line[131:121];
+      end
+
+      assign bw_data[48*q +: 48] = {lane_sample[128 + 16*q +: 16], lane_sample[64 + 16*q +: 16],
+                                    lane_sample[16*q +: 16]};
+    end
+  endgenerate
 
 endmodule
 

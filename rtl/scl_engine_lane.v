@@ -15,7 +15,7 @@ module scl_engine_lane (
   input  wire [8:0]  chroma_addr,
   input  wire [63:0] taps_y,
   input  wire [47:0] taps_c,
-  input  wire        load,
+  input  wire [4:0]  load,
   output reg  [79:0] coef_y,
   output reg  [59:0] coef_c,
 
@@ -29,7 +29,7 @@ module scl_engine_lane (
   input  wire [5:0]  vc_valid,
   input  wire [5:0]  vc_first,
   input  wire [5:0]  last,
-  output reg  [15:0] sample
+  output reg  [63:0] sample
 );
 
   genvar k, s;
@@ -95,11 +95,19 @@ module scl_engine_lane (
   (* keep *) always @(posedge clk) mul_coef_y <= {luma2_q, luma1_q, luma0_q};
   (* keep *) always @(posedge clk) mul_coef_c <= {chroma1_q, chroma0_q};
 
-  always @(posedge clk)
-    if (load) begin
-      coef_y <= {luma2_q, luma1_q, luma0_q};
-      coef_c <= {chroma1_q, chroma0_q};
-    end
+  // One load flag a memory, so each enable stays next to its RAM
+  always @(posedge clk) begin
+    if (load[0])
+      coef_y[29:0] <= luma0_q;
+    if (load[1])
+      coef_y[59:30] <= luma1_q;
+    if (load[2])
+      coef_y[79:60] <= luma2_q;
+    if (load[3])
+      coef_c[29:0] <= chroma0_q;
+    if (load[4])
+      coef_c[59:30] <= chroma1_q;
+  end
 
   // Horizontal products, stage 4
   wire [159:0] prod_y;
@@ -199,14 +207,15 @@ module scl_engine_lane (
     end
   endgenerate
 
-  // Context address, stages 9 to 12
-  reg [9:0] addr9, addr10, addr11, addr12;
+  // Context address, stages 9 to 12. Each slot bank takes its own copy of
+  // the read and write address, because one register fed all 36 context
+  // RAMs of the channel across four RAM rows.
+  reg [9:0] write_addr9, write_addr10, write_addr11;
 
   always @(posedge clk) begin
-    addr9  <= ctx_addr;
-    addr10 <= addr9;
-    addr11 <= addr10;
-    addr12 <= addr11;
+    write_addr9  <= ctx_addr;
+    write_addr10 <= write_addr9;
+    write_addr11 <= write_addr10;
   end
 
   // Slot banks
@@ -219,6 +228,10 @@ module scl_engine_lane (
       reg  [17:0] prod_y11, prod_c11;
       reg  [35:0] word12;
       reg         write12, last12;
+      reg  [9:0]  addr9, addr12;
+
+      (* keep *) always @(posedge clk) addr9  <= ctx_addr;
+      (* keep *) always @(posedge clk) addr12 <= write_addr11;
 
       // Chroma product to slot bank
       always @(posedge clk) begin
@@ -252,15 +265,22 @@ module scl_engine_lane (
     end
   endgenerate
 
-  // Completed sample, stages 13 and 14
+  // Completed sample, stages 13 and 14. The sample register has a copy for
+  // each band buffer, whose RAMs sit in different rows.
   reg [35:0] done13;
 
-  always @(posedge clk) begin
+  always @(posedge clk)
     done13 <= done_word[0 +: 36]   | done_word[36 +: 36]  | done_word[72 +: 36]
             | done_word[108 +: 36] | done_word[144 +: 36] | done_word[180 +: 36];
-    sample <= {round_clamp({{4{done13[35]}}, done13[35:18]}),
-               round_clamp({{4{done13[17]}}, done13[17:0]})};
-  end
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_sample
+      (* keep *)
+      always @(posedge clk)
+        sample[16*k +: 16] <= {round_clamp({{4{done13[35]}}, done13[35:18]}),
+                               round_clamp({{4{done13[17]}}, done13[17:0]})};
+    end
+  endgenerate
 
 endmodule
 

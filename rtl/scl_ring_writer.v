@@ -30,6 +30,7 @@ module scl_ring_writer #(
     output reg         fr_locked,
     output reg         fr_restart,
     output reg         fr_commit,
+    output reg         fr_load,
     output reg  [11:0] fr_base,
 
     output reg  [31:0] st_overruns
@@ -77,10 +78,12 @@ module scl_ring_writer #(
             fr_locked  <= 1'b0;
             fr_restart <= 1'b0;
             fr_commit  <= 1'b0;
+            fr_load    <= 1'b0;
             fr_base    <= 12'd0;
         end else begin
             wr_en    <= 1'b0;
             fr_pulse <= 1'b0;
+            fr_load  <= 1'b0;
 
             if (flush_seen) begin
                 framed   <= 1'b0;
@@ -95,6 +98,7 @@ module scl_ring_writer #(
                 fr_locked  <= entry[1];
                 fr_restart <= entry[2];
                 fr_commit  <= entry[3];
+                fr_load    <= entry[3];
                 fr_base    <= row_count;
             end else if (is_row_end) begin
                 row_open  <= 1'b0;

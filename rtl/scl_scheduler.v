@@ -24,7 +24,8 @@ module scl_scheduler (
   output reg         sc_valid,
   output reg  [2:0]  sc_tag,
   output reg         sc_any,
-  output reg  [1:0]  sc_rend
+  output reg  [1:0]  sc_rend,
+  output reg  [5:0]  sc_rend_copy
 );
 
   // rows arrived, negative difference taken as zero
@@ -171,6 +172,8 @@ module scl_scheduler (
   wire win1 = eligible[1] && (!eligible[0] || !earlier[0]) && (!eligible[2] ||  earlier[3]) && (!eligible[3] ||  earlier[4]);
   wire win2 = eligible[2] && (!eligible[0] || !earlier[1]) && (!eligible[1] || !earlier[3]) && (!eligible[3] ||  earlier[5]);
 
+  wire [1:0] winner = win0 ? 2'd0 : win1 ? 2'd1 : win2 ? 2'd2 : 2'd3;
+
   always @(posedge clk) begin
     if (rst) begin
       sc_valid <= 1'b0;
@@ -181,9 +184,23 @@ module scl_scheduler (
       sc_valid <= stage_ready && !frame_start;
       sc_tag   <= stage_tag;
       sc_any   <= |eligible;
-      sc_rend  <= win0 ? 2'd0 : win1 ? 2'd1 : win2 ? 2'd2 : 2'd3;
+      sc_rend  <= winner;
     end
   end
+
+  // Three more copies of the pick, one for each group of the sequencer's
+  // restore registers, which spread over several rows
+  genvar c;
+  generate
+    for (c = 0; c < 3; c = c + 1) begin : g_rend_copy
+      (* keep *)
+      always @(posedge clk)
+        if (rst)
+          sc_rend_copy[2*c +: 2] <= 2'd0;
+        else
+          sc_rend_copy[2*c +: 2] <= winner;
+    end
+  endgenerate
 
 endmodule
 

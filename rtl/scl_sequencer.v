@@ -330,6 +330,7 @@ module scl_sequencer (
   wire [2:0]  sc_tag;
   wire        sc_any;
   wire [1:0]  sc_rend;
+  wire [5:0]  sc_rend_copy;
   wire        pick_fresh = sc_valid && (sc_tag == tag);
   wire        pick_take  = pick_fresh && sc_any && active[sc_rend];
 
@@ -354,7 +355,8 @@ module scl_sequencer (
     .sc_valid     (sc_valid),
     .sc_tag       (sc_tag),
     .sc_any       (sc_any),
-    .sc_rend      (sc_rend)
+    .sc_rend      (sc_rend),
+    .sc_rend_copy (sc_rend_copy)
   );
 
   // rows the next band completes
@@ -606,21 +608,25 @@ module scl_sequencer (
   reg [2:0]  sel_slot;
   reg [5:0]  sel_reload;
 
+  wire [1:0] offer_tile = sc_rend_copy[1:0];
+  wire [1:0] offer_band = sc_rend_copy[3:2];
+  wire [1:0] offer_base = sc_rend_copy[5:4];
+
   always @(posedge clk)
     if (state_select == ST_PICK) begin
-      sel_right     <= right_side[sc_rend];
-      sel_bank      <= cfg_coef_bank[sc_rend];
-      sel_split_col <= split_col[sc_rend];
-      sel_width     <= out_width[sc_rend];
-      sel_split_ctx <= split_ctx[sc_rend];
-      sel_index     <= band_index[sc_rend];
-      sel_final     <= band_final[sc_rend];
-      sel_high      <= row_high[sc_rend];
-      sel_row       <= start_row[sc_rend];
-      sel_base      <= start_base[sc_rend];
-      sel_done      <= rows_done[sc_rend];
-      sel_slot      <= start_slot[sc_rend];
-      sel_reload    <= reload_mask[sc_rend];
+      sel_right     <= right_side[offer_tile];
+      sel_bank      <= cfg_coef_bank[offer_tile];
+      sel_split_col <= split_col[offer_tile];
+      sel_width     <= out_width[offer_tile];
+      sel_split_ctx <= split_ctx[offer_tile];
+      sel_index     <= band_index[offer_band];
+      sel_final     <= band_final[offer_band];
+      sel_high      <= row_high[offer_band];
+      sel_row       <= start_row[offer_band];
+      sel_base      <= start_base[offer_base];
+      sel_done      <= rows_done[offer_base];
+      sel_slot      <= start_slot[offer_base];
+      sel_reload    <= reload_mask[offer_base];
     end
 
   // Frame setup arithmetic, one rendition at a time. A frame start restarts
