@@ -228,11 +228,11 @@ the register soft reset clears only the register side's status.
      - the register block, SPI receiver and loss-of-signal monitors, and the configuration reset of both channels
    * - Channel reset, one a domain
      - the channel's source, engine and pixel hard resets and its CONTROL bits, ORed once a domain from copies of each input
-     - scl_reset_tree in the source domain (3 kept copies) and the engine domain (8), scl_reset_sync in the pixel domain
+     - scl_reset_tree in the source domain (3 kept copies) and the engine domain (10), scl_reset_sync in the pixel domain
      - every unit of the channel in that domain, its counters and its crossing ends
    * - Configuration reset of a channel
      - rst_reg
-     - one synchronizer a domain (5 kept copies in the engine domain)
+     - one synchronizer a domain (21 kept copies in the engine domain)
      - the active register sets, the commit request and acknowledge synchronizers, the acknowledge and event toggles
    * - Status reset
      - rst_reg or the register soft reset pulse (CONTROL bit 8)

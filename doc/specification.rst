@@ -907,13 +907,19 @@ of the inputs, so that each sits next to its domain and the asynchronous
 assertion stays within the bound of the crossing table. A soft reset takes
 effect one register clock after its bit is written. In the source and engine
 domains the synchronized reset is copied into one register per unit (capture
-and the crossings in the source domain, and ring writer with stripe writer,
+and the crossings in the source domain, and ring writer, stripe writer,
 stripe reader, sequencer, datapath, each band-buffer writer and the crossings
 in the engine domain), so every unit leaves reset in the same cycle, one cycle
-after the synchronizer, and no reset net spans the channel. The engine-domain
-active set is reset and loaded in five groups (source size and coefficient
-bank, then one group a rendition), each with its own copy of the configuration
-reset and of the load enable.
+after the synchronizer, and no reset net spans the channel. The sequencer
+passes its copy through one more register for each group of its flops
+(control, command outputs, each rendition's band state, command pipeline,
+counts and scheduler), so it leaves reset a cycle later, before a frame start
+can reach it. The engine-domain active set is reset and loaded in 21 groups,
+each with its own copy of the configuration reset and of the load enable: the
+source size with the coefficient bank, and five a rendition (output size,
+horizontal step and phase, vertical step and phase, line length, crop window),
+because the units that read these fields sit in different RAM and multiplier
+rows.
 
 The pair FIFO is emptied by the channel's source-domain reset and while the
 pixel domain reports the source lost (pix_lost). Both ends take the same

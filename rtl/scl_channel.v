@@ -56,14 +56,14 @@ module scl_channel (
     // domain takes only its own hard reset, so that its ports keep their line
     // timing through every other reset of the channel.
     wire [2:0]  rst_src;
-    wire [8:0]  rst_eng;
+    wire [9:0]  rst_eng;
     wire        rst_pix;
     wire        cfg_rst_src;
     wire [20:0] cfg_rst_eng;
     wire        cfg_rst_pix;
 
     scl_reset_tree #(.COPIES(3)) reset_src (.clk(clk_src), .arst(arst_src), .rst(rst_src));
-    scl_reset_tree #(.COPIES(9)) reset_eng (.clk(clk_eng), .arst(arst_eng), .rst(rst_eng));
+    scl_reset_tree #(.COPIES(10)) reset_eng (.clk(clk_eng), .arst(arst_eng), .rst(rst_eng));
     scl_reset_sync reset_pix (.clk(clk_pix), .arst(arst_pix), .rst(rst_pix));
     scl_reset_sync cfg_reset_src (.clk(clk_src), .arst(arst_cfg[0]), .rst(cfg_rst_src));
     scl_reset_tree #(.COPIES(21)) cfg_reset_eng (.clk(clk_eng), .arst(arst_cfg[1]), .rst(cfg_rst_eng));
@@ -175,6 +175,7 @@ module scl_channel (
     wire [43:0] played_eng;
     wire        running;
     wire        running_eng;
+    reg  [3:0]  running_copy;
     wire        ring_en;
     wire [13:0] ring_addr;
     wire [35:0] ring_data;
@@ -183,6 +184,21 @@ module scl_channel (
     scl_sync #(.W(1)) running_sync (
         .clk(clk_eng), .rst(rst_eng[0]), .d(running), .q(running_eng)
     );
+
+    // One running flag a rendition for the sequencer and scheduler, whose
+    // loads of it sit in two rows. The flag is a level from the pixel domain,
+    // so the extra cycle does not matter.
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_running
+            (* keep *)
+            always @(posedge clk_eng)
+                if (rst_eng[2])
+                    running_copy[g] <= 1'b0;
+                else
+                    running_copy[g] <= running_eng;
+        end
+    endgenerate
 
     // engine active set
     reg [10:0]  src_width_e;
@@ -205,7 +221,6 @@ module scl_channel (
     // registered.
     reg [20:0] load_e;
 
-    genvar g;
     generate
         for (g = 0; g < 21; g = g + 1) begin : g_load
             (* keep *)
@@ -349,7 +364,7 @@ module scl_channel (
     wire [143:0] tp_c;
 
     scl_stripe stripe (
-        .wclk(clk_eng), .wrst(rst_eng[8]), .wr_en(ring_en), .wr_addr(ring_addr),
+        .wclk(clk_eng), .wrst(rst_eng[9]), .wr_en(ring_en), .wr_addr(ring_addr),
         .wr_data(ring_data),
         .rclk(clk_eng), .rrst(rst_eng[1]),
         .rq_valid(rq_valid), .rq_head(rq_head), .rq_base(rq_base),
@@ -390,7 +405,7 @@ module scl_channel (
         .fr_restart(fr_restart_e),
         .rows_written(rows_written), .fr_base(fr_base_e),
         .rows_needed(rows_needed),
-        .port_running({4{running_eng}}), .played(played_eng),
+        .port_running(running_copy), .played(played_eng),
         .cfg_src_width(src_width_e), .cfg_src_height(src_height_e),
         .cfg_coef_bank(coef_bank_e),
         .cfg_out_width0(out_width_e[10:0]),    .cfg_out_width1(out_width_e[21:11]),

@@ -67,10 +67,8 @@ module scl_engine (
   reg [1:0]   head_index1;
   reg [2:0]   active1;
   reg [1:0]   rend1;
-  reg         bank1;
   reg [10:0]  col1;
   reg [9:0]   ctx1;
-  reg [17:0]  hph_y1, hph_c1;
   reg [5:0]   vy_valid1, vy_first1, vy_last1;
   reg [17:0]  vy_tap1;
   reg [3:0]   vc_valid1, vc_first1;
@@ -98,11 +96,8 @@ module scl_engine (
       active1     <= ec_valid ? ec_lane : 3'd0;
     end
     rend1       <= ec_rend;
-    bank1       <= ec_bank;
     col1        <= ec_col;
     ctx1        <= ec_ctx;
-    hph_y1      <= ec_hph_y;
-    hph_c1      <= ec_hph_c;
     vy_valid1   <= ec_vy_valid;
     vy_first1   <= ec_vy_first;
     vy_last1    <= ec_vy_last;
@@ -182,46 +177,54 @@ module scl_engine (
   wire [9:0]  ctx8           = ctx_line[69:60];
   wire [2:0]  active11       = active_line[29:27];
 
-  // Phase of the row in every slot bank and rendition. Only the first header
-  // of a group carries a load, and its own reads of slot banks 0 to 2 take
-  // the new phase directly.
-  wire [17:0] head_phase;
-
-  generate
-    for (l = 0; l < 3; l = l + 1) begin : g_phase
-      reg  [5:0] phase_low  [0:3];
-      reg  [5:0] phase_high [0:3];
-      wire [2:0] slot = head_index1[0] ? l + 3 : l;
-
-      always @(posedge clk) begin
-        if (load1 && load_slot1 == l)
-          phase_low[rend1] <= load_phase1;
-        if (load1 && load_slot1 == l + 3)
-          phase_high[rend1] <= load_phase1;
-      end
-
-      assign head_phase[6*l +: 6] = (load1 && load_slot1 == slot) ? load_phase1 :
-                                    head_index1[0] ? phase_high[rend1] : phase_low[rend1];
-    end
-  endgenerate
-
-  // Coefficient addresses. On the first two headers of a group lane l reads
-  // the row phase of slot bank l, then of slot bank l + 3.
-  wire [26:0] luma_addr, chroma_addr;
+  // Coefficient addresses, registered at stage 1 for every RAM so that no
+  // logic sits between the engine and a lane's RAMs. On the first two
+  // headers of a group lane l reads the row phase of slot bank l, then of
+  // slot bank l + 3, and columns read their own phases. The phase memory is
+  // read with the command at the ports. Only the first header of a group
+  // carries a load, and its own read takes the new phase directly, as does a
+  // read one command behind it, because the memory takes a load at stage 1.
+  wire         high0 = ec_head && head1 && head_index1 == 2'd0;
+  wire [80:0]  luma_addr;
+  wire [53:0]  chroma_addr;
 
   generate
     for (l = 0; l < 3; l = l + 1) begin : g_addr
-      wire [5:0] phase_y = head1 ? head_phase[6*l +: 6] : hph_y1[6*l +: 6];
-      wire [5:0] phase_c = head1 ? head_phase[6*l +: 6] : hph_c1[6*l +: 6];
-      assign luma_addr[9*l +: 9]   = {bank1, rend1, phase_y};
-      assign chroma_addr[9*l +: 9] = {bank1, rend1, phase_c};
+      reg  [5:0] phase [0:7];
+      wire [2:0] slot     = high0 ? l + 3 : l;
+      wire       own      = ec_head && ec_load && ec_load_slot == slot;
+      wire       previous = load1 && load_slot1 == slot && rend1 == ec_rend;
+      wire [5:0] head     = own ? ec_load_phase : previous ? load_phase1 : phase[{ec_rend, high0}];
+      wire [8:0] luma     = {ec_bank, ec_rend, ec_head ? head : ec_hph_y[6*l +: 6]};
+      wire [8:0] chroma   = {ec_bank, ec_rend, ec_head ? head : ec_hph_c[6*l +: 6]};
+      reg  [8:0] luma1 [0:2];
+      reg  [8:0] chroma1 [0:1];
+
+      always @(posedge clk)
+        if (load1 && (load_slot1 == l || load_slot1 == l + 3))
+          phase[{rend1, load_slot1 != l}] <= load_phase1;
+
+      for (q = 0; q < 3; q = q + 1) begin : g_luma
+        (* keep *)
+        always @(posedge clk)
+          luma1[q] <= luma;
+
+        assign luma_addr[9*(3*l + q) +: 9] = luma1[q];
+      end
+
+      for (q = 0; q < 2; q = q + 1) begin : g_chroma
+        (* keep *)
+        always @(posedge clk)
+          chroma1[q] <= chroma;
+
+        assign chroma_addr[9*(2*l + q) +: 9] = chroma1[q];
+      end
     end
   endgenerate
 
-  // Header flags of each lane, kept apart in synthesis. The lane captures its
-  // header read at stage 2, and the taps of its two slot banks are picked and
-  // written at stage 3.
-  // Each coefficient RAM of a lane gets its own stage 2 flag.
+  // Header flags of each lane, kept apart in synthesis, with a stage 2 copy
+  // for each coefficient RAM. The lane captures its header read at stage 2,
+  // and the taps of its two slot banks are picked and written at stage 3.
   wire [14:0] lane_head2;
   wire [2:0]  lane_head3;
   wire [5:0]  lane_index3;
@@ -363,8 +366,8 @@ module scl_engine (
         .cw_valid    (cw_valid1),
         .cw_addr     (cw_addr1),
         .cw_data     (cw_data1),
-        .luma_addr   (luma_addr[9*l +: 9]),
-        .chroma_addr (chroma_addr[9*l +: 9]),
+        .luma_addr   (luma_addr[27*l +: 27]),
+        .chroma_addr (chroma_addr[18*l +: 18]),
         .taps_y      (tp_y1[64*l +: 64]),
         .taps_c      (tp_c1[48*l +: 48]),
         .load        (lane_head2[5*l +: 5]),

@@ -11,8 +11,8 @@ module scl_engine_lane (
   input  wire [11:0] cw_addr,
   input  wire [29:0] cw_data,
 
-  input  wire [8:0]  luma_addr,
-  input  wire [8:0]  chroma_addr,
+  input  wire [26:0] luma_addr,
+  input  wire [17:0] chroma_addr,
   input  wire [63:0] taps_y,
   input  wire [47:0] taps_c,
   input  wire [4:0]  load,
@@ -61,19 +61,19 @@ module scl_engine_lane (
 
   scl_engine_ram #(.ADDR_BITS(9), .DATA_BITS(30)) u_luma0 (
     .clk(clk), .wr_en(cw_luma0), .wr_addr(cw_index), .wr_data(cw_data),
-    .rd_addr(luma_addr), .rd_data(luma0_q));
+    .rd_addr(luma_addr[8:0]), .rd_data(luma0_q));
   scl_engine_ram #(.ADDR_BITS(9), .DATA_BITS(30)) u_luma1 (
     .clk(clk), .wr_en(cw_luma1), .wr_addr(cw_index), .wr_data(cw_data),
-    .rd_addr(luma_addr), .rd_data(luma1_q));
+    .rd_addr(luma_addr[17:9]), .rd_data(luma1_q));
   scl_engine_ram #(.ADDR_BITS(9), .DATA_BITS(20)) u_luma2 (
     .clk(clk), .wr_en(cw_luma2), .wr_addr(cw_index), .wr_data(cw_data[19:0]),
-    .rd_addr(luma_addr), .rd_data(luma2_q));
+    .rd_addr(luma_addr[26:18]), .rd_data(luma2_q));
   scl_engine_ram #(.ADDR_BITS(9), .DATA_BITS(30)) u_chroma0 (
     .clk(clk), .wr_en(cw_chroma0), .wr_addr(cw_index), .wr_data(cw_data),
-    .rd_addr(chroma_addr), .rd_data(chroma0_q));
+    .rd_addr(chroma_addr[8:0]), .rd_data(chroma0_q));
   scl_engine_ram #(.ADDR_BITS(9), .DATA_BITS(30)) u_chroma1 (
     .clk(clk), .wr_en(cw_chroma1), .wr_addr(cw_index), .wr_data(cw_data),
-    .rd_addr(chroma_addr), .rd_data(chroma1_q));
+    .rd_addr(chroma_addr[17:9]), .rd_data(chroma1_q));
 
   // Taps wait for the memories
   reg [63:0] taps_y2, taps_y3;

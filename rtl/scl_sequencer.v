@@ -97,6 +97,26 @@ module scl_sequencer (
   // mark needs no action of its own.
   wire unused_restart = fr_restart;
 
+  // The reset is taken through one register a group of flops, because a
+  // single copy reached every flop of the unit across seven RAM and
+  // multiplier rows. The unit therefore leaves reset a cycle after the other
+  // engine units, which is before a frame start can reach it.
+  reg       rst_control, rst_main, rst_pipe, rst_count, rst_sched;
+  reg [3:0] rst_band;
+
+  (* keep *) always @(posedge clk) rst_control <= rst;
+  (* keep *) always @(posedge clk) rst_main    <= rst;
+  (* keep *) always @(posedge clk) rst_pipe    <= rst;
+  (* keep *) always @(posedge clk) rst_count   <= rst;
+  (* keep *) always @(posedge clk) rst_sched   <= rst;
+
+  genvar c;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_band_reset
+      (* keep *) always @(posedge clk) rst_band[c] <= rst;
+    end
+  endgenerate
+
   wire start_ctrl  = frame_start[0];
   wire start_band  = frame_start[1];
   wire start_sched = frame_start[2];
@@ -340,7 +360,7 @@ module scl_sequencer (
 
   scl_scheduler scheduler (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_sched),
     .frame_start  (start_sched),
     .rows_written (rows_written),
     .fr_base      (fr_base),
@@ -426,7 +446,7 @@ module scl_sequencer (
   // next state
   always @* begin
     state_next = state;
-    if (rst)
+    if (rst_control)
       state_next = ST_IDLE;
     else if (start_ctrl)
       state_next = ST_LOAD0;
@@ -461,8 +481,8 @@ module scl_sequencer (
   reg [3:0] state_vert, state_horz, state_setup, state_select;
   reg [1:0] rend_vert, rend_horz;
   reg [1:0] init_size, init_vert;
-  wire      rend_load = !rst && !start_ctrl && state == ST_PICK && active != 4'd0 && pick_take;
-  wire      init_next = !rst && !start_band && state == ST_STORE;
+  wire      rend_load = !rst_control && !start_ctrl && state == ST_PICK && active != 4'd0 && pick_take;
+  wire      init_next = !rst_control && !start_band && state == ST_STORE;
 
   (* keep *) always @(posedge clk) state      <= state_next;
   (* keep *) always @(posedge clk) state_vert <= state_next;
@@ -472,7 +492,7 @@ module scl_sequencer (
 
   (* keep *)
   always @(posedge clk)
-    if (rst)
+    if (rst_control)
       rend <= 2'd0;
     else if (rend_load)
       rend <= sc_rend;
@@ -483,42 +503,42 @@ module scl_sequencer (
 
   (* keep *)
   always @(posedge clk)
-    if (rst)
+    if (rst_control)
       rend_hot <= 4'd1;
     else if (rend_load)
       rend_hot <= 4'd1 << sc_rend;
 
   (* keep *)
   always @(posedge clk)
-    if (rst)
+    if (rst_control)
       rend_vert <= 2'd0;
     else if (rend_load)
       rend_vert <= sc_rend;
 
   (* keep *)
   always @(posedge clk)
-    if (rst)
+    if (rst_control)
       rend_horz <= 2'd0;
     else if (rend_load)
       rend_horz <= sc_rend;
 
   (* keep *)
   always @(posedge clk)
-    if (!rst && start_band)
+    if (!rst_control && start_band)
       init_rend <= 2'd0;
     else if (init_next)
       init_rend <= init_rend + 2'd1;
 
   (* keep *)
   always @(posedge clk)
-    if (!rst && start_band)
+    if (!rst_control && start_band)
       init_size <= 2'd0;
     else if (init_next)
       init_size <= init_size + 2'd1;
 
   (* keep *)
   always @(posedge clk)
-    if (!rst && start_band)
+    if (!rst_control && start_band)
       init_vert <= 2'd0;
     else if (init_next)
       init_vert <= init_vert + 2'd1;
@@ -556,7 +576,7 @@ module scl_sequencer (
 
   // window width of the tile, sent with its headers
   always @(posedge clk)
-    if (rst)
+    if (rst_pipe)
       rq_width <= 11'd0;
     else if (state_horz == ST_REST0)
       rq_width <= win_width[rend_horz];
@@ -715,7 +735,7 @@ module scl_sequencer (
   reg [3:0]  store_hot;
 
   always @(posedge clk)
-    store_hot <= (!rst && !start_ctrl && state_setup == ST_SPAN) ? 4'd1 << init_rend : 4'd0;
+    store_hot <= (!rst_control && !start_ctrl && state_setup == ST_SPAN) ? 4'd1 << init_rend : 4'd0;
 
   genvar b;
   generate
@@ -723,7 +743,7 @@ module scl_sequencer (
       wire store = store_hot[b];
 
       always @(posedge clk) begin
-        if (rst || start_band) begin
+        if (rst_band[b] || start_band) begin
           rows_done[b] <= 11'd0;
           band_rows[b] <= 11'd0;
         end else if (store) begin
@@ -738,7 +758,7 @@ module scl_sequencer (
       end
 
       always @(posedge clk) begin
-        if (rst) begin
+        if (rst_band[b]) begin
           band_row[b]   <= 11'd0;
           band_index[b] <= 9'd0;
         end else if (!start_band && store) begin
@@ -758,7 +778,6 @@ module scl_sequencer (
   localparam CMD_W  = 88;
   localparam VER_W  = 88;
   localparam PIPE_W = CMD_W - 11 + VER_W;
-  localparam COL0   = CMD_W - 18;
 
   reg         cmd_valid;
   reg         cmd_head;
@@ -794,7 +813,7 @@ module scl_sequencer (
     cmd_rend   <= rend;
     cmd_bank   <= bank;
 
-    if (rst) begin
+    if (rst_main) begin
       rq_base    <= 14'd0;
       rq_lane    <= 3'd0;
       rq_xl      <= 39'd0;
@@ -1133,10 +1152,12 @@ module scl_sequencer (
     cmd_reload_delay ? {ver_bundle[VER_W-1:10], cmd_delay[CMD_W-3], cmd_delay[8:0]} :
                        (ver_bundle & ~({{(VER_W-10){1'b0}}, ~cmd_delay[CMD_W-3], 9'd0}));
 
-  // Only the valid, header, first and commit bits are reset. The other
-  // fields are used only under those bits, and while reset is held they fill
-  // from the command registers, which are reset. Column bit 0 is also reset
-  // in the first stage, because synthesis would otherwise merge the stripe
+  // The first stage is reset whole, and after it only the valid, header,
+  // first and commit bits. The other fields are used only under those bits,
+  // and while reset is held they fill from the first stage. Filling them from
+  // the command registers instead would take a cycle longer than reset is
+  // held, because the unit takes its reset a cycle late. The reset of column
+  // bit 0 in the first stage also keeps synthesis from merging the stripe
   // reader's pipeline of the lane parity into this one.
   always @(posedge clk) begin
     cmd_early   <= {cmd_valid, cmd_head, cmd_first, cmd_commit, cmd_rend, cmd_bank, cmd_col,
@@ -1149,9 +1170,8 @@ module scl_sequencer (
     cmd_pipe[3] <= cmd_pipe[2];
     cmd_pipe[4] <= cmd_pipe[3];
     cmd_pipe[5] <= cmd_pipe[4];
-    if (rst) begin
-      cmd_early[CMD_W-1 -: 4]    <= 4'd0;
-      cmd_early[COL0]            <= 1'b0;
+    if (rst_pipe) begin
+      cmd_early                  <= {CMD_W{1'b0}};
       cmd_delay[CMD_W-1 -: 4]    <= 4'd0;
       cmd_pipe[0][PIPE_W-1 -: 3] <= 3'd0;
       cmd_pipe[1][PIPE_W-1 -: 3] <= 3'd0;
@@ -1187,7 +1207,7 @@ module scl_sequencer (
     need_pair[0] <= (need_rend[0] < need_rend[1]) ? need_rend[0] : need_rend[1];
     need_pair[1] <= (need_rend[2] < need_rend[3]) ? need_rend[2] : need_rend[3];
     need_row     <= (need_pair[0] < need_pair[1]) ? need_pair[0] : need_pair[1];
-    if (rst) begin
+    if (rst_count) begin
       need_any    <= 2'b00;
       rows_needed <= 12'd0;
     end else begin
@@ -1209,7 +1229,7 @@ module scl_sequencer (
                         ((state == ST_PICK) && active != 4'd0 && !(pick_fresh && !sc_any));
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst_count) begin
       cycle_count     <= 32'd0;
       busy_count      <= 32'd0;
       frame_seen      <= 1'b0;

@@ -345,27 +345,26 @@ module scl_stripe #(
     // window fill
     // ------------------------------------------------------------------
 
-    reg [9:0]  fill_en;
-    reg [9:0]  fill_upper;
+    // Each window entry takes its write enable straight from a register of
+    // its own. A shared enable decoded behind the registers reached the 32
+    // flops of every entry through one LUT placed far from most of them.
+    reg [19:0] fill_entry;
     integer    u;
 
-    always @(posedge rclk) begin
-        if (rrst)
-            fill_en <= 10'd0;
-        else
-            fill_en <= fetch_en;
-        for (u = 0; u < 10; u = u + 1)
-            fill_upper[u] <= bank_raddr[u*10];
-    end
+    always @(posedge rclk)
+        for (u = 0; u < 10; u = u + 1) begin
+            fill_entry[u]      <= !rrst && fetch_en[u] && !bank_raddr[u*10];
+            fill_entry[u + 10] <= !rrst && fetch_en[u] && bank_raddr[u*10];
+        end
 
     reg [31:0] window [0:19];
     integer    v;
 
     always @(posedge rclk) begin
         for (v = 0; v < 10; v = v + 1) begin
-            if (fill_en[v] && !fill_upper[v])
+            if (fill_entry[v])
                 window[v] <= bank_rdata[v*32 +: 32];
-            if (fill_en[v] && fill_upper[v])
+            if (fill_entry[v + 10])
                 window[v+10] <= bank_rdata[v*32 +: 32];
         end
     end
