@@ -131,6 +131,51 @@ reason to move it next to the multiplier. For the full device we recommend
 the static placer, or the multiplier's own input and output registers if
 direct instantiation of MULT18X18D is accepted.
 
+## One flop a row
+
+The routed placements of release 1.1 showed engine signals that reach a
+lane's RAMs from logic, or from one flop whose loads sit in several RAM and
+multiplier rows. The coefficient RAM addresses came from the rendition
+register through the phase memory and a multiplexer (10.40 ns on seed 1 of
+9c0bfd1, 11.20 ns on seed 2 of 770a3e2), synthesis had merged the three
+lanes' context address registers into one that fed all 36 context RAMs
+(8.95 ns on seed 7), and the header load flag, the coefficient write and the
+stage 11 slot bank flags were shared by a lane's RAMs or by all three lanes.
+
+Every coefficient RAM now takes its address from a register of its own at
+stage 1. We form the address from the command at the engine ports, read the
+phase memory with the command's own rendition, and pass on a load one command
+ahead directly, because the memory takes a load at stage 1. Each slot bank
+keeps its own read and write context address, each coefficient RAM its own
+header load flag, each lane its own coefficient write, stage 11 flags and
+chroma routing, and the band buffer outputs come once a port. No stage moved,
+so a command still takes 14 cycles to bo_* and the context words are still
+read at 9 and written at 12. The engine unit test passes unchanged, and with
+the passed-on load removed it fails 87 of 338 checks on seed 1.
+
+```
+sh flow/ooc_engine.sh build/ooc/engine 1 static     # then 2 static, 2 (HeAP)
+```
+
+| Placer, seed | cff8053 (MHz) | 54deb57 (MHz) |
+|---|---|---|
+| static, 1 | 139.96 | 126.82 |
+| static, 2 | 123.84 | 142.27 |
+| HeAP, 2 | 161.71 | 146.63 |
+
+| Resource, static seed 1 | cff8053 | 54deb57 |
+|---|---|---|
+| TRELLIS_COMB | 4,478 | 4,619 |
+| TRELLIS_FF | 8,253 | 9,120 |
+| TRELLIS_RAMW | 12 | 6 |
+
+Before the change the HeAP seed 2 path ran from the header index through
+the phase memory and three LUTs to a chroma RAM address (6.18 ns). After it,
+the worst paths are the multiplier register placement described above (static
+seed 1, 7.89 ns, a product register 32 columns from its multiplier) and a
+coefficient RAM output to its multiplier register (HeAP seed 2, 6.82 ns).
+Seeds 3 to 5 were not run on this version.
+
 ## Not checked
 
 The full device was not placed, so the effect of the second engine and of the

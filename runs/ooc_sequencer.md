@@ -79,6 +79,37 @@ from a flop (f494998), the unit alone gave 164.39 MHz at 120 MHz with the
 static placer on seed 1 (`sh flow/ooc_sequencer.sh DIR 1 static`). Other
 seeds and HeAP were not run on this version.
 
+## One flop a row
+
+The routed placements of release 1.1 showed the engine reset copy of the
+sequencer driving 359 flops over seven RAM and multiplier rows (10.15 ns to
+a command register on seed 6 of 9c0bfd1) and the scheduler's pick driving
+207 restore multiplexers over five to six rows. The sequencer now takes its
+reset through nine registers, one for each group of flops (control, command
+outputs, each rendition's band state, command pipeline, counts, scheduler),
+so it leaves reset a cycle after the other engine units. The first stage of
+the command pipeline is reset whole, so its outputs are still known ten
+cycles into reset. The scheduler gives three more copies of its pick, one for
+each group of restore registers. The sequencer unit test's check for unknown
+outputs after reset failed on all three cases before the first stage was
+reset whole, and passes now with every other check unchanged.
+
+```
+sh flow/ooc_sequencer.sh build/ooc/seq 1 static     # then 1 (HeAP)
+```
+
+| Placer, seed | cff8053 (MHz) | 54deb57 (MHz) |
+|---|---|---|
+| static, 1 | 171.41 | 160.23 |
+| HeAP, 1 | 156.62 | 159.03 |
+
+| Resource, static seed 1 | cff8053 | 54deb57 |
+|---|---|---|
+| TRELLIS_COMB | 6,797 | 6,828 |
+| TRELLIS_FF | 4,235 | 4,248 |
+
+Seeds 2 and 3 were not run on this version.
+
 ## Not checked
 
 The run sets no input or output delays, so paths from the input ports (the cfg

@@ -88,6 +88,24 @@ flip-flops in synthesis and 220.80 MHz after routing (seed 1). The first runs
 made 181 to 188 MHz, and the fix was to compare the row limit, the next row
 base and the overrun difference a cycle ahead of their use.
 
+## Window fill enables
+
+In the routed placements of release 1.1 one LUT decoded the fill enable and
+the upper or lower half of the window for all 32 flops of a window entry, and
+on seed 6 of 9c0bfd1 it sat 30 tiles from them (8.99 ns). Each of the 20
+window entries now takes its write enable from a register of its own, decoded
+a cycle earlier from the same fetch enable and bank address bit, so the fill
+keeps its timing.
+The runs are `make ooc SEED=1` and `make ooc SEED=2` from tests/unit/stripe.
+
+| Seed | cff8053 rclk / wclk (MHz) | 54deb57 rclk / wclk (MHz) |
+|---|---|---|
+| 1 | 134.84 / 290.36 | 135.30 / 295.77 |
+| 2 | 134.70 / 286.37 | 140.59 / 298.24 |
+
+After packing there are 2,739 flip-flops before and after, and 5,491 and
+5,515 TRELLIS_COMB. Seeds 3 and 4 were not run on this version.
+
 ## Not checked
 
 These runs have no pins and no floorplan, so the paths into and out of the
