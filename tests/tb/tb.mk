@@ -12,7 +12,7 @@ TB_FULL = $(TB_DIR)/full/manifest.txt
 # Every CI run starts with the start-up check. Random initial values need a
 # fixed seed per run so that a failure can be repeated.
 TB_SCENARIOS = commit drift loss loss-kept reset reset-cadence codes board return relock crop \
-  crop-illegal
+  crop-illegal early
 TB_ARGS_commit = +verilator+rand+reset+2 +verilator+seed+11
 TB_ARGS_drift = --ppm-src0 -100 --ppm-src1 100 --ppm-osc 50 +verilator+rand+reset+2 +verilator+seed+12
 TB_ARGS_loss = +verilator+rand+reset+2 +verilator+seed+13
@@ -26,6 +26,7 @@ TB_ARGS_relock = +verilator+rand+reset+2 +verilator+seed+20
 TB_ARGS_startup =
 TB_ARGS_crop = +verilator+rand+reset+2 +verilator+seed+23
 TB_ARGS_crop-illegal = +verilator+rand+reset+2 +verilator+seed+24
+TB_ARGS_early = +verilator+rand+reset+2 +verilator+seed+25
 
 # Every evaluation is a single clock edge, so model threads only add
 # synchronization. Four threads ran the full case about four times slower.
@@ -53,7 +54,8 @@ tb-run-%: $(TB_DIR)/obj/tb_core $(TB_SHORT)
 
 # Full-length runs, outside CI. Each scenario is its own process, and they
 # run side by side.
-TB_FULL_SCENARIOS = full full-loss full-commit full-relock full-crop full-crop-d12 full-crop-d18
+TB_FULL_SCENARIOS = full full-loss full-commit full-relock full-crop full-crop-d12 full-crop-d18 \
+  full-early-30 full-early-44
 TB_FULL_JOBS ?= 3
 TB_FULL_ARGS ?=
 

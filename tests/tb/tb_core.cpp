@@ -2604,6 +2604,313 @@ static void scenario_relock(Bench& b, int kept) {
     });
 }
 
+// ----------------------------------------------------------------------
+// early frame starts
+
+// A frame start of channel 0 moved earlier by whole source lines, and the
+// rule's verdict on it
+struct EarlyStart {
+    int lines = 0;
+    bool kept = false;
+    bool loss = false;
+    std::string name;
+    int64_t frame = -1;
+    int64_t skip_from = -1;
+    ps_t skipped = NEVER;
+    int64_t cut_cycle = -1;
+};
+
+using EarlyStarts = std::shared_ptr<std::vector<EarlyStart>>;
+
+static bool kept_frame(const EarlyStart& start, int64_t n) {
+    return ((n - start.frame) % 2 == 0) == start.kept;
+}
+
+// Source 0 skips start.lines lines from the horizontal blanking of one line
+// to the same word of a later line. Both words are blanking, so every line
+// and timing code stays whole and only the next first active line moves.
+// The skip lies in the vertical blanking where it fits, and otherwise cuts
+// the last active lines of the frame before the early one.
+static void early_start(Bench& b, EarlyStarts starts, size_t i) {
+    const EarlyStart& planned = (*starts)[i];
+
+    b.wait_kept_start(0);
+    b.action(format("plan the %s", planned.name.c_str()), [&b, starts, i]() {
+        EarlyStart& start = (*starts)[i];
+        const Timing& t = b.timing;
+        Source& s = b.sources[0];
+        int64_t kept = s.frame_of(s.position);
+        int64_t line = std::min<int64_t>(t.first_active + t.height, t.first_active + t.frame_lines - 1 - start.lines);
+        for (int64_t n = kept + (start.kept ? 2 : 1);; n += 2) {
+            start.frame = n;
+            start.skip_from = (n - 1) * t.frame_words() + line * t.line_total + 8;
+            if (start.skip_from > s.position + 2LL * t.line_total) break;
+        }
+    });
+
+    b.add(format("source 0 skips %d lines", planned.lines), [&b, starts, i]() {
+        EarlyStart& start = (*starts)[i];
+        const Timing& t = b.timing;
+        Source& s = b.sources[0];
+        if (start.skip_from < 0 || s.position < start.skip_from) return false;
+        int64_t sav = start.skip_from - 8 + t.line_total - 4 - t.width;
+        if (s.position + 2 > sav) {
+            b.checks.fail("scenario", format("source 0 passed word %ld before the skip for the %s",
+                                             (long)start.skip_from, start.name.c_str()));
+            return true;
+        }
+        s.position += (int64_t)start.lines * t.line_total;
+        s.word = s.fetch(s.position);
+        start.skipped = b.now;
+        if (start.loss) {
+            Channel& ch = b.channels[0];
+            ch.disturb.push_back(b.now);
+            ch.recoveries.push_back({"the " + start.name, b.now, 2});
+            ch.losses.push_back({b.now, "ch0 black frames after the " + start.name});
+            ch.status_exempt = true;
+            start.cut_cycle = b.monitors[0].last_start();
+            b.late_except_cut(0);
+        }
+        return true;
+    }, 4);
+
+    // flags once a loss at the first active line or at the flywheel's expiry has come
+    b.add("a third of a frame after the early first active line", [&b, starts, i]() {
+        const EarlyStart& start = (*starts)[i];
+        auto hit = b.sources[0].first_active.find(start.frame);
+        if (start.skipped == NEVER || hit == b.sources[0].first_active.end()) return false;
+        return b.now >= hit->second + (ps_t)(0.3 * b.frame_ps());
+    }, 4);
+    b.action("flags after the early start", [&b, starts, i]() {
+        const EarlyStart& start = (*starts)[i];
+        std::string when = "after the " + start.name;
+        if (start.loss)
+            b.expect_flags(0, when, 0, 0x01, 0x01, 0x1E);
+        else
+            b.expect_flags(0, when, 0x01, 0, 0, 0x1F);
+        b.queue_write(IRQ_STATUS, {0xFFFF});
+    });
+    b.wait_spi("flags read");
+
+    b.wait_locked(0, 0, 2, 12, "after the " + planned.name);
+    if (!planned.loss) return;
+    b.action("flags after the re-lock", [&b, starts, i]() {
+        b.expect_flags(0, "after the re-lock from the " + (*starts)[i].name, 0x01, 0, 0x02, 0x1D);
+        b.queue_write(IRQ_STATUS, {0xFFFF});
+    });
+    b.wait_spi("flags read");
+}
+
+// What the ports did around one early start. A start that finds every port
+// in blanking leaves frames N, N + 1 and N + 2 bit-exact. Any other is a
+// loss: the ports cut their frame at the early first active line, send black
+// frames, and re-lock on the first kept frame after a clean one, N + 3 after
+// a kept early start N + 1 and N + 4 after a non-kept one.
+static void check_early_start(Bench& b, const std::vector<EarlyStart>& starts, size_t i) {
+    const EarlyStart& start = starts[i];
+    std::string group = "ch0 " + start.name;
+    const Timing& t = b.timing;
+    const RegisterSet& set = b.channels[0].sets[0];
+    Source& s = b.sources[0];
+    double pix_ps = b.pix().period_ps();
+    if (start.skipped == NEVER || !s.first_active.count(start.frame) || !s.first_active.count(start.frame - 1)) {
+        b.checks.fail(group, "the early start never came");
+        return;
+    }
+    ps_t begin = s.first_active[start.frame];
+    ps_t end = i + 1 < starts.size() ? starts[i + 1].skipped : NEVER;
+
+    // the stimulus
+    double early = (b.frame_ps() - (begin - s.first_active[start.frame - 1])) / b.source_line_ps(0);
+    b.checks.check(group, std::abs(early - start.lines) < 0.01,
+                   format("source frame %ld starts %.3f lines early, want %d", (long)start.frame, early,
+                          start.lines));
+    double owed[4];
+    const PortFrame* last[4] = {nullptr, nullptr, nullptr, nullptr};
+    for (int r = 0; r < 4; r++) {
+        for (const PortFrame& frame : b.monitors[r].frames)
+            if (frame.start_time <= begin) last[r] = &frame;
+        const Geometry& g = last[r] ? last[r]->geometry : set.geometry[r];
+        owed[r] = last[r] ? (last[r]->start_time + (double)g.height * g.line_len * pix_ps - begin) / pix_ps : -1e9;
+    }
+    b.checks.info(group, format("source frame %ld (%s) starts %.3f lines early, ports 0 to 3 end their frames %.0f, "
+                                "%.0f, %.0f and %.0f pixel clocks after its first active line",
+                                (long)start.frame, start.kept ? "kept" : "not kept", early, owed[0], owed[1],
+                                owed[2], owed[3]));
+    bool expiry = start.lines > t.frame_lines - set.delay;
+    if (!start.loss) {
+        for (int r = 0; r < 4; r++)
+            b.checks.check(group, owed[r] < 0,
+                           format("port %d still owes %.0f pixel clocks at the early first active line", r, owed[r]));
+    } else if (!expiry) {
+        b.checks.check(group, owed[0] > 0,
+                       format("port 0 ended its frame %.0f pixel clocks before the early first active line", -owed[0]));
+    } else {
+        // The start event of the frame before never went out, and the early
+        // frame's event would come past the flywheel's limit.
+        for (const PortFrame& frame : b.monitors[0].frames)
+            b.checks.check(group, frame.source_frame != start.frame - 1,
+                           format("port 0 started source frame %ld, which should have had no start event",
+                                  (long)start.frame - 1));
+        if (last[0]) {
+            double event = begin + set.delay * b.source_line_ps(0);
+            double gap = (event - last[0]->start_time) / pix_ps;
+            b.checks.info(group, format("start event %.0f pixel clocks after port 0's last start", gap));
+            b.checks.check(group, gap > set.period + set.geometry[0].line_len + SYNC_CLOCKS,
+                           format("start event only %.0f pixel clocks after port 0's last start", gap));
+        }
+    }
+
+    // the outcome on each port
+    int64_t relock = start.frame + (start.kept ? 2 : 3);
+    for (int r = 0; r < 4; r++) {
+        const PortMonitor& monitor = b.monitors[r];
+        if (!start.loss) {
+            for (int64_t n = start.frame - 1; n <= start.frame + 1; n++) {
+                if (r && !kept_frame(start, n)) continue;
+                const PortFrame* found = nullptr;
+                for (const PortFrame& frame : monitor.frames)
+                    if (frame.complete && frame.real && frame.source_frame == n) found = &frame;
+                b.checks.check(group, found && found->matched && found->late_lines == 0,
+                               format("port %d source frame %ld is %s", r, (long)n,
+                                      !found            ? "missing"
+                                      : !found->matched ? "not bit-exact"
+                                                        : "late"));
+            }
+            continue;
+        }
+
+        int black = 0;
+        const PortFrame* first = nullptr;
+        for (const PortFrame& frame : monitor.frames) {
+            if (frame.start_time <= start.skipped) continue;
+            if (frame.complete && frame.real) {
+                first = &frame;
+                break;
+            }
+            black += frame.complete;
+        }
+        b.checks.info(group, format("port %d: %d black frames, then source frame %ld", r, black,
+                                    first ? (long)first->source_frame : -1L));
+        b.checks.check(group, first && first->source_frame == relock && first->matched && !first->late_lines,
+                       format("port %d re-locks on source frame %ld, want %ld", r,
+                              first ? (long)first->source_frame : -1L, (long)relock));
+        b.checks.check(group, black > 0 || r, format("port %d sent no black frame before the re-lock", r));
+
+        // The line in progress at the loss ends, and every later line is black.
+        for (const PortFrame& frame : monitor.frames) {
+            if (frame.start_cycle != start.cut_cycle) continue;
+            int real = 0;
+            for (int k = 0; k < frame.lines; k++) {
+                double at = (frame.start_time + (double)k * frame.geometry.line_len * pix_ps - begin) / pix_ps;
+                real += !frame.black[k];
+                if (at <= 0)
+                    b.checks.check(group, !frame.black[k],
+                                   format("port %d line %d of source frame %ld is black, %.0f pixel clocks before "
+                                          "the early first active line",
+                                          r, k, (long)frame.source_frame, -at));
+                else if (at > SYNC_CLOCKS)
+                    b.checks.check(group, frame.black[k],
+                                   format("port %d line %d of source frame %ld is real, %.0f pixel clocks after the "
+                                          "early first active line",
+                                          r, k, (long)frame.source_frame, at));
+            }
+            b.checks.info(group, format("port %d: %d real lines of source frame %ld, which the loss cuts", r, real,
+                                        (long)frame.source_frame));
+        }
+    }
+
+    // every line a row of its own frame, and no black row in a frame that the ports keep
+    ps_t from = start.skipped - (ps_t)b.frame_ps();
+    for (int r = 0; r < 4; r++) {
+        for (const PortFrame& frame : b.monitors[r].frames) {
+            if (frame.start_time < from || frame.start_time >= end || !frame.complete) continue;
+            if (!frame.real) {
+                b.checks.check(group, start.loss && frame.start_time > start.skipped,
+                               format("port %d black frame at %.3f us", r, frame.start_time * 1e-6));
+                continue;
+            }
+            b.checks.check(group, frame.matched,
+                           format("port %d frame at %.3f us (source frame %ld) has lines that are no row of that "
+                                  "frame",
+                                  r, frame.start_time * 1e-6, (long)frame.source_frame));
+            if (b.fault_cut(0, frame)) continue;
+            int black = 0;
+            for (char line : frame.black) black += line;
+            b.checks.check(group, black == 0,
+                           format("port %d source frame %ld, which the ports keep, has %d black lines", r,
+                                  (long)frame.source_frame, black));
+        }
+    }
+}
+
+// Channel 0 takes each early start in turn, on a kept and on a non-kept
+// frame, with the LATE rule and TIMING_ERRORS checked exactly.
+static void scenario_early(Bench& b, const std::vector<std::pair<int, bool>>& moves, int kept) {
+    startup(b, kept);
+    Channel& ch = b.channels[0];
+    const RegisterSet& set = ch.sets[0];
+    ch.late_counted = true;
+
+    // Port 0's blanking less D decides the verdict, 45 - D lines at full size.
+    double clocks_a_line = b.timing.line_total * (double)b.pix().hz / b.src_clock(0).hz;
+    double blanking = (set.period - (double)set.geometry[0].height * set.geometry[0].line_len) / clocks_a_line;
+    auto starts = std::make_shared<std::vector<EarlyStart>>();
+    for (const auto& move : moves) {
+        EarlyStart start;
+        start.lines = move.first;
+        start.kept = move.second;
+        start.loss = start.lines > blanking - set.delay;
+        start.name = format("frame start %d lines early on a %s frame", start.lines, start.kept ? "kept" : "non-kept");
+        starts->push_back(start);
+        b.checks.group("ch0 " + start.name);
+    }
+    for (const std::string& group : {std::string("ch0 ports start together"), std::string("ch0 loss and lock interrupts"),
+                                     std::string("ch0 lines across the early frame starts"),
+                                     std::string("ch1 undisturbed by the early frame starts on ch0")})
+        b.checks.group(group);
+
+    b.action("clear the interrupts", [&b]() { b.queue_write(IRQ_STATUS, {0xFFFF}); });
+    b.wait_spi("interrupts cleared");
+    for (size_t i = 0; i < starts->size(); i++) early_start(b, starts, i);
+    finish(b);
+
+    b.action("checks across the early starts", [&b, starts]() {
+        for (size_t i = 0; i < starts->size(); i++) check_early_start(b, *starts, i);
+        b.check_start_groups(0);
+        if (starts->front().skipped != NEVER)
+            b.check_lines_since(0, starts->front().skipped, "the early frame starts");
+        b.check_undisturbed(1, 0, NEVER, "the early frame starts on ch0");
+    });
+}
+
+// Short frames: one line, one line inside and one past the end of port 0's
+// frame, the middle of the band between port 0's blanking less D and its
+// blanking, one line past port 0's blanking, and all but eight lines of a frame.
+static void scenario_early_short(Bench& b) {
+    const RegisterSet& set = b.channels[0].sets[0];
+    double clocks_a_line = b.timing.line_total * (double)b.pix().hz / b.src_clock(0).hz;
+    int blanking = (int)std::lround((set.period - (double)set.geometry[0].height * set.geometry[0].line_len) /
+                                    clocks_a_line);
+    int margin = blanking - set.delay;
+    std::vector<std::pair<int, bool>> moves;
+    for (int lines : {1, margin - 1, margin + 1, (margin + blanking) / 2, blanking + 1, b.timing.frame_lines - 8})
+        for (bool kept : {true, false}) moves.push_back({lines, kept});
+    scenario_early(b, moves, 3);
+}
+
+static bool early_scenario(Bench& b, const std::string& name) {
+    if (name == "early") {
+        scenario_early_short(b);
+        return true;
+    }
+    if (name != "full-early-30" && name != "full-early-44") return false;
+    if (b.channels[0].sets[0].delay != 16) throw std::runtime_error(name + " needs D = 16 in the first set");
+    if (name == "full-early-30") scenario_early(b, {{30, true}}, 2);
+    else scenario_early(b, {{44, false}}, 2);
+    return true;
+}
+
 int main(int argc, char** argv) {
     Bench b;
     Options& o = b.options;
@@ -2653,6 +2960,7 @@ int main(int argc, char** argv) {
             finish(b);
         } else if (o.scenario == "commit") scenario_commit(b);
         else if (crop_scenario(b, o.scenario)) {}
+        else if (early_scenario(b, o.scenario)) {}
         else if (o.scenario == "drift") scenario_drift(b);
         else if (o.scenario == "loss") scenario_loss(b, 3);
         else if (o.scenario == "loss-kept") scenario_loss_kept(b);
