@@ -2797,26 +2797,31 @@ static void check_early_start(Bench& b, const std::vector<EarlyStart>& starts, s
                               first ? (long)first->source_frame : -1L, (long)relock));
         b.checks.check(group, black > 0 || r, format("port %d sent no black frame before the re-lock", r));
 
-        // The line in progress at the loss ends, and every later line is black.
+        // Rows of the cut frame that are in the band buffers may still go out
+        // until the start event carries the loss to the ports. From then on
+        // the line in progress ends and every later line is black.
+        double event = set.delay * b.source_line_ps(0) / pix_ps + SYNC_CLOCKS;
         for (const PortFrame& frame : monitor.frames) {
             if (frame.start_cycle != start.cut_cycle) continue;
-            int real = 0;
+            int real = 0, after = 0;
             for (int k = 0; k < frame.lines; k++) {
                 double at = (frame.start_time + (double)k * frame.geometry.line_len * pix_ps - begin) / pix_ps;
                 real += !frame.black[k];
+                after += at > 0 && !frame.black[k];
                 if (at <= 0)
                     b.checks.check(group, !frame.black[k],
                                    format("port %d line %d of source frame %ld is black, %.0f pixel clocks before "
                                           "the early first active line",
                                           r, k, (long)frame.source_frame, -at));
-                else if (at > SYNC_CLOCKS)
+                else if (at > event)
                     b.checks.check(group, frame.black[k],
                                    format("port %d line %d of source frame %ld is real, %.0f pixel clocks after the "
                                           "early first active line",
                                           r, k, (long)frame.source_frame, at));
             }
-            b.checks.info(group, format("port %d: %d real lines of source frame %ld, which the loss cuts", r, real,
-                                        (long)frame.source_frame));
+            b.checks.info(group, format("port %d: %d real lines of source frame %ld, which the loss cuts, %d of them "
+                                        "after the early first active line",
+                                        r, real, (long)frame.source_frame, after));
         }
     }
 
