@@ -2849,6 +2849,34 @@ static void check_early_start(Bench& b, const std::vector<EarlyStart>& starts, s
     }
 }
 
+// The engine's frame before an early start is short by the skipped lines,
+// so its BUSY reading says nothing of the engine's budget on a whole frame.
+// Such a reading is taken out of the busy check and listed, and only where
+// FRAME_CYCLES matches the shortened frame.
+static void set_aside_short_frames(Bench& b, const std::vector<EarlyStart>& starts) {
+    if (!b.options.frame_reads) return;
+    std::string group = "ch0 engine busy of frames that an early start cut short";
+    double line_cycles = b.timing.line_total * (double)b.eng().hz / b.src_clock(0).hz;
+    std::vector<Bench::BusyReading>& log = b.busy_log[0];
+    for (const EarlyStart& start : starts) {
+        double want = (b.timing.frame_lines - start.lines) * line_cycles;
+        bool found = false;
+        for (size_t j = 0; j < log.size();) {
+            if (log[j].at < start.skipped || std::abs(log[j].cycles - want) > 0.002 * want) {
+                j++;
+                continue;
+            }
+            if (!found)
+                b.checks.info(group, format("%.3f ms: BUSY %u FRAME_CYCLES %u, %.1f%% of a frame %d lines short",
+                                            log[j].at * 1e-9, log[j].busy, log[j].cycles,
+                                            100.0 * log[j].busy / log[j].cycles, start.lines));
+            found = true;
+            log.erase(log.begin() + j);
+        }
+        b.checks.check(group, found, format("no FRAME_CYCLES reading of %.0f after the %s", want, start.name.c_str()));
+    }
+}
+
 // Channel 0 takes each early start in turn, on a kept and on a non-kept
 // frame, with the LATE rule and TIMING_ERRORS checked exactly.
 static void scenario_early(Bench& b, const std::vector<std::pair<int, bool>>& moves, int kept) {
@@ -2886,6 +2914,7 @@ static void scenario_early(Bench& b, const std::vector<std::pair<int, bool>>& mo
         if (starts->front().skipped != NEVER)
             b.check_lines_since(0, starts->front().skipped, "the early frame starts");
         b.check_undisturbed(1, 0, NEVER, "the early frame starts on ch0");
+        set_aside_short_frames(b, *starts);
     });
 }
 
