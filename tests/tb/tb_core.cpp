@@ -2705,7 +2705,9 @@ static void early_start(Bench& b, EarlyStarts starts, size_t i) {
 // in blanking leaves frames N, N + 1 and N + 2 bit-exact. Any other is a
 // loss: the ports cut their frame at the early first active line, send black
 // frames, and re-lock on the first kept frame after a clean one, N + 3 after
-// a kept early start N + 1 and N + 4 after a non-kept one.
+// a kept early start N + 1 and N + 4 after a non-kept one. A kept start more
+// than 2 x frame_lines - D - 2 x height lines early (24 on the short frame)
+// re-locks at N + 5 instead, and no size here comes in that band.
 static void check_early_start(Bench& b, const std::vector<EarlyStart>& starts, size_t i) {
     const EarlyStart& start = starts[i];
     std::string group = "ch0 " + start.name;
