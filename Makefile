@@ -10,7 +10,7 @@ SEED ?= 3
 OTHER_SEEDS ?= 1 2 4
 SEEDS = $(SEED) $(OTHER_SEEDS)
 SEED_RUNS = $(addprefix pnr-seed-,$(SEEDS))
-CHECKS = flow/check_run.py flow/check_utilization.py flow/check_top.py flow/clocks.py
+CHECKS = flow/check_run.py flow/check_utilization.py flow/check_top.py flow/check_pll.py flow/clocks.py
 CROSSINGS = flow/crossings.py flow/crossings.csv
 PNR_SCRIPTS = flow/floorplan.py flow/dump_placement.py
 
