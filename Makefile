@@ -222,6 +222,11 @@ $(PACK_DIR)/$(PACK_KEY).stamp: $(SYNTH_DIR)/$(SYNTH_KEY).stamp
 # paths (--tmg-ripup), which took the engine clock of one placement from 81.97
 # to 90.08 MHz. On a placement that misses a clock the rip-up goes on to
 # iteration 1,500, about 80 minutes in all, hence the limit.
+# The rip-up stays. On the eight seeds of 9c0bfd1 the four that diverged
+# (2 to 5) were routed again from the same placements without it: seeds 3, 4
+# and 5 diverged again from the same iterations, and seed 2 routed but left
+# the engine clock at 78.72 MHz, while the four seeds that met all used it
+# (runs/engine_causes.md).
 PNR_TIMEOUT ?= 100m
 
 pnr: pnr-run
