@@ -46,3 +46,34 @@ These runs also used the earlier testbench, whose port checks are those of 2f364
 Verilator has no unknown values, so the unknown-value checks only mean something under Icarus, which was not run to the end. In the 0.2 ms that it ran, Icarus reported no failure through reset, PLL lock, the ID read and the first black lines of every port, with every control pin known. The simulation has no delays, so it checks the logic of the netlist and not its timing. The PLL models have no lock time, jitter or phase shift (a phase setting stops the run), and the DP16KD model follows the two modes of Yosys's mapping, true dual port at 18 bits and pseudo dual port at 36 bits, and stops on any other.
 
 At the pins the frame starts D + 16.09 to D + 16.97 pixel clocks after the SAV of line D over all runs. The testbench removes the input register (one source clock) and the output register (one pixel clock) of scl_top before it applies the specification's 16 clocks, which leaves D + 14.6 to D + 15.5 at the core. The specification does not say whether its bound applies at the pins, where it is exceeded by up to a clock.
+
+## Short four-state run
+
+`make tb-netlist-4state` runs the same testbench in Icarus with `+lines=2
++transfers=3`: power-up, reset, the ID read, the first three register
+transfers (12 writes), a STATUS read and the first two lines of every port,
+with the unknown-value checks of the full run on every pixel clock of every
+port, every oscillator edge and every MISO bit of a read. Frames are not
+compared in so short a run, so the compare, latency, alignment and status
+counter groups do not report. On the netlist of 43c3c8b (RTL of cff8053):
+
+```
+12 register writes in 3 transfers done at 79.185 us
+STATUS 00000808
+PASS unknown values: 53962 checks, 0 failed
+port 0: 4 lines ... port 7: 2 lines
+netlist speed: 0.089 ms simulated in 1291 s, 0.07 us a second, 6 engine cycles a second
+netlist: 12 passed, 0 failed
+```
+
+Synthesis took 4 minutes, iverilog 30 minutes and the run 21.5 minutes, with
+the machine loaded by about 20 other jobs. The same testbench on the RTL
+scl_top passed in 3 s of simulation time, and a copy of the RTL whose frame
+sync output registers take a floating input failed the unknown-value group
+and every port's line group.
+
+What this run covers is reset, PLL lock in the models, SPI framing, register
+writes and reads, and the black frames that every port starts after reset.
+The 44-hour run of `make tb-netlist-icarus` would add the lock of both
+channels, real rows on every port and the status counters four-state, which
+only the two-state Verilator run covers.
