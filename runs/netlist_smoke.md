@@ -67,8 +67,8 @@ netlist: 12 passed, 0 failed
 ```
 
 Synthesis took 4 minutes, iverilog 30 minutes and the run 21.5 minutes, with
-the machine loaded by about 20 other jobs. The same testbench on the RTL
-scl_top passed in 3 s of simulation time, and a copy of the RTL whose frame
+the machine loaded by about 20 other jobs. The same run on the RTL scl_top
+passed all 12 groups, and a copy of the RTL whose frame
 sync output registers take a floating input failed the unknown-value group
 and every port's line group.
 
