@@ -227,7 +227,14 @@ $(PACK_DIR)/$(PACK_KEY).stamp: $(SYNTH_DIR)/$(SYNTH_KEY).stamp
 # and 5 diverged again from the same iterations, and seed 2 routed but left
 # the engine clock at 78.72 MHz, while the four seeds that met all used it
 # (runs/engine_causes.md).
-PNR_TIMEOUT ?= 100m
+# router2 runs with its alternate weights. With the default weights the
+# overuse of seeds 1, 2, 3, 6 and 7 of the netlist of 4712807 fell to about
+# 2,000 wires within 20 iterations and then grew again, as on seeds 2 to 5
+# of 9c0bfd1. Seed 4 of 9c0bfd1, which diverged with the default weights,
+# routed with the alternate ones in 1,209 iterations (66 minutes) and met
+# every clock, engine 90.91 MHz. They converge more slowly, hence the limit
+# of 150 minutes.
+PNR_TIMEOUT ?= 150m
 
 pnr: pnr-run
 	python3 flow/timing_report.py --netlist $(SYNTH_DIR)/scl_top.json $(PNR_DIR)
@@ -241,7 +248,7 @@ $(PNR_DIR)/$(PNR_KEY).stamp: $(SYNTH_DIR)/$(SYNTH_KEY).stamp
 	SCL_PLACEMENT=$(PNR_DIR)/placement.json timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) \
 	  --json $(SYNTH_DIR)/scl_top.json --lpf $(LPF) --seed $(SEED) \
 	  --placer static --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
-	  --router router2 --tmg-ripup --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
+	  --router router2 --router2-alt-weights --tmg-ripup --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
 	  --textcfg $(PNR_DIR)/scl_top.config --log $(PNR_DIR)/nextpnr.log --quiet; \
 	  status=$$?; echo $$status > $(PNR_DIR)/exit_status; \
 	  python3 flow/check_run.py $(PNR_DIR)/nextpnr.log $$status
