@@ -305,3 +305,46 @@ words on pixel-pair boundaries, and with W at least 22 no request needs both
 window edges. The stripe reader reads its window limits only in stages 1 to
 4, and a tile switch leaves at least five cycles, so they can be loaded with
 the first header of each tile row.
+
+Margin, phase detectors and early frame starts
+----------------------------------------------
+
+The plan for release 1.2 (registered paths between the engine's units, phase
+detectors at 27 MHz, early frame starts as a loss, and the seed policy) was
+reviewed against the requirements, the plan and release 1.1 before it was
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Port 0 at LINE_LEN 1700 with 720 rows at D = 16 was a legal set (1,224,000 pixel clocks, inside a frame period), but its last row ends 3.9 source lines after the next frame start. Release 1.1 lost rows 718 and 719 of every frame, and under the early-start rule every frame start would find port 0 still in its frame, so the channel would be black most of the time.
+     - major
+     - A port frame must end within FRAME_LINES - D - 1 source lines of its start at the +100/-50 ppm corner (specification, Port timing). FRAME_LINES is a register, the register side checks every commit and flags a set that breaks the bound in STATUS bit 6 (interface, Set check), and the case generator obeys the bound.
+     - ``make tb-run-framelen``: a set one line over the bound on channel 0 is flagged with no malformed line and channel 1 bit-exact, and a legal set after it is bit-exact again, 34 passed (f8d3e45). The register unit test checks the flag on both sides of the bound at D = 12, 16 and 18 and on the short frames, 389 passed (580a30b). tests/model/test_frame_length.py.
+   * - M2
+     - At D = 16 a kept frame N+1 that starts 35 lines early after frame N is taken as a loss at N+1, and the channel re-locks by its start-up procedure, not at the next frame boundary as the plan said.
+     - minor
+     - The specification gives the re-lock frame (Early frame starts): N+3 after a kept early start up to 90 - D lines early, N+5 beyond that, and N+4 after a start that is not kept.
+     - ``make tb-run-early``: starts 1, 3, 5, 12, 21 and 120 lines early on a kept and a non-kept frame of the short case, lock held or a loss with the re-lock on N+3 or N+4, no line with rows of two frames, no black row in a kept frame, LATE by the rule, channel 1 bit-exact, 70 passed (f8d3e45). ``make tb-full`` scenarios full-early-30 and full-early-44 at D = 16. No committed case falls in the N+5 band (known issue 3).
+   * - M3
+     - The plan's account of release 1.1 named engine paths that came from earlier netlists, and the committed seed's failure was router divergence with a placer estimate of 76.08 MHz.
+     - minor
+     - The failing paths of every routed seed of 9c0bfd1, 770a3e2 and b52b4cf were grouped by kind before any fix.
+     - runs/engine_causes.md (flow/cause_table.py on the routed designs).
+   * - M4
+     - With the pixel PLL fed back from the register clock, the I/O timing script found no feedback load on clk_pix and stopped, and the clock plan still described CLKOP feedback.
+     - minor
+     - Both PLLs run CLKI_DIV 1 with feedback from a 27 MHz secondary output, the engine PLL internally (INT_OS) and the pixel PLL through clk_reg. flow/check_pll.py reads the dividers, feedback path and loop words from every routed configuration, and flow/io_delays.py measures both feedback spans.
+     - ``make pnr-run`` runs check_pll on every seed. flow/test_flow.py shows it failing on a wrong divider, a wrong path, a missing PLL and an unparsable file. io_delays on the routed design of c04c072 (seed 1): engine feedback 0.150 ns, clk_reg feedback 0.696 ns.
+   * - M5
+     - A flop on each side of the partial-sum read-modify-write would make its same-address gap 14 cycles, which no early issue can hide on the short rows that already wait for it.
+     - minor
+     - No stage was added to a loop that runs once a tile row. The registered paths between units are copies at the same stage, so the gap stays 12 cycles, the restore 8, and the schedule model is unchanged.
+     - ``make tb-full``: kept frames at most 83.9% busy, 0 late lines (54deb57, and the release run below).
