@@ -732,7 +732,7 @@ which the SPI port receives them.
    * - Commit pending across a soft reset of a domain of its channel, a loss of lock of the engine PLL, or the register soft reset
      - Stays pending and is taken at the first frame after the channel's domains leave reset. The register hard reset (rst_n or the pixel PLL) clears it with the shadow set.
    * - Coefficient write to the bank that the engine is using
-     - Written within about 0.2 us. Until the next frame of that rendition its output samples are not specified, because rows in flight keep their vertical coefficients, columns read the memory as they go, and a word read in the engine clock in which it is written has no defined value. From the next frame on the outputs are bit-exact with the new coefficients.
+     - Written within about 0.2 us. Until the next frame of that rendition its output samples are not specified, because rows in flight keep their vertical coefficients, columns read the memory as they go, and a word read in the engine clock in which it is written has no defined value. Samples of that rendition that left the engine before the write, every sample of the other renditions and the timing of every port are not affected. From the next frame on the outputs are bit-exact with the new coefficients.
    * - Coefficient write while the engine domain of its channel is in reset (its engine or pixel soft reset, or the engine PLL out of lock)
      - Lost without a flag. The controller must write the coefficients again after the reset. A source reset alone does not reset the engine, so writes during it are taken.
    * - Acknowledge of a commit before its set check has ended
