@@ -296,6 +296,24 @@ limits depend on the window (Stripe ring and window). The scheduler has no
 width arithmetic, because eligibility follows source rows, played rows and
 band buffer room, so the window does not touch it.
 
+The tightest set that the schedule model finds over D = 12 to 18 is the 4:3
+cut on port 0 alone at D = 18, with the source at +100 ppm and the
+oscillator at -50 ppm (runs/schedule/crop.md). The smaller port 0 takes
+engine time from the bottom of each kept band, so the 540p rows of a band
+complete later, and the model leaves the 540p port no row of band buffer room
+beyond what the band needs at the latest start that still releases the band
+before capture overwrites it. The set is still legal, for three reasons. The
+room slack is measured against that latest start, and the same run keeps 4.15
+lines of deadline slack, 1.59 lines of ring slack and one row of ring
+headroom, so the band starts on time with a line and a half to spare before
+the overwrite. The model takes the start of source row 4b + 10 as the
+overwrite of row 4b, which is early by the row's horizontal blanking and the
+pair FIFO's latency. And the testbench runs this set at this drift corner at
+full size (``make tb-full``, scenario full-crop-port0) with every port of
+both channels bit-exact, no late line and no overrun, at 76.1% busy on kept
+frames against the model's 76.3%. D therefore keeps its range of 12 to 18
+with windows.
+
 Vertical filter
 ~~~~~~~~~~~~~~~
 
