@@ -298,9 +298,8 @@ band buffer room, so the window does not touch it.
 
 The tightest set that the schedule model finds over D = 12 to 18 is the 4:3
 cut on port 0 alone at D = 18, with the source at +100 ppm and the
-oscillator at -50 ppm (runs/schedule/crop.md). The smaller port 0 takes
-engine time from the bottom of each kept band, so the 540p rows of a band
-complete later, and the model leaves the 540p port no row of band buffer room
+oscillator at -50 ppm (runs/schedule/crop.md). There the model leaves the 540p port no row of
+band buffer room
 beyond what the band needs at the latest start that still releases the band
 before capture overwrites it. The set is still legal, for three reasons. The
 room slack is measured against that latest start, and the same run keeps 4.15
