@@ -29,10 +29,12 @@ verilator, iverilog, python3 with NumPy and pytest, make and g++, which
 | lpf | the LPF against the pin plan generated from the Trellis database |
 | flow | pytest of the flow scripts (report parsers, seed rule, LPF rules, LUTs a unit) |
 | model, model-mutants | pytest of the bit-exact model, and each test seen to catch a planted model fault |
-| unit-* | unit testbenches of capture, stripe (also on narrow sources and at crop window edges), engine, sequencer with crop windows, ports, registers and crossings with the pair FIFO |
+| unit-* | unit testbenches of capture, stripe (also on narrow sources and at crop window edges), the window load (W = 0 on every source width), engine (with a coefficient write in the cycle of its read), sequencer with crop windows, ports, registers (with the set check) and crossings with the pair FIFO |
 | tb-commit, tb-drift, tb-loss, tb-reset | the top-level testbench on short frames (192x108), all eight ports compared bit-exactly with the model |
 | tb-codes, tb-board, tb-return, tb-loss-kept, tb-reset-cadence, tb-relock | the same on timing codes that stop or end early, a source without clock at board reset, a source that returns within a frame, a clock stop in a kept frame, the 30-frame cadence across a short source reset, and a clock that stops for a quarter frame and returns with its frame start moved inside port 4's frame |
 | tb-crop, tb-crop-illegal | crop windows on every rendition of both channels and a mid-frame commit of new windows on channel 0, then illegal windows on two renditions of channel 0, with line and frame timing, bounded counters and the other ports bit-exact, and a legal set after them |
+| tb-framelen | a port 0 frame one source line longer than the specification's bound, flagged in STATUS, then a legal set, bit-exact again |
+| tb-early | frame starts 1 to 120 lines early on kept and non-kept frames, each either taken with the lock held or a loss with black frames and the re-lock on the frame that the specification gives |
 | tb-smoke | four-state Icarus run, no unknown control output after reset |
 | planted | faults planted in copies of the RTL and the LPF must be caught |
 | pack | `synth_ecp5` of the whole design and `nextpnr-ecp5 --pack-only`, failing if it does not fit or a clock crossing has no method in `flow/crossings.csv` |
@@ -47,10 +49,11 @@ Full-size runs are one make target each and are not part of CI:
 | Target | Run |
 |---|---|
 | `make schedule` | full-size schedule model, D sweep at the drift corners and the crop sets at D = 12 and 18, into runs/schedule/ |
-| `make tb-full` | the testbench on 1920x1080 sources, both channels: start-up, loss and return of one source, a commit of new ratios on one channel, the clock that returns with a moved frame start, and the 4:3 and vertical cuts at D = 16, 12 and 18, side by side |
+| `make tb-full` | the testbench on 1920x1080 sources, both channels: start-up, loss and return of one source, a commit of new ratios on one channel, the clock that returns with a moved frame start, the 4:3 and vertical cuts at D = 16, 12 and 18, the 4:3 cut on port 0 alone at D = 18 at the +100/-50 ppm corner, and frame starts 30 and 44 lines early, side by side |
 | `make unit-luts` | LUT4 a unit from `synth_ecp5 -noflatten` against the counts of release 1.0, failing if the sequencer and scheduler grow by a tenth or more |
 | `make tb-netlist` | the synthesized scl_top in Verilator with the ECP5 cell models, SPI programming with crop windows on both channels and one kept frame of every port compared with the model (about 15 minutes to build and 22 to run) |
-| `make tb-netlist-icarus` | the same testbench four-state in Icarus, about 44 hours, not yet run to the end |
+| `make tb-netlist-4state` | the same testbench four-state in Icarus from power-up through reset and the first register writes to the first two lines of every port (about an hour) |
+| `make tb-netlist-icarus` | the whole testbench four-state in Icarus, about 44 hours, not yet run to the end |
 | `make pnr` | place and route of scl_top on the committed seed with nextpnr's detailed timing report (about 30 minutes), then Fmax per clock, hold and every clock crossing against its bound, failing while a clock misses, hold fails or a crossing is unlisted or over its bound |
 | `make -k -j4 pnr-seeds` | the committed seed and three others side by side, with Fmax per clock, hold and crossings of all four in one table, a seed that nextpnr did not finish shown as a miss with its reason, and the seed rule (committed seed and one other) as the exit status |
 | `make bit` | bitstream from the routed design |
@@ -159,14 +162,19 @@ cut to zero.
    narrowest legal source and window, and the 20-pixel case stays as a
    failing test, `make -C tests/unit/stripe_width below-minimum` (design
    review C6).
-3. A frame start that comes between 29 and 45 source lines early at full
-   size (D = 16) finds port 0 already in its blanking, so the flywheel takes
-   it and the channel stays locked. The engine's frame start has then
-   cleared the written row counts while port 0 still plays its last rows, so
-   up to 11 of them go out black and count as late, and the line in progress
-   can carry part of a row of the new frame. The specification states this
-   case, and no test drives it. A frame start early by more than that is a
-   loss (design review C4).
+3. A frame start that comes while a port still owes rows is a loss, and
+   the channel re-locks by its start-up procedure (specification, Early
+   frame starts). After a kept early start more than 90 - D source lines
+   early (24 lines on the short frames) it re-locks on frame N + 5, four
+   source frames after the early start, where the plan expected two or
+   three, because the black frames keep the cut frame's phase. No committed
+   case of `tb-early` falls in that band; a probe at 50 and 100 lines on the
+   short frames re-locked on N + 5 as the specification says. Between an
+   early frame start and its start event, D lines later, a port still plays
+   rows of the cut frame that are already in its band buffer. In
+   `full-early-44` the frame before the early start is 44 lines short, and
+   its BUSY reading (86.9% of that shorter frame) is set aside from the 85%
+   check; that set-aside was not seen to fail.
 4. nextpnr-ecp5 checks hold only within one clock, against the largest hold
    time of the speed grade 8 tables and with no skew on the global clock
    networks, so on this design it cannot fail, and it checks no crossing for
@@ -175,10 +183,12 @@ cut to zero.
    belongs to, so an input that its own clock reaches too is bounded by its
    largest arrival (runs/hold_and_crossings.md).
 5. The netlist smoke test runs in Verilator, which has no unknown values, so
-   it checks the netlist's logic but not four-state behaviour, and it takes
-   about 25 minutes, so it is not in CI. The Icarus run of the same
-   testbench would take about 44 hours and has not been run to the end
-   (runs/netlist_smoke.md).
+   it checks the netlist's logic but not four-state behaviour. The short
+   four-state run (`make tb-netlist-4state`) covers power-up, reset, SPI
+   framing, the first register writes, a STATUS read and the first lines of
+   every port in Icarus. The lock of both channels, real rows and the status
+   counters are checked four-state only by the 44-hour Icarus run, which has
+   not been run to the end (runs/netlist_smoke.md).
 6. The external budgets take the receiver's, encoder's and oscillator's
    figures as assumptions. The data sheet's own tables could not be read
    (runs/datasheet_figures.md): the PLL input, output and VCO ranges agree
@@ -188,18 +198,19 @@ cut to zero.
    clock skew were found in no source, so those rows stay open. The PLL
    loop settings are the Project Trellis calculator's, marked as assumed.
    nextpnr cannot set DRIVE on the 1.8 V outputs.
-7. No test covers an engine read of a coefficient in the engine clock cycle
-   of its write. The testbench cannot place a word's arrival on a chosen
-   engine cycle through the crossing, and the specification promises nothing
-   for the affected samples until the next frame.
-8. LATE follows the specification's rule for faults (lines of a frame that
-   a loss cut never count, every other line counts), and the `codes`,
-   `return` and `relock` scenarios check it with no exemption. The `loss`,
-   `loss-kept` and `full-loss` scenarios still excuse any black tail of a
-   frame that started within a frame before the stop, which is looser than
-   the rule, and the soft-reset scenarios still exempt LATE. Late lines are
-   counted at port 0's next real start, so LATE and the late-band interrupt
-   follow a late band about one source frame later.
+7. A coefficient write in the engine cycle of a read of the same word is
+   tested only in the engine's unit test, which puts a random word on such a
+   read. The top-level testbench cannot place a word's arrival on a chosen
+   engine cycle through the crossing.
+8. LATE follows the specification's rule for faults in every scenario, with
+   no exemption. The fault scenarios show that lines of a cut frame are not
+   counted, but none of them puts a late line into a frame next to a cut
+   frame, so the rule that every other late line counts is not exercised
+   near a fault. The final LATE check of a run compares with the frames that
+   started before the last status read, so a late line in the last frame of
+   a run would fail it on correct hardware. Late lines are counted at port
+   0's next real start, so LATE and the late-band interrupt follow a late
+   band about one source frame later.
 9. The frame starts at the pins D + 16.09 to D + 16.97 pixel clocks after
    the SAV of line D (one input and one output register more than at the
    core, where it is D + 14.5 to D + 15.5). The specification does not say
@@ -208,8 +219,10 @@ cut to zero.
     3 pixel clocks after the ports finish their frame, so that frame has
     almost no vertical blanking before it. The specification allows it.
 11. The stripe reader uses about three times the LUTs of its estimate
-    (5,227 LUT4 a channel in `make unit-luts` against 1,500) and the
-    sequencer about 1.5 times. The design was not cut to match.
+    (5,233 LUT4 a channel in `make unit-luts` against 1,500) and the
+    sequencer about 1.5 times. The design was not cut to match. The set
+    check's shift-and-add multipliers took the register block from 1,501 to
+    2,109 LUT4.
 12. Place and route is slow and seed-dependent. The static placer's strict
     legalisation stalled on two of the four seeds of 726ce53 until the time
     limit, and on other seeds it left a cell or a carry chain far from its
@@ -224,20 +237,26 @@ cut to zero.
     instead of changing it in mid-traffic.
 14. With the 4:3 cut on port 0 alone, D = 18 and the source at +100 ppm
     against the oscillator at -50 ppm, the schedule model leaves 0 rows of
-    540p band buffer room slack, below the one row that the other sets keep,
-    though with no late line and no overrun (runs/schedule/crop.md). The
-    testbench runs the 4:3 cut on every rendition of channel 0 instead of
-    port 0 alone. The model's ring check is pessimistic with a window,
-    because it takes the start of row y + 10 as the overwrite of row y.
-15. An illegal window is checked only at the top level (`crop-illegal`): no
-    malformed line, the other channel and the legal renditions bit-exact,
-    LATE bounded by the black lines seen, and OVERRUNS bounded by one a
-    source row, which would catch only a runaway counter. The model has no
-    output for an illegal window. The channel's substitution of the whole
-    width for W = 0 is covered by the `crop` scenario but by no unit test.
-16. Every port's frame must end before the channel's next start event
-    (specification, Port timing). The hardware does not check this, and a
-    set that breaks it gives a loss at every start event.
+    540p band buffer room slack, below the one row that the other sets keep.
+    The specification (Crop window) gives why the set is legal, and
+    `full-crop-port0` runs it at that corner at full size with every port
+    bit-exact and no late line or overrun. The testbench cannot see the band
+    buffers' room, so that figure comes from the model alone, whose ring
+    check is pessimistic with a window (it takes the start of row y + 10 as
+    the overwrite of row y).
+15. An illegal window is flagged in STATUS and checked at the top level
+    (`crop-illegal`): no malformed line, the other channel and the legal
+    renditions bit-exact, LATE bounded by the black lines seen, and OVERRUNS
+    bounded by one a source row, which would catch only a runaway counter.
+    The model has no output for an illegal window.
+16. A set whose port frame breaks the specification's bound is flagged in
+    STATUS bit 6 and still applied, so its channel takes a loss at each frame
+    start that finds the port still in its frame and is black most of the
+    time (`tb-framelen`: 4 black frames of 18 on port 0, no malformed line).
+    The check runs for 152 register clocks after the COMMIT word, and an
+    acknowledge that came sooner would leave the previous verdict in STATUS
+    until then; in the chip the acknowledge comes D source lines after a
+    frame start.
 
 ## Layout
 
