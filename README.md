@@ -65,61 +65,62 @@ when the content of their inputs changes.
 
 ## Status
 
-Release 1.1 is commit 9c0bfd1. It adds the per-rendition crop window and
-fixes the open findings of release 1.0 (a clock that returns with a moved
-frame start, LATE under faults, the seed verdict). Every figure below comes
-from the full-size targets run on that commit from a fresh clone
-(runs/release_1.1.md lists the commands and what each printed), and later
+Release 1.2 is commit 66150c2. It judges an early frame start where the
+engine would begin the frame, checks every committed set against the port
+frame bound, registers the engine's signals between units with one copy a
+RAM or multiplier row, runs both PLLs' phase detectors at 27 MHz, and
+routes with router2's alternate weights. Every figure below comes from the
+full-size targets run on that commit from a fresh clone
+(runs/release_1.2.md lists the commands and what each printed), and later
 commits change documents and run records only. Every target of the
 requirements is met except the seed rule of place and route (known issue 1)
 and those in the other known issues.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
-| Short frames, all eight ports bit-exact, every phase reached | commit 32/0, drift 28/0, loss 33/0, loss-kept 32/0, reset 60/0, reset-cadence 31/0, codes 35/0, board 33/0, return 31/0, relock 39/0, crop 34/0, crop-illegal 36/0 checks passed/failed | `.ci/run` (`make test`), 9c0bfd1 | met |
-| Full length, both channels, eight ports bit-exact, no late band | start-up 30/0, loss and return of source 1 35/0, commit of new ratios 31/0, clock return with a moved frame start 41/0, 4:3 and vertical cuts at D = 16, 12 and 18 34/0 each; 0 overruns and 0 late lines on every port | `make tb-full`, 9c0bfd1 | met |
-| At least 15% of engine cycles idle on every kept frame | 83.9% busy (1,257,621 of 1,499,775 cycles) read from BUSY and FRAME_CYCLES, 31.6% on other frames; with the cuts 63.5% and 46.9% | `make tb-full`, 9c0bfd1 | met |
-| Schedule at full size, D range with a line of slack at both drift corners | D = 12 to 18; crop sets at D = 12 and 18, 0 late, 0 overruns in 20 runs, one run with 0 rows of room slack (known issue 14) | `make schedule`, 9c0bfd1 | met |
-| Crop window grows the sequencer and scheduler by under a tenth | 3,787 to 3,869 LUT4 (+2.2%), table below | `make unit-luts`, 9c0bfd1 | met |
-| Line coverage of rtl/ over the CI scenarios | 97.1% (2,043 of 2,105 lines) | `make tb-coverage`, 9c0bfd1 | met |
-| Four-state run, no unknown control output after reset | 1,924 samples, 0 unknown | `make tb-smoke`, 9c0bfd1 | met |
-| Smoke test on the synthesized netlist | 24 passed, 0 failed: SPI programming with crop windows on both channels, one kept frame of every port bit-exact, 17.1 ms simulated in 1,069 s (Verilator, two-state) | `make tb-netlist`, 9c0bfd1 | met, four-state open |
-| Fits the device | 41,849 logic cells (TRELLIS_COMB) and 41,650 FF of 83,640, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make pnr SEED=1`, 9c0bfd1 | met |
-| Same pins, banks, clocks, PLL settings and floorplan regions as release 1.0 | `git diff 26ad279 -- constraints/ flow/floorplan.py rtl/scl_top.v` is empty | 9c0bfd1 | met |
-| Source clocks at 148.515 MHz | seed 1: src0 188.29, src1 188.43 MHz | `make -k -j4 pnr-seeds`, 9c0bfd1 | met on seed 1 |
-| Engine clock at 90.0045 MHz | seed 1: 91.87 MHz; seeds 3, 2 and 4 did not finish | `make -k -j4 pnr-seeds`, 9c0bfd1 | met on seed 1 only |
-| Pixel clock at 74.2537 MHz, register clock at 27.00135 MHz | seed 1: 96.02 and 82.88 MHz | `make -k -j4 pnr-seeds`, 9c0bfd1 | met on seed 1 |
-| Hold | nextpnr's hold check passed on seed 1, slack 0.272 ns | `make -k -j4 pnr-seeds`, 9c0bfd1 | met within each clock on seed 1 |
-| Every clock crossing listed and bounded in the routed delays | 3,240 crossings in 36 methods, smallest margin 3.36 ns on seed 1 | `make pnr SEED=1`, 9c0bfd1 | met on seed 1 |
-| Every clock met on the committed seed and one of three others | seed 1 meets every clock, hold and crossing bound; the committed seed 3 and seeds 2 and 4 were stopped by the 100-minute limit with router2's overuse growing | `make -k -j4 pnr-seeds`, 9c0bfd1 | not met (known issue 1) |
-| Bitstream | 1,607,086 bytes from seed 1 | `make bit SEED=1`, 9c0bfd1 | packs; the committed seed has no routed design |
-| External interfaces closed with numbers | source bus 0.8 ns setup and 2.0 ns hold margin with the input delays, encoder ports 3.39 and 4.94 ns before clock skew, MISO 17.0 ns at 6.75 MHz | doc/interface.rst, routed figures of release 1.0 and secondary copies of the data sheet | met with assumed figures, three rows open (known issue 6) |
+| Short frames, all eight ports bit-exact, every phase reached | commit 32/0, drift 28/0, loss 33/0, loss-kept 32/0, reset 61/0, reset-cadence 32/0, codes 35/0, board 33/0, return 31/0, relock 39/0, crop 34/0, crop-illegal 36/0, framelen 34/0, early 70/0 checks passed/failed | `make tb-coverage` and `make test`, 66150c2 | met |
+| Full length, both channels, eight ports bit-exact, no late band | start-up 30/0, loss and return of source 1 35/0, commit of new ratios 31/0, clock return with a moved frame start 41/0, 4:3 and vertical cuts at D = 16, 12 and 18 34/0 each, 4:3 cut on port 0 alone at D = 18 and +100/-50 ppm 35/0, frame starts 30 and 44 lines early 41/0 each; 0 overruns and 0 late lines on every port | `make tb-full`, 66150c2 | met |
+| At least 15% of engine cycles idle on every kept frame | 83.9% busy (1,257,621 of 1,499,775 cycles) read from BUSY and FRAME_CYCLES, 31.6% on other frames; with the cuts 63.5%, 46.9% and 76.1% | `make tb-full`, 66150c2 | met |
+| Schedule at full size, D range with a line of slack at both drift corners | D = 12 to 18; crop sets at D = 12 and 18, 0 late, 0 overruns in 20 runs, one run with 0 rows of room slack (known issue 14) | `make schedule`, 66150c2 | met |
+| Crop window grows the sequencer and scheduler by under a tenth | 3,787 to 3,860 LUT4 (+1.9%), table below | `make unit-luts`, 66150c2 | met |
+| Line coverage of rtl/ over the CI scenarios | 97.1% (2,201 of 2,266 lines) | `make tb-coverage`, 66150c2 | met |
+| Four-state run, no unknown control output after reset | core: 1,924 samples, 0 unknown; netlist: power-up to the first two lines of every port, 12 groups passed | `make tb-smoke`, `make tb-netlist-4state`, 66150c2 | met |
+| Smoke test on the synthesized netlist | 24 passed, 0 failed: SPI programming with crop windows on both channels, one kept frame of every port bit-exact, 17.1 ms simulated in 1,094 s (Verilator, two-state) | `make tb-netlist`, 66150c2 | met |
+@@PNR@@
+| Same pins, banks and clock frequencies as release 1.0 | `git diff 26ad279 -- constraints/ flow/floorplan.py` is empty | 66150c2 | met |
+| PLL phase detectors at 27 MHz | CLKI_DIV 1, feedback from a 27 MHz secondary output, read back from the routed configuration by flow/check_pll.py on every seed | `make pnr-run`, 66150c2 | met |
+| External interfaces closed with numbers | source bus 0.8 ns setup and 2.0 ns hold margin with the input delays, encoder ports 3.39 and 4.94 ns before clock skew, MISO 17.0 ns at 6.75 MHz, phase detectors inside either reading of their lowest frequency | doc/interface.rst, routed figures of release 1.0 and c04c072, secondary copies of the data sheet | met with assumed figures, rows open (known issue 6) |
 
 LUT4 a unit, from `synth_ecp5 -noflatten` (one channel for the channel
-units). The crop window itself is in the sequencer, the channel's active set
-and the register block. The pair FIFO and the scheduler changed for timing,
-and the flywheel for the clock that returns with a moved frame start.
+units), against release 1.0. The crop window is in the sequencer, the
+channel's active set and the register block, and the register block also
+holds the set check. The engine and channel glue grew with the register
+copies between units.
 
-| Unit | 26ad279 | 9c0bfd1 | Growth |
+| Unit | 26ad279 | 66150c2 | Growth |
 |---|---|---|---|
-| Sequencer | 3,211 | 3,301 | +2.8% |
-| Scheduler | 576 | 568 | -1.4% |
-| Sequencer and scheduler | 3,787 | 3,869 | +2.2% |
-| Stripe reader | 5,218 | 5,227 | +0.2% |
-| Channel glue (active sets, resets, crossings) | 1,393 | 1,513 | +8.6% |
-| Register block | 1,338 | 1,501 | +12.2% |
-| Flywheel | 191 | 205 | +7.3% |
-| Pair FIFO | 23 | 33 | +43.5% |
-| Engine, capture, ring writer, port, SPI, loss of signal | 3,539, 191, 108, 159, 164, 10 | unchanged | 0 |
+| Sequencer | 3,211 | 3,282 | +2.2% |
+| Scheduler | 576 | 578 | +0.3% |
+| Sequencer and scheduler | 3,787 | 3,860 | +1.9% |
+| Stripe reader | 5,218 | 5,233 | +0.3% |
+| Engine | 3,539 | 3,770 | +6.5% |
+| Channel glue (active sets, resets, crossings) | 1,393 | 1,499 | +7.6% |
+| Register block | 1,338 | 2,109 | +57.6% |
+| Capture, pair FIFO, ring writer | 191, 23, 108 | 200, 33, 110 | |
+| Flywheel, port, SPI, loss of signal | 191, 159, 164, 10 | 190, 159, 164, 10 | |
+
+The whole design synthesizes to 28,388 LUT4, 5,683 CCU2C, 44,694 flip-flops,
+185 DP16KD and 144 MULT18X18D (`make synth`, 66150c2).
 
 The architecture estimated 48,600 LUTs, 186 EBR and 144 multipliers. The
 multiplier count differs from the requirements' table (112) for the reason
-given in the specification's Multipliers section. The closure runs of this
-release and their causes are in runs/crop_closure.md, those of release 1.0 in
-runs/pnr_closure.md.
+given in the specification's Multipliers section. The causes of the engine
+clock misses of release 1.1 are grouped in runs/engine_causes.md, the closure
+runs of this release are in runs/margin_closure.md, those of release 1.1 in
+runs/crop_closure.md and those of release 1.0 in runs/pnr_closure.md.
 
 Each model test was seen to fail once: `python3 tests/model/mutants.py` plants
-16 faults in a copy of the model, one or more per test, among them the window
+18 faults in a copy of the model, one or more per test, among them the window
 edge taken at the source edge and a schedule model without its header
 cycles, and fails unless each is caught by its intended test. The
 planted-fault check of the design (`tests/mutants/`) draws faults into the
@@ -136,7 +137,16 @@ on a table where only the committed seed meets (runs/seed_verdict.md), and
 scenario failed on the RTL before the flywheel fix, the crop scenarios on
 the RTL before the window, and the scheduler's and stripe reader's
 simulation checks on copies with a falling target and with the window gap
-cut to zero.
+cut to zero. The early scenario failed on the RTL before the early-start
+rule (59 passed, 11 failed), and full-early-30 and full-early-44 with it. The
+frame length scenario failed on the RTL before the set check, the register
+unit test's flag checks on the same RTL (112 failed), and the check itself on
+four planted faults. The LATE checks of the loss and soft-reset scenarios
+failed on a copy of the port that counts a cut frame's black lines. The
+window unit test caught five planted faults, the engine's collision test a
+memory copy that drops the colliding write, flow/check_pll.py the release
+1.1 PLL settings, and the short four-state netlist run a copy of scl_top
+whose frame sync output takes a floating input.
 
 ## Known issues
 
