@@ -71,8 +71,10 @@ frame bound, registers the engine's signals between units with one copy a
 RAM or multiplier row, runs both PLLs' phase detectors at 27 MHz, and
 routes with router2's alternate weights. Every figure below comes from the
 full-size targets run on that commit from a fresh clone
-(runs/release_1.2.md lists the commands and what each printed), and later
-commits change documents and run records only. Every target of the
+(runs/release_1.2.md lists the commands and what each printed), except the
+routed figures, which come from seed 5 of 4712807, the same RTL, constraints
+and flow scripts with router2's default weights, because no seed of 66150c2
+finished. Later commits change documents and run records only. Every target of the
 requirements is met except the seed rule of place and route (known issue 1)
 and those in the other known issues.
 
@@ -86,9 +88,16 @@ and those in the other known issues.
 | Line coverage of rtl/ over the CI scenarios | 97.1% (2,201 of 2,266 lines) | `make tb-coverage`, 66150c2 | met |
 | Four-state run, no unknown control output after reset | core: 1,924 samples, 0 unknown; netlist: power-up to the first two lines of every port, 12 groups passed | `make tb-smoke`, `make tb-netlist-4state`, 66150c2 | met |
 | Smoke test on the synthesized netlist | 24 passed, 0 failed: SPI programming with crop windows on both channels, one kept frame of every port bit-exact, 17.1 ms simulated in 1,094 s (Verilator, two-state) | `make tb-netlist`, 66150c2 | met |
-@@PNR@@
+| Fits the device | 43,598 logic cells (TRELLIS_COMB) and 44,518 FF of 83,640, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make pnr SEED=5`, 4712807 | met |
+| Source clocks at 148.515 MHz | seed 5 of 4712807: src0 156.69, src1 172.32 MHz | `make pnr SEED=5`, 4712807 | met on that seed |
+| Engine clock at 90.0045 MHz | seed 5 of 4712807: 91.02 MHz; no seed of 66150c2 finished within 150 minutes | `make -k -j4 pnr-seeds` with seeds 5 to 8, 66150c2 and 4712807 | not met on the committed seed (known issue 1) |
+| Pixel clock at 74.2537 MHz, register clock at 27.00135 MHz | seed 5 of 4712807: 80.39 and 67.52 MHz | `make pnr SEED=5`, 4712807 | met on that seed |
+| Hold | nextpnr's hold check passed on seed 5 of 4712807, slack 0.090 ns | `make pnr SEED=5`, 4712807 | met within each clock on that seed |
+| Every clock crossing listed and bounded in the routed delays | 3,278 crossings in 36 methods, smallest margin 1.03 ns (the start event flags) | `make pnr SEED=5`, 4712807 | met on that seed |
+| Every clock met on the committed seed and one of three others | no seed of 66150c2 finished; on 4712807 only seed 5 of eight routed | `make -k -j4 pnr-seeds`, 66150c2 and 4712807 | not met (known issue 1) |
+| Bitstream | 1,643,072 bytes from seed 5 of 4712807 | `make bit SEED=5`, 4712807 | packs; the release commit has no routed design |
 | Same pins, banks and clock frequencies as release 1.0 | `git diff 26ad279 -- constraints/ flow/floorplan.py` is empty | 66150c2 | met |
-| PLL phase detectors at 27 MHz | CLKI_DIV 1, feedback from a 27 MHz secondary output, read back from the routed configuration by flow/check_pll.py on every seed | `make pnr-run`, 66150c2 | met |
+| PLL phase detectors at 27 MHz | CLKI_DIV 1, feedback from a 27 MHz secondary output, phase detectors at 27.00135 MHz, read back from the routed configuration by flow/check_pll.py | `make pnr-run SEED=5`, 4712807 | met |
 | External interfaces closed with numbers | source bus 0.8 ns setup and 2.0 ns hold margin with the input delays, encoder ports 3.39 and 4.94 ns before clock skew, MISO 17.0 ns at 6.75 MHz, phase detectors inside either reading of their lowest frequency | doc/interface.rst, routed figures of release 1.0 and c04c072, secondary copies of the data sheet | met with assumed figures, rows open (known issue 6) |
 
 LUT4 a unit, from `synth_ecp5 -noflatten` (one channel for the channel
@@ -150,23 +159,44 @@ whose frame sync output takes a floating input.
 
 ## Known issues
 
-1. The seed rule of place and route is not met. On 9c0bfd1 seed 1 meets
-   every clock, hold and crossing bound (engine clock 91.87 MHz), while the
-   committed seed 3 and seeds 2 and 4 did not route: router2's overuse grew
-   (on seed 3 from 13,447 wires at iteration 5 to 29,560 at iteration 44) until the
-   100-minute limit stopped them. Three attempts each removed the path that
-   the committed seed had reported (the pair FIFO's write end, the frame
-   setup's store decode, the scheduler's target count), and each time the
-   committed seed missed again elsewhere: 89.93 MHz on 770a3e2 (0.01 ns
-   short), 89.23 MHz on b52b4cf and no route on 9c0bfd1. The best figure of
-   the committed seed is 89.93 MHz. On the seeds that met, the crop netlists'
-   engine clock reached 90.41 to 92.76 MHz, against 92.65 to 96.01 MHz at
-   release 1.0, and the failing paths differ from seed to seed
-   (runs/crop_closure.md).
-   Of seeds 5 to 8 of the same netlist, routed outside the release flow,
-   seeds 6 and 7 met every clock (engine 90.28 and 98.37 MHz), seed 8
-   missed the source 1 clock by 0.04 ns and seed 5 did not route. The
-   committed seed was not moved to a seed that met.
+1. The seed rule of place and route is not met. On the release commit
+   66150c2 no seed of eight finished within the 150-minute limit: router2
+   with its alternate weights brought the overuse of seeds 1, 2, 3, 5, 6 and
+   7 down slowly and never to zero (the committed seed 3 was at 2,882
+   overused wires at iteration 320, 25 minutes before the limit), and seeds
+   4 and 8 never left the static placer's strict legalisation. The same
+   netlist with the release 1.1 router settings (4712807) routed seed 5 and
+   met every clock (engine 91.02 MHz), while five seeds diverged and the same
+   two stalled. The attempts so far differ in kind (runs/margin_closure.md,
+   runs/crop_closure.md):
+   - fixes of the reported path, three times (release 1.1): the committed
+     seed reached 89.93 MHz on 770a3e2, its best figure, and missed again
+     elsewhere each time;
+   - router settings on the netlist of 9c0bfd1: without timing-driven
+     rip-up the diverged seeds diverged again from the same iterations, and
+     the alternate weights routed seed 4 (engine 90.91 MHz) but left seed 3
+     far from converging;
+   - one flop a row for every wide engine signal between units (4712807
+     and 66150c2), with the results above;
+   - a spread placement (HeAP at a placement density of 0.75 and 0.8): the
+     best engine estimates of any run (91.73 and 93.33 MHz on seeds 2 and
+     4), but the overuse grew again after iteration 40, and seeds 3 and 1
+     could not be placed, each failing on a capture register of channel 1
+     in its source band.
+   The engine clock is limited by routing congestion over each channel's
+   stripe reader and engine lanes (columns 20 to 36 and rows 55 to 85 on
+   channel 0 in router2's heat map of seed 3), where the static placer puts
+   about 4,300 cells, and by the committed seed's placement, whose engine
+   estimate is 77.92 MHz. Not every attempt was routed on all eight seeds
+   (the table in runs/margin_closure.md says which), the aim of an engine
+   clock 5% above target was met on no seed, and the floorplan has no
+   region of its own for the cells that legalisation strands (item 3 of
+   the plan's margin work), because the stranded cells of the cause table
+   were on paths that now start at per-row registers and the current
+   regions already stall the legaliser on two seeds. The bitstream of this
+   release comes from seed 5 of 4712807, whose RTL, constraints and flow
+   scripts are those of 66150c2 and whose router ran with the default
+   weights.
 2. The stripe reader takes one edge word a request, so a source or a crop
    window narrower than 22 pixels can get a wrong edge tap. 22 pixels is the
    narrowest legal source and window, and the 20-pixel case stays as a
@@ -234,12 +264,15 @@ whose frame sync output takes a floating input.
     check's shift-and-add multipliers took the register block from 1,501 to
     2,109 LUT4.
 12. Place and route is slow and seed-dependent. The static placer's strict
-    legalisation stalled on two of the four seeds of 726ce53 until the time
-    limit, and on other seeds it left a cell or a carry chain far from its
-    neighbours (a stripe clamp LUT at (5, 89), a lane adder at (119, 83)),
-    which cost 15 to 22 MHz of engine clock. router2's timing-driven rip-up
-    diverged on one seed of b52b4cf and three of 9c0bfd1, and such a seed
-    takes the whole 100-minute limit (runs/crop_closure.md).
+    legalisation stalled on two of the four seeds of 726ce53 and on seeds 4
+    and 8 of 4712807 and 66150c2 until the time limit, and on other seeds it
+    left a cell or a carry chain far from its neighbours (a stripe clamp LUT
+    at (5, 89), a lane adder at (119, 83)), which cost 15 to 22 MHz of engine
+    clock. router2 diverged with its default weights on one seed of b52b4cf,
+    four of 9c0bfd1 and five of 4712807, and with its alternate weights it
+    converges too slowly to finish this netlist in 150 minutes. The PLL
+    settings of the release were read back from seed 5 of 4712807 only,
+    because no seed of 66150c2 wrote a routed configuration.
 13. A commit that raises START_DELAY by two lines or more brings the start
     event past the flywheel's loss limit, so the channel sends one black
     frame and re-locks with the new D (specification, Register commit). The
