@@ -162,9 +162,11 @@ whose frame sync output takes a floating input.
 1. The seed rule of place and route is not met. On the release commit
    66150c2 no seed of eight finished within the 150-minute limit: router2
    with its alternate weights brought the overuse of seeds 1, 2, 3, 5, 6 and
-   7 down slowly and never to zero (the committed seed 3 was at 2,882
-   overused wires at iteration 320, 25 minutes before the limit), and seeds
-   4 and 8 never left the static placer's strict legalisation. The same
+   7 down slowly and never to zero (the committed seed 3 to 2,748 overused
+   wires at iteration 346, seed 7 to 4 wires at iteration 1,491 before it
+   grew again), seed 4's strict legalisation gave up after 95 minutes
+   (`Unable to find legal placement for all cells`) and seed 8's never
+   ended. The same
    netlist with the release 1.1 router settings (4712807) routed seed 5 and
    met every clock (engine 91.02 MHz), while five seeds diverged and the same
    two stalled. The attempts so far differ in kind (runs/margin_closure.md,

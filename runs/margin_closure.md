@@ -75,3 +75,51 @@ attempts`). HeAP gave the best engine estimates of any run, 91.73 and
 again after iteration 40 as it did with the static placements, and the
 committed seed could not be placed at all with the source bands of the
 floorplan.
+
+## Release flow: registered paths with the alternate weights
+
+The release commit 66150c2 is the netlist of 4712807 routed with
+`--router2-alt-weights` and a 150-minute limit, because the alternate
+weights had turned seed 4 of 9c0bfd1 from divergence into a routed design.
+`make -k -j4 pnr-seeds` and `make -k -j4 pnr-seeds SEED=5 OTHER_SEEDS="6 7
+8"` from a fresh clone:
+
+| Seed | fewest overused wires | at the end | outcome |
+|---|---|---|---|
+| 3 (committed) | 2,748 at iteration 346 | 2,882 at 366 | 150-minute limit |
+| 1 | 853 at 341 | 1,046 at 682 | limit |
+| 2 | 1,317 at 513 | 1,317 at 513 | limit |
+| 4 | - | - | `Unable to find legal placement for all cells` after 95 minutes of strict legalisation |
+| 5 | 518 at 513 | 845 at 835 | limit |
+| 6 | 2,324 at 327 | 2,753 at 342 | limit |
+| 7 | 4 at 1,491 | 346 at 2,463 | limit |
+| 8 | - | - | strict legalisation until the limit |
+
+```
+seed3: misses, nextpnr stopped at the 150-minute limit
+seed4: misses, nextpnr did not finish, exit status 125
+seed rule not met: committed seed3 misses, 0 of 3 others meet
+```
+
+The placements are those of 4712807 (the same engine estimates, 76.05 to
+85.76 MHz on the seeds that left legalisation). The alternate weights kept
+the overuse from running away as it did with the default weights, but it
+stalled between a few hundred and three thousand wires, and seed 7, which
+came down to four, grew again. On this netlist they are worse than the
+default weights, which routed seed 5 in 119 iterations. The placement of
+the committed seed is runs/release_1.2_seed3.png.
+
+## Outcome
+
+Four attempts of different kinds, fixes of the reported path, router
+settings, registers between units and a spread placement, each removed
+what it aimed at and none routed the committed seed. The registers took the
+long nets between units off the one seed that routed (engine 91.02 MHz on
+seed 5 of 4712807, whose worst engine path and crossing margins are in
+runs/release_1.2.md), but they added about 2,900 flip-flops, and the
+divergence, which had been the failure of half the seeds of release 1.1,
+became the failure of five of the six seeds that left legalisation. What
+limits the engine clock now is routability over the stripe readers and
+engine lanes and the committed seed's placement (engine estimate 77.92
+MHz), not a path that a register can shorten. The bitstream of the release
+was packed from seed 5 of 4712807 (`make bit SEED=5`, 1,643,072 bytes).
