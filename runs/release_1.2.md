@@ -39,3 +39,60 @@ reading of 86.9% of that frame was set aside from the 85% check (README,
 known issue 3). The early starts of 30 and 44 lines were taken as a loss,
 with no real line of the cut frame after the early first active line, and
 every port re-locked on the frame that the specification gives.
+
+## Place and route
+
+| Command | Time | Last lines |
+|---|---|---|
+| `make -k -j4 pnr-seeds` | 152 min | every seed a miss, `seed rule not met: committed seed3 misses, 0 of 3 others meet` |
+| `make -k -j4 pnr-seeds SEED=5 OTHER_SEEDS="6 7 8"` | 152 min | every seed stopped at the 150-minute limit |
+
+```
+              target     seed3     seed1     seed2     seed4
+result                  misses    misses    misses    misses
+seed3: misses, nextpnr stopped at the 150-minute limit
+seed1: misses, nextpnr stopped at the 150-minute limit
+seed2: misses, nextpnr stopped at the 150-minute limit
+seed4: misses, nextpnr did not finish, exit status 125
+seed rule not met: committed seed3 misses, 0 of 3 others meet
+```
+
+The overuse of each seed is in runs/margin_closure.md. `make pnr` and `make
+bit` need a routed design, so they were run on seed 5 of the first candidate
+4712807 (the same RTL, constraints and flow scripts, router2 with its
+default weights and a 100-minute limit), in its own fresh clone:
+
+| Command | Time | Last lines |
+|---|---|---|
+| `make pnr SEED=5` | 5 s | seed 5 `meets`, 3,278 crossings in 36 methods, smallest margin 1.03 ns |
+| `make bit SEED=5` | 2 s | build/scl_top.bit, 1,643,072 bytes |
+
+```
+              target     seed5
+src0_clk    148.5150    156.69
+src1_clk    148.5150    172.32
+clk_eng      90.0045     91.02
+clk_pix      74.2537     80.39
+clk_reg      27.0013     67.52
+hold        slack ns     0.090
+crossings  margin ns      1.03
+result                   meets
+```
+
+The worst engine path of that seed runs from a stripe bank to its window
+register (10.99 ns, three steps). The smallest crossing margin is the start
+event flags held stable until the next event (bound by the toggle's own
+synchronizer, 76 bits), which had 3.36 ns in release 1.1 and now carries the
+early flag too. check_pll read CLKI_DIV 1, CLKFB_DIV 1, CLKOP_DIV 6 and 8,
+CLKOS_DIV 20 and 22, INT_OS and CLKOS feedback and 27.00135 MHz at both phase
+detectors from its configuration.
+
+`.ci/run` from a fresh clone of 343ed1c with an empty HOME took 5 minutes 28
+seconds while the seeds ran and ended with `2413063 passed, 0 failed`.
+
+## Not run or not met
+
+The seed rule is not met (README, known issue 1). `make tb-netlist-icarus`,
+the 44-hour four-state run, was not run. The out-of-context runs of the
+engine, sequencer and stripe were repeated on two of their recorded seeds
+each, not on all of them.
