@@ -80,10 +80,11 @@ result                   meets
 ```
 
 The worst engine path of that seed runs from a stripe bank to its window
-register (10.99 ns, three steps). The smallest crossing margin is the start
-event flags held stable until the next event (bound by the toggle's own
-synchronizer, 76 bits), which had 3.36 ns in release 1.1 and now carries the
-early flag too. check_pll read CLKI_DIV 1, CLKFB_DIV 1, CLKOP_DIV 6 and 8,
+register (10.99 ns, three steps). The smallest crossing margin is on the start
+event flags, which are held stable until the next event and taken on the
+synchronized toggle (76 register inputs). The smallest margin of release 1.1
+was 3.36 ns, and the flags now include the early flag; which route took the
+margin down was not looked into. check_pll read CLKI_DIV 1, CLKFB_DIV 1, CLKOP_DIV 6 and 8,
 CLKOS_DIV 20 and 22, INT_OS and CLKOS feedback and 27.00135 MHz at both phase
 detectors from its configuration.
 
