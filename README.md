@@ -302,6 +302,15 @@ whose frame sync output takes a floating input.
     acknowledge that came sooner would leave the previous verdict in STATUS
     until then; in the chip the acknowledge comes D source lines after a
     frame start.
+17. The smallest margin of a clock crossing fell from 3.36 ns in release 1.1
+    to 1.03 ns on seed 5 of 4712807, on the start event flags, which now
+    include the early flag. The crossing is bounded and met, and the route
+    that took the margin was not looked into.
+18. The out-of-context runs after the registers between units were made on
+    two recorded seeds of the engine (static placer) and one of the
+    sequencer per placer, and on seeds 1 and 2 of the stripe, all above
+    120 MHz (runs/ooc_engine.md, runs/ooc_sequencer.md, runs/ooc_stripe.md).
+    The other recorded seeds were not run again.
 
 ## Layout
 
