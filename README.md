@@ -40,9 +40,10 @@ verilator, iverilog, python3 with NumPy and pytest, make and g++, which
 | pack | `synth_ecp5` of the whole design and `nextpnr-ecp5 --pack-only`, failing if it does not fit or a clock crossing has no method in `flow/crossings.csv` |
 
 The closing line adds up every check's result line. From a fresh clone with
-an empty HOME, `.ci/run` took 4 minutes 59 seconds on this 15-core machine,
-with three place-and-route seeds running beside it, and ended with 2,412,913
-passed, 0 failed (commit 9c0bfd1).
+an empty HOME, `.ci/run` took 5 minutes 28 seconds on this 15-core machine,
+with eight place-and-route seeds running beside it, and ended with 2,413,063
+passed, 0 failed (commit 343ed1c, whose design, tests and flow are those of
+66150c2).
 
 Full-size runs are one make target each and are not part of CI:
 
@@ -54,7 +55,7 @@ Full-size runs are one make target each and are not part of CI:
 | `make tb-netlist` | the synthesized scl_top in Verilator with the ECP5 cell models, SPI programming with crop windows on both channels and one kept frame of every port compared with the model (about 15 minutes to build and 22 to run) |
 | `make tb-netlist-4state` | the same testbench four-state in Icarus from power-up through reset and the first register writes to the first two lines of every port (about an hour) |
 | `make tb-netlist-icarus` | the whole testbench four-state in Icarus, about 44 hours, not yet run to the end |
-| `make pnr` | place and route of scl_top on the committed seed with nextpnr's detailed timing report (about 30 minutes), then Fmax per clock, hold and every clock crossing against its bound, failing while a clock misses, hold fails or a crossing is unlisted or over its bound |
+| `make pnr` | place and route of scl_top on the committed seed with nextpnr's detailed timing report (20 minutes to the 150-minute limit), then Fmax per clock, hold and every clock crossing against its bound, failing while a clock misses, hold fails or a crossing is unlisted or over its bound |
 | `make -k -j4 pnr-seeds` | the committed seed and three others side by side, with Fmax per clock, hold and crossings of all four in one table, a seed that nextpnr did not finish shown as a miss with its reason, and the seed rule (committed seed and one other) as the exit status |
 | `make bit` | bitstream from the routed design |
 | `make tb-coverage` | line coverage of rtl/ over the CI scenarios |
