@@ -440,6 +440,25 @@ def density(path, size=6):
     return f"{len(places)} cells, densest {size}x{size} tiles {top} cells at ({x}, {y}), 99th percentile {percentile}"
 
 
+def stranded(path, far=30, shown=6):
+    try:
+        with open(path) as handle:
+            summary = json.load(handle)
+        cells = summary["stranded"]
+        counts = defaultdict(lambda: [0, 0])
+        for entry in cells:
+            name = unit(entry["cell"]) or "nextpnr"
+            counts[name][0] += 1
+            counts[name][1] += entry["distance"] >= far
+    except (OSError, json.JSONDecodeError, KeyError, TypeError) as error:
+        raise CauseError(f"{path}: unparsed stranded cells ({error})")
+    total_far = sum(count[1] for count in counts.values())
+    worst = sorted(counts.items(), key=lambda item: -item[1][0])[:shown]
+    units = ", ".join(f"{name} {count[0]} ({count[1]})" for name, count in worst)
+    return (f"{len(cells)} of {summary['cells']} cells at least {summary['limit']} tiles from their neighbours, "
+            f"{total_far} at least {far}\n    {units}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -454,12 +473,18 @@ def main():
     router_parser.add_argument("logs", nargs="+")
     density_parser = commands.add_parser("density", help="densest placed windows")
     density_parser.add_argument("placements", nargs="+")
+    stranded_parser = commands.add_parser("stranded", help="cells placed far from their neighbours, by unit")
+    stranded_parser.add_argument("summaries", nargs="+")
     arguments = parser.parse_args()
 
     try:
         if arguments.command == "router":
             for log in arguments.logs:
                 print(f"{log}: {router(log)}")
+            return 0
+        if arguments.command == "stranded":
+            for summary in arguments.summaries:
+                print(f"{summary}: {stranded(summary)}")
             return 0
         if arguments.command == "density":
             for placement in arguments.placements:
