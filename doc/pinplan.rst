@@ -201,7 +201,11 @@ every cell of a channel to its own region. Inside it, each channel's source
 domain (capture, the pair FIFO, the source-side resets and synchronizers and
 the source copy of the active set) is held in a band along the top edge over
 its own pins, columns 12 to 66 for source 0 and 68 to 104 for source 1, rows 0
-to 22, so that its 148.5 MHz paths stay short. The band is about twice as tall
+to 22, so that its 148.5 MHz paths stay short. Each lane of an engine has its
+24 multipliers and 17 block RAMs (six context slots of two EBR and five
+coefficient memories) held in one DSP row and one EBR row of its side: lane 0
+in rows 10 and 22, lane 1 in 34 and 46, lane 2 in 58 and 70. The lane's logic
+is not constrained and follows its multipliers and RAMs. The band is about twice as tall
 as its logic needs. Every flip-flop of a logic tile shares one clock and one
 LSR signal, so the many small control sets of the source domain each take
 whole tiles, and with rows 0 to 12 the placers could not legalise the band
@@ -222,7 +226,7 @@ register block, the SPI receiver and the top-level shell are free too.
    * - left
      - 0 to 63
      - 84 (28 in each of rows 10, 34 and 58)
-     - 112 (28 in each of rows 22, 46, 70 and 82)
+     - 108 (27 in each of rows 22, 46, 70 and 82)
      - channel 0, next to source 0 (columns 15 to 65 of the top edge) and its ports on the left edge
    * - right
      - 58 to 125
@@ -234,11 +238,18 @@ register block, the SPI receiver and the top-level shell are free too.
      - those of row 10 in the band
      - those of row 22 in the band
      - each channel's source domain over its source pins
+   * - left_lane0 to left_lane2, right_lane0 to right_lane2
+     - those of the side, rows 0 to 28, 24 to 52 and 48 to 76
+     - 28 in row 10, 34 or 58
+     - 27 or 28 in row 22, 46 or 70
+     - the multipliers and block RAMs of lane 0, 1 or 2 of the side's engine
 
 An engine needs 72 multipliers, which is exactly the 24 sites a side has in
 each DSP row outside the overlap. The six shared columns (58 to 63) add the 12
 sites of columns 58, 59, 62 and 63 as spares that either engine can take. A
-channel needs 93 EBR of the 112 in its region.
+channel needs 92 EBR of the 108 or 112 in its region, 51 of them in its
+lanes, so each lane row keeps 10 or 11 EBR for the stripe ring and band
+buffers besides row 82.
 
 In the release run (``make pnr`` at 26ad279, seed 3, picture
 runs/release_1.0_seed3.png) each side settles the same way. Capture sits in

@@ -29,10 +29,28 @@ FREE = ("port_slice", "source_status", "pixel_status", "engine_status",
         "status_sync", "loss_sync", "lock_sync", "late_sync", "reset_", "cfg_reset_",
         "clean_sync", "event_sync")
 
-for name, x0, y0, x1, y1 in list(REGIONS.values()) + list(SOURCE_REGIONS.values()):
+# Each lane's multipliers and block RAMs are held in one DSP row and one EBR
+# row of its side, lane 0 in DSP row 10 and EBR row 22, lane 1 in 34 and 46,
+# lane 2 in 58 and 70. Without it the static placer spread every lane's 24
+# multipliers over all three DSP rows, and its product registers and adder
+# trees were left 40 to 80 tiles from the logic they feed. A band holds
+# exactly one DSP and one EBR row, 28 multiplier and 27 or 28 EBR sites a
+# side against a lane's 24 and 17. The lane's logic is left to follow them,
+# because the static placer honours a region only in its strict legaliser,
+# which stalled for over 13 minutes on every seed when the lanes' 3,600
+# logic cells each were held in the bands too.
+LANE_ROWS = ((0, 28), (24, 52), (48, 76))
+LANE_TYPES = ("DP16KD", "MULT18X18D")
+LANE_REGIONS = {}
+for prefix, (side, x0, _, x1, _) in REGIONS.items():
+    for lane, (y0, y1) in enumerate(LANE_ROWS):
+        LANE_REGIONS[f"{prefix}engine.g_lane[{lane}]."] = (f"{side}_lane{lane}", x0, y0, x1, y1)
+
+ALL_REGIONS = dict.fromkeys(list(REGIONS.values()) + list(SOURCE_REGIONS.values()) + list(LANE_REGIONS.values()))
+for name, x0, y0, x1, y1 in ALL_REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-constrained = {name: 0 for name, *_ in list(REGIONS.values()) + list(SOURCE_REGIONS.values())}
+constrained = {name: 0 for name, *_ in ALL_REGIONS}
 for cell_name, cell in ctx.cells:
     for prefix, (name, *_) in REGIONS.items():
         if cell_name.startswith(prefix):
@@ -41,6 +59,9 @@ for cell_name, cell in ctx.cells:
                 name = SOURCE_REGIONS[prefix][0]
             elif unit.startswith(FREE):
                 break
+            for lane_prefix, (lane_name, *_) in LANE_REGIONS.items():
+                if cell_name.startswith(lane_prefix) and str(cell.type) in LANE_TYPES:
+                    name = lane_name
             ctx.constrainCellToRegion(cell_name, name)
             constrained[name] += 1
             break
