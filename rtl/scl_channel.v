@@ -381,7 +381,7 @@ module scl_channel (
     wire        ec_head;
     wire        ec_commit;
     wire [1:0]  ec_rend;
-    wire        ec_bank;
+    wire        ec_bank_unused;
     wire [10:0] ec_col;
     wire [2:0]  ec_lane;
     wire [9:0]  ec_ctx;
@@ -396,10 +396,11 @@ module scl_channel (
     wire [11:0] ec_vc_slot;
     wire [11:0] ec_vc_tap;
     wire [9:0]  ec_row;
-    wire        ec_load;
-    wire [2:0]  ec_load_slot;
-    wire [5:0]  ec_load_phase;
+    wire        ec_load_unused;
+    wire [2:0]  ec_load_slot_unused;
+    wire [5:0]  ec_load_phase_unused;
     wire [10:0] ec_rows;
+    wire [41:0] ec_lane_cmd;
     wire [31:0] eng_busy;
     wire [31:0] eng_frame_cycles;
 
@@ -431,14 +432,14 @@ module scl_channel (
         .rq_lane(rq_lane), .rq_xl(rq_xl), .rq_xc(rq_xc), .rq_cr(rq_cr),
         .rq_width(rq_width),
         .ec_valid(ec_valid), .ec_head(ec_head), .ec_commit(ec_commit),
-        .ec_rend(ec_rend), .ec_bank(ec_bank), .ec_col(ec_col), .ec_lane(ec_lane),
+        .ec_rend(ec_rend), .ec_bank(ec_bank_unused), .ec_col(ec_col), .ec_lane(ec_lane),
         .ec_ctx(ec_ctx), .ec_hph_y(ec_hph_y), .ec_hph_c(ec_hph_c),
         .ec_vy_valid(ec_vy_valid), .ec_vy_first(ec_vy_first),
         .ec_vy_last(ec_vy_last), .ec_vy_tap(ec_vy_tap),
         .ec_vc_valid(ec_vc_valid), .ec_vc_first(ec_vc_first),
         .ec_vc_slot(ec_vc_slot), .ec_vc_tap(ec_vc_tap), .ec_row(ec_row),
-        .ec_load(ec_load), .ec_load_slot(ec_load_slot),
-        .ec_load_phase(ec_load_phase), .ec_rows(ec_rows),
+        .ec_load(ec_load_unused), .ec_load_slot(ec_load_slot_unused),
+        .ec_load_phase(ec_load_phase_unused), .ec_rows(ec_rows), .ec_lane_cmd(ec_lane_cmd),
         .st_busy(eng_busy), .st_frame_cycles(eng_frame_cycles)
     );
 
@@ -460,14 +461,13 @@ module scl_channel (
     scl_engine engine (
         .clk(clk_eng), .rst(rst_eng[3]),
         .ec_valid(ec_valid), .ec_head(ec_head), .ec_commit(ec_commit),
-        .ec_rend(ec_rend), .ec_bank(ec_bank), .ec_col(ec_col), .ec_lane(ec_lane),
+        .ec_rend(ec_rend), .ec_col(ec_col), .ec_lane(ec_lane),
         .ec_ctx(ec_ctx), .ec_hph_y(ec_hph_y), .ec_hph_c(ec_hph_c),
         .ec_vy_valid(ec_vy_valid), .ec_vy_first(ec_vy_first),
         .ec_vy_last(ec_vy_last), .ec_vy_tap(ec_vy_tap),
         .ec_vc_valid(ec_vc_valid), .ec_vc_first(ec_vc_first),
         .ec_vc_slot(ec_vc_slot), .ec_vc_tap(ec_vc_tap), .ec_row(ec_row),
-        .ec_load(ec_load), .ec_load_slot(ec_load_slot),
-        .ec_load_phase(ec_load_phase), .ec_rows(ec_rows),
+        .ec_rows(ec_rows), .ec_lane_cmd(ec_lane_cmd),
         .tp_y(tp_y), .tp_c(tp_c),
         .cw_valid(cw_valid), .cw_addr(cw_addr), .cw_data(cw_data),
         .bo_valid(bo_valid_unused), .bo_rend(bo_rend_unused), .bo_row(bo_row_unused),

@@ -17,7 +17,6 @@ module scl_engine (
   input  wire         ec_head,
   input  wire         ec_commit,
   input  wire [1:0]   ec_rend,
-  input  wire         ec_bank,
   input  wire [10:0]  ec_col,
   input  wire [2:0]   ec_lane,
   input  wire [9:0]   ec_ctx,
@@ -32,10 +31,8 @@ module scl_engine (
   input  wire [11:0]  ec_vc_slot,
   input  wire [11:0]  ec_vc_tap,
   input  wire [9:0]   ec_row,
-  input  wire         ec_load,
-  input  wire [2:0]   ec_load_slot,
-  input  wire [5:0]   ec_load_phase,
   input  wire [10:0]  ec_rows,
+  input  wire [41:0]  ec_lane_cmd,
 
   input  wire [191:0] tp_y,
   input  wire [143:0] tp_c,
@@ -63,7 +60,7 @@ module scl_engine (
   genvar l, s, q;
 
   // Input registers, stage 1
-  reg         head1, load1, commit1;
+  reg         head1, commit1;
   reg [1:0]   head_index1;
   reg [2:0]   active1;
   reg [1:0]   rend1;
@@ -74,8 +71,6 @@ module scl_engine (
   reg [3:0]   vc_valid1, vc_first1;
   reg [11:0]  vc_slot1, vc_tap1;
   reg [9:0]   row1;
-  reg [2:0]   load_slot1;
-  reg [5:0]   load_phase1;
   reg [10:0]  rows1;
   reg [191:0] tp_y1;
   reg [143:0] tp_c1;
@@ -85,13 +80,11 @@ module scl_engine (
     if (rst) begin
       head1       <= 1'b0;
       head_index1 <= 2'd0;
-      load1       <= 1'b0;
       commit1     <= 1'b0;
       active1     <= 3'd0;
     end else begin
       head1       <= ec_head;
       head_index1 <= (ec_head && head1 && head_index1 != 2'd2) ? head_index1 + 2'd1 : 2'd0;
-      load1       <= ec_head && ec_load;
       commit1     <= ec_commit;
       active1     <= ec_valid ? ec_lane : 3'd0;
     end
@@ -107,8 +100,6 @@ module scl_engine (
     vc_slot1    <= ec_vc_slot;
     vc_tap1     <= ec_vc_tap;
     row1        <= ec_row;
-    load_slot1  <= ec_load_slot;
-    load_phase1 <= ec_load_phase;
     rows1       <= ec_rows;
     tp_y1       <= tp_y;
     tp_c1       <= tp_c;
@@ -184,25 +175,56 @@ module scl_engine (
   // read with the command at the ports. Only the first header of a group
   // carries a load, and its own read takes the new phase directly, as does a
   // read one command behind it, because the memory takes a load at stage 1.
-  wire         high0 = ec_head && head1 && head_index1 == 2'd0;
+  // Each lane works from its own copy of the command's header, rendition,
+  // bank and load fields and of their stage 1 registers, so that all of
+  // this logic sits in the lane's rows.
   wire [80:0]  luma_addr;
   wire [53:0]  chroma_addr;
 
   generate
     for (l = 0; l < 3; l = l + 1) begin : g_addr
+      wire       own_head  = ec_lane_cmd[14*l + 13];
+      wire [1:0] own_rend  = ec_lane_cmd[14*l + 11 +: 2];
+      wire       own_bank  = ec_lane_cmd[14*l + 10];
+      wire       own_load  = ec_lane_cmd[14*l + 9];
+      wire [2:0] own_slot  = ec_lane_cmd[14*l + 6 +: 3];
+      wire [5:0] own_phase = ec_lane_cmd[14*l +: 6];
+
+      reg        head_copy, load_copy;
+      reg  [1:0] index_copy, rend_copy;
+      reg  [2:0] slot_copy;
+      reg  [5:0] phase_copy;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (rst) begin
+          head_copy  <= 1'b0;
+          index_copy <= 2'd0;
+          load_copy  <= 1'b0;
+        end else begin
+          head_copy  <= own_head;
+          index_copy <= (own_head && head_copy && index_copy != 2'd2) ? index_copy + 2'd1 : 2'd0;
+          load_copy  <= own_head && own_load;
+        end
+        rend_copy  <= own_rend;
+        slot_copy  <= own_slot;
+        phase_copy <= own_phase;
+      end
+
       reg  [5:0] phase [0:7];
+      wire       high0    = own_head && head_copy && index_copy == 2'd0;
       wire [2:0] slot     = high0 ? l + 3 : l;
-      wire       own      = ec_head && ec_load && ec_load_slot == slot;
-      wire       previous = load1 && load_slot1 == slot && rend1 == ec_rend;
-      wire [5:0] head     = own ? ec_load_phase : previous ? load_phase1 : phase[{ec_rend, high0}];
-      wire [8:0] luma     = {ec_bank, ec_rend, ec_head ? head : ec_hph_y[6*l +: 6]};
-      wire [8:0] chroma   = {ec_bank, ec_rend, ec_head ? head : ec_hph_c[6*l +: 6]};
+      wire       own      = own_head && own_load && own_slot == slot;
+      wire       previous = load_copy && slot_copy == slot && rend_copy == own_rend;
+      wire [5:0] head     = own ? own_phase : previous ? phase_copy : phase[{own_rend, high0}];
+      wire [8:0] luma     = {own_bank, own_rend, own_head ? head : ec_hph_y[6*l +: 6]};
+      wire [8:0] chroma   = {own_bank, own_rend, own_head ? head : ec_hph_c[6*l +: 6]};
       reg  [8:0] luma1 [0:2];
       reg  [8:0] chroma1 [0:1];
 
       always @(posedge clk)
-        if (load1 && (load_slot1 == l || load_slot1 == l + 3))
-          phase[{rend1, load_slot1 != l}] <= load_phase1;
+        if (load_copy && (slot_copy == l || slot_copy == l + 3))
+          phase[{rend_copy, slot_copy != l}] <= phase_copy;
 
       for (q = 0; q < 3; q = q + 1) begin : g_luma
         (* keep *)

@@ -88,6 +88,7 @@ module scl_sequencer (
   output wire [2:0]  ec_load_slot,
   output wire [5:0]  ec_load_phase,
   output wire [10:0] ec_rows,
+  output reg  [41:0] ec_lane_cmd,
 
   output reg  [31:0] st_busy,
   output reg  [31:0] st_frame_cycles
@@ -1186,6 +1187,23 @@ module scl_sequencer (
           ec_hph_y, ec_hph_c, ec_rows,
           ec_vy_valid, ec_vy_first, ec_vy_last, ec_vy_tap, ec_vc_valid, ec_vc_first, ec_vc_slot,
           ec_vc_tap, ec_row, ec_load, ec_load_slot, ec_load_phase} = cmd_pipe[5];
+
+  // Coefficient address fields (header, rendition, bank and phase load), one
+  // copy for each lane, because the lanes' phase memories and address
+  // registers sit in three RAM and DSP rows. The copies are kept apart in
+  // synthesis, and the header bit is reset as in the command pipe.
+  genvar l;
+
+  generate
+    for (l = 0; l < 3; l = l + 1) begin : g_lane_cmd
+      (* keep *)
+      always @(posedge clk) begin
+        ec_lane_cmd[14*l +: 14] <= {cmd_pipe[4][PIPE_W-2], cmd_pipe[4][PIPE_W-4 -: 3], cmd_pipe[4][9:0]};
+        if (rst_pipe)
+          ec_lane_cmd[14*l + 13] <= 1'b0;
+      end
+    end
+  endgenerate
 
   // oldest needed source row
   reg  [10:0] need_pair [0:1];

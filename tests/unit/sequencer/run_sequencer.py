@@ -276,6 +276,8 @@ def check_case(name, case, log, chk):
     chk.check(name + " frames logged", len(frames) == len(case["frames"]), str(len(frames)))
     chk.check(name + " no unknown output after reset", not ev["U"],
               "first at cycle %d" % ev["U"][0][0] if ev["U"] else "")
+    chk.check(name + " lane copies equal the command", not ev["K"],
+              "first at cycle %d" % ev["K"][0][0] if ev["K"] else "")
 
     quiet = case.get("quiet", False)
 

@@ -39,6 +39,7 @@ module tb_sequencer;
   wire [3:0]  ec_vc_valid, ec_vc_first;
   wire [11:0] ec_vc_slot, ec_vc_tap;
   wire [31:0] st_busy, st_frame_cycles;
+  wire [41:0] ec_lane_cmd;
 
   scl_sequencer dut (
     .clk (clk), .rst (rst),
@@ -62,7 +63,7 @@ module tb_sequencer;
     .ec_vy_valid (ec_vy_valid), .ec_vy_first (ec_vy_first), .ec_vy_last (ec_vy_last), .ec_vy_tap (ec_vy_tap),
     .ec_vc_valid (ec_vc_valid), .ec_vc_first (ec_vc_first), .ec_vc_slot (ec_vc_slot), .ec_vc_tap (ec_vc_tap),
     .ec_row (ec_row), .ec_load (ec_load), .ec_load_slot (ec_load_slot), .ec_load_phase (ec_load_phase),
-    .ec_rows (ec_rows),
+    .ec_rows (ec_rows), .ec_lane_cmd (ec_lane_cmd),
     .st_busy (st_busy), .st_frame_cycles (st_frame_cycles)
   );
 
@@ -100,6 +101,8 @@ module tb_sequencer;
                  ec_vy_last, ec_vy_tap, ec_vc_valid, ec_vc_first, ec_vc_slot, ec_vc_tap, ec_row, ec_load,
                  ec_load_slot, ec_load_phase, ec_rows, rows_needed, st_busy, st_frame_cycles} === 1'bx)
       $fwrite(log, "U %0d\n", cycle);
+    if (!rst && ec_lane_cmd !== {3{ec_head, ec_rend, ec_bank, ec_load, ec_load_slot, ec_load_phase}})
+      $fwrite(log, "K %0d\n", cycle);
     if (!rst) begin
       if (rq_valid && !QUIET)
         $fwrite(log, "Q %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, rq_head, rq_base, rq_lane, rq_xl, rq_xc, rq_cr,
