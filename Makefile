@@ -222,18 +222,16 @@ $(PACK_DIR)/$(PACK_KEY).stamp: $(SYNTH_DIR)/$(SYNTH_KEY).stamp
 # paths (--tmg-ripup), which took the engine clock of one placement from 81.97
 # to 90.08 MHz. On a placement that misses a clock the rip-up goes on to
 # iteration 1,500, about 80 minutes in all, hence the limit.
-# The rip-up stays. On the eight seeds of 9c0bfd1 the four that diverged
-# (2 to 5) were routed again from the same placements without it: seeds 3, 4
-# and 5 diverged again from the same iterations, and seed 2 routed but left
-# the engine clock at 78.72 MHz, while the four seeds that met all used it
-# (runs/engine_causes.md).
-# router2 runs with its alternate weights. With the default weights the
-# overuse of seeds 1, 2, 3, 6 and 7 of the netlist of 4712807 fell to about
-# 2,000 wires within 20 iterations and then grew again, as on seeds 2 to 5
-# of 9c0bfd1. Seed 4 of 9c0bfd1, which diverged with the default weights,
-# routed with the alternate ones in 1,209 iterations (66 minutes) and met
-# every clock, engine 90.91 MHz. They converge more slowly, hence the limit
-# of 150 minutes.
+# The rip-up stays. Without it the seeds of 9c0bfd1 and 66150c2 that
+# diverged with it diverged again from the same iterations, and the one seed
+# of each that routed without it missed the engine clock (seed 2 of 9c0bfd1
+# at 78.72 MHz, and seed 5 of 66150c2 at 85.40 MHz, which met at 91.02 MHz
+# with the rip-up), runs/margin_closure.md.
+# router2 keeps its default weights. With the alternate weights no seed of
+# 66150c2 finished in 150 minutes and the overuse of the lane-row floorplan
+# stalled at 2,000 to 2,900 wires, while the default weights routed four of
+# eight seeds of that floorplan in 94 to 137 iterations. A seed that
+# diverges runs on to the limit.
 PNR_TIMEOUT ?= 150m
 
 pnr: pnr-run
@@ -248,7 +246,7 @@ $(PNR_DIR)/$(PNR_KEY).stamp: $(SYNTH_DIR)/$(SYNTH_KEY).stamp
 	SCL_PLACEMENT=$(PNR_DIR)/placement.json timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) \
 	  --json $(SYNTH_DIR)/scl_top.json --lpf $(LPF) --seed $(SEED) \
 	  --placer static --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
-	  --router router2 --router2-alt-weights --tmg-ripup --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
+	  --router router2 --tmg-ripup --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
 	  --textcfg $(PNR_DIR)/scl_top.config --log $(PNR_DIR)/nextpnr.log --quiet; \
 	  status=$$?; echo $$status > $(PNR_DIR)/exit_status; \
 	  python3 flow/check_run.py $(PNR_DIR)/nextpnr.log $$status
