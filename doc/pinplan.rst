@@ -201,12 +201,8 @@ every cell of a channel to its own region. Inside it, each channel's source
 domain (capture, the pair FIFO, the source-side resets and synchronizers and
 the source copy of the active set) is held in a band along the top edge over
 its own pins, columns 12 to 66 for source 0 and 68 to 104 for source 1, rows 0
-to 22, so that its 148.5 MHz paths stay short. Each lane of an engine has its
-24 multipliers and 17 block RAMs (six context slots of two EBR and five
-coefficient memories) held in one DSP row and one EBR row of its side: lane 0
-in rows 10 and 22, lane 1 in 34 and 46, lane 2 in 58 and 70. The lane's logic
-is not constrained and follows its multipliers and RAMs. The band is about twice as tall
-as its logic needs. Every flip-flop of a logic tile shares one clock and one
+to 22, so that its 148.5 MHz paths stay short. The band is about twice as
+tall as its logic needs. Every flip-flop of a logic tile shares one clock and one
 LSR signal, so the many small control sets of the source domain each take
 whole tiles, and with rows 0 to 12 the placers could not legalise the band
 (runs/pnr_closure.md). The band buffers and ports, the
@@ -214,6 +210,20 @@ status crossings, the reset synchronizers and copies, and the clean and event
 synchronizers of a channel are left free, because their pins and loads place
 them well enough and a region would only pull them away from the centre. The
 register block, the SPI receiver and the top-level shell are free too.
+
+Block RAMs and multipliers are held in rows as well, because the static
+placer spreads them over the whole side and leaves the logic between them
+far from both. Each lane of an engine has its 24 multipliers and 17 block
+RAMs (six context slots of two EBR and five coefficient memories) in one DSP
+row and one EBR row of its side: lane 0 in rows 10 and 22, lane 1 in 34 and
+46, lane 2 in 58 and 70. Only the RAMs and multipliers are constrained, and
+the lane's logic follows them. Holding the lanes' logic in the same bands
+stalled the strict legaliser, which honours a region only by a random
+search around each cell's unconstrained position. The band buffers and the
+stripe ring take the other EBR sites of the side, and the placer puts the
+stripe ring in rows 22 and 46 and the band buffers in rows 70 and 82. Holding
+each port's band buffer next to its pins instead pushed the stripe ring to
+the bottom rows, and routing diverged on every seed (runs/margin_closure.md).
 
 .. list-table::
    :header-rows: 1
@@ -247,9 +257,8 @@ register block, the SPI receiver and the top-level shell are free too.
 An engine needs 72 multipliers, which is exactly the 24 sites a side has in
 each DSP row outside the overlap. The six shared columns (58 to 63) add the 12
 sites of columns 58, 59, 62 and 63 as spares that either engine can take. A
-channel needs 92 EBR of the 108 or 112 in its region, 51 of them in its
-lanes, so each lane row keeps 10 or 11 EBR for the stripe ring and band
-buffers besides row 82.
+channel needs 92 EBR of the 108 or 112 in its region: 51 in its lanes, 21
+in its band buffers and 20 in its stripe ring.
 
 In the release run (``make pnr`` at 26ad279, seed 3, picture
 runs/release_1.0_seed3.png) each side settles the same way. Capture sits in

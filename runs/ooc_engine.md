@@ -176,6 +176,37 @@ seed 1, 7.89 ns, a product register 32 columns from its multiplier) and a
 coefficient RAM output to its multiplier register (HeAP seed 2, 6.82 ns).
 Seeds 3 to 5 were not run on this version.
 
+## One copy a lane of the address command
+
+On the lane-row floorplan the worst engine path of seed 3 of 66150c2 ran
+from the sequencer's command register through the phase-memory read logic,
+which synthesis had shared between the three lanes, to lane 0's address
+register (11.18 ns, 9.58 ns of it routing, runs/margin_closure.md). Each
+lane now takes its own registered copy of the command's header, rendition,
+bank and load fields from the sequencer, and keeps its own stage 1 copies
+and phase memory logic. No stage moved, and the engine unit test passes
+unchanged.
+
+```
+sh flow/ooc_engine.sh build/ooc/engine 1 static     # then 2 static, 2 (HeAP)
+```
+
+| Placer, seed | 54deb57 (MHz) | 775c313 (MHz) |
+|---|---|---|
+| static, 1 | 126.82 | 152.44 |
+| static, 2 | 142.27 | 161.86 |
+| HeAP, 2 | 146.63 | 151.10 |
+
+| Resource, static seed 1 | 54deb57 | 775c313 |
+|---|---|---|
+| TRELLIS_COMB | 4,619 | 4,567 |
+| TRELLIS_FF | 9,120 | 9,157 |
+| TRELLIS_RAMW | 6 | 6 |
+
+The worst path of static seed 1 now starts at lane 1's luma multiplier
+coefficient register (mul_coef_y, 2.19 ns to a multiplier 37 columns away).
+Seeds 3 to 5 were not run on this version.
+
 ## Not checked
 
 The full device was not placed, so the effect of the second engine and of the

@@ -110,6 +110,29 @@ sh flow/ooc_sequencer.sh build/ooc/seq 1 static     # then 1 (HeAP)
 
 Seeds 2 and 3 were not run on this version.
 
+## One copy a lane of the address command
+
+The sequencer now gives the engine three registered copies of the command's
+header, rendition, bank and load fields, one for each lane, beside the
+command itself (14 flip-flops each, kept apart in synthesis). The unit test
+checks on every cycle that each copy equals the command's fields.
+
+```
+sh flow/ooc_sequencer.sh build/ooc/seq 1 static     # then 1 (HeAP)
+```
+
+| Placer, seed | 54deb57 (MHz) | 775c313 (MHz) |
+|---|---|---|
+| static, 1 | 160.23 | 160.13 |
+| HeAP, 1 | 159.03 | 151.72 |
+
+| Resource, static seed 1 | 54deb57 | 775c313 |
+|---|---|---|
+| TRELLIS_COMB | 6,828 | 6,811 |
+| TRELLIS_FF | 4,248 | 4,277 |
+
+Seeds 2 and 3 were not run on this version.
+
 ## Not checked
 
 The run sets no input or output delays, so paths from the input ports (the cfg
