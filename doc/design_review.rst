@@ -337,14 +337,14 @@ built.
      - The plan's account of release 1.1 named engine paths that came from earlier netlists, and the committed seed's failure was router divergence with a placer estimate of 76.08 MHz.
      - minor
      - The failing paths of every routed seed of 9c0bfd1, 770a3e2 and b52b4cf were grouped by kind before any fix.
-     - runs/engine_causes.md (flow/cause_table.py on the routed designs), and the attempts that followed from it in runs/margin_closure.md.
+     - runs/engine_causes.md (flow/cause_table.py on the routed designs), and the attempts that followed from it in runs/margin_closure.md, each with the results of all eight seeds except where that record says otherwise.
    * - M4
      - With the pixel PLL fed back from the register clock, the I/O timing script found no feedback load on clk_pix and stopped, and the clock plan still described CLKOP feedback.
      - minor
      - Both PLLs run CLKI_DIV 1 with feedback from a 27 MHz secondary output, the engine PLL internally (INT_OS) and the pixel PLL through clk_reg. flow/check_pll.py reads the dividers, feedback path and loop words from every routed configuration, and flow/io_delays.py measures both feedback spans.
-     - ``make pnr-run`` runs check_pll on every seed. flow/test_flow.py shows it failing on a wrong divider, a wrong path, a missing PLL and an unparsable file. io_delays on the routed design of c04c072 (seed 1): engine feedback 0.150 ns, clk_reg feedback 0.696 ns. check_pll passed on seed 5 of 4712807, the only routed seed of the release netlist.
+     - ``make pnr-run`` runs check_pll on every seed. flow/test_flow.py shows it failing on a wrong divider, a wrong path, a missing PLL and an unparsable file. io_delays on the routed design of c04c072 (seed 1) and of bd22209 (seed 1): engine feedback 0.150 ns, clk_reg feedback 0.696 ns on both. check_pll passed on seed 5 of 4712807 and on seeds 1, 2, 4 and 6 of bd22209, every seed of the release netlist that routed.
    * - M5
      - A flop on each side of the partial-sum read-modify-write would make its same-address gap 14 cycles, which no early issue can hide on the short rows that already wait for it.
      - minor
      - No stage was added to a loop that runs once a tile row. The registered paths between units are copies at the same stage, so the gap stays 12 cycles, the restore 8, and the schedule model is unchanged.
-     - ``make tb-full``: kept frames at most 83.9% busy, 0 late lines (54deb57 and 66150c2). ``make schedule`` unchanged (66150c2).
+     - ``make tb-full``: kept frames at most 83.9% busy, 0 late lines (54deb57, 66150c2 and bd22209, where each lane also takes its own copy of the address command at the same stage). ``make schedule`` unchanged (66150c2 and bd22209).

@@ -29,7 +29,7 @@ verilator, iverilog, python3 with NumPy and pytest, make and g++, which
 | lpf | the LPF against the pin plan generated from the Trellis database |
 | flow | pytest of the flow scripts (report parsers, seed rule, LPF rules, LUTs a unit) |
 | model, model-mutants | pytest of the bit-exact model, and each test seen to catch a planted model fault |
-| unit-* | unit testbenches of capture, stripe (also on narrow sources and at crop window edges), the window load (W = 0 on every source width), engine (with a coefficient write in the cycle of its read), sequencer with crop windows, ports, registers (with the set check) and crossings with the pair FIFO |
+| unit-* | unit testbenches of capture, stripe (also on narrow sources and at crop window edges), the window load (W = 0 on every source width), engine (with a coefficient write in the cycle of its read), sequencer with crop windows and its per-lane command copies, ports, registers (with the set check) and crossings with the pair FIFO |
 | tb-commit, tb-drift, tb-loss, tb-reset | the top-level testbench on short frames (192x108), all eight ports compared bit-exactly with the model |
 | tb-codes, tb-board, tb-return, tb-loss-kept, tb-reset-cadence, tb-relock | the same on timing codes that stop or end early, a source without clock at board reset, a source that returns within a frame, a clock stop in a kept frame, the 30-frame cadence across a short source reset, and a clock that stops for a quarter frame and returns with its frame start moved inside port 4's frame |
 | tb-crop, tb-crop-illegal | crop windows on every rendition of both channels and a mid-frame commit of new windows on channel 0, then illegal windows on two renditions of channel 0, with line and frame timing, bounded counters and the other ports bit-exact, and a legal set after them |
@@ -66,61 +66,61 @@ when the content of their inputs changes.
 
 ## Status
 
-Release 1.2 is commit 66150c2. It judges an early frame start where the
+Release 1.2 is commit bd22209. It judges an early frame start where the
 engine would begin the frame, checks every committed set against the port
 frame bound, registers the engine's signals between units with one copy a
-RAM or multiplier row, runs both PLLs' phase detectors at 27 MHz, and
-routes with router2's alternate weights. Every figure below comes from the
-full-size targets run on that commit from a fresh clone
-(runs/release_1.2.md lists the commands and what each printed), except the
-routed figures, which come from seed 5 of 4712807, the same RTL, constraints
-and flow scripts with router2's default weights, because no seed of 66150c2
-finished. Later commits change documents and run records only. Every target of the
+RAM or multiplier row and one copy a lane of the address command, runs
+both PLLs' phase detectors at 27 MHz, holds each lane's multipliers and
+RAMs in one DSP row and one EBR row, and routes with router2's default
+weights. Every figure below comes from the full-size targets run on that
+commit from a fresh clone (runs/release_1.2.md lists the commands and what
+each printed). A first cut of the release, 66150c2, routed no seed. Later
+commits change documents and run records only. Every target of the
 requirements is met except the seed rule of place and route (known issue 1)
 and those in the other known issues.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
-| Short frames, all eight ports bit-exact, every phase reached | commit 32/0, drift 28/0, loss 33/0, loss-kept 32/0, reset 61/0, reset-cadence 32/0, codes 35/0, board 33/0, return 31/0, relock 39/0, crop 34/0, crop-illegal 36/0, framelen 34/0, early 70/0 checks passed/failed | `make tb-coverage` and `make test`, 66150c2 | met |
-| Full length, both channels, eight ports bit-exact, no late band | start-up 30/0, loss and return of source 1 35/0, commit of new ratios 31/0, clock return with a moved frame start 41/0, 4:3 and vertical cuts at D = 16, 12 and 18 34/0 each, 4:3 cut on port 0 alone at D = 18 and +100/-50 ppm 35/0, frame starts 30 and 44 lines early 41/0 each; 0 overruns and 0 late lines on every port | `make tb-full`, 66150c2 | met |
-| At least 15% of engine cycles idle on every kept frame | 83.9% busy (1,257,621 of 1,499,775 cycles) read from BUSY and FRAME_CYCLES, 31.6% on other frames; with the cuts 63.5%, 46.9% and 76.1% | `make tb-full`, 66150c2 | met |
-| Schedule at full size, D range with a line of slack at both drift corners | D = 12 to 18; crop sets at D = 12 and 18, 0 late, 0 overruns in 20 runs, one run with 0 rows of room slack (known issue 14) | `make schedule`, 66150c2 | met |
-| Crop window grows the sequencer and scheduler by under a tenth | 3,787 to 3,860 LUT4 (+1.9%), table below | `make unit-luts`, 66150c2 | met |
-| Line coverage of rtl/ over the CI scenarios | 97.1% (2,201 of 2,266 lines) | `make tb-coverage`, 66150c2 | met |
-| Four-state run, no unknown control output after reset | core: 1,924 samples, 0 unknown; netlist: power-up to the first two lines of every port, 12 groups passed | `make tb-smoke`, `make tb-netlist-4state`, 66150c2 | met |
-| Smoke test on the synthesized netlist | 24 passed, 0 failed: SPI programming with crop windows on both channels, one kept frame of every port bit-exact, 17.1 ms simulated in 1,094 s (Verilator, two-state) | `make tb-netlist`, 66150c2 | met |
-| Fits the device | 43,598 logic cells (TRELLIS_COMB) and 44,518 FF of 83,640, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make pnr SEED=5`, 4712807 | met |
-| Source clocks at 148.515 MHz | seed 5 of 4712807: src0 156.69, src1 172.32 MHz | `make pnr SEED=5`, 4712807 | met on that seed |
-| Engine clock at 90.0045 MHz | seed 5 of 4712807: 91.02 MHz; no seed of 66150c2 finished within 150 minutes | `make -k -j4 pnr-seeds` with seeds 5 to 8, 66150c2 and 4712807 | not met on the committed seed (known issue 1) |
-| Pixel clock at 74.2537 MHz, register clock at 27.00135 MHz | seed 5 of 4712807: 80.39 and 67.52 MHz | `make pnr SEED=5`, 4712807 | met on that seed |
-| Hold | nextpnr's hold check passed on seed 5 of 4712807, slack 0.090 ns | `make pnr SEED=5`, 4712807 | met within each clock on that seed |
-| Every clock crossing listed and bounded in the routed delays | 3,278 crossings in 36 methods, smallest margin 1.03 ns (the start event flags) | `make pnr SEED=5`, 4712807 | met on that seed |
-| Every clock met on the committed seed and one of three others | no seed of 66150c2 finished; on 4712807 only seed 5 of eight routed | `make -k -j4 pnr-seeds`, 66150c2 and 4712807 | not met (known issue 1) |
-| Bitstream | 1,643,072 bytes from seed 5 of 4712807 | `make bit SEED=5`, 4712807 | packs; the release commit has no routed design |
-| Same pins, banks and clock frequencies as release 1.0 | `git diff 26ad279 -- constraints/ flow/floorplan.py` is empty | 66150c2 | met |
-| PLL phase detectors at 27 MHz | CLKI_DIV 1, feedback from a 27 MHz secondary output, phase detectors at 27.00135 MHz, read back from the routed configuration by flow/check_pll.py | `make pnr-run SEED=5`, 4712807 | met |
+| Short frames, all eight ports bit-exact, every phase reached | commit 32/0, drift 28/0, loss 33/0, loss-kept 32/0, reset 61/0, reset-cadence 32/0, codes 35/0, board 33/0, return 31/0, relock 39/0, crop 34/0, crop-illegal 36/0, framelen 34/0, early 70/0 checks passed/failed | `make tb-coverage` and `make test`, bd22209 | met |
+| Full length, both channels, eight ports bit-exact, no late band | start-up 30/0, loss and return of source 1 35/0, commit of new ratios 31/0, clock return with a moved frame start 41/0, 4:3 and vertical cuts at D = 16, 12 and 18 34/0 each, 4:3 cut on port 0 alone at D = 18 and +100/-50 ppm 35/0, frame starts 30 and 44 lines early 41/0 each; 0 overruns and 0 late lines on every port | `make tb-full`, bd22209 | met |
+| At least 15% of engine cycles idle on every kept frame | 83.9% busy (1,257,621 of 1,499,775 cycles) read from BUSY and FRAME_CYCLES, 31.6% on other frames; with the cuts 63.5%, 46.9% and 76.1% | `make tb-full`, bd22209 | met |
+| Schedule at full size, D range with a line of slack at both drift corners | D = 12 to 18; crop sets at D = 12 and 18, 0 late, 0 overruns in 20 runs, one run with 0 rows of room slack (known issue 14) | `make schedule`, bd22209 | met |
+| Crop window grows the sequencer and scheduler by under a tenth | 3,787 to 3,875 LUT4 (+2.3%), table below | `make unit-luts`, bd22209 | met |
+| Line coverage of rtl/ over the CI scenarios | 97.1% (2,214 of 2,279 lines) | `make tb-coverage`, bd22209 | met |
+| Four-state run, no unknown control output after reset | core: 1,924 samples, 0 unknown; netlist: power-up to the first two lines of every port, 12 groups passed | `make tb-smoke`, `make tb-netlist-4state`, bd22209 | met |
+| Smoke test on the synthesized netlist | 24 passed, 0 failed: SPI programming with crop windows on both channels, one kept frame of every port bit-exact, 17.1 ms simulated in 1,060 s (Verilator, two-state) | `make tb-netlist`, bd22209 | met |
+| Fits the device | 43,514 logic cells (TRELLIS_COMB) and 44,646 FF of 83,640, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make -k -j4 pnr-seeds`, seed 1, bd22209 | met |
+| Source clocks at 148.515 MHz | seeds 1, 4 and 6: src0 191.17, 188.25 and 190.59, src1 180.90, 174.25 and 169.81 MHz | `make -k -j4 pnr-seeds` with seeds 5 to 8, bd22209 | met on those seeds |
+| Engine clock at 90.0045 MHz | seeds 1, 2, 4 and 6: 92.00, 90.86, 94.25 and 92.15 MHz; seeds 3, 5, 7 and 8 did not route | `make -k -j4 pnr-seeds` with seeds 5 to 8, bd22209 | not met on the committed seed (known issue 1) |
+| Pixel clock at 74.2537 MHz, register clock at 27.00135 MHz | seeds 1, 4 and 6: pix 74.45, 76.49 and 75.56 MHz, reg 78.86, 78.29 and 80.27 MHz; seed 2: pix 72.96 MHz | `make -k -j4 pnr-seeds` with seeds 5 to 8, bd22209 | met on seeds 1, 4 and 6 |
+| Hold | nextpnr's hold check passed on seeds 1, 2, 4 and 6, slack 0.090 ns | `make -k -j4 pnr-seeds` with seeds 5 to 8, bd22209 | met within each clock on those seeds |
+| Every clock crossing listed and bounded in the routed delays | 3,278 crossings in 36 methods, smallest margin 2.29, 1.59 and 1.97 ns on seeds 1, 4 and 6 (the start event flags) | `make -k -j4 pnr-seeds`, bd22209 | met on those seeds |
+| Every clock met on the committed seed and one of three others | seeds 1 and 4 meet, the committed seed 3 did not route | `make -k -j4 pnr-seeds`, bd22209 | not met (known issue 1) |
+| Bitstream | 1,580,591 bytes from seed 1 | `make bit SEED=1`, bd22209 | packs; the committed seed has no routed design |
+| Same pins, banks and clock frequencies as release 1.0 | `git diff 26ad279 -- constraints/` is empty; flow/floorplan.py adds the lane rows inside each side | bd22209 | met |
+| PLL phase detectors at 27 MHz | CLKI_DIV 1, feedback from a 27 MHz secondary output, phase detectors at 27.00135 MHz, read back from the routed configuration by flow/check_pll.py | `make -k -j4 pnr-seeds`, seeds 1, 2, 4 and 6, bd22209 | met |
 | External interfaces closed with numbers | source bus 0.8 ns setup and 2.0 ns hold margin with the input delays, encoder ports 3.39 and 4.94 ns before clock skew, MISO 17.0 ns at 6.75 MHz, phase detectors inside either reading of their lowest frequency | doc/interface.rst, routed figures of release 1.0 and c04c072, secondary copies of the data sheet | met with assumed figures, rows open (known issue 6) |
 
 LUT4 a unit, from `synth_ecp5 -noflatten` (one channel for the channel
 units), against release 1.0. The crop window is in the sequencer, the
 channel's active set and the register block, and the register block also
-holds the set check. The engine and channel glue grew with the register
-copies between units.
+holds the set check. The engine, sequencer and channel glue grew with the
+register copies between units.
 
-| Unit | 26ad279 | 66150c2 | Growth |
+| Unit | 26ad279 | bd22209 | Growth |
 |---|---|---|---|
-| Sequencer | 3,211 | 3,282 | +2.2% |
+| Sequencer | 3,211 | 3,297 | +2.7% |
 | Scheduler | 576 | 578 | +0.3% |
-| Sequencer and scheduler | 3,787 | 3,860 | +1.9% |
+| Sequencer and scheduler | 3,787 | 3,875 | +2.3% |
 | Stripe reader | 5,218 | 5,233 | +0.3% |
-| Engine | 3,539 | 3,770 | +6.5% |
+| Engine | 3,539 | 3,786 | +7.0% |
 | Channel glue (active sets, resets, crossings) | 1,393 | 1,499 | +7.6% |
 | Register block | 1,338 | 2,109 | +57.6% |
 | Capture, pair FIFO, ring writer | 191, 23, 108 | 200, 33, 110 | |
 | Flywheel, port, SPI, loss of signal | 191, 159, 164, 10 | 190, 159, 164, 10 | |
 
-The whole design synthesizes to 28,388 LUT4, 5,683 CCU2C, 44,694 flip-flops,
-185 DP16KD and 144 MULT18X18D (`make synth`, 66150c2).
+The whole design synthesizes to 28,328 LUT4, 5,672 CCU2C, 44,822 flip-flops,
+185 DP16KD and 144 MULT18X18D (`make synth`, bd22209).
 
 The architecture estimated 48,600 LUTs, 186 EBR and 144 multipliers. The
 multiplier count differs from the requirements' table (112) for the reason
@@ -155,51 +155,50 @@ four planted faults. The LATE checks of the loss and soft-reset scenarios
 failed on a copy of the port that counts a cut frame's black lines. The
 window unit test caught five planted faults, the engine's collision test a
 memory copy that drops the colliding write, flow/check_pll.py the release
-1.1 PLL settings, and the short four-state netlist run a copy of scl_top
-whose frame sync output takes a floating input.
+1.1 PLL settings, the short four-state netlist run a copy of scl_top
+whose frame sync output takes a floating input, and the sequencer unit
+test's check of the per-lane command copies a copy with two fields swapped
+(3 failed), and `cause_table.py stranded` an unparsable summary.
 
 ## Known issues
 
 1. The seed rule of place and route is not met. On the release commit
-   66150c2 no seed of eight finished within the 150-minute limit: router2
-   with its alternate weights brought the overuse of seeds 1, 2, 3, 5, 6 and
-   7 down slowly and never to zero (the committed seed 3 to 2,748 overused
-   wires at iteration 346, seed 7 to 4 wires at iteration 1,491 before it
-   grew again), seed 4's strict legalisation gave up after 95 minutes
-   (`Unable to find legal placement for all cells`) and seed 8's never
-   ended. The same
-   netlist with the release 1.1 router settings (4712807) routed seed 5 and
-   met every clock (engine 91.02 MHz), while five seeds diverged and the same
-   two stalled. The attempts so far differ in kind (runs/margin_closure.md,
-   runs/crop_closure.md):
+   bd22209 seeds 1, 4 and 6 meet every clock, hold and crossing bound
+   (engine 92.00, 94.25 and 92.15 MHz), seed 2 misses the pixel clock by
+   0.24 ns, and router2 diverged on the committed seed 3 and on seeds 5, 7
+   and 8, whose overuse grew from a few dozen to a few hundred wires after
+   iteration 30 to 70 to over 20,000. The attempts differ in kind and each
+   was run on all eight seeds, except the HeAP placement (seeds 1 to 4) and
+   the run without rip-up on bd22209 (seed 3); runs/margin_closure.md has
+   each table:
    - fixes of the reported path, three times (release 1.1): the committed
      seed reached 89.93 MHz on 770a3e2, its best figure, and missed again
      elsewhere each time;
-   - router settings on the netlist of 9c0bfd1: without timing-driven
-     rip-up the diverged seeds diverged again from the same iterations, and
-     the alternate weights routed seed 4 (engine 90.91 MHz) but left seed 3
-     far from converging;
-   - one flop a row for every wide engine signal between units (4712807
-     and 66150c2), with the results above;
-   - a spread placement (HeAP at a placement density of 0.75 and 0.8): the
-     best engine estimates of any run (91.73 and 93.33 MHz on seeds 2 and
-     4), but the overuse grew again after iteration 40, and seeds 3 and 1
-     could not be placed, each failing on a capture register of channel 1
-     in its source band.
-   The engine clock is limited by routing congestion over each channel's
-   stripe reader and engine lanes (columns 20 to 36 and rows 55 to 85 on
-   channel 0 in router2's heat map of seed 3), where the static placer puts
-   about 4,300 cells, and by the committed seed's placement, whose engine
-   estimate is 77.92 MHz. Not every attempt was routed on all eight seeds
-   (the table in runs/margin_closure.md says which), the aim of an engine
-   clock 5% above target was met on no seed, and the floorplan has no
-   region of its own for the cells that legalisation strands (item 3 of
-   the plan's margin work), because the stranded cells of the cause table
-   were on paths that now start at per-row registers and the current
-   regions already stall the legaliser on two seeds. The bitstream of this
-   release comes from seed 5 of 4712807, whose RTL, constraints and flow
-   scripts are those of 66150c2 and whose router ran with the default
-   weights.
+   - one flop a row for every wide engine signal between units (4712807):
+     one seed of eight routed, five diverged and two stalled in the
+     legaliser;
+   - router settings: with the alternate weights no seed of 66150c2
+     finished in 150 minutes, and without the timing-driven rip-up the
+     diverged seeds diverged again from the same iterations and the one
+     that routed missed the engine clock;
+   - placement: HeAP at a lower density could not place seeds 1 and 3;
+     holding each lane's multipliers and RAMs in one DSP row and one EBR
+     row cut the placed wirelength by a quarter, legalised every seed and
+     routed four of eight (seed 3 at 89.41 MHz, 0.07 ns short); holding the
+     lanes' logic there too stalled the legaliser on every seed; holding the
+     band buffers next to their pins pushed the stripe ring to the bottom
+     rows and diverged on every seed;
+   - one copy a lane of the engine's address command (bd22209), which
+     raised the placer's engine estimate to 90 to 105 MHz on every seed and
+     gave the release figures above.
+   The engine clock no longer limits the design: every seed of bd22209 that
+   routed met it. Routability does, on half the seeds with or without the
+   rip-up, and the pixel clock's port read paths from each port's pins to
+   its band buffers in the lower EBR rows (0.3% to 3% to spare on the
+   routed seeds, and the failing arcs that the rip-up works on from the
+   first iterations of the diverged seeds). The aim of an engine clock 5%
+   above target was met on seed 4 only. The bitstream of the release comes
+   from seed 1.
 2. The stripe reader takes one edge word a request, so a source or a crop
    window narrower than 22 pixels can get a wrong edge tap. 22 pixels is the
    narrowest legal source and window, and the 20-pixel case stays as a
@@ -266,16 +265,13 @@ whose frame sync output takes a floating input.
     sequencer about 1.5 times. The design was not cut to match. The set
     check's shift-and-add multipliers took the register block from 1,501 to
     2,109 LUT4.
-12. Place and route is slow and seed-dependent. The static placer's strict
-    legalisation stalled on two of the four seeds of 726ce53 and on seeds 4
-    and 8 of 4712807 and 66150c2 until the time limit, and on other seeds it
-    left a cell or a carry chain far from its neighbours (a stripe clamp LUT
-    at (5, 89), a lane adder at (119, 83)), which cost 15 to 22 MHz of engine
-    clock. router2 diverged with its default weights on one seed of b52b4cf,
-    four of 9c0bfd1 and five of 4712807, and with its alternate weights it
-    converges too slowly to finish this netlist in 150 minutes. The PLL
-    settings of the release were read back from seed 5 of 4712807 only,
-    because no seed of 66150c2 wrote a routed configuration.
+12. Place and route is slow and seed-dependent. The static placer honours a
+    region only in its strict legaliser, which stalled on seeds 4 and 8 of
+    4712807 and 66150c2 and on every seed with the lanes' logic held in
+    bands. With the lane rows every seed of bd22209 legalised, but 4,900 to
+    5,300 cells a seed still lie 12 tiles or more from the median of their
+    neighbours (flow/dump_placement.py), against 6,600 to 8,800 before.
+    router2 diverged on half the seeds of every netlist of this release.
 13. A commit that raises START_DELAY by two lines or more brings the start
     event past the flywheel's loss limit, so the channel sends one black
     frame and re-locks with the new D (specification, Register commit). The
@@ -304,14 +300,15 @@ whose frame sync output takes a floating input.
     until then; in the chip the acknowledge comes D source lines after a
     frame start.
 17. The smallest margin of a clock crossing fell from 3.36 ns in release 1.1
-    to 1.03 ns on seed 5 of 4712807, on the start event flags, which now
-    include the early flag. The crossing is bounded and met, and the route
-    that took the margin was not looked into.
-18. The out-of-context runs after the registers between units were made on
-    two recorded seeds of the engine (static placer) and one of the
-    sequencer per placer, and on seeds 1 and 2 of the stripe, all above
-    120 MHz (runs/ooc_engine.md, runs/ooc_sequencer.md, runs/ooc_stripe.md).
-    The other recorded seeds were not run again.
+    to 1.03 ns on seed 5 of 4712807 and is 1.59 to 2.29 ns on the routed
+    seeds of bd22209, on the start event flags, which now include the early
+    flag. The crossing is bounded and met, and the route that took the
+    margin was not looked into.
+18. The out-of-context runs after the registers between units and after
+    the per-lane address copies were made on the seeds of the last record of
+    each unit (engine: static 1 and 2, HeAP 2; sequencer: static and HeAP
+    1), all above 120 MHz (runs/ooc_engine.md, runs/ooc_sequencer.md,
+    runs/ooc_stripe.md). The other recorded seeds were not run again.
 
 ## Layout
 

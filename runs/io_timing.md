@@ -112,16 +112,16 @@ io_delays: MISO register to spi_miso pad                 3.959 to  3.959 ns over
 io_delays: irq_n register to pad                         3.550 to  3.550 ns over 1 loads
 ```
 
-| Path | Release design (26ad279, seed 3) | New PLLs (c04c072, seed 1) |
-|---|---|---|
-| Pixel PLL feedback | 0.696 ns on clk_pix | 0.696 ns on clk_reg |
-| Engine PLL feedback | through the fabric on clk_eng | 0.150 ns, internal arc |
-| Oscillator pads to PLLs | 0.250 ns | 0.250 ns |
-| Source data, port outputs | 0.100 ns | 0.100 ns |
-| rst_n pad to reset logic | 1.922 to 4.531 ns | 0.834 to 3.373 ns |
-| spi_sclk, spi_mosi to their first flops | 2.656, 1.519 ns | 2.637, 2.581 ns |
-| MISO register to pad | 3.777 ns | 3.959 ns |
-| irq_n register to pad | 3.035 ns | 3.550 ns |
+| Path | Release design (26ad279, seed 3) | New PLLs (c04c072, seed 1) | Release 1.2 (bd22209, seed 1) |
+|---|---|---|---|
+| Pixel PLL feedback | 0.696 ns on clk_pix | 0.696 ns on clk_reg | 0.696 ns on clk_reg |
+| Engine PLL feedback | through the fabric on clk_eng | 0.150 ns, internal arc | 0.150 ns, internal arc |
+| Oscillator pads to PLLs | 0.250 ns | 0.250 ns | 0.250 ns |
+| Source data, port outputs | 0.100 ns | 0.100 ns | 0.100 ns |
+| rst_n pad to reset logic | 1.922 to 4.531 ns | 0.834 to 3.373 ns | 1.417 to 3.899 ns |
+| spi_sclk, spi_mosi to their first flops | 2.656, 1.519 ns | 2.637, 2.581 ns | 2.341, 3.363 ns |
+| MISO register to pad | 3.777 ns | 3.959 ns | 3.478 ns |
+| irq_n register to pad | 3.035 ns | 3.550 ns | 3.424 ns |
 
 The PLL paths and every pin path that uses a dedicated route or an I/O
 register are the same as before. The reset, SPI and interrupt routes go
@@ -141,3 +141,11 @@ found, so those rows of the budgets are open. nextpnr's hold check
 covers register paths inside one clock, not the pins, so the pin hold
 figures here come from the data sheet and not from a timing run
 (runs/hold_and_crossings.md).
+
+The last column is the routed seed 1 of the release commit bd22209 (`make
+-k -j4 pnr-seeds` from a fresh clone), read with the same command. The
+committed seed 3 did not route on that commit. On it MOSI reaches its flop 1.02 ns after
+SCLK, where the interface budget has it 1.14 ns before, so the budget's
+MOSI valid-before-SCLK limit would grow from 1 ns to about 3.2 ns against
+56.7 ns that the assumed controller gives, and the MISO route is 0.30 ns
+shorter than the budget's. The budget was not recomputed.
