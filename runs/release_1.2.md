@@ -81,6 +81,10 @@ and 22, INT_OS and CLKOS feedback and 27.00135 MHz at both phase detectors
 on seeds 1, 2, 4 and 6. The I/O timing script on seed 1 gave the same
 figures as on c04c072 (runs/io_timing.md).
 
+`.ci/run` from a fresh clone of 6768af6 (the design, tests and flow of
+bd22209) with an empty HOME took 6 minutes 7 seconds and ended with
+`2413066 passed, 0 failed`.
+
 ## Not run or not met on bd22209
 
 The seed rule is not met (README, known issue 1). `make tb-netlist-icarus`,
