@@ -244,7 +244,8 @@ routing   2.34 13.71 Net core.channel[1].channel.port_slice[0].rd_en (81,69) -> 
 Port 0's pins are in rows 11 to 35 of its edge, but with the lanes holding
 17 RAMs in each of EBR rows 22, 46 and 70 the placer put the stripe ring in
 rows 22 and 46 and every band buffer in rows 70 and 82, so port 0's read
-logic stretched from row 18 to row 84. The seeds that diverged had failing
+logic stretched from row 18 to row 84 (the placement of seed 3 is
+runs/release_1.2_seed3_lane_rows.png). The seeds that diverged had failing
 arcs from their first iterations (seeds 2 and 5 from iteration 1), which
 the rip-up kept rerouting. The runs stopped by hand were ended to free
 their cores once their overuse had passed 20,000 wires.
