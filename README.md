@@ -192,7 +192,8 @@ test's check of the per-lane command copies a copy with two fields swapped
      gave the release figures above.
    The engine clock no longer limits the design: every seed of bd22209 that
    routed met it. Routability does, on half the seeds with or without the
-   rip-up, and the pixel clock's port read paths from each port's pins to
+   rip-up (on seed 3 the overuse grows on channel 0 between lane 2's DSP
+   and EBR rows, on the sequencer's and lane 2's nets), and the pixel clock's port read paths from each port's pins to
    its band buffers in the lower EBR rows (0.3% to 3% to spare on the
    routed seeds, and the failing arcs that the rip-up works on from the
    first iterations of the diverged seeds). The aim of an engine clock 5%

@@ -250,7 +250,20 @@ arcs from their first iterations (seeds 2 and 5 from iteration 1), which
 the rip-up kept rerouting. The runs stopped by hand were ended to free
 their cores once their overuse had passed 20,000 wires.
 
-Seed 3 of bd22209 was routed again from the same placement without the
+Seed 3 was routed once more with router2's heat maps
+(`--router2-heatmap`, the same placement and settings) and stopped at
+iteration 151. Its overuse sat on channel 0 between lane 2's DSP and EBR
+rows, columns 38 to 52 and rows 62 to 74, on nets of the sequencer and of
+lane 2:
+
+| Iteration | overused wires (heat map sum) | sequencer | lane 2 | engine | channel glue | register block and top |
+|---|---|---|---|---|---|---|
+| 72 | 102 | 19 | 38 | 15 | 5 | 9 |
+| 100 | 156 | 68 | 44 | 13 | 10 | 10 |
+| 130 | 1,108 | 412 | 325 | 86 | 94 | 84 |
+| 151 | 10,618 | 3,158 | 2,815 | 844 | 989 | 1,080 |
+
+Seed 3 of bd22209 was also routed again from the same placement without the
 rip-up. Its overuse came down to 17 wires at iteration 171 and then grew
 again to 2,469 at iteration 293, when it was stopped, so the rip-up is not
 what keeps the committed seed from routing.
