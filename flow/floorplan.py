@@ -40,13 +40,24 @@ FREE = ("port_slice", "source_status", "pixel_status", "engine_status",
 # which stalled for over 13 minutes on every seed when the lanes' 3,600
 # logic cells each were held in the bands too.
 LANE_ROWS = ((0, 28), (24, 52), (48, 76))
-LANE_TYPES = ("DP16KD", "MULT18X18D")
-LANE_REGIONS = {}
+
+# Each port's band buffer RAMs are held in the EBR rows next to its pins
+# (port 0 at rows 11 to 35 of its edge, port 1 at 35 to 50, port 2 at 50 to
+# 77, port 3 at 77 to 89). With the lanes in rows 22 to 70 the placer put the
+# band buffers in rows 70 and 82, and port 0's read logic stretched from its
+# pins to them, 13.7 ns on the pixel clock. Port 0 takes rows 22 and 46,
+# because the two channels' lanes leave only 18 sites in row 22 for its 20
+# RAMs. The stripe ring takes what is left, mostly row 82.
+PORT_ROWS = ((0, 52), (24, 52), (48, 76), (78, 94))
+HARD_TYPES = ("DP16KD", "MULT18X18D")
+HARD_REGIONS = {}
 for prefix, (side, x0, _, x1, _) in REGIONS.items():
     for lane, (y0, y1) in enumerate(LANE_ROWS):
-        LANE_REGIONS[f"{prefix}engine.g_lane[{lane}]."] = (f"{side}_lane{lane}", x0, y0, x1, y1)
+        HARD_REGIONS[f"{prefix}engine.g_lane[{lane}]."] = (f"{side}_lane{lane}", x0, y0, x1, y1)
+    for port, (y0, y1) in enumerate(PORT_ROWS):
+        HARD_REGIONS[f"{prefix}port_slice[{port}].bandbuf."] = (f"{side}_port{port}", x0, y0, x1, y1)
 
-ALL_REGIONS = dict.fromkeys(list(REGIONS.values()) + list(SOURCE_REGIONS.values()) + list(LANE_REGIONS.values()))
+ALL_REGIONS = dict.fromkeys(list(REGIONS.values()) + list(SOURCE_REGIONS.values()) + list(HARD_REGIONS.values()))
 for name, x0, y0, x1, y1 in ALL_REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
@@ -55,13 +66,14 @@ for cell_name, cell in ctx.cells:
     for prefix, (name, *_) in REGIONS.items():
         if cell_name.startswith(prefix):
             unit = cell_name[len(prefix):]
-            if unit.startswith(SOURCE):
+            hard = [region for hard_prefix, (region, *_) in HARD_REGIONS.items()
+                    if cell_name.startswith(hard_prefix) and str(cell.type) in HARD_TYPES]
+            if hard:
+                name = hard[0]
+            elif unit.startswith(SOURCE):
                 name = SOURCE_REGIONS[prefix][0]
             elif unit.startswith(FREE):
                 break
-            for lane_prefix, (lane_name, *_) in LANE_REGIONS.items():
-                if cell_name.startswith(lane_prefix) and str(cell.type) in LANE_TYPES:
-                    name = lane_name
             ctx.constrainCellToRegion(cell_name, name)
             constrained[name] += 1
             break
