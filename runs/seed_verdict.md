@@ -74,3 +74,15 @@ stand-in for nextpnr-ecp5 that hangs, under `PNR_TIMEOUT=2s`. It left
 status, log and reports only. A seed whose utilisation or top-level check
 fails after nextpnr finished still counts as meeting there, although its
 pnr-run recipe fails.
+
+## Seed history
+
+The committed seed was 4 at the first routed run (c182b02), where seed 4 was
+the only one of eight that routed. At release 1.0 it became seed 3 (8531fee),
+after seeds 1 and 3 had routed on that netlist and seeds 2 and 4 had stalled
+in strict legalisation. The seed of release 1.0 was therefore picked after its
+run had routed, and that release's seed rule was not judged on a seed fixed in
+advance. Seed 3 has stayed the committed seed since before release 1.1, with
+seeds 1, 2 and 4 as the rule's other three and seeds 5 to 8 routed beside them
+as a measure of how often a netlist closes. The committed seed does not change
+again.
