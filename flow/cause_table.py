@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst engine-clock paths of a routed run, each with the kind of its cause."""
+"""Worst paths of one clock in a routed run, each with the kind of its cause."""
 
 import argparse
 import json
@@ -8,7 +8,7 @@ import sys
 from collections import defaultdict
 
 CLOCK = "clk_eng"
-EVENT = "posedge $glbnet$clk_eng"
+CLOCKS = ("clk_eng", "clk_pix")
 
 # The detailed report only gives arrival times at register inputs, so the
 # paths are traced in the SDF that nextpnr writes for the routed design
@@ -21,6 +21,12 @@ TOLERANCE = 0.002
 # the channel's window registers. Every endpoint that the report puts within
 # the listed paths must agree to 0.02 ns, so that none is ranked wrongly.
 PATH_TOLERANCE = 0.02
+
+# A register input reached by several clocks has one arrival for each of
+# them, but the report tags a net with the launch clock of its first entry
+# only. All arrivals at a pin of the captured clock are kept, and the traced
+# one must match one of them. The flywheel's registers take the source
+# domain's start event flags, so on clk_pix this is common.
 
 # The SDF gives the upper half of a carry pair the lower half's carry arcs,
 # while nextpnr's own analysis (and its report) uses these.
@@ -42,6 +48,12 @@ KINDS = {
     "d": "cell placed far from its neighbours",
     "-": "inside one unit",
 }
+
+# Pixel path groups, in the order they are tried
+PIXEL_GROUPS = ("reset", "read address", "read data return", "output registers", "flywheel",
+                "active set into port", "port to read stage", "line window loop", "row and late counters", "other")
+ACTIVE_SET = re.compile(r"\.channel\.(h_start|out_width|out_height|line_len|frame_period)_p_")
+WINDOW = re.compile(r"\.port\.(in_window|col_q|hcount)_")
 
 
 class CauseError(Exception):
@@ -83,7 +95,7 @@ class Design:
         return len(self.routes.get(pin, ()))
 
 
-def read_sdf(path):
+def read_sdf(path, clock=CLOCK):
     design = Design()
     cell = None
     with open(path) as handle:
@@ -94,7 +106,7 @@ def read_sdf(path):
                 source = split_pin(match.group(1))
                 sink = split_pin(match.group(2))
                 design.routes[source].append((sink, worst(match.groups()[2:])))
-                if source[0] == f"$gbuf${CLOCK}" and source[1] == "CLKO":
+                if source[0] == f"$gbuf${clock}" and source[1] == "CLKO":
                     design.clock_pins[sink] = True
                 continue
             match = IOPATH.match(text)
@@ -122,12 +134,12 @@ def read_sdf(path):
             if text and not SKIPPED.match(text):
                 raise CauseError(f"{path}:{number}: unparsed line {text[:80]!r}")
     if not design.clock_pins:
-        raise CauseError(f"{path}: no pin on the {CLOCK} buffer")
+        raise CauseError(f"{path}: no pin on the {clock} buffer")
     return design
 
 
-def trace(design):
-    """Latest arrival at every pin reached from an engine-clocked register,
+def trace(design, clock=CLOCK):
+    """Latest arrival at every pin reached from a register of the clock,
     with the pin it came from."""
     arrival = {}
     previous = {}
@@ -168,11 +180,15 @@ def trace(design):
             if indegree[sink] == 0:
                 ready.append(sink)
     if done != len(seen):
-        raise CauseError(f"combinational loop among {len(seen) - done} pins of the {CLOCK} cone")
+        raise CauseError(f"combinational loop among {len(seen) - done} pins of the {clock} cone")
     return arrival, previous
 
 
-def read_report(path):
+def event(clock):
+    return f"posedge $glbnet${clock}"
+
+
+def read_report(path, clock=CLOCK):
     try:
         with open(path) as handle:
             report = json.load(handle)
@@ -181,27 +197,25 @@ def read_report(path):
     for section in ("fmax", "critical_paths", "detailed_net_timings"):
         if section not in report:
             raise CauseError(f"{path}: no '{section}' section")
+    edge = event(clock)
     paths = [entry for entry in report["critical_paths"]
-             if entry.get("from") == EVENT and entry.get("to") == EVENT]
+             if entry.get("from") == edge and entry.get("to") == edge]
     if len(paths) != 1:
-        raise CauseError(f"{path}: {len(paths)} critical paths of {CLOCK}, expected one")
+        raise CauseError(f"{path}: {len(paths)} critical paths of {clock}, expected one")
     try:
         critical = sum(float(step["delay"]) for step in paths[0]["path"])
-        constraint = float(report["fmax"][f"$glbnet${CLOCK}"]["constraint"])
-        arrivals = {}
+        constraint = float(report["fmax"][f"$glbnet${clock}"]["constraint"])
+        arrivals = defaultdict(list)
         names = {}
         for net in report["detailed_net_timings"]:
             names[(net["driver"], net["port"])] = net["net"]
-            if net["event"] != EVENT:
-                continue
             for endpoint in net["endpoints"]:
-                if endpoint["event"] == EVENT:
-                    key = (endpoint["cell"], endpoint["port"])
-                    arrivals[key] = max(float(endpoint["delay"][1]), arrivals.get(key, 0.0))
+                if endpoint["event"] == edge:
+                    arrivals[(endpoint["cell"], endpoint["port"])].append(float(endpoint["delay"][1]))
     except (KeyError, TypeError, ValueError, IndexError):
-        raise CauseError(f"{path}: unparsed {CLOCK} timing entry")
+        raise CauseError(f"{path}: unparsed {clock} timing entry")
     if not arrivals:
-        raise CauseError(f"{path}: no {CLOCK} endpoint in the detailed timing")
+        raise CauseError(f"{path}: no {clock} endpoint in the detailed timing")
     return critical, constraint, arrivals, names
 
 
@@ -295,22 +309,92 @@ def bus(name):
     return re.sub(r"(_\d+)?(\$\w+)?$", "", re.sub(r"\[\d+\]", "[]", name))
 
 
-def analyse(sdf, report, placement, count):
-    design = read_sdf(sdf)
-    critical, constraint, reported, names = read_report(report)
+def pixel_group(steps, end, design):
+    start = steps[0][0][0]
+    start_unit = unit(start) or ""
+    end_unit = unit(end[0]) or ""
+    if re.search(r"(^| )(cfg_)?reset_", start_unit):
+        return "reset"
+    if " bandbuf " in start_unit:
+        return "read address" if ".bandbuf.r1_" in start else "read data return"
+    if design.types.get(end[0]) == "IOLOGIC":
+        return "output registers"
+    if end_unit.endswith(" flywheel"):
+        return "flywheel"
+    inside = (" port ", " bandbuf ")
+    if ACTIVE_SET.search(start) and any(name in end_unit for name in inside):
+        return "active set into port"
+    line = (" port ", " written_sync ")
+    if any(name in start_unit for name in line) and " bandbuf " in end_unit:
+        return "port to read stage"
+    if any(name in start_unit for name in line) and " port " in end_unit:
+        return "line window loop" if WINDOW.search(start) else "row and late counters"
+    return "other"
+
+
+def shares(path):
+    """Logic (clock to output, cells and setup) and routing of a path, in ns."""
+    routing = sum(delay for _, _, step, delay in path["steps"] if step == "routing")
+    return path["delay"] - routing, routing
+
+
+def describe_pixel(path, design, names, places):
+    start = path["steps"][0][0][0]
+    end, pin = path["end"]
+    logic, routing = shares(path)
+    lines = [f"{path['delay']:6.2f} ns  {path['group']}  {start} {places.get(start)} -> {end}.{pin} {places.get(end)}"
+             f"  logic {logic:.2f} routing {routing:.2f}"]
+    for source, sink, step, delay in path["steps"]:
+        if step == "routing" and delay >= SHOWN_ROUTE:
+            lines.append(f"    {delay:5.2f} {unit(source[0])} {places.get(source[0])} -> {unit(sink[0])} "
+                         f"{places.get(sink[0])}  {net_name(source, names)}  fanout {design.fanout(source)}"
+                         f"  from {design.types.get(source[0])}")
+    return lines
+
+
+def pixel_summary(paths, places):
+    """Count, worst delay, routing share, longest route and the widest
+    start-to-end span in tiles of each pixel path group."""
+    lines = []
+    for group in PIXEL_GROUPS:
+        members = [path for path in paths if path["group"] == group]
+        if not members:
+            continue
+        routing = sum(shares(path)[1] for path in members)
+        total = sum(path["delay"] for path in members)
+        longest = max((delay for path in members for _, _, step, delay in path["steps"] if step == "routing"), default=0.0)
+        spans = [distance(places[path["steps"][0][0][0]], places[path["end"][0]]) for path in members
+                 if path["steps"][0][0][0] in places and path["end"][0] in places]
+        span = f"{max(spans)} tiles" if spans else "unplaced"
+        lines.append(f"group {group}: {len(members)} paths, worst {max(path['delay'] for path in members):.2f} ns, "
+                     f"routing {routing / total:.0%}, longest route {longest:.2f} ns, widest span {span}")
+    return lines
+
+
+def matches(traced, values):
+    return any(abs(traced - value) <= PATH_TOLERANCE for value in values)
+
+
+def arrival_text(values):
+    return ", ".join(f"{value:.3f}" for value in sorted(values, reverse=True))
+
+
+def analyse(sdf, report, placement, count, clock=CLOCK):
+    design = read_sdf(sdf, clock)
+    critical, constraint, reported, names = read_report(report, clock)
     places = read_placement(placement)
-    arrival, previous = trace(design)
+    arrival, previous = trace(design, clock)
 
     endpoints = []
     for pin, (setup, clock_pin) in design.setups.items():
         if clock_pin in design.clock_pins and pin in arrival:
             endpoints.append((arrival[pin] + setup, pin))
     if not endpoints:
-        raise CauseError(f"{sdf}: no {CLOCK} endpoint")
+        raise CauseError(f"{sdf}: no {clock} endpoint")
     endpoints.sort(reverse=True)
 
     if abs(endpoints[0][0] - critical) > TOLERANCE:
-        raise CauseError(f"{sdf}: worst {CLOCK} path {endpoints[0][0]:.3f} ns, report {critical:.3f} ns")
+        raise CauseError(f"{sdf}: worst {clock} path {endpoints[0][0]:.3f} ns, report {critical:.3f} ns")
 
     paths = []
     groups = set()
@@ -322,23 +406,31 @@ def analyse(sdf, report, placement, count):
         groups.add(group)
         if end not in reported:
             raise CauseError(f"{sdf}: {end[0]}.{end[1]} has no arrival in the report")
-        if abs(arrival[end] - reported[end]) > PATH_TOLERANCE:
-            raise CauseError(f"{sdf}: {end[0]}.{end[1]} traced at {arrival[end]:.3f} ns, report {reported[end]:.3f} ns")
+        if not matches(arrival[end], reported[end]):
+            raise CauseError(f"{sdf}: {end[0]}.{end[1]} traced at {arrival[end]:.3f} ns, report {arrival_text(reported[end])} ns")
         kind, detail = classify(steps, end, design, places)
         paths.append({"delay": delay, "end": end, "steps": steps, "kind": kind, "detail": detail})
         if len(paths) == count:
             break
+
+    # A pin that no register of the clock reaches has only arrivals of other
+    # clocks or of the reset pad (the reset copies' LSR), so it is counted
+    # and left out of the comparison.
+    unreached = 0
     if paths:
         shortest = min(path["delay"] for path in paths)
-        for pin, value in reported.items():
-            if pin in design.setups and value + design.setups[pin][0] >= shortest - PATH_TOLERANCE \
-                    and abs(arrival.get(pin, -1.0) - value) > PATH_TOLERANCE:
-                raise CauseError(f"{sdf}: {pin[0]}.{pin[1]} at {value:.3f} ns in the report, "
-                                 f"traced at {arrival.get(pin, -1.0):.3f} ns")
+        for pin, values in reported.items():
+            if pin not in design.setups or max(values) + design.setups[pin][0] < shortest - PATH_TOLERANCE:
+                continue
+            if pin not in arrival:
+                unreached += 1
+            elif not matches(arrival[pin], values):
+                raise CauseError(f"{sdf}: {pin[0]}.{pin[1]} at {arrival_text(values)} ns in the report, "
+                                 f"traced at {arrival[pin]:.3f} ns")
 
     period = 1000.0 / constraint
     failing = sum(1 for delay, _ in endpoints if delay > period)
-    return design, names, places, paths, period, failing
+    return design, names, places, paths, period, failing, unreached
 
 
 def net_name(pin, names):
@@ -462,13 +554,15 @@ def stranded(path, far=30, shown=6):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    paths_parser = commands.add_parser("paths", help="worst engine-clock paths by kind")
+    paths_parser = commands.add_parser("paths", help="worst paths of one clock by kind")
     paths_parser.add_argument("--label", required=True)
     paths_parser.add_argument("--sdf", required=True)
     paths_parser.add_argument("--report", required=True)
     paths_parser.add_argument("--placement", required=True)
     paths_parser.add_argument("--paths", type=int, default=10)
     paths_parser.add_argument("--failing", action="store_true", help="only paths over the clock period")
+    paths_parser.add_argument("--clock", choices=CLOCKS, default=CLOCK,
+                              help="launch and capture clock; clk_pix paths are grouped by where they start and end")
     router_parser = commands.add_parser("router", help="router2 overuse by iteration")
     router_parser.add_argument("logs", nargs="+")
     density_parser = commands.add_parser("density", help="densest placed windows")
@@ -490,7 +584,8 @@ def main():
             for placement in arguments.placements:
                 print(f"{placement}: {density(placement)}")
             return 0
-        design, names, places, paths, period, failing = analyse(arguments.sdf, arguments.report, arguments.placement, arguments.paths)
+        design, names, places, paths, period, failing, unreached = analyse(
+            arguments.sdf, arguments.report, arguments.placement, arguments.paths, arguments.clock)
         if arguments.failing:
             paths = [path for path in paths if path["delay"] > period]
         found = crossings(paths, design, names, places)
@@ -500,12 +595,24 @@ def main():
 
     counts = defaultdict(int)
     for path in paths:
-        counts[path["kind"]] += 1
-        print("\n".join(describe(path, design, names, places)))
+        if arguments.clock == "clk_pix":
+            path["group"] = pixel_group(path["steps"], path["end"], design)
+            counts[path["group"]] += 1
+            print("\n".join(describe_pixel(path, design, names, places)))
+        else:
+            counts[path["kind"]] += 1
+            print("\n".join(describe(path, design, names, places)))
     for name, entry in sorted(found.items(), key=lambda item: -item[1]["delay"]):
         print(f"crossing {entry['from']} -> {', '.join(sorted(entry['to']))}  {name}  "
               f"{'flop' if entry['flop'] else 'logic'}  fanout {entry['fanout']}  rows {entry['rows']}  {entry['delay']:.2f} ns")
-    summary = ", ".join(f"{kind} {counts[kind]}" for kind in KINDS if counts[kind])
+    if arguments.clock == "clk_pix":
+        print("\n".join(pixel_summary(paths, places)))
+        summary = ", ".join(f"{group} {counts[group]}" for group in PIXEL_GROUPS if counts[group])
+    else:
+        summary = ", ".join(f"{kind} {counts[kind]}" for kind in KINDS if counts[kind])
+    if unreached:
+        print(f"{unreached} endpoints at or above the listed paths in the report are reached from no "
+              f"{arguments.clock} register and were not compared")
     print(f"{arguments.label}: {len(paths)} paths, {summary or 'none'}, {failing} endpoints over {period:.3f} ns")
     return 0
 

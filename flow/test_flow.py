@@ -942,6 +942,51 @@ def test_cause_table_unparsed_sdf_fails(tmp_path):
     assert "unparsed line" in result.stderr
 
 
+WINDOW = r"core.channel\[0\].channel.port_slice\[0\].port.in_window_TRELLIS_FF_Q"
+SAMPLE = r"core.channel\[0\].channel.port_slice\[0\].port.sample_LUT4_Z"
+READ = r"core.channel\[0\].channel.port_slice\[0\].bandbuf.r1_en_TRELLIS_FF_Q"
+BUFFER = r"core.channel\[0\].channel.port_slice\[0\].bandbuf.block\[0\].mem.0.0"
+
+
+def test_cause_table_pixel_paths(tmp_path):
+    sdf = SDF.replace(SEQUENCER, WINDOW).replace(DECODE, SAMPLE).replace(ENGINE, READ).replace(RAM, BUFFER)
+    (tmp_path / "routed.sdf").write_text(sdf.replace("clk_eng", "clk_pix"))
+    names = [name.replace("\\", "") for name in (WINDOW, SAMPLE, READ, BUFFER)]
+    places = dict(zip(names, ("X2/Y40/0", "X3/Y40/0", "X20/Y70/0", "X21/Y70/0")))
+    placement = {"modules": {"scl_top": {"cells": {name: {"attributes": {"NEXTPNR_BEL": bel}} for name, bel in places.items()}}}}
+    (tmp_path / "placement.json").write_text(json.dumps(placement))
+
+    def paths(clock):
+        event = f"posedge $glbnet${clock}"
+        report = {
+            "fmax": {f"$glbnet${clock}": {"achieved": 245.4, "constraint": 74.2537}},
+            "critical_paths": [{"from": event, "to": event, "path": [{"delay": 0.395}, {"delay": 3.0}, {"delay": 0.18}, {"delay": 0.5}]}],
+            "detailed_net_timings": [{"driver": names[1], "port": "F", "net": "core.channel[0].channel.port_slice[0].port.sample",
+                                      "event": "posedge $glbnet$clk_pix",
+                                      "endpoints": [{"cell": names[2], "port": "M", "event": "posedge $glbnet$clk_pix",
+                                                     "delay": [4.075, 4.075]}]}],
+        }
+        # A second arrival at the same pin from another clock, tagged with the
+        # net's first launch clock as nextpnr does
+        report["detailed_net_timings"][0]["endpoints"].append(
+            {"cell": names[2], "port": "M", "event": "posedge $glbnet$clk_pix", "delay": [6.5, 9.0]})
+        (tmp_path / "report.json").write_text(json.dumps(report))
+        return run(CAUSE_TABLE, "paths", "--clock", "clk_pix", "--label", "seed2", "--sdf", tmp_path / "routed.sdf",
+                   "--report", tmp_path / "report.json", "--placement", tmp_path / "placement.json")
+
+    result = paths("clk_pix")
+    assert result.returncode == 0, result.stderr
+    assert "4.08 ns  port to read stage" in result.stdout
+    assert "logic 0.58 routing 3.50" in result.stdout
+    assert "group port to read stage: 1 paths, worst 4.08 ns, routing 86%, longest route 3.00 ns, widest span 48 tiles" in result.stdout
+    assert "seed2: 1 paths, port to read stage 1, 0 endpoints over 13.467 ns" in result.stdout
+
+    # A report that has only the engine clock's critical path gives nothing to check the trace against
+    result = paths("clk_eng")
+    assert result.returncode == 1
+    assert "0 critical paths of clk_pix, expected one" in result.stderr
+
+
 ROUTER_LOG = """Info: Max frequency for clock                '$glbnet$clk_eng': 76.08 MHz (FAIL at 90.01 MHz)
 Info: Running router2...
 Info:     iter=1 wires=990053 overused=74300 overuse=86900 tmgfail=42 archfail=NA
