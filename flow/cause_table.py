@@ -379,6 +379,41 @@ def arrival_text(values):
     return ", ".join(f"{value:.3f}" for value in sorted(values, reverse=True))
 
 
+def spread(points):
+    """Median tile of a group of cells, with the range of the middle 80% in x and y."""
+    if not points:
+        return "none placed"
+    xs = sorted(x for x, _ in points)
+    ys = sorted(y for _, y in points)
+    low, high = len(points) // 10, len(points) - 1 - len(points) // 10
+    return (f"({xs[len(xs) // 2]}, {ys[len(ys) // 2]}) x {xs[low]}..{xs[high]} y {ys[low]}..{ys[high]}, "
+            f"{len(points)} cells")
+
+
+def pixel_places(design, places):
+    """Where each port's pins, logic, read stage and band buffer RAMs were
+    placed, and the channel's active set and flywheel."""
+    lines = []
+    for channel in range(2):
+        prefix = f"core.channel[{channel}].channel."
+        for port in range(4):
+            slice_prefix = f"{prefix}port_slice[{port}]."
+            pins = places.get(f"port_lv[{4 * channel + port}]$tr_io")
+            logic = [place for name, place in places.items() if name.startswith(slice_prefix + "port.")]
+            buffer = [(name, place) for name, place in places.items() if name.startswith(slice_prefix + "bandbuf.")]
+            rams = sorted({place for name, place in buffer if design.types.get(name) == "DP16KD"})
+            stage = [place for name, place in buffer if design.types.get(name) != "DP16KD"]
+            rows = ", ".join(str(row) for row in sorted({y for _, y in rams}))
+            columns = f"{min(x for x, _ in rams)}..{max(x for x, _ in rams)}" if rams else "-"
+            lines.append(f"place ch{channel} port {port}: pins {pins}, port {spread(logic)}")
+            lines.append(f"place ch{channel} port {port}: read stage {spread(stage)}, RAM rows {rows or '-'} x {columns}")
+        active = [place for name, place in places.items() if ACTIVE_SET.search(name) and name.startswith(prefix)]
+        flywheel = [place for name, place in places.items() if name.startswith(prefix + "flywheel.")]
+        lines.append(f"place ch{channel} active set: {spread(active)}")
+        lines.append(f"place ch{channel} flywheel: {spread(flywheel)}")
+    return lines
+
+
 def analyse(sdf, report, placement, count, clock=CLOCK):
     design = read_sdf(sdf, clock)
     critical, constraint, reported, names = read_report(report, clock)
@@ -606,6 +641,7 @@ def main():
         print(f"crossing {entry['from']} -> {', '.join(sorted(entry['to']))}  {name}  "
               f"{'flop' if entry['flop'] else 'logic'}  fanout {entry['fanout']}  rows {entry['rows']}  {entry['delay']:.2f} ns")
     if arguments.clock == "clk_pix":
+        print("\n".join(pixel_places(design, places)))
         print("\n".join(pixel_summary(paths, places)))
         summary = ", ".join(f"{group} {counts[group]}" for group in PIXEL_GROUPS if counts[group])
     else:

@@ -979,6 +979,7 @@ def test_cause_table_pixel_paths(tmp_path):
     assert "4.08 ns  port to read stage" in result.stdout
     assert "logic 0.58 routing 3.50" in result.stdout
     assert "group port to read stage: 1 paths, worst 4.08 ns, routing 86%, longest route 3.00 ns, widest span 48 tiles" in result.stdout
+    assert "place ch0 port 0: read stage (20, 70) x 20..20 y 70..70, 1 cells, RAM rows 70 x 21..21" in result.stdout
     assert "seed2: 1 paths, port to read stage 1, 0 endpoints over 13.467 ns" in result.stdout
 
     # A report that has only the engine clock's critical path gives nothing to check the trace against
