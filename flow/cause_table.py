@@ -597,7 +597,7 @@ def main():
     paths_parser.add_argument("--paths", type=int, default=10)
     paths_parser.add_argument("--failing", action="store_true", help="only paths over the clock period")
     paths_parser.add_argument("--clock", choices=CLOCKS, default=CLOCK,
-                              help="launch and capture clock; clk_pix paths are grouped by where they start and end")
+                              help="launch and capture clock (clk_pix paths are grouped by where they start and end)")
     router_parser = commands.add_parser("router", help="router2 overuse by iteration")
     router_parser.add_argument("logs", nargs="+")
     density_parser = commands.add_parser("density", help="densest placed windows")
