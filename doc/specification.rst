@@ -714,9 +714,52 @@ The capture unit issues a start event D source lines after the first active
 line of every frame, at the SAV of the line whose index from the first active
 line is D. The event carries the kept flag. It crosses once to the pixel domain
 as a toggle, so all four ports of the channel see it on the same pixel clock.
-Port 0 starts a frame on every event, ports 1 to 3 on kept events. A port's
-frame sync comes at most 16 pixel clocks after the SAV of line D, and the
-latency is the same every frame within one pixel clock.
+Port 0 starts a frame on every event, ports 1 to 3 on kept events.
+
+The latency and alignment rules apply at the pins, where the encoders see
+them. At the pins a port's frame sync comes at most D + 17.5 pixel clocks after
+the SAV of line D, and the latency is the same every frame within one pixel
+clock. We get there from scl_core, where frame sync leaves the port's register
+14.5 to 15.5 pixel clocks after capture has taken the SAV of line D. Most of
+that is a fixed count of capture, flywheel and port registers, and the toggle
+synchronizer adds up to one pixel clock, because its edges fall anywhere
+against the source clock. scl_top registers the source bus in its input cells
+and every port output in its output cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Pixel clocks after the SAV of line D at the pins
+   * - SAV taken by capture, one source clock later
+     - 0.5
+   * - Frame sync out of the port's register in scl_core
+     - 15.0 to 16.0
+   * - Frame sync at the pins, one pixel clock later
+     - 16.0 to 17.0
+
+The bound keeps half a clock above that range, 16 clocks at scl_core and
+17.5 at the pins. All four ports of a channel take the event on the same pixel
+clock and pass the same output register, so they also start on the same clock
+at the pins. Both rules sit far inside the requirements. At the largest legal
+D of 18 lines a frame starts 18 source lines and at most 17.5 pixel clocks
+(0.016 line) after its first active line, where 48 lines are allowed, and the
+ports of a channel start together where two output lines are allowed.
+
+The core testbench adds the two registers to what it sees at scl_core and
+checks every real frame against D + 17.5. The netlist smoke test measures the
+synthesized scl_top at its pins, with each port sampled on its forwarded
+clock, and confirms the offset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frame sync at the pins after the SAV of line D
+   * - Core testbench, short scenarios (``make test``, RTL of bd22209)
+     - D + 16.01 to D + 17.00 pixel clocks
+   * - Netlist smoke test (``make tb-netlist``, RTL of bd22209)
+     - D + 16.09 to D + 16.75 pixel clocks
 
 D is a register, 16 lines by default. D covers the band (4 lines), the vertical
 window (4), the scheduling lag of one kept band (about 4) and 4 lines of

@@ -33,6 +33,15 @@ using Write = std::pair<uint16_t, uint32_t>;
 // registers, so a port frame may start this many pixel clocks after D lines.
 static const double SYNC_CLOCKS = 16;
 
+// scl_top registers the source bus in its input cells and every port output
+// in its output cells (rtl/scl_top.v), so at the pins the SAV comes one source
+// clock earlier and frame sync one pixel clock later than at scl_core. The
+// latency rule applies at the pins, where SYNC_CLOCKS becomes 16 + 1 + 0.5 at
+// nominal clocks.
+static const int PIN_INPUT_REGISTERS = 1;
+static const int PIN_OUTPUT_REGISTERS = 1;
+static const double SYNC_CLOCKS_AT_PINS = 17.5;
+
 static const uint16_t CONTROL = 0x0001;
 static const uint16_t COMMIT = 0x0002;
 static const uint16_t STATUS = 0x0003;
@@ -389,6 +398,19 @@ public:
     double source_line_ps(int c) { return src_clock(c).period_ps() * timing.line_total; }
     double frame_ps() { return src_clock(0).period_ps() * timing.frame_words(); }
 
+    // Pin register delay in pixel clocks, from the SAV at the source pins to
+    // frame sync at the port pins
+    double pin_offset(int c) {
+        return PIN_OUTPUT_REGISTERS + PIN_INPUT_REGISTERS * src_clock(c).period_ps() / pix().period_ps();
+    }
+
+    // Pixel clocks from the SAV of line D of source frame n to a frame sync
+    // at scl_core, seen at the pins
+    double pins_after_line_d(int c, ps_t start, int64_t n, int delay) {
+        double core = (start - sources[c].first_active[n] - delay * source_line_ps(c)) / pix().period_ps();
+        return core + pin_offset(c);
+    }
+
     // ------------------------------------------------------------------
     // frame checks
 
@@ -619,14 +641,13 @@ public:
             ch.port_set[r] = k;
         }
 
-        double fa = sources[c].first_active[frame.source_frame];
-        double extra = (frame.start_time - fa - ch.sets[k].delay * source_line_ps(c)) / pix().period_ps();
+        double extra = pins_after_line_d(c, frame.start_time, frame.source_frame, ch.sets[k].delay);
         int black_lines = 0;
         for (char black : frame.black) black_lines += black;
-        checks.check(group, extra >= 0 && extra <= SYNC_CLOCKS,
-                     format("source frame %ld starts D + %.2f pixel clocks after its first active line",
+        checks.check(group, extra >= 0 && extra <= SYNC_CLOCKS_AT_PINS,
+                     format("source frame %ld starts D + %.2f pixel clocks after its first active line at the pins",
                             (long)frame.source_frame, extra));
-        checks.info(group, format("source frame %ld: %d lines, %d of them black, D + %.2f pixel clocks",
+        checks.info(group, format("source frame %ld: %d lines, %d of them black, D + %.2f pixel clocks at the pins",
                                   (long)frame.source_frame, frame.lines, black_lines, extra));
         return true;
     }
@@ -1473,7 +1494,7 @@ public:
             std::string black_group = format("ch%d black frames", c);
             std::string cadence_group = format("ch%d frame cadence", c);
 
-            // latency from the first active line to the port frame start
+            // latency from the first active line to the port frame start, at the pins
             double low = 1e30, high = -1e30;
             for (int p = 4 * c; p < 4 * c + 4; p++) {
                 for (const PortFrame& frame : monitors[p].frames) {
@@ -1482,19 +1503,21 @@ public:
                     bool stalled = false;
                     for (const auto& s : stalls[c]) stalled |= s.second >= fa && s.first <= frame.start_time;
                     if (stalled) continue;
-                    double d_ps = ch.sets[frame.set].delay * source_line_ps(c);
-                    double extra = (frame.start_time - fa - d_ps) / pix_ps;
+                    int delay = ch.sets[frame.set].delay;
+                    double extra = pins_after_line_d(c, frame.start_time, frame.source_frame, delay);
                     low = std::min(low, extra);
                     high = std::max(high, extra);
-                    double lines = (frame.start_time - fa) / source_line_ps(c);
-                    checks.check(lat_group, extra >= 0 && extra <= SYNC_CLOCKS && lines <= 48,
+                    double lines = delay + extra * pix_ps / source_line_ps(c);
+                    checks.check(lat_group, extra >= 0 && extra <= SYNC_CLOCKS_AT_PINS && lines <= 48,
                                  format("port %d frame %ld starts D + %.2f pixel clocks (%.2f source lines) "
-                                        "after its first active line",
+                                        "after its first active line at the pins",
                                         p, (long)frame.source_frame, extra, lines));
                 }
             }
             if (high >= low) {
-                checks.info(lat_group, format("start at D + %.2f to D + %.2f pixel clocks", low, high));
+                checks.info(lat_group, format("start at the pins at D + %.2f to D + %.2f pixel clocks, at scl_core "
+                                              "D + %.2f to D + %.2f",
+                                              low, high, low - pin_offset(c), high - pin_offset(c)));
                 checks.check(lat_group, high - low <= 1.0 + 1e-6,
                              format("latency varies by %.2f pixel clocks", high - low));
             }
