@@ -844,6 +844,9 @@ start event. This gives the rule that LATE follows:
   place of their rows. Lines of black frames never count.
 - The count moves at port 0's next real start, about one source frame after
   the frame began, and a status read sees it within the snapshot's refresh.
+  A read in the middle of frame N therefore holds the late lines of frame
+  N - 1 and those before it, and the late lines of the last frame before a
+  read show only if port 0 has started another real frame since.
 
 For example, when the clock of a source stops at line 500 of kept frame N and
 stays stopped, the rows of frame N that need later source lines go out black

@@ -1365,21 +1365,53 @@ public:
         add(name, [this, c, position]() { return *position >= 0 && sources[c].position >= *position; }, 3);
     }
 
-    void read_status(const std::string& tag) {
-        action("read status " + tag, [this, tag]() {
+    // The status counters of channel c, LATE0 to LATE3 alone when words is 4.
+    // The read's chip select low time is kept, because LATE can move within it.
+    struct CounterRead {
+        ps_t begin, end;
+    };
+    std::map<std::string, CounterRead> counter_reads;
+
+    void read_counters(int c, const std::string& tag, int words = 9) {
+        queue_read(channel_base(c) + 0x80, words, [this, c, tag](const std::vector<uint32_t>& values) {
+            static const char* names[9] = {"LATE0", "LATE1", "LATE2", "LATE3", "OVERRUNS",
+                                           "BUSY", "FRAME_CYCLES", "TIMING_ERRORS", "FRAMES"};
+            for (size_t i = 0; i < values.size(); i++)
+                readings[format("%s ch%d %s", tag.c_str(), c, names[i])] = values[i];
+            counter_reads[format("%s ch%d", tag.c_str(), c)] = {spi.began, now};
+        });
+    }
+
+    // When after_starts is set, the counters of each channel are read a few
+    // microseconds after a frame start of its port 0, so that no LATE count
+    // can move while they are read.
+    void read_status(const std::string& tag, bool after_starts = false) {
+        action("read status " + tag, [this, tag, after_starts]() {
             read_times[tag] = now;
             queue_read(STATUS, 3, [this, tag](const std::vector<uint32_t>& words) {
                 readings[tag + " STATUS"] = words[0];
                 readings[tag + " IRQ_STATUS"] = words[1];
             });
-            for (int c = 0; c < 2; c++)
-                queue_read(channel_base(c) + 0x80, 9, [this, c, tag](const std::vector<uint32_t>& words) {
-                    static const char* names[9] = {"LATE0", "LATE1", "LATE2", "LATE3", "OVERRUNS",
-                                                   "BUSY", "FRAME_CYCLES", "TIMING_ERRORS", "FRAMES"};
-                    for (int i = 0; i < 9; i++) readings[format("%s ch%d %s", tag.c_str(), c, names[i])] = words[i];
-                });
+            if (!after_starts)
+                for (int c = 0; c < 2; c++) read_counters(c, tag);
         });
         wait_spi("status read");
+        if (!after_starts) return;
+        for (int c = 0; c < 2; c++) {
+            wait_port0_start(c, -1);
+            action(format("read the ch%d counters %s", c, tag.c_str()), [this, c, tag]() { read_counters(c, tag); });
+            wait_spi("counters read");
+        }
+    }
+
+    // The next frame start of port 0 of channel c, kept or not when kept is 1
+    // or 0, and then 5 us
+    void wait_port0_start(int c, int kept) {
+        add(format("frame start of port %d", 4 * c), [this, c, kept]() {
+            if (!((top->port_fs >> (4 * c)) & 1)) return false;
+            return kept < 0 || (int)((top->port_fs >> (4 * c + 1)) & 1) == kept;
+        }, 4);
+        wait_frames(5e6 / frame_ps());
     }
 
     void check_busy() {
@@ -1400,37 +1432,100 @@ public:
         }
     }
 
-    // LATE of each port against the black lines of its real frames, less
-    // those of the frames that a loss cut. Frames that start after the final
-    // read are left out, so the count is exact only while no late line is near
-    // the read.
-    void check_late_count(int c) {
-        std::string group = format("ch%d LATE against the lines seen late", c);
-        ps_t read_at = read_times["final"];
+    // Port 0's next frame of channel c after a frame that started on cycle
+    // from, started by a locked event. Such a frame shows a real line or is
+    // the frame that a loss cut.
+    const PortFrame* next_locked_start(int c, int64_t from) {
+        for (const PortFrame& frame : monitors[4 * c].frames)
+            if (frame.start_cycle > from && (frame.real || fault_cut(c, frame))) return &frame;
+        return nullptr;
+    }
+
+    // A port holds the late lines of its frame until port 0's next locked
+    // start, and LATE takes them there, a few pixel clocks before that frame
+    // sync leaves scl_core, and the snapshot passes them to the register side
+    // within 0.2 us. A frame's lines are therefore in a read whose chip
+    // select fell at least a microsecond after that start, and not in one
+    // that ended a microsecond before it.
+    static constexpr ps_t LATE_MOVES = 1000000;
+
+    struct LateExpect {
+        long counted = 0;
+        long undecided = 0;
+        long pending = 0;
+        long cut = 0;
+        std::vector<std::string> frames;
+    };
+
+    LateExpect late_expected(int c, int r, const CounterRead& read) {
+        LateExpect expect;
+        for (const PortFrame& frame : monitors[4 * c + r].frames) {
+            if (!frame.late_lines && !frame.loss_lines) continue;
+            const PortFrame* confirm = next_locked_start(c, frame.start_cycle);
+            ps_t at = confirm ? confirm->start_time : NEVER;
+            std::string state;
+            if (frame.loss_lines) {
+                if (frame.start_time < read.end) expect.cut += frame.loss_lines;
+                state = "cut, never counted";
+            } else if (at != NEVER && at + LATE_MOVES <= read.begin) {
+                expect.counted += frame.late_lines;
+                state = format("late, counted at %.3f us", at * 1e-6);
+            } else if (at != NEVER && at - LATE_MOVES < read.end) {
+                expect.undecided += frame.late_lines;
+                state = format("late, counted at %.3f us while LATE was read", at * 1e-6);
+            } else {
+                expect.pending += frame.late_lines;
+                state = at == NEVER ? "late, not yet counted at the end of the run"
+                                    : format("late, counted at %.3f us after the read", at * 1e-6);
+            }
+            if (frame.start_time < read.end)
+                expect.frames.push_back(format("port %d frame at %.3f us (source frame %ld), %s: %s", 4 * c + r,
+                                               frame.start_time * 1e-6, (long)frame.source_frame, state.c_str(),
+                                               black_ranges(frame).c_str()));
+        }
+        return expect;
+    }
+
+    // LATE0 to LATE3 of channel c at the counter read tag against the late
+    // lines of the frames that port 0 confirmed before it. Lines of a cut
+    // frame never count. A frame confirmed while the read was under way
+    // leaves the value undecided, which fails.
+    void check_late_read(int c, const std::string& tag, const std::string& group, bool list = true) {
+        auto read = counter_reads.find(format("%s ch%d", tag.c_str(), c));
+        if (read == counter_reads.end()) {
+            checks.fail(group, format("the ch%d counters were not read %s", c, tag.c_str()));
+            return;
+        }
+        checks.info(group, format("LATE read %s from %.3f to %.3f us", tag.c_str(), read->second.begin * 1e-6,
+                                  read->second.end * 1e-6));
         for (int r = 0; r < 4; r++) {
-            std::string name = format("final ch%d LATE%d", c, r);
+            std::string name = format("%s ch%d LATE%d", tag.c_str(), c, r);
             if (!readings.count(name)) {
-                checks.fail(group, format("LATE%d was not read", r));
+                checks.fail(group, format("LATE%d was not read %s", r, tag.c_str()));
                 continue;
             }
             uint32_t late = readings[name];
-            long seen = 0, after_loss = 0;
-            for (const PortFrame& frame : monitors[4 * c + r].frames) {
-                if (frame.start_time >= read_at) continue;
-                seen += frame.late_lines;
-                after_loss += frame.loss_lines;
-                if (frame.late_lines || frame.loss_lines)
-                    checks.info(group, format("port %d frame at %.3f us (source frame %ld), %s: %s", 4 * c + r,
-                                              frame.start_time * 1e-6, (long)frame.source_frame,
-                                              frame.loss_lines ? "cut" : "late", black_ranges(frame).c_str()));
+            LateExpect expect = late_expected(c, r, read->second);
+            if (list)
+                for (const std::string& text : expect.frames) checks.info(group, text);
+            checks.info(group, format("LATE%d %u %s, port %d: %ld late lines counted before the read, %ld later, "
+                                      "%ld black lines in cut frames",
+                                      r, late, tag.c_str(), 4 * c + r, expect.counted, expect.pending, expect.cut));
+            if (expect.undecided) {
+                checks.fail(group, format("LATE%d %u %s: port 0 started while it was read, which leaves %ld late "
+                                          "lines of port %d undecided",
+                                          r, late, tag.c_str(), expect.undecided, 4 * c + r));
+                continue;
             }
-            checks.info(group, format("LATE%d %u, port %d showed %ld late lines and %ld black lines in cut frames",
-                                      r, late, 4 * c + r, seen, after_loss));
-            checks.check(group, late == (uint32_t)seen,
-                         format("LATE%d %u, but port %d showed %ld late lines (and %ld black lines in cut frames, "
-                                "which are not late)",
-                                r, late, 4 * c + r, seen, after_loss));
+            checks.check(group, late == (uint32_t)expect.counted,
+                         format("LATE%d %u %s, but port %d showed %ld late lines counted before the read (and %ld "
+                                "black lines in cut frames, which are not late)",
+                                r, late, tag.c_str(), 4 * c + r, expect.counted, expect.cut));
         }
+    }
+
+    void check_late_count(int c) {
+        check_late_read(c, "final", format("ch%d LATE against the lines seen late", c));
     }
 
     void check_final_status() {
@@ -2013,7 +2108,7 @@ static void startup(Bench& b, int kept) {
 
 static void finish(Bench& b) {
     b.wait_frames(0.5);
-    b.read_status("final");
+    b.read_status("final", true);
 }
 
 // ----------------------------------------------------------------------

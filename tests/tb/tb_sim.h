@@ -169,6 +169,8 @@ public:
     ps_t gap = 200000;
     int sclk = 0, cs_n = 1, mosi = 0;
     long transfers = 0;
+    // chip select fall of the transfer in progress, or of the last one
+    ps_t began = 0;
     Checks* checks = nullptr;
 
     void push(const SpiTransfer& transfer, ps_t now) {
@@ -184,6 +186,7 @@ public:
             if (queue_.empty()) { next_ = NEVER; return; }
             current_ = queue_.front();
             queue_.pop_front();
+            began = now;
             checks->check("spi framing", !miso_oe, format("spi_miso_oe high with chip select high at %.3f us", now * 1e-6));
             build_bits();
             cs_n = 0;
