@@ -12,7 +12,7 @@ TB_FULL = $(TB_DIR)/full/manifest.txt
 # Every CI run starts with the start-up check. Random initial values need a
 # fixed seed per run so that a failure can be repeated.
 TB_SCENARIOS = commit drift loss loss-kept reset reset-cadence codes board return relock crop \
-  crop-illegal framelen early
+  crop-illegal framelen early late-cut
 TB_ARGS_commit = +verilator+rand+reset+2 +verilator+seed+11
 TB_ARGS_drift = --ppm-src0 -100 --ppm-src1 100 --ppm-osc 50 +verilator+rand+reset+2 +verilator+seed+12
 TB_ARGS_loss = +verilator+rand+reset+2 +verilator+seed+13
@@ -28,6 +28,7 @@ TB_ARGS_crop = +verilator+rand+reset+2 +verilator+seed+23
 TB_ARGS_crop-illegal = +verilator+rand+reset+2 +verilator+seed+24
 TB_ARGS_framelen = +verilator+rand+reset+2 +verilator+seed+26
 TB_ARGS_early = +verilator+rand+reset+2 +verilator+seed+25
+TB_ARGS_late-cut = +verilator+rand+reset+2 +verilator+seed+27
 
 # Every evaluation is a single clock edge, so model threads only add
 # synchronization. Four threads ran the full case about four times slower.

@@ -1839,7 +1839,9 @@ public:
                     for (const PortFrame& frame : monitors[p].frames) {
                         if (!frame.complete || !frame.real || frame.excused) continue;
                         if (frame.start_time <= recovery.at || frame.start_time >= end) continue;
-                        if (frame.matched && frame.late_lines == 0) {
+                        // a set planned to outrun its source has late lines in every frame
+                        bool planned = frame.matched && channels[c].sets[frame.set].late_planned;
+                        if (frame.matched && (frame.late_lines == 0 || planned)) {
                             good++;
                             first_good = std::min(first_good, frame.start_time);
                             continue;
@@ -2384,6 +2386,124 @@ static void scenario_loss_kept(Bench& b) {
     lose_source(b, 1);
     b.wait_locked(1, 0, 3, 12, "re-lock after loss");
     finish(b);
+}
+
+// Late lines around cut i of channel c. On every port the real frame before
+// the cut frame and the first real frame after it must hold late lines, and
+// the cut frame black lines. The read before the cut comes after the frame
+// before it was counted, and the read after it once the first frame after it
+// was counted, and LATE must hold exactly the late lines counted by then.
+static void check_late_beside_cut(Bench& b, int c, size_t i, const std::string& name, const std::string& before,
+                                  const std::string& after) {
+    std::string group = format("ch%d LATE beside the cut by %s", c, name.c_str());
+    const Channel& ch = b.channels[c];
+    auto read_before = b.counter_reads.find(format("%s ch%d", before.c_str(), c));
+    auto read_after = b.counter_reads.find(format("%s ch%d", after.c_str(), c));
+    if (i >= ch.cuts.size() || read_before == b.counter_reads.end() || read_after == b.counter_reads.end()) {
+        b.checks.fail(group, format("the cut or the reads %s and %s never came", before.c_str(), after.c_str()));
+        return;
+    }
+    int64_t cut = ch.cuts[i];
+    for (int r = 0; r < 4; r++) {
+        int p = 4 * c + r;
+        const PortFrame* previous = nullptr;
+        const PortFrame* cut_frame = nullptr;
+        const PortFrame* next = nullptr;
+        for (const PortFrame& frame : b.monitors[p].frames) {
+            if (!frame.complete || !frame.real) continue;
+            if (frame.start_cycle == cut) cut_frame = &frame;
+            else if (frame.start_cycle < cut) previous = &frame;
+            else if (!next) next = &frame;
+        }
+        if (!previous || !next || (!r && !cut_frame)) {
+            b.checks.fail(group, format("port %d has no real frame before the cut, after it, or no cut frame", p));
+            continue;
+        }
+
+        // the stimulus, and where the reads fall
+        b.checks.check(group, previous->late_lines > 0,
+                       format("port %d source frame %ld, the last before the cut, has no late line", p,
+                              (long)previous->source_frame));
+        b.checks.check(group, next->late_lines > 0,
+                       format("port %d source frame %ld, the first after the cut, has no late line", p,
+                              (long)next->source_frame));
+        if (cut_frame)
+            b.checks.check(group, cut_frame->loss_lines > 0,
+                           format("port %d source frame %ld, which the cut ends, has no black line", p,
+                                  (long)cut_frame->source_frame));
+        const PortFrame* counted = b.next_locked_start(c, previous->start_cycle);
+        b.checks.check(group, counted && counted->start_time + Bench::LATE_MOVES <= read_before->second.begin,
+                       format("port %d source frame %ld is not counted before the read %s", p,
+                              (long)previous->source_frame, before.c_str()));
+        counted = b.next_locked_start(c, next->start_cycle);
+        b.checks.check(group, counted && counted->start_time + Bench::LATE_MOVES <= read_after->second.begin,
+                       format("port %d source frame %ld is not counted before the read %s", p,
+                              (long)next->source_frame, after.c_str()));
+        std::string late_before = format("%s ch%d LATE%d", before.c_str(), c, r);
+        std::string late_after = format("%s ch%d LATE%d", after.c_str(), c, r);
+        std::string cut_text = cut_frame ? format("source frame %ld cut with %d black lines",
+                                                  (long)cut_frame->source_frame, cut_frame->loss_lines)
+                                         : std::string("no frame cut");
+        b.checks.info(group, format("port %d: source frame %ld with %d late lines, %s, source frame %ld with %d late "
+                                    "lines; LATE%d %u %s and %u %s",
+                                    p, (long)previous->source_frame, previous->late_lines, cut_text.c_str(),
+                                    (long)next->source_frame, next->late_lines, r, b.readings[late_before],
+                                    before.c_str(), b.readings[late_after], after.c_str()));
+    }
+
+    // the counts
+    b.check_late_read(c, before, group, false);
+    b.check_late_read(c, after, group, false);
+}
+
+// Channel 1 runs line lengths that outrun its source, so every real frame
+// holds late lines, and two cuts come in the middle of them: the loss of
+// source 1 in a kept frame, which cuts a frame on every port, and a pixel
+// soft reset in a frame that port 4 plays alone. LATE is read right after the
+// start of each cut frame and after each re-lock. The run ends with the late
+// lines still running, so the final read has late lines in the last frame
+// before it and in the frame in progress.
+static void scenario_late_cut(Bench& b) {
+    startup(b, 3);
+    Channel& ch = b.channels[1];
+    int outrun = b.line_length_set(1, {188, 203, 279, 361}, true);
+    ch.late_counted = true;
+    const std::string loss = "the loss of source 1";
+    const std::string reset = "the pixel channel 1 reset";
+    for (const std::string& name : {loss, reset}) b.checks.group(format("ch1 LATE beside the cut by %s", name.c_str()));
+
+    b.wait_kept_start(1);
+    b.program(1, outrun);
+    b.wait_spi("outrunning line lengths written");
+    b.wait_locked(1, outrun, 2, 6, "line lengths that outrun the source");
+
+    // loss in a kept frame, after port 4's start has counted the frame before
+    b.wait_port0_start(1, 1);
+    b.action("read LATE before the loss", [&b]() { b.read_counters(1, "before the loss", 4); });
+    b.wait_spi("LATE read");
+    lose_source(b, 1);
+    b.wait_locked(1, outrun, 2, 12, "re-lock after the loss");
+    b.wait_port0_start(1, -1);
+    b.action("read LATE after the loss", [&b]() { b.read_counters(1, "after the loss", 4); });
+    b.wait_spi("LATE read");
+
+    // pixel soft reset in a frame that only port 4 plays
+    b.wait_port0_start(1, 0);
+    b.action("read LATE before the reset", [&b]() { b.read_counters(1, "before the reset", 4); });
+    b.wait_spi("LATE read");
+    b.wait_mid_frame(1);
+    b.add("port 4 inside a line", [&b]() { return (b.top->port_lv >> 4) & 1; }, 1);
+    b.soft_reset(1, 0x20, "pixel channel 1", 20, false);
+    b.wait_locked(1, outrun, 2, 12, "re-lock after the pixel channel 1 reset");
+    b.wait_port0_start(1, -1);
+    b.action("read LATE after the reset", [&b]() { b.read_counters(1, "after the reset", 4); });
+    b.wait_spi("LATE read");
+    finish(b);
+
+    b.action("LATE beside the cut frames", [&b, loss, reset]() {
+        check_late_beside_cut(b, 1, 0, loss, "before the loss", "after the loss");
+        check_late_beside_cut(b, 1, 1, reset, "before the reset", "after the reset");
+    });
 }
 
 // Timing codes stop at pixel 600 of active line 500, scaled to the frame. The
@@ -3281,6 +3401,7 @@ int main(int argc, char** argv) {
         else if (o.scenario == "drift") scenario_drift(b);
         else if (o.scenario == "loss") scenario_loss(b, 3);
         else if (o.scenario == "loss-kept") scenario_loss_kept(b);
+        else if (o.scenario == "late-cut") scenario_late_cut(b);
         else if (o.scenario == "reset") scenario_reset(b);
         else if (o.scenario == "reset-cadence") scenario_reset_cadence(b);
         else if (o.scenario == "codes") scenario_codes(b);
