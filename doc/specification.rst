@@ -757,7 +757,7 @@ clock, and confirms the offset:
    * - Run
      - Frame sync at the pins after the SAV of line D
    * - Core testbench, short scenarios (``make test``, RTL of bd22209)
-     - D + 16.01 to D + 17.00 pixel clocks
+     - D + 16.00 to D + 17.00 pixel clocks
    * - Netlist smoke test (``make tb-netlist``, RTL of bd22209)
      - D + 16.09 to D + 16.75 pixel clocks
 
