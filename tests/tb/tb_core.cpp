@@ -33,6 +33,15 @@ using Write = std::pair<uint16_t, uint32_t>;
 // registers, so a port frame may start this many pixel clocks after D lines.
 static const double SYNC_CLOCKS = 16;
 
+// scl_top registers the source bus in its input cells and every port output
+// in its output cells (rtl/scl_top.v), so at the pins the SAV comes one source
+// clock earlier and frame sync one pixel clock later than at scl_core. The
+// latency rule applies at the pins, where SYNC_CLOCKS becomes 16 + 1 + 0.5 at
+// nominal clocks.
+static const int PIN_INPUT_REGISTERS = 1;
+static const int PIN_OUTPUT_REGISTERS = 1;
+static const double SYNC_CLOCKS_AT_PINS = 17.5;
+
 static const uint16_t CONTROL = 0x0001;
 static const uint16_t COMMIT = 0x0002;
 static const uint16_t STATUS = 0x0003;
@@ -389,6 +398,19 @@ public:
     double source_line_ps(int c) { return src_clock(c).period_ps() * timing.line_total; }
     double frame_ps() { return src_clock(0).period_ps() * timing.frame_words(); }
 
+    // Pin register delay in pixel clocks, from the SAV at the source pins to
+    // frame sync at the port pins
+    double pin_offset(int c) {
+        return PIN_OUTPUT_REGISTERS + PIN_INPUT_REGISTERS * src_clock(c).period_ps() / pix().period_ps();
+    }
+
+    // Pixel clocks from the SAV of line D of source frame n to a frame sync
+    // at scl_core, seen at the pins
+    double pins_after_line_d(int c, ps_t start, int64_t n, int delay) {
+        double core = (start - sources[c].first_active[n] - delay * source_line_ps(c)) / pix().period_ps();
+        return core + pin_offset(c);
+    }
+
     // ------------------------------------------------------------------
     // frame checks
 
@@ -619,14 +641,13 @@ public:
             ch.port_set[r] = k;
         }
 
-        double fa = sources[c].first_active[frame.source_frame];
-        double extra = (frame.start_time - fa - ch.sets[k].delay * source_line_ps(c)) / pix().period_ps();
+        double extra = pins_after_line_d(c, frame.start_time, frame.source_frame, ch.sets[k].delay);
         int black_lines = 0;
         for (char black : frame.black) black_lines += black;
-        checks.check(group, extra >= 0 && extra <= SYNC_CLOCKS,
-                     format("source frame %ld starts D + %.2f pixel clocks after its first active line",
+        checks.check(group, extra >= 0 && extra <= SYNC_CLOCKS_AT_PINS,
+                     format("source frame %ld starts D + %.2f pixel clocks after its first active line at the pins",
                             (long)frame.source_frame, extra));
-        checks.info(group, format("source frame %ld: %d lines, %d of them black, D + %.2f pixel clocks",
+        checks.info(group, format("source frame %ld: %d lines, %d of them black, D + %.2f pixel clocks at the pins",
                                   (long)frame.source_frame, frame.lines, black_lines, extra));
         return true;
     }
@@ -1344,21 +1365,53 @@ public:
         add(name, [this, c, position]() { return *position >= 0 && sources[c].position >= *position; }, 3);
     }
 
-    void read_status(const std::string& tag) {
-        action("read status " + tag, [this, tag]() {
+    // The status counters of channel c, LATE0 to LATE3 alone when words is 4.
+    // The read's chip select low time is kept, because LATE can move within it.
+    struct CounterRead {
+        ps_t begin, end;
+    };
+    std::map<std::string, CounterRead> counter_reads;
+
+    void read_counters(int c, const std::string& tag, int words = 9) {
+        queue_read(channel_base(c) + 0x80, words, [this, c, tag](const std::vector<uint32_t>& values) {
+            static const char* names[9] = {"LATE0", "LATE1", "LATE2", "LATE3", "OVERRUNS",
+                                           "BUSY", "FRAME_CYCLES", "TIMING_ERRORS", "FRAMES"};
+            for (size_t i = 0; i < values.size(); i++)
+                readings[format("%s ch%d %s", tag.c_str(), c, names[i])] = values[i];
+            counter_reads[format("%s ch%d", tag.c_str(), c)] = {spi.began, now};
+        });
+    }
+
+    // When after_starts is set, the counters of each channel are read a few
+    // microseconds after a frame start of its port 0, so that no LATE count
+    // can move while they are read.
+    void read_status(const std::string& tag, bool after_starts = false) {
+        action("read status " + tag, [this, tag, after_starts]() {
             read_times[tag] = now;
             queue_read(STATUS, 3, [this, tag](const std::vector<uint32_t>& words) {
                 readings[tag + " STATUS"] = words[0];
                 readings[tag + " IRQ_STATUS"] = words[1];
             });
-            for (int c = 0; c < 2; c++)
-                queue_read(channel_base(c) + 0x80, 9, [this, c, tag](const std::vector<uint32_t>& words) {
-                    static const char* names[9] = {"LATE0", "LATE1", "LATE2", "LATE3", "OVERRUNS",
-                                                   "BUSY", "FRAME_CYCLES", "TIMING_ERRORS", "FRAMES"};
-                    for (int i = 0; i < 9; i++) readings[format("%s ch%d %s", tag.c_str(), c, names[i])] = words[i];
-                });
+            if (!after_starts)
+                for (int c = 0; c < 2; c++) read_counters(c, tag);
         });
         wait_spi("status read");
+        if (!after_starts) return;
+        for (int c = 0; c < 2; c++) {
+            wait_port0_start(c, -1);
+            action(format("read the ch%d counters %s", c, tag.c_str()), [this, c, tag]() { read_counters(c, tag); });
+            wait_spi("counters read");
+        }
+    }
+
+    // The next frame start of port 0 of channel c, kept or not when kept is 1
+    // or 0, and then 5 us
+    void wait_port0_start(int c, int kept) {
+        add(format("frame start of port %d", 4 * c), [this, c, kept]() {
+            if (!((top->port_fs >> (4 * c)) & 1)) return false;
+            return kept < 0 || (int)((top->port_fs >> (4 * c + 1)) & 1) == kept;
+        }, 4);
+        wait_frames(5e6 / frame_ps());
     }
 
     void check_busy() {
@@ -1379,37 +1432,100 @@ public:
         }
     }
 
-    // LATE of each port against the black lines of its real frames, less
-    // those of the frames that a loss cut. Frames that start after the final
-    // read are left out, so the count is exact only while no late line is near
-    // the read.
-    void check_late_count(int c) {
-        std::string group = format("ch%d LATE against the lines seen late", c);
-        ps_t read_at = read_times["final"];
+    // Port 0's next frame of channel c after a frame that started on cycle
+    // from, started by a locked event. Such a frame shows a real line or is
+    // the frame that a loss cut.
+    const PortFrame* next_locked_start(int c, int64_t from) {
+        for (const PortFrame& frame : monitors[4 * c].frames)
+            if (frame.start_cycle > from && (frame.real || fault_cut(c, frame))) return &frame;
+        return nullptr;
+    }
+
+    // A port holds the late lines of its frame until port 0's next locked
+    // start, and LATE takes them there, a few pixel clocks before that frame
+    // sync leaves scl_core, and the snapshot passes them to the register side
+    // within 0.2 us. A frame's lines are therefore in a read whose chip
+    // select fell at least a microsecond after that start, and not in one
+    // that ended a microsecond before it.
+    static constexpr ps_t LATE_MOVES = 1000000;
+
+    struct LateExpect {
+        long counted = 0;
+        long undecided = 0;
+        long pending = 0;
+        long cut = 0;
+        std::vector<std::string> frames;
+    };
+
+    LateExpect late_expected(int c, int r, const CounterRead& read) {
+        LateExpect expect;
+        for (const PortFrame& frame : monitors[4 * c + r].frames) {
+            if (!frame.late_lines && !frame.loss_lines) continue;
+            const PortFrame* confirm = next_locked_start(c, frame.start_cycle);
+            ps_t at = confirm ? confirm->start_time : NEVER;
+            std::string state;
+            if (frame.loss_lines) {
+                if (frame.start_time < read.end) expect.cut += frame.loss_lines;
+                state = "cut, never counted";
+            } else if (at != NEVER && at + LATE_MOVES <= read.begin) {
+                expect.counted += frame.late_lines;
+                state = format("late, counted at %.3f us", at * 1e-6);
+            } else if (at != NEVER && at - LATE_MOVES < read.end) {
+                expect.undecided += frame.late_lines;
+                state = format("late, counted at %.3f us while LATE was read", at * 1e-6);
+            } else {
+                expect.pending += frame.late_lines;
+                state = at == NEVER ? "late, not yet counted at the end of the run"
+                                    : format("late, counted at %.3f us after the read", at * 1e-6);
+            }
+            if (frame.start_time < read.end)
+                expect.frames.push_back(format("port %d frame at %.3f us (source frame %ld), %s: %s", 4 * c + r,
+                                               frame.start_time * 1e-6, (long)frame.source_frame, state.c_str(),
+                                               black_ranges(frame).c_str()));
+        }
+        return expect;
+    }
+
+    // LATE0 to LATE3 of channel c at the counter read tag against the late
+    // lines of the frames that port 0 confirmed before it. Lines of a cut
+    // frame never count. A frame confirmed while the read was under way
+    // leaves the value undecided, which fails.
+    void check_late_read(int c, const std::string& tag, const std::string& group, bool list = true) {
+        auto read = counter_reads.find(format("%s ch%d", tag.c_str(), c));
+        if (read == counter_reads.end()) {
+            checks.fail(group, format("the ch%d counters were not read %s", c, tag.c_str()));
+            return;
+        }
+        checks.info(group, format("LATE read %s from %.3f to %.3f us", tag.c_str(), read->second.begin * 1e-6,
+                                  read->second.end * 1e-6));
         for (int r = 0; r < 4; r++) {
-            std::string name = format("final ch%d LATE%d", c, r);
+            std::string name = format("%s ch%d LATE%d", tag.c_str(), c, r);
             if (!readings.count(name)) {
-                checks.fail(group, format("LATE%d was not read", r));
+                checks.fail(group, format("LATE%d was not read %s", r, tag.c_str()));
                 continue;
             }
             uint32_t late = readings[name];
-            long seen = 0, after_loss = 0;
-            for (const PortFrame& frame : monitors[4 * c + r].frames) {
-                if (frame.start_time >= read_at) continue;
-                seen += frame.late_lines;
-                after_loss += frame.loss_lines;
-                if (frame.late_lines || frame.loss_lines)
-                    checks.info(group, format("port %d frame at %.3f us (source frame %ld), %s: %s", 4 * c + r,
-                                              frame.start_time * 1e-6, (long)frame.source_frame,
-                                              frame.loss_lines ? "cut" : "late", black_ranges(frame).c_str()));
+            LateExpect expect = late_expected(c, r, read->second);
+            if (list)
+                for (const std::string& text : expect.frames) checks.info(group, text);
+            checks.info(group, format("LATE%d %u %s, port %d: %ld late lines counted before the read, %ld later, "
+                                      "%ld black lines in cut frames",
+                                      r, late, tag.c_str(), 4 * c + r, expect.counted, expect.pending, expect.cut));
+            if (expect.undecided) {
+                checks.fail(group, format("LATE%d %u %s: port 0 started while it was read, which leaves %ld late "
+                                          "lines of port %d undecided",
+                                          r, late, tag.c_str(), expect.undecided, 4 * c + r));
+                continue;
             }
-            checks.info(group, format("LATE%d %u, port %d showed %ld late lines and %ld black lines in cut frames",
-                                      r, late, 4 * c + r, seen, after_loss));
-            checks.check(group, late == (uint32_t)seen,
-                         format("LATE%d %u, but port %d showed %ld late lines (and %ld black lines in cut frames, "
-                                "which are not late)",
-                                r, late, 4 * c + r, seen, after_loss));
+            checks.check(group, late == (uint32_t)expect.counted,
+                         format("LATE%d %u %s, but port %d showed %ld late lines counted before the read (and %ld "
+                                "black lines in cut frames, which are not late)",
+                                r, late, tag.c_str(), 4 * c + r, expect.counted, expect.cut));
         }
+    }
+
+    void check_late_count(int c) {
+        check_late_read(c, "final", format("ch%d LATE against the lines seen late", c));
     }
 
     void check_final_status() {
@@ -1473,7 +1589,7 @@ public:
             std::string black_group = format("ch%d black frames", c);
             std::string cadence_group = format("ch%d frame cadence", c);
 
-            // latency from the first active line to the port frame start
+            // latency from the first active line to the port frame start, at the pins
             double low = 1e30, high = -1e30;
             for (int p = 4 * c; p < 4 * c + 4; p++) {
                 for (const PortFrame& frame : monitors[p].frames) {
@@ -1482,19 +1598,21 @@ public:
                     bool stalled = false;
                     for (const auto& s : stalls[c]) stalled |= s.second >= fa && s.first <= frame.start_time;
                     if (stalled) continue;
-                    double d_ps = ch.sets[frame.set].delay * source_line_ps(c);
-                    double extra = (frame.start_time - fa - d_ps) / pix_ps;
+                    int delay = ch.sets[frame.set].delay;
+                    double extra = pins_after_line_d(c, frame.start_time, frame.source_frame, delay);
                     low = std::min(low, extra);
                     high = std::max(high, extra);
-                    double lines = (frame.start_time - fa) / source_line_ps(c);
-                    checks.check(lat_group, extra >= 0 && extra <= SYNC_CLOCKS && lines <= 48,
+                    double lines = delay + extra * pix_ps / source_line_ps(c);
+                    checks.check(lat_group, extra >= 0 && extra <= SYNC_CLOCKS_AT_PINS && lines <= 48,
                                  format("port %d frame %ld starts D + %.2f pixel clocks (%.2f source lines) "
-                                        "after its first active line",
+                                        "after its first active line at the pins",
                                         p, (long)frame.source_frame, extra, lines));
                 }
             }
             if (high >= low) {
-                checks.info(lat_group, format("start at D + %.2f to D + %.2f pixel clocks", low, high));
+                checks.info(lat_group, format("start at the pins at D + %.2f to D + %.2f pixel clocks, at scl_core "
+                                              "D + %.2f to D + %.2f",
+                                              low, high, low - pin_offset(c), high - pin_offset(c)));
                 checks.check(lat_group, high - low <= 1.0 + 1e-6,
                              format("latency varies by %.2f pixel clocks", high - low));
             }
@@ -1721,7 +1839,9 @@ public:
                     for (const PortFrame& frame : monitors[p].frames) {
                         if (!frame.complete || !frame.real || frame.excused) continue;
                         if (frame.start_time <= recovery.at || frame.start_time >= end) continue;
-                        if (frame.matched && frame.late_lines == 0) {
+                        // a set planned to outrun its source has late lines in every frame
+                        bool planned = frame.matched && channels[c].sets[frame.set].late_planned;
+                        if (frame.matched && (frame.late_lines == 0 || planned)) {
                             good++;
                             first_good = std::min(first_good, frame.start_time);
                             continue;
@@ -1990,7 +2110,7 @@ static void startup(Bench& b, int kept) {
 
 static void finish(Bench& b) {
     b.wait_frames(0.5);
-    b.read_status("final");
+    b.read_status("final", true);
 }
 
 // ----------------------------------------------------------------------
@@ -2266,6 +2386,124 @@ static void scenario_loss_kept(Bench& b) {
     lose_source(b, 1);
     b.wait_locked(1, 0, 3, 12, "re-lock after loss");
     finish(b);
+}
+
+// Late lines around cut i of channel c. On every port the real frame before
+// the cut frame and the first real frame after it must hold late lines, and
+// the cut frame black lines. The read before the cut comes after the frame
+// before it was counted, and the read after it once the first frame after it
+// was counted, and LATE must hold exactly the late lines counted by then.
+static void check_late_beside_cut(Bench& b, int c, size_t i, const std::string& name, const std::string& before,
+                                  const std::string& after) {
+    std::string group = format("ch%d LATE beside the cut by %s", c, name.c_str());
+    const Channel& ch = b.channels[c];
+    auto read_before = b.counter_reads.find(format("%s ch%d", before.c_str(), c));
+    auto read_after = b.counter_reads.find(format("%s ch%d", after.c_str(), c));
+    if (i >= ch.cuts.size() || read_before == b.counter_reads.end() || read_after == b.counter_reads.end()) {
+        b.checks.fail(group, format("the cut or the reads %s and %s never came", before.c_str(), after.c_str()));
+        return;
+    }
+    int64_t cut = ch.cuts[i];
+    for (int r = 0; r < 4; r++) {
+        int p = 4 * c + r;
+        const PortFrame* previous = nullptr;
+        const PortFrame* cut_frame = nullptr;
+        const PortFrame* next = nullptr;
+        for (const PortFrame& frame : b.monitors[p].frames) {
+            if (!frame.complete || !frame.real) continue;
+            if (frame.start_cycle == cut) cut_frame = &frame;
+            else if (frame.start_cycle < cut) previous = &frame;
+            else if (!next) next = &frame;
+        }
+        if (!previous || !next || (!r && !cut_frame)) {
+            b.checks.fail(group, format("port %d has no real frame before the cut, after it, or no cut frame", p));
+            continue;
+        }
+
+        // the stimulus, and where the reads fall
+        b.checks.check(group, previous->late_lines > 0,
+                       format("port %d source frame %ld, the last before the cut, has no late line", p,
+                              (long)previous->source_frame));
+        b.checks.check(group, next->late_lines > 0,
+                       format("port %d source frame %ld, the first after the cut, has no late line", p,
+                              (long)next->source_frame));
+        if (cut_frame)
+            b.checks.check(group, cut_frame->loss_lines > 0,
+                           format("port %d source frame %ld, which the cut ends, has no black line", p,
+                                  (long)cut_frame->source_frame));
+        const PortFrame* counted = b.next_locked_start(c, previous->start_cycle);
+        b.checks.check(group, counted && counted->start_time + Bench::LATE_MOVES <= read_before->second.begin,
+                       format("port %d source frame %ld is not counted before the read %s", p,
+                              (long)previous->source_frame, before.c_str()));
+        counted = b.next_locked_start(c, next->start_cycle);
+        b.checks.check(group, counted && counted->start_time + Bench::LATE_MOVES <= read_after->second.begin,
+                       format("port %d source frame %ld is not counted before the read %s", p,
+                              (long)next->source_frame, after.c_str()));
+        std::string late_before = format("%s ch%d LATE%d", before.c_str(), c, r);
+        std::string late_after = format("%s ch%d LATE%d", after.c_str(), c, r);
+        std::string cut_text = cut_frame ? format("source frame %ld cut with %d black lines",
+                                                  (long)cut_frame->source_frame, cut_frame->loss_lines)
+                                         : std::string("no frame cut");
+        b.checks.info(group, format("port %d: source frame %ld with %d late lines, %s, source frame %ld with %d late "
+                                    "lines; LATE%d %u %s and %u %s",
+                                    p, (long)previous->source_frame, previous->late_lines, cut_text.c_str(),
+                                    (long)next->source_frame, next->late_lines, r, b.readings[late_before],
+                                    before.c_str(), b.readings[late_after], after.c_str()));
+    }
+
+    // the counts
+    b.check_late_read(c, before, group, false);
+    b.check_late_read(c, after, group, false);
+}
+
+// Channel 1 runs line lengths that outrun its source, so every real frame
+// holds late lines, and two cuts come in the middle of them: the loss of
+// source 1 in a kept frame, which cuts a frame on every port, and a pixel
+// soft reset in a frame that port 4 plays alone. LATE is read right after the
+// start of each cut frame and after each re-lock. The run ends with the late
+// lines still running, so the final read has late lines in the last frame
+// before it and in the frame in progress.
+static void scenario_late_cut(Bench& b) {
+    startup(b, 3);
+    Channel& ch = b.channels[1];
+    int outrun = b.line_length_set(1, {188, 203, 279, 361}, true);
+    ch.late_counted = true;
+    const std::string loss = "the loss of source 1";
+    const std::string reset = "the pixel channel 1 reset";
+    for (const std::string& name : {loss, reset}) b.checks.group(format("ch1 LATE beside the cut by %s", name.c_str()));
+
+    b.wait_kept_start(1);
+    b.program(1, outrun);
+    b.wait_spi("outrunning line lengths written");
+    b.wait_locked(1, outrun, 2, 6, "line lengths that outrun the source");
+
+    // loss in a kept frame, after port 4's start has counted the frame before
+    b.wait_port0_start(1, 1);
+    b.action("read LATE before the loss", [&b]() { b.read_counters(1, "before the loss", 4); });
+    b.wait_spi("LATE read");
+    lose_source(b, 1);
+    b.wait_locked(1, outrun, 2, 12, "re-lock after the loss");
+    b.wait_port0_start(1, -1);
+    b.action("read LATE after the loss", [&b]() { b.read_counters(1, "after the loss", 4); });
+    b.wait_spi("LATE read");
+
+    // pixel soft reset in a frame that only port 4 plays
+    b.wait_port0_start(1, 0);
+    b.action("read LATE before the reset", [&b]() { b.read_counters(1, "before the reset", 4); });
+    b.wait_spi("LATE read");
+    b.wait_mid_frame(1);
+    b.add("port 4 inside a line", [&b]() { return (b.top->port_lv >> 4) & 1; }, 1);
+    b.soft_reset(1, 0x20, "pixel channel 1", 20, false);
+    b.wait_locked(1, outrun, 2, 12, "re-lock after the pixel channel 1 reset");
+    b.wait_port0_start(1, -1);
+    b.action("read LATE after the reset", [&b]() { b.read_counters(1, "after the reset", 4); });
+    b.wait_spi("LATE read");
+    finish(b);
+
+    b.action("LATE beside the cut frames", [&b, loss, reset]() {
+        check_late_beside_cut(b, 1, 0, loss, "before the loss", "after the loss");
+        check_late_beside_cut(b, 1, 1, reset, "before the reset", "after the reset");
+    });
 }
 
 // Timing codes stop at pixel 600 of active line 500, scaled to the frame. The
@@ -3163,6 +3401,7 @@ int main(int argc, char** argv) {
         else if (o.scenario == "drift") scenario_drift(b);
         else if (o.scenario == "loss") scenario_loss(b, 3);
         else if (o.scenario == "loss-kept") scenario_loss_kept(b);
+        else if (o.scenario == "late-cut") scenario_late_cut(b);
         else if (o.scenario == "reset") scenario_reset(b);
         else if (o.scenario == "reset-cadence") scenario_reset_cadence(b);
         else if (o.scenario == "codes") scenario_codes(b);
