@@ -34,6 +34,7 @@ verilator, iverilog, python3 with NumPy and pytest, make and g++, which
 | tb-codes, tb-board, tb-return, tb-loss-kept, tb-reset-cadence, tb-relock | the same on timing codes that stop or end early, a source without clock at board reset, a source that returns within a frame, a clock stop in a kept frame, the 30-frame cadence across a short source reset, and a clock that stops for a quarter frame and returns with its frame start moved inside port 4's frame |
 | tb-crop, tb-crop-illegal | crop windows on every rendition of both channels and a mid-frame commit of new windows on channel 0, then illegal windows on two renditions of channel 0, with line and frame timing, bounded counters and the other ports bit-exact, and a legal set after them |
 | tb-framelen | a port 0 frame one source line longer than the specification's bound, flagged in STATUS, then a legal set, bit-exact again |
+| tb-late-cut | channel 1 outrunning its source, with late lines in the frames before and after a cut by the loss of source 1 in a kept frame and by a pixel soft reset in a frame of port 4 alone, LATE read at each cut frame's start, after each re-lock and at the end, with late lines in the last frame |
 | tb-early | frame starts 1 to 120 lines early on kept and non-kept frames, each either taken with the lock held or a loss with black frames and the re-lock on the frame that the specification gives |
 | tb-smoke | four-state Icarus run, no unknown control output after reset |
 | planted | faults planted in copies of the RTL and the LPF must be caught |
@@ -244,19 +245,21 @@ test's check of the per-lane command copies a copy with two fields swapped
    tested only in the engine's unit test, which puts a random word on such a
    read. The top-level testbench cannot place a word's arrival on a chosen
    engine cycle through the crossing.
-8. LATE follows the specification's rule for faults in every scenario, with
-   no exemption. The fault scenarios show that lines of a cut frame are not
-   counted, but none of them puts a late line into a frame next to a cut
-   frame, so the rule that every other late line counts is not exercised
-   near a fault. The final LATE check of a run compares with the frames that
-   started before the last status read, so a late line in the last frame of
-   a run would fail it on correct hardware. Late lines are counted at port
-   0's next real start, so LATE and the late-band interrupt follow a late
-   band about one source frame later.
-9. The frame starts at the pins D + 16.09 to D + 16.97 pixel clocks after
-   the SAV of line D (one input and one output register more than at the
-   core, where it is D + 14.5 to D + 15.5). The specification does not say
-   whether its latency applies at the pins or at the core.
+8. Late lines are counted at port 0's next real start, so LATE and the
+   late-band interrupt follow a late band by about one source frame, and a
+   read holds a frame's late lines only after that start. `tb-late-cut` puts
+   late lines into the frames before and after a cut by a source loss and by
+   a pixel soft reset, and the final read of every scenario comes after a
+   port 0 start, so a late line in the last frame is counted. Cuts by timing
+   codes, early starts and the source or engine soft reset are not run with
+   late lines beside them, and a locked frame whose every line is late would
+   look black to the testbench.
+9. The latency is specified at the pins (specification, Start events): the
+   frame starts at most D + 17.5 pixel clocks after the SAV of line D. CI
+   checks it by adding scl_top's input and output registers to the core
+   figure (D + 16.00 to D + 17.00 over the short scenarios). Only the netlist
+   runs, outside CI, measure it at the pins themselves (D + 16.09 to
+   D + 16.75 in `make tb-netlist` on the RTL of bd22209).
 10. When a lock drops in the middle of a frame, the first black frame starts
     3 pixel clocks after the ports finish their frame, so that frame has
     almost no vertical blanking before it. The specification allows it.
