@@ -5,12 +5,15 @@
 // one EBR per 512 words. Even pairs fill the address space from the bottom and
 // odd pairs from the top, so the two pairs that one engine cycle completes always
 // land in different EBRs and each EBR needs only one write a cycle. A lane-2
-// sample on an even column waits in a gather register for its partner.
+// sample on an even column waits in a gather register for its partner. A read
+// returns RD_LAT clocks after its request. From 5 on, the request is first
+// registered beside the EBRs (stage 0), so the port, which sits at its pins,
+// reaches the band buffer from register to register.
 module scl_bandbuf #(
     parameter DEPTH     = 8,
     parameter EBRS      = 10,
     parameter MAX_WIDTH = 1280,
-    parameter RD_LAT    = 4
+    parameter RD_LAT    = 5
 ) (
     input  wire        wclk,
     input  wire        wrst,
@@ -185,21 +188,43 @@ module scl_bandbuf #(
             written <= w2_rows;
     end
 
+    // Read stage 0: the request from the port, registered beside the EBRs.
+    // It has no enable, so no enable net runs back across the die to the port.
+    reg        r0_en;
+    reg [9:0]  r0_row;
+    reg [10:0] r0_col;
+
+    generate
+        if (RD_LAT > 4) begin : request
+            always @(posedge rclk) begin
+                r0_en  <= rd_en & ~rrst;
+                r0_row <= rd_row;
+                r0_col <= rd_col;
+            end
+        end else begin : no_request
+            always @* begin
+                r0_en  = rd_en;
+                r0_row = rd_row;
+                r0_col = rd_col;
+            end
+        end
+    endgenerate
+
     // Read stage 1: slot and pair
     reg  [SW-1:0] r1_slot;
     reg  [8:0]    r1_off;
     reg           r1_odd, r1_half, r1_en;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [SW-1:0] read_slot = row_to_slot(rd_row);
+    wire [SW-1:0] read_slot = row_to_slot(r0_row);
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge rclk) begin
-        r1_en <= rd_en & ~rrst;
-        if (rd_en) begin
+        r1_en <= r0_en & ~rrst;
+        if (r0_en) begin
             r1_slot <= read_slot;
-            r1_off  <= rd_col[10:2];
-            r1_odd  <= rd_col[1];
-            r1_half <= rd_col[0];
+            r1_off  <= r0_col[10:2];
+            r1_odd  <= r0_col[1];
+            r1_half <= r0_col[0];
         end
     end
 
@@ -263,17 +288,17 @@ module scl_bandbuf #(
         if (r3_en)
             r4_data <= block_sample[16*r3_block +: 16];
 
-    // Optional output stages. The latency is never below 4.
+    // Optional output stages beyond stage 0. The latency is never below 4.
     generate
-        if (RD_LAT > 4) begin : extra
-            reg [15:0] pipe [0:RD_LAT-5];
+        if (RD_LAT > 5) begin : extra
+            reg [15:0] pipe [0:RD_LAT-6];
             integer i;
             always @(posedge rclk) begin
                 pipe[0] <= r4_data;
-                for (i = 1; i <= RD_LAT - 5; i = i + 1)
+                for (i = 1; i <= RD_LAT - 6; i = i + 1)
                     pipe[i] <= pipe[i-1];
             end
-            assign rd_data = pipe[RD_LAT-5];
+            assign rd_data = pipe[RD_LAT-6];
         end else begin : direct
             assign rd_data = r4_data;
         end

@@ -581,6 +581,8 @@ module scl_channel (
     wire [127:0] late_count;
     wire [3:0]   late_pulse;
 
+    localparam integer RD_LAT = 4;
+
     genvar p;
     generate
         for (p = 0; p < 4; p = p + 1) begin : port_slice
@@ -595,7 +597,8 @@ module scl_channel (
             wire        written_valid_unused;
             wire        played_valid_unused;
 
-            scl_bandbuf #(.DEPTH(DEPTH), .EBRS(EBRS), .MAX_WIDTH(MAXW)) bandbuf (
+            // The port requests a read a clock ahead of its sample
+            scl_bandbuf #(.DEPTH(DEPTH), .EBRS(EBRS), .MAX_WIDTH(MAXW), .RD_LAT(RD_LAT + 1)) bandbuf (
                 .wclk(clk_eng), .wrst(rst_eng[4 + p]), .wframe_start(frame_start_buf[p]),
                 .wr_valid(bw_valid[3*p +: 3]), .wr_row(bw_row[10*p +: 10]),
                 .wr_col(bw_col[11*p +: 11]), .wr_data(bw_data[48*p +: 48]),
@@ -619,7 +622,7 @@ module scl_channel (
                 .dst_valid(played_valid_unused)
             );
 
-            scl_port port (
+            scl_port #(.RD_LAT(RD_LAT)) port (
                 .clk(clk_pix), .rst(rst_pix),
                 .cfg_width(out_width_p[11*p +: 11]), .cfg_height(out_height_p[10*p +: 10]),
                 .cfg_line_len(line_len_p[13*p +: 13]), .cfg_h_start(h_start_p[13*p +: 13]),

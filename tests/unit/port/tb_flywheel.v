@@ -80,7 +80,7 @@ module tb_flywheel;
                 .data(data[p]), .lv(lv[p]), .fs(fs[p]),
                 .played(played), .armed(port_armed[p]), .late_pulse(late_pulse), .st_late(st_late)
             );
-            tb_read_model #(.RD_LAT(RD_LAT)) memory (
+            tb_read_model #(.RD_LAT(RD_LAT + 1)) memory (
                 .clk(pclk), .rd_en(rd_en), .rd_row(rd_row), .rd_col(rd_col), .rd_data(rd_data)
             );
             tb_port_monitor monitor (
