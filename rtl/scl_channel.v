@@ -550,6 +550,7 @@ module scl_channel (
     scl_flywheel flywheel (
         .clk(clk_pix), .rst(rst_pix),
         .cfg_frame_period(frame_period_p), .cfg_line_len0(line_len_p[12:0]),
+        .shadow_frame_period(shadow[`SCL_FRAME_PERIOD]), .shadow_line_len0(shadow[`SCL_LINE_LEN(0)]),
         .ev(ev_pulse || relock_drop), .ev_kept(ev_kept),
         .ev_locked(ev_locked && !relock_drop), .ev_commit(ev_commit && ev_pulse),
         .ev_early(ev_early && ev_pulse),

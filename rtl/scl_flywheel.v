@@ -13,6 +13,8 @@ module scl_flywheel (
     input  wire        rst,
     input  wire [20:0] cfg_frame_period,
     input  wire [12:0] cfg_line_len0,
+    input  wire [20:0] shadow_frame_period,
+    input  wire [12:0] shadow_line_len0,
 
     input  wire        ev,
     input  wire        ev_kept,
@@ -53,10 +55,27 @@ module scl_flywheel (
     // The loss limit is two clocks short of period plus line because a lost
     // channel starts its black frame through the kick, one clock later than a
     // real start, so the black start lands exactly period plus line after it.
-    wire [21:0] loss_limit = {1'b0, cfg_frame_period} + {9'd0, cfg_line_len0} - 22'd2;
-    wire [21:0] free_limit = {1'b0, cfg_frame_period} - 22'd1;
-    wire        loss_due   = elapsed == loss_limit;
-    wire        free_due   = elapsed == free_limit;
+    //
+    // Both limits are registered, and in the commit_apply clock they are
+    // taken from the shadow set, which the channel's active set loads at the
+    // same edge. Taken from the active set alone they would lag it by a clock
+    // after every commit, and a commit applied while holding or with a short
+    // period would then meet the old limit. The configuration reset also
+    // changes the set, but it is asserted together with our own reset, which
+    // lasts five clocks or more, so the clock in which the limits lag it lies
+    // inside our reset.
+    reg  [21:0] loss_limit;
+    reg  [21:0] free_limit;
+    wire [20:0] period_next = commit_apply ? shadow_frame_period : cfg_frame_period;
+    wire [12:0] line_next   = commit_apply ? shadow_line_len0 : cfg_line_len0;
+
+    always @(posedge clk) begin
+        loss_limit <= {1'b0, period_next} + {9'd0, line_next} - 22'd2;
+        free_limit <= {1'b0, period_next} - 22'd1;
+    end
+
+    wire loss_due = elapsed == loss_limit;
+    wire free_due = elapsed == free_limit;
 
     // A locked event that finds a port inside its frame would start ports 1
     // to 3 on a frame that port 0 misses, so it is a loss. Capture already

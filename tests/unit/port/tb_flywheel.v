@@ -30,6 +30,7 @@ module tb_flywheel;
 
     scl_flywheel dut (
         .clk(pclk), .rst(rst), .cfg_frame_period(cfg_frame_period), .cfg_line_len0(cfg_line_len0),
+        .shadow_frame_period(cfg_frame_period), .shadow_line_len0(cfg_line_len0),
         .ev(ev), .ev_kept(ev_kept), .ev_locked(ev_locked), .ev_commit(ev_commit), .ev_early(ev_early),
         .src_clean(src_clean), .port_armed(port_armed),
         .port_start(port_start), .port_black(port_black), .port_force_black(port_force_black),
