@@ -34,7 +34,7 @@ PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 # and tests/total.py adds them up into the closing line.
 LOGS = $(BUILD)/logs
 CHECK_LOGS = lint lpf flow model model-mutants unit-capture unit-stripe unit-stripe_width \
-  unit-stripe_window unit-window unit-engine unit-sequencer unit-port unit-regs unit-cdc tb-commit tb-drift \
+  unit-stripe_window unit-window unit-engine unit-sequencer unit-port unit-port-equal unit-regs unit-cdc tb-commit tb-drift \
   tb-loss tb-loss-kept tb-reset tb-reset-cadence tb-codes tb-board tb-return tb-relock tb-crop \
   tb-crop-illegal tb-framelen tb-early tb-smoke planted pack
 JOBS ?= 6
@@ -67,6 +67,10 @@ $(LOGS)/unit-%.log:
 	$(MAKE) --no-print-directory -C tests/unit/$* test BUILD=$(abspath $(BUILD))/unit/$* > $@ 2>&1 \
 	  && echo "unit $*: 1 passed, 0 failed" >> $@ \
 	  || { cat $@; echo "unit $*: 0 passed, 1 failed" >> $@; exit 1; }
+
+$(LOGS)/unit-port-equal.log:
+	$(MAKE) --no-print-directory -C tests/unit/port equal BUILD=$(abspath $(BUILD))/unit/port-equal > $@ 2>&1 \
+	  || { cat $@; exit 1; }
 
 $(LOGS)/unit-sequencer.log:
 	python3 tests/unit/sequencer/run_sequencer.py --build $(BUILD)/unit/sequencer > $@ 2>&1 \

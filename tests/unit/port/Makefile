@@ -9,7 +9,18 @@ BANDBUF_SRC  := tb_bandbuf.v $(RTL)/scl_bandbuf.v
 PORT_SRC     := tb_port.v tb_port_monitor.v $(RTL)/scl_bandbuf.v $(RTL)/scl_port.v
 FLYWHEEL_SRC := tb_flywheel.v tb_port_monitor.v $(RTL)/scl_port.v $(RTL)/scl_flywheel.v
 
-.PHONY: test full lint clean
+# Release 1.2 against the current units in lockstep (Verilator, about half a
+# minute). A unit can be swapped for a faulty copy to see the check fail.
+RELEASE      := $(ROOT)/tests/fixtures/release_1.2
+PORT_RTL     ?= $(RTL)/scl_port.v
+BANDBUF_RTL  ?= $(RTL)/scl_bandbuf.v
+FLYWHEEL_RTL ?= $(RTL)/scl_flywheel.v
+EQUAL_SRC    := tb_equal.v $(RELEASE)/scl_port_r12.v $(RELEASE)/scl_bandbuf_r12.v \
+                $(RELEASE)/scl_flywheel_r12.v $(PORT_RTL) $(BANDBUF_RTL) $(FLYWHEEL_RTL)
+EQUAL_CLOCKS ?= 4000000
+EQUAL_SEED   ?= 1
+
+.PHONY: test full equal lint clean
 
 test: $(BUILD)/tb_bandbuf.vvp $(BUILD)/tb_port.vvp $(BUILD)/tb_flywheel.vvp
 	vvp -n $(BUILD)/tb_bandbuf.vvp | tee $(BUILD)/bandbuf.log
@@ -21,6 +32,15 @@ test: $(BUILD)/tb_bandbuf.vvp $(BUILD)/tb_port.vvp $(BUILD)/tb_flywheel.vvp
 full: $(BUILD)/tb_flywheel.vvp
 	vvp -n $(BUILD)/tb_flywheel.vvp +full | tee $(BUILD)/flywheel_full.log
 	python3 summary.py $(BUILD)/flywheel_full.log
+
+equal: $(BUILD)/equal/tb_equal
+	$< +clocks=$(EQUAL_CLOCKS) +verilator+seed+$(EQUAL_SEED) | tee $(BUILD)/equal.log
+	python3 summary.py $(BUILD)/equal.log
+
+$(BUILD)/equal/tb_equal: $(EQUAL_SRC) | $(BUILD)
+	rm -rf $(BUILD)/equal
+	verilator --binary --timing -j 3 -Wno-WIDTH --top-module tb_equal -Mdir $(BUILD)/equal -o tb_equal \
+	  $(EQUAL_SRC) > $(BUILD)/equal_build.log 2>&1 || { cat $(BUILD)/equal_build.log; exit 1; }
 
 lint:
 	verilator --lint-only -Wall $(RTL)/scl_bandbuf.v
