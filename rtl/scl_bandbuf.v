@@ -189,7 +189,10 @@ module scl_bandbuf #(
     end
 
     // Read stage 0: the request from the port, registered beside the EBRs.
-    // It has no enable, so no enable net runs back across the die to the port.
+    // It has no enable, so no enable net runs back across the die to the
+    // port. Its reset also keeps synthesis from merging r0_row with the
+    // port's own row register, which holds the same value, and so from
+    // leaving the row of the request at the port.
     reg        r0_en;
     reg [9:0]  r0_row;
     reg [10:0] r0_col;
@@ -197,9 +200,15 @@ module scl_bandbuf #(
     generate
         if (RD_LAT > 4) begin : request
             always @(posedge rclk) begin
-                r0_en  <= rd_en & ~rrst;
-                r0_row <= rd_row;
-                r0_col <= rd_col;
+                if (rrst) begin
+                    r0_en  <= 1'b0;
+                    r0_row <= 10'd0;
+                    r0_col <= 11'd0;
+                end else begin
+                    r0_en  <= rd_en;
+                    r0_row <= rd_row;
+                    r0_col <= rd_col;
+                end
             end
         end else begin : no_request
             always @* begin
