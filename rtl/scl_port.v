@@ -2,14 +2,12 @@
 
 // Frame-locked timing of one encoder port. A start begins a frame of height
 // lines of line_len clocks, and each line reads its row from the band buffer if
-// the row was present at the line start, or sends black and holds a late line.
-// Held late lines are counted when the channel's next real start shows that the
-// source was still there, and dropped when the lock goes. The line and window
-// state is kept one clock ahead of the samples (the *_ahead registers), so the
-// read request leaves the port from registers and every compare is taken a
-// clock before its flag is used. Line valid, frame sync and the row
-// bookkeeping follow the band buffer read latency, so the outputs carry the
-// buffer data on the right clock.
+// the row was present at the line start, or sends black and holds a late line
+// until the channel's next real start counts it (a lost lock drops it). The
+// line and window state runs one clock ahead of the samples (the *_ahead
+// registers), so the read request leaves from registers and every compare is
+// taken a clock before its flag is used. Line valid, frame sync and the row
+// bookkeeping follow the band buffer read latency.
 module scl_port #(
     parameter RD_LAT = 4
 ) (
