@@ -1103,3 +1103,100 @@ def test_pll_unparsable_design_fails(tmp_path):
     result = run(FLOW / "check_pll.py", tmp_path / "scl_top.config", tmp_path / "routed.json")
     assert result.returncode == 1
     assert "cannot read results" in result.stderr
+
+
+# Router2 heat maps at the turn
+
+def test_heat_table(tmp_path):
+    sequencer = "core.channel[0].channel.sequencer.count"
+    lane = "core.channel[0].channel.engine.g_lane[2].u_lane.acc"
+    cells = {f"{sequencer}_TRELLIS_FF_Q": ("TRELLIS_FF", 2, "X1/Y1/1"),
+             f"{sequencer}_LUT4_Z": ("LUT4", 3, "X1/Y1/0"),
+             f"{lane}_TRELLIS_FF_Q": ("TRELLIS_FF", 3, "X2/Y1/1"),
+             f"{lane}_DP16KD": ("DP16KD", 4, "X3/Y2/0")}
+    netlist = {"modules": {"scl_top": {
+        "cells": {name: {"type": kind, "port_directions": {"D": "input"}, "connections": {"D": [bit]}}
+                  for name, (kind, bit, _) in cells.items()},
+        "netnames": {sequencer: {"bits": [2, 5], "hide_name": 0}, lane: {"bits": [3], "hide_name": 0}}}}}
+    (tmp_path / "scl_top.json").write_text(json.dumps(netlist))
+    placement = {name: {"attributes": {"NEXTPNR_BEL": bel}} for name, (_, _, bel) in cells.items()}
+    placement["$nextpnr_CCU2C_1$CCU2_COMB0"] = {"attributes": {"NEXTPNR_BEL": "X2/Y1/0"}}
+    tiles = {f"R{y}C{x}:PLC2": {"type": "PLC2"} for x in range(4) for y in range(2)}
+    tiles.update({f"CIB_R2C{x}:CIB_EBR": {"type": "CIB_EBR"} for x in range(4)})
+    (tmp_path / "tilegrid.json").write_text(json.dumps(tiles))
+
+    run_folder = tmp_path / "seed3"
+    run_folder.mkdir()
+    (run_folder / "placement.json").write_text(json.dumps({"modules": {"scl_top": {"cells": placement}}}))
+    overused = {1: 500, 2: 40, 3: 12, 4: 30, 5: 200}
+    overuse = {1: 520, 2: 40, 3: 12, 4: 31, 5: 210}
+    failing = {1: 0, 2: 0, 3: 5, 4: 9, 5: 40}
+    log = ["Info: iter=0 steplen=1.491799 a=1.000000 penalty=[0.00, 0.00, 0.00, 0.00]",
+           "Info: Max frequency for clock                '$glbnet$clk_eng': 104.80 MHz (PASS at 90.01 MHz)",
+           "Info: Max frequency for clock                '$glbnet$clk_pix': 55.20 MHz (FAIL at 74.26 MHz)",
+           "Info: Running router2..."]
+    log += [f"Info:     iter={i} wires=9000 overused={overused[i]} overuse={overuse[i]} tmgfail={failing[i]} archfail=NA"
+            for i in overused]
+    (run_folder / "nextpnr.log").write_text("\n".join(log) + "\n")
+
+    # level 2 at the turn, levels 2 and 3 later
+    heat = {3: ({"SLICE": [90, 5, 2], "H02": [50, 40, 10]}, {sequencer + "[0]": 16, lane: 8}, [[0, 0, 0], [0, 20, 0], [0, 4, 0], [0, 0, 0]]),
+            5: ({"V06": [10, 50, 190, 10], "MULT18": [4, 2]}, {sequencer + "[1]": 400, lane: 40},
+                [[0, 0, 0], [0, 400, 0], [0, 10, 0], [0, 0, 0]])}
+    for iteration, (levels, nets, grid) in heat.items():
+        width = max(map(len, levels.values()))
+        rows = ["type," + "".join(f"bound={level}," for level in range(width))]
+        rows += [f"WIRE_TYPE_{kind}," + "".join(f"{count}," for count in counts) for kind, counts in levels.items()]
+        (run_folder / f"heat_congestion_by_wiretype_{iteration}.csv").write_text("\n".join(rows) + "\n")
+        (run_folder / f"heat_utilisation_by_wiretype_{iteration}.csv").write_text(
+            "".join(f"WIRE_TYPE_{kind},{sum(level * count for level, count in enumerate(counts))}\n"
+                    for kind, counts in levels.items()))
+        (run_folder / f"heat_congestion_by_net_{iteration}.csv").write_text(
+            "".join(f"{name},{value}\n" for name, value in nets.items()))
+        (run_folder / f"heat_congestion_by_coordinate_{iteration}.csv").write_text(
+            "".join("".join(f"{value}," for value in row) + "\n" for row in grid))
+
+    def heat_table(*extra):
+        return run(FLOW / "heat_table.py", run_folder, "--netlist", tmp_path / "scl_top.json",
+                   "--tilegrid", tmp_path / "tilegrid.json", "--after", "2", "--window", "2", *extra)
+
+    result = heat_table()
+    assert result.returncode == 0, result.stderr
+    assert "Turn at iteration 3 (12 overused wires), last iteration 5 (200 overused, tmgfail 40)" in result.stdout
+    assert "| $glbnet$clk_pix | 55.20 MHz FAIL | 74.26 MHz | 18.12 ns |" in result.stdout
+    assert "| 1-5 | 12-500 | 3 | 40 | 11 |" in result.stdout
+    assert "## Iteration 5: 200 overused wires, overuse 210, tmgfail 40" in result.stdout
+    assert "| ch0 lane 2 | 8 | 33% | 1 | 100% | ch0 lane 2 100%, ch0 sequencer 100% |" in result.stdout
+    assert "| ch0 sequencer | 400 | 91% | 1 | 0% |  |" in result.stdout
+    assert "| local | 2 | 2 | 17% | 9 |" in result.stdout
+    assert "| longer spans | 10 | 10 | 83% | 60 |" in result.stdout
+    assert "| longer spans | 200 | 210 | 100% | 460 |" in result.stdout
+    assert "| DSP and EBR | 0 | 0 | 0% | 2 |" in result.stdout
+    assert "Hottest 2 x 2 tiles: columns 1 to 2, rows 0 to 1, 100% of the coordinate map (410 of 410)" in result.stdout
+    assert "| window (1-2, 0-1) | 4 | 1.00 | 6% | 6% | 1 | 1 | 0 | 2 | 0 | 0 |" in result.stdout
+    assert "| left side (columns 0-1) | 4 | 0.50 | 3% | 3% | 1 | 0 | 0 | 1 | 0 | 0 |" in result.stdout
+    assert "| ch0 lane 2 | 2-2 | left |" in result.stdout
+
+    # a heat map that disagrees with the log, an unparsed line, a missing file, no turn
+    wiretype = run_folder / "heat_congestion_by_wiretype_5.csv"
+    good = wiretype.read_text()
+    wiretype.write_text(good.replace("WIRE_TYPE_V06,10,50,190,10,", "WIRE_TYPE_V06,10,50,189,10,"))
+    result = heat_table()
+    assert result.returncode == 1
+    assert "199 overused wires and overuse 209, log iteration 5 has 200 and 210" in result.stderr
+    wiretype.write_text(good.replace("WIRE_TYPE_MULT18,4,2,", "WIRE_TYPE_MULT18,4,2"))
+    result = heat_table()
+    assert result.returncode == 1
+    assert "heat_congestion_by_wiretype_5.csv:3: unparsed line 'WIRE_TYPE_MULT18,4,2'" in result.stderr
+    wiretype.write_text(good)
+    result = heat_table("--after", "3")
+    assert result.returncode == 1
+    assert "no router2 iteration 6, the log ends at 5" in result.stderr
+    (run_folder / "heat_congestion_by_coordinate_3.csv").unlink()
+    result = heat_table()
+    assert result.returncode == 1
+    assert "heat_congestion_by_coordinate_3.csv: missing" in result.stderr
+    (run_folder / "nextpnr.log").write_text("\n".join(log[:-1]) + "\n")
+    result = heat_table()
+    assert result.returncode == 1
+    assert "no turn, fewest 12 overused wires at iteration 3 and at most 30 after it" in result.stderr
