@@ -361,6 +361,7 @@ def report(folder, netlist, tilegrid, prefix, after, size, shown):
     out.append("")
 
     placed = read_placement(folder / "placement.json", netlist)
+    owned = Counter(unit(cell[3]) or "nextpnr" for cell in placed)
     tiles, columns = logic_tiles(tilegrid)
     middle = columns // 2
     sides = {"left": (0, middle - 1), "right": (middle, columns - 1)}
@@ -443,8 +444,9 @@ def report(folder, netlist, tilegrid, prefix, after, size, shown):
                        f"{kinds['FF']} | {kinds['EBR']} | {kinds['DSP']} |")
         out.append("")
         cells = window["cells"]
-        out.append("Cells in the window by unit: " + ", ".join(
-            f"{name} {percent(count, cells)}" for name, count in ranked(window["units"])[:shown]))
+        out.append("Cells in the window by unit, with the part of that unit's own cells placed there: " + ", ".join(
+            f"{name} {percent(count, cells)} ({percent(count, owned[name])})"
+            for name, count in ranked(window["units"])[:shown]))
         out.append("")
 
     bands = lane_bands(placed)
