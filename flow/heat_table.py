@@ -313,6 +313,33 @@ def density(placed, tiles, xs, ys):
             "per_tile": (comb + kinds["FF"]) / count if count else 0.0}
 
 
+def denser_windows(placed, tiles, xs, ys, size, figure):
+    """How many windows of the side, each at least three quarters logic
+    tiles, hold more slice cells a logic tile than the figure."""
+    cells = Counter((x, y) for x, y, kind, _ in placed if kind in COMB_KINDS + ("FF",))
+    width, height = xs[1] - xs[0] + 1, ys[1] - ys[0] + 1
+    count_sum = [[0] * (height + 1) for _ in range(width + 1)]
+    tile_sum = [[0] * (height + 1) for _ in range(width + 1)]
+    for i in range(width):
+        for j in range(height):
+            x, y = xs[0] + i, ys[0] + j
+            count_sum[i + 1][j + 1] = cells[(x, y)] + count_sum[i][j + 1] + count_sum[i + 1][j] - count_sum[i][j]
+            tile_sum[i + 1][j + 1] = ((x, y) in tiles) + tile_sum[i][j + 1] + tile_sum[i + 1][j] - tile_sum[i][j]
+
+    def box(table, i, j):
+        return table[i + size][j + size] - table[i][j + size] - table[i + size][j] + table[i][j]
+
+    windows = denser = 0
+    for i in range(width - size + 1):
+        for j in range(height - size + 1):
+            logic = box(tile_sum, i, j)
+            if 4 * logic < 3 * size * size:
+                continue
+            windows += 1
+            denser += box(count_sum, i, j) / logic > figure + 1e-9
+    return denser, windows
+
+
 def lane_bands(placed):
     rows = defaultdict(list)
     for x, y, kind, name in placed:
@@ -442,6 +469,9 @@ def report(folder, netlist, tilegrid, prefix, after, size, shown):
             out.append(f"| {label} | {figures['tiles']} | {figures['per_tile']:.2f} | {100 * figures['comb']:.0f}% | "
                        f"{100 * figures['ff']:.0f}% | {kinds['LUT']} | {kinds['carry']} | {kinds['LUT RAM']} | "
                        f"{kinds['FF']} | {kinds['EBR']} | {kinds['DSP']} |")
+        denser, windows = denser_windows(placed, tiles, sides[side_name], rows, size, window["per_tile"])
+        out.append(f"{denser} of the {side_name} side's {windows} windows of {size} x {size} tiles hold more slice "
+                   f"cells a logic tile than the hot window.")
         out.append("")
         cells = window["cells"]
         out.append("Cells in the window by unit, with the part of that unit's own cells placed there: " + ", ".join(

@@ -1175,6 +1175,7 @@ def test_heat_table(tmp_path):
     assert "Hottest 2 x 2 tiles: columns 1 to 2, rows 0 to 1, 100% of the coordinate map (410 of 410)" in result.stdout
     assert "| window (1-2, 0-1) | 4 | 1.00 | 6% | 6% | 1 | 1 | 0 | 2 | 0 | 0 |" in result.stdout
     assert "| left side (columns 0-1) | 4 | 0.50 | 3% | 3% | 1 | 0 | 0 | 1 | 0 | 0 |" in result.stdout
+    assert "0 of the left side's 1 windows of 2 x 2 tiles hold more slice cells a logic tile" in result.stdout
     assert "ch0 sequencer 50% (100%), ch0 lane 2 25% (50%), nextpnr 25% (100%)" in result.stdout
     assert "| ch0 lane 2 | 2-2 | left |" in result.stdout
 
