@@ -234,10 +234,11 @@ class Netlist:
         return {unit(cell) for cell in self.loads.get(bit, ())} - {None}
 
 
-SUFFIX_KINDS = (("$CCU2_COMB", "carry"), ("$DPRAM_COMB", "LUT RAM"), ("$RAMW_", "LUT RAM"),
+SUFFIX_KINDS = (("$CCU2_COMB", "carry"), ("$DPRAM_COMB", "LUT RAM"), ("$RAMW_", "RAM write"),
                 ("$tr_io", "IO"), ("$IOL", "IO"))
 KINDS = {"LUT4": "LUT", "TRELLIS_FF": "FF", "TRELLIS_IO": "IO", "ODDRX1F": "IO", **BLOCK_TYPES}
 COMB_KINDS = ("LUT", "carry", "LUT RAM")
+SLICE_KINDS = COMB_KINDS + ("RAM write", "FF")
 
 
 def cell_kind(name, types):
@@ -310,13 +311,13 @@ def density(placed, tiles, xs, ys):
             "units": Counter(unit(cell[3]) or "nextpnr" for cell in inside),
             "comb": comb / (COMB_PER_TILE * count) if count else 0.0,
             "ff": kinds["FF"] / (FF_PER_TILE * count) if count else 0.0,
-            "per_tile": (comb + kinds["FF"]) / count if count else 0.0}
+            "per_tile": sum(kinds[kind] for kind in SLICE_KINDS) / count if count else 0.0}
 
 
 def denser_windows(placed, tiles, xs, ys, size, figure):
     """How many windows of the side, each at least three quarters logic
     tiles, hold more slice cells a logic tile than the figure."""
-    cells = Counter((x, y) for x, y, kind, _ in placed if kind in COMB_KINDS + ("FF",))
+    cells = Counter((x, y) for x, y, kind, _ in placed if kind in SLICE_KINDS)
     width, height = xs[1] - xs[0] + 1, ys[1] - ys[0] + 1
     count_sum = [[0] * (height + 1) for _ in range(width + 1)]
     tile_sum = [[0] * (height + 1) for _ in range(width + 1)]
@@ -467,7 +468,7 @@ def report(folder, netlist, tilegrid, prefix, after, size, shown):
                                (f"{side_name} side (columns {sides[side_name][0]}-{sides[side_name][1]})", side)):
             kinds = figures["kinds"]
             out.append(f"| {label} | {figures['tiles']} | {figures['per_tile']:.2f} | {100 * figures['comb']:.0f}% | "
-                       f"{100 * figures['ff']:.0f}% | {kinds['LUT']} | {kinds['carry']} | {kinds['LUT RAM']} | "
+                       f"{100 * figures['ff']:.0f}% | {kinds['LUT']} | {kinds['carry']} | {kinds['LUT RAM'] + kinds['RAM write']} | "
                        f"{kinds['FF']} | {kinds['EBR']} | {kinds['DSP']} |")
         denser, windows = denser_windows(placed, tiles, sides[side_name], rows, size, window["per_tile"])
         out.append(f"{denser} of the {side_name} side's {windows} windows of {size} x {size} tiles hold more slice "
