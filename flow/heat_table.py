@@ -390,6 +390,11 @@ def report(folder, netlist, tilegrid, prefix, after, size, shown):
 
     placed = read_placement(folder / "placement.json", netlist)
     owned = Counter(unit(cell[3]) or "nextpnr" for cell in placed)
+    spread = defaultdict(lambda: ([], []))
+    for x, y, _, name in placed:
+        spread[unit(name) or "nextpnr"][0].append(x)
+        spread[unit(name) or "nextpnr"][1].append(y)
+    centres = {name: (sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2]) for name, (xs, ys) in spread.items()}
     tiles, columns = logic_tiles(tilegrid)
     middle = columns // 2
     sides = {"left": (0, middle - 1), "right": (middle, columns - 1)}
@@ -475,8 +480,9 @@ def report(folder, netlist, tilegrid, prefix, after, size, shown):
                    f"cells a logic tile than the hot window.")
         out.append("")
         cells = window["cells"]
-        out.append("Cells in the window by unit, with the part of that unit's own cells placed there: " + ", ".join(
-            f"{name} {percent(count, cells)} ({percent(count, owned[name])})"
+        out.append("Cells in the window by unit, with the part of that unit's own cells placed there and the "
+                   "median column and row of all its cells: " + ", ".join(
+            f"{name} {percent(count, cells)} ({percent(count, owned[name])}, {centres[name][0]}/{centres[name][1]})"
             for name, count in ranked(window["units"])[:shown]))
         out.append("")
 

@@ -1176,7 +1176,7 @@ def test_heat_table(tmp_path):
     assert "| window (1-2, 0-1) | 4 | 1.00 | 6% | 6% | 1 | 1 | 0 | 2 | 0 | 0 |" in result.stdout
     assert "| left side (columns 0-1) | 4 | 0.50 | 3% | 3% | 1 | 0 | 0 | 1 | 0 | 0 |" in result.stdout
     assert "0 of the left side's 1 windows of 2 x 2 tiles hold more slice cells a logic tile" in result.stdout
-    assert "ch0 sequencer 50% (100%), ch0 lane 2 25% (50%), nextpnr 25% (100%)" in result.stdout
+    assert "ch0 sequencer 50% (100%, 1/1), ch0 lane 2 25% (50%, 3/2), nextpnr 25% (100%, 2/1)" in result.stdout
     assert "| ch0 lane 2 | 2-2 | left |" in result.stdout
 
     # a heat map that disagrees with the log, an unparsed line, a missing file, no turn
