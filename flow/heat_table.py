@@ -106,16 +106,27 @@ def turn_of(iterations, path):
     return turn
 
 
-def trend(iterations, step=10):
+def trend(iterations, blocks):
     rows = []
-    for first in range(1, max(iterations) + 1, step):
-        block = [iterations[i] for i in range(first, first + step) if i in iterations]
+    for first, last in blocks:
+        block = [iterations[i] for i in range(first, last + 1) if i in iterations]
+        if not block:
+            continue
         failing = [entry["tmgfail"] for entry in block if entry["tmgfail"] is not None]
-        rows.append((first, first + len(block) - 1,
+        rows.append((first, min(last, max(iterations)),
                      min(entry["overused"] for entry in block), max(entry["overused"] for entry in block),
                      sum(1 for value in failing if value), max(failing, default=None),
                      round(sum(failing) / len(failing)) if failing else None))
     return rows
+
+
+def trend_table(rows):
+    out = ["| Iterations | overused wires | iterations with failing arcs | tmgfail max | tmgfail mean |",
+           "|---|---|---|---|---|"]
+    for first, last, low, high, count, top, mean in rows:
+        out.append(f"| {first}-{last} | {low}-{high} | {count} | {'NA' if top is None else top} | "
+                   f"{'NA' if mean is None else mean} |")
+    return out + [""]
 
 
 # Heat maps
@@ -381,12 +392,12 @@ def report(folder, netlist, tilegrid, prefix, after, size, shown):
                f"last iteration {last} ({iterations[last]['overused']} overused, tmgfail {iterations[last]['tmgfail']}).")
     out.append("tmgfail is the count of arcs that the rip-up found failing; nextpnr 0.11.1 logs no arc names.")
     out.append("")
-    out.append("| Iterations | overused wires | iterations with failing arcs | tmgfail max | tmgfail mean |")
-    out.append("|---|---|---|---|---|")
-    for first, end, low, high, count, top, mean in trend(iterations):
-        out.append(f"| {first}-{end} | {low}-{high} | {count} | {'NA' if top is None else top} | "
-                   f"{'NA' if mean is None else mean} |")
+    out += trend_table(trend(iterations, [(first, first + 9) for first in range(1, last + 1, 10)]))
+    out.append("Around the turn:")
     out.append("")
+    out += trend_table(trend(iterations, [(max(1, turn + offset), turn + offset + 9) for offset in (-30, -20, -10)
+                                          if turn + offset + 9 >= 1] + [(turn, turn)]
+                             + [(turn + offset, turn + offset + 9) for offset in (1, 11, 21, 31)]))
 
     placed = read_placement(folder / "placement.json", netlist)
     owned = Counter(unit(cell[3]) or "nextpnr" for cell in placed)

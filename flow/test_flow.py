@@ -1165,6 +1165,7 @@ def test_heat_table(tmp_path):
     assert "Turn at iteration 3 (12 overused wires), last iteration 5 (200 overused, tmgfail 40)" in result.stdout
     assert "| $glbnet$clk_pix | 55.20 MHz FAIL | 74.26 MHz | 18.12 ns |" in result.stdout
     assert "| 1-5 | 12-500 | 3 | 40 | 11 |" in result.stdout
+    assert "| 1-2 | 40-500 | 0 | 0 | 0 |\n| 3-3 | 12-12 | 1 | 5 | 5 |\n| 4-5 | 30-200 | 2 | 40 | 24 |" in result.stdout
     assert "## Iteration 5: 200 overused wires, overuse 210, tmgfail 40" in result.stdout
     assert "| ch0 lane 2 | 8 | 33% | 1 | 100% | ch0 lane 2 100%, ch0 sequencer 100% |" in result.stdout
     assert "| ch0 sequencer | 400 | 91% | 1 | 0% |  |" in result.stdout
