@@ -64,7 +64,7 @@ ALL_REGIONS = dict.fromkeys(list(REGIONS.values()) + list(SOURCE_REGIONS.values(
 for name, x0, y0, x1, y1 in ALL_REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-constrained = {name: 0 for name, *_ in ALL_REGIONS}
+wanted = {}
 for cell_name, cell in ctx.cells:
     for prefix, (name, *_) in REGIONS.items():
         if cell_name.startswith(prefix):
@@ -80,10 +80,35 @@ for cell_name, cell in ctx.cells:
             for lane_prefix, (lane_name, *_) in LANE_REGIONS.items():
                 if cell_name.startswith(lane_prefix) and str(cell.type) in LANE_TYPES:
                     name = lane_name
-            ctx.constrainCellToRegion(cell_name, name)
-            constrained[name] += 1
+            wanted[cell_name] = name
             break
 
+# A LUT that drives a flip-flop's DI is packed into that flip-flop's slice, so
+# it must share the flip-flop's region. Synthesis names such a LUT after any
+# one of its loads, and one of the commit logic's LUTs was named after channel
+# 1's source copy while it fed channel 0's, which left the pair no legal site
+# and stalled the strict legaliser on every seed.
+moved = 0
+for cell_name, cell in ctx.cells:
+    if str(cell.type) != "TRELLIS_FF" or "DI" not in cell.ports:
+        continue
+    net = cell.ports["DI"].net
+    if net is None or net.driver.cell is None or str(net.driver.cell.type) != "TRELLIS_COMB":
+        continue
+    driver = net.driver.cell.name
+    if wanted.get(driver) != wanted.get(cell_name):
+        if cell_name in wanted:
+            wanted[driver] = wanted[cell_name]
+        else:
+            wanted.pop(driver, None)
+        moved += 1
+
+constrained = {name: 0 for name, *_ in ALL_REGIONS}
+for cell_name, name in wanted.items():
+    ctx.constrainCellToRegion(cell_name, name)
+    constrained[name] += 1
+
+print(f"floorplan: {moved} LUTs take the region of the flip-flop they feed")
 for name, count in constrained.items():
     print(f"floorplan: {count} cells constrained to region {name}")
 
