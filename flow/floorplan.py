@@ -46,21 +46,7 @@ for prefix, (side, x0, _, x1, _) in REGIONS.items():
     for lane, (y0, y1) in enumerate(LANE_ROWS):
         LANE_REGIONS[f"{prefix}engine.g_lane[{lane}]."] = (f"{side}_lane{lane}", x0, y0, x1, y1)
 
-# Each encoder port's line and window logic is held beside its own pins, rows
-# 11 to 35, 35 to 50, 50 to 77 and 77 to 89 of its edge, so its compare loops
-# stay inside a few tiles. The band buffers stay free, because their RAMs share
-# the EBR rows with the lanes and the stripe ring, and the read enable and
-# address cross to them through the band buffer's own input register.
-PORT_ROWS = ((9, 37), (33, 52), (48, 79), (75, 93))
-PORT_COLUMNS = {"left": (1, 14), "right": (112, 125)}
-PORT_REGIONS = {}
-for channel, (prefix, (side, *_)) in enumerate(REGIONS.items()):
-    x0, x1 = PORT_COLUMNS[side]
-    for port, (y0, y1) in enumerate(PORT_ROWS):
-        PORT_REGIONS[f"{prefix}port_slice[{port}].port."] = (f"port{4 * channel + port}", x0, y0, x1, y1)
-
-ALL_REGIONS = dict.fromkeys(list(REGIONS.values()) + list(SOURCE_REGIONS.values()) + list(LANE_REGIONS.values())
-                            + list(PORT_REGIONS.values()))
+ALL_REGIONS = dict.fromkeys(list(REGIONS.values()) + list(SOURCE_REGIONS.values()) + list(LANE_REGIONS.values()))
 for name, x0, y0, x1, y1 in ALL_REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
@@ -69,12 +55,8 @@ for cell_name, cell in ctx.cells:
     for prefix, (name, *_) in REGIONS.items():
         if cell_name.startswith(prefix):
             unit = cell_name[len(prefix):]
-            port_region = [port_name for port_prefix, (port_name, *_) in PORT_REGIONS.items()
-                           if cell_name.startswith(port_prefix)]
             if unit.startswith(SOURCE):
                 name = SOURCE_REGIONS[prefix][0]
-            elif port_region:
-                name = port_region[0]
             elif unit.startswith(FREE):
                 break
             for lane_prefix, (lane_name, *_) in LANE_REGIONS.items():
