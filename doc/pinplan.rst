@@ -224,6 +224,19 @@ stripe ring take the other EBR sites of the side, and the placer puts the
 stripe ring in rows 22 and 46 and the band buffers in rows 70 and 82. Holding
 each port's band buffer next to its pins instead pushed the stripe ring to
 the bottom rows, and routing diverged on every seed (runs/margin_closure.md).
+Holding each port's logic beside its pins (columns 1 to 14 over its pin rows)
+raised the placer's pixel estimate on the netlist of bd22209 but pulled band
+buffer RAMs up into the lane rows and stalled router2's overuse at 2,100 to
+4,200 wires on every seed tried, so the port logic stays free. Its read
+request now reaches the band buffer through a register stage beside the RAMs
+(specification, Band buffer reads), so the distance costs no logic level
+(runs/routability_closure.md).
+
+A LUT that drives a flip-flop's DI is packed into that flip-flop's slice, so
+``flow/floorplan.py`` gives it the flip-flop's region whatever its own name.
+Synthesis names a LUT after one of its loads, and a commit LUT named after
+channel 1's source copy fed channel 0's, which gave the pair no legal site
+between the two source bands and stalled the strict legaliser on every seed.
 
 .. list-table::
    :header-rows: 1

@@ -1636,3 +1636,19 @@ count after its last active line, while the engine has no rows left for that
 frame. A row r is present when written > r. Room is depth - (written - played),
 and the engine treats a negative difference as zero. Each side reads the other's
 count only while it has work in the frame, so the clear never meets a reader.
+
+Band buffer reads
+~~~~~~~~~~~~~~~~~
+
+The port requests every sample of its window one pixel clock before that
+sample's own clock, black lines included, with rd_en, rd_row and rd_col
+driven from its registers. The band buffer registers the request beside its
+RAMs (stage 0) and returns the word five clocks after the request, so the
+port's output stage takes it four clocks after the sample's clock and puts
+black in its place on a black line. The request thus crosses from the port to
+the band buffer register to register, wherever the band buffer's RAMs are
+placed. For the same reason the port keeps its line and window state one clock
+ahead, with the start less one, the line length and height less two and the
+width less two held in registers, and the flywheel holds its loss and free
+limits in registers, which take the new set in the clock in which it is
+committed. None of this moves a line, a frame sync or a sample at the pins.
