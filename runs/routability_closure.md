@@ -62,3 +62,51 @@ EBR rows (rows 12 to 76 of the side) did not help:
 Its heat map of seed 5 spread the overuse over channel 0's lanes 0 and 1
 and the core nets (columns 16 to 40, rows 16 to 48), with no single unit
 ahead. The ring rows were not kept.
+
+## The port read a clock ahead
+
+The port now keeps its line and window state one clock ahead and requests
+each sample from registers, the band buffer registers the request in a stage
+0 beside its RAMs, and the flywheel holds its loss and free limits in
+registers (specification, Band buffer reads). A lockstep testbench runs the
+port, band buffer and flywheel of bd22209 and of this change side by side on
+random stimulus and compares every output every clock (`make -C
+tests/unit/port equal`, 4,000,000 pixel clocks, in CI as `unit-port-equal`).
+It caught a read request one clock late, a missing start term and limits
+taken from the active set alone, which lag it by a clock after a commit, so
+the limits are loaded from the shadow set in the commit clock. Out of
+context (runs/ooc_port.md) the port alone went from 157.85 to 172.47 MHz to
+201.73 to 209.47 MHz and the flywheel from 141.74 to 148.28 to 175.13 to
+187.72 MHz on seeds 1 to 4.
+
+## The legaliser stall on the new netlist
+
+On the first netlist with this change (synthesized from af84e03, the RTL of
+ad10dbb) every seed stopped at `Strict legalising 56629 cells` and wrote
+nothing more for 20 minutes or longer, with the port regions (seeds 1 to 8)
+and without them (seeds 3, 5, 7 and 8). Placement without any region got
+through, and so did the floorplan without the source bands, which pointed at
+the bands. HeAP then named the cell:
+
+```
+ERROR: Unable to find legal placement for cell
+  'core.channel[1].channel.src_commit.d_TRELLIS_FF_Q_DI_LUT4_Z' of type 'TRELLIS_COMB' after 10001 attempts
+```
+
+That LUT drives the DI of `core.channel[0].channel.src_commit.d`, channel 0's
+source copy of the commit. Synthesis had named it after channel 1, so the
+floorplan held it in source band 1 and its flip-flop in source band 0, and
+the packer keeps a LUT in the slice of the flip-flop whose DI it drives. The
+two bands do not overlap, so the pair had no legal site, and the static
+placer's strict legaliser, which has no attempt limit, never finished. In
+the netlist of bd22209 this LUT carried channel 0's name. flow/floorplan.py
+(f8137e2) now gives every LUT that drives a DI the region of its flip-flop
+(88 LUTs), and seeds 3 and 5 legalised with and without the port regions:
+
+| Placement, new netlist | seed 3, engine / pixel / source 0 | seed 5, engine / pixel / source 0 |
+|---|---|---|
+| port logic at its pins | 87.23 / 90.40 / 138.93 MHz | 88.67 / 85.78 / 127.91 MHz |
+| port logic free | 91.08 / 69.94 / 149.23 MHz | 71.40 / 68.80 / 166.11 MHz |
+
+These are the placer's estimates. On bd22209 the routed pixel clock came out
+15 to 40% above them and the engine clock 2 to 10% below.
