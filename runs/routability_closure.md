@@ -108,5 +108,6 @@ the netlist of bd22209 this LUT carried channel 0's name. flow/floorplan.py
 | port logic at its pins | 87.23 / 90.40 / 138.93 MHz | 88.67 / 85.78 / 127.91 MHz |
 | port logic free | 91.08 / 69.94 / 149.23 MHz | 71.40 / 68.80 / 166.11 MHz |
 
-These are the placer's estimates. On bd22209 the routed pixel clock came out
-15 to 40% above them and the engine clock 2 to 10% below.
+These are the placer's estimates. On the routed seeds of bd22209 the pixel
+clock came out 22% to 38% above its estimate and the engine clock 3% to 7%
+below.
