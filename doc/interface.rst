@@ -144,7 +144,8 @@ must be checked against the data sheet itself before sign-off. Cell delays of
 the I/O buffers and I/O registers come from the Project Trellis timing
 database for speed grade 8 (IOLOGIC in the IREG, OREG and ODDRX1F modes, PIO
 per I/O type, given as minimum to maximum). Routed delays come from the
-release design (``make pnr`` at 26ad279, seed 3), read with
+release 1.3 design (``make -k -j4 pnr-seeds SEED=5 OTHER_SEEDS="6 7 8"``
+at eee50ae, seed 5, the first seed of that release to route), read with
 ``flow/io_delays.py`` as in runs/io_timing.md. nextpnr gives zero for every
 route from a global buffer to its loads and for the pad buffers, so it gives
 no clock insertion delay and no skew between I/O cells. The external figures are marked (assumed) and must be confirmed against the
@@ -274,8 +275,8 @@ is the worst case for the receiver. The controller is assumed to run SCLK at
 up to 6.75 MHz (148.15 ns) with a duty cycle of 45 to 55%, to change MOSI at
 most 10 ns after the falling edge, and to need 10 ns of MISO setup and 5 ns of
 hold (all assumed). The SCLK and MOSI pins reach their first synchronizer
-flops 3.63 and 2.49 ns after the pins (input buffer 0.97 ns, routes 2.66 and
-1.52 ns).
+flops 2.54 and 3.30 ns after the pins (input buffer 0.97 ns, routes 1.57 and
+2.33 ns), so MOSI arrives 0.77 ns after SCLK.
 
 .. list-table::
    :header-rows: 1
@@ -288,14 +289,14 @@ flops 3.63 and 2.49 ns after the pins (input buffer 0.97 ns, routes 2.66 and
      - 40 ns
      - 66.7 ns
      - 26.7 ns
-   * - MOSI held after the rising SCLK edge, one register period and pin skew
-     - 39 ns
+   * - MOSI held after the rising SCLK edge, one register period less the pin skew, and aperture
+     - 38 ns
      - 66.7 ns
-     - 27.7 ns
-   * - MOSI valid before the rising SCLK edge
-     - 1 ns
+     - 28.7 ns
+   * - MOSI valid before the rising SCLK edge, pin skew and aperture
+     - 3 ns
      - 56.7 ns
-     - 55.7 ns
+     - 53.7 ns
    * - spi_cs_n low before the first rising SCLK edge
      - 10 ns
      - half an SCLK period, 74 ns
@@ -320,33 +321,33 @@ SCLK high, and the flop sees it up to one register clock after it arrives.
      - Latest, ns
      - Earliest, ns
    * - SCLK pin to its first synchronizer flop
-     - 3.63
-     - 3.63
+     - 2.54
+     - 2.54
    * - Synchronizer and edge detect, three or two register clocks
      - 111.12
      - 74.08
-   * - MISO register clock to output 0.40, route 3.78, LVCMOS33 buffer 1.82 to 2.19
-     - 6.37
-     - 6.00
+   * - MISO register clock to output 0.40, route 3.97, LVCMOS33 buffer 1.82 to 2.19
+     - 6.56
+     - 6.19
    * - MISO change after the rising SCLK edge
-     - 121.12
-     - 83.71
+     - 120.22
+     - 82.81
    * - Controller samples on the next rising edge, 148.15 ns, less its 10 ns setup
      - 138.15
      -
    * - Margin
-     - +17.03
-     - +78.71 over the 5 ns hold
+     - +17.93
+     - +77.81 over the 5 ns hold
 
 The MISO margin sets the rate. With these figures SCLK could go up to
-7.6 MHz, and 6.75 MHz is four register clocks per bit. A read needs the
+7.7 MHz, and 6.75 MHz is four register clocks per bit. A read needs the
 turnaround byte because the register block returns a word three register
 clocks (111 ns) after the receiver has acted on the last address bit, while
 the first data bit would have to be on MISO before the controller's next
 rising edge. The turnaround byte gives it 8 SCLK periods (1,185 ns), a margin
 of 1,074 ns. spi_miso is driven 4.4 ns at most after spi_cs_n falls (input
 buffer 0.97 ns, route 0.87 ns, output enable 2.54 ns) and released as fast
-after it rises. irq_n changes 3.44 ns after its register's clock edge (clock
+after it rises. irq_n changes 3.96 ns after its register's clock edge (clock
 to output and route) plus its output buffer, and nothing samples it against a
 clock.
 
@@ -390,7 +391,7 @@ frequency ranges are in the clock and reset plan.
      - a glitch that the supervisor lets through resets part or all of the chip
      - open
    * - Reset assertion
-     - asynchronous, 3.76 to 16.10 ns from the pin to the synchronizers (routed, the worst of nextpnr's asynchronous paths into each domain)
+     - asynchronous, 4.81 to 12.39 ns from the pin to the synchronizers (routed, the worst of nextpnr's asynchronous paths into each domain)
      - none, every domain is released by its own synchronizer
      - met
    * - Reset release

@@ -149,3 +149,46 @@ SCLK, where the interface budget has it 1.14 ns before, so the budget's
 MOSI valid-before-SCLK limit would grow from 1 ns to about 3.2 ns against
 56.7 ns that the assumed controller gives, and the MISO route is 0.30 ns
 shorter than the budget's. The budget was not recomputed.
+
+## Release 1.3
+
+The interface budgets now carry the routed figures of release 1.3. Seed 5 of
+`make -k -j4 pnr-seeds SEED=5 OTHER_SEEDS="6 7 8"` at eee50ae from a fresh
+clone was the first seed of that release to route, and the same command on
+its routed design gave:
+
+```
+io_delays: src0_data pad to input registers              0.100 to  0.100 ns over 16 loads
+io_delays: clk_pix PLL to global buffer                  0.150 to  0.150 ns over 1 loads
+io_delays: port data, lv, fs register to pad             0.100 to  0.100 ns over 144 loads
+io_delays: rst_n pad to reset logic                      4.083 to  5.037 ns over 3 loads
+io_delays: engine PLL CLKINTFB to its feedback input     0.150 to  0.150 ns over 1 loads
+io_delays: clk_reg PLL output to its feedback input      0.696 to  0.696 ns over 1 loads
+io_delays: spi_sclk pad to first synchronizer flop       1.566 to  1.566 ns over 1 loads
+io_delays: spi_mosi pad to first synchronizer flop       2.331 to  2.331 ns over 1 loads
+io_delays: spi_cs_n pad to spi_miso enable               0.865 to  0.865 ns over 1 loads
+io_delays: MISO register to spi_miso pad                 3.974 to  3.974 ns over 1 loads
+io_delays: irq_n register to pad                         3.558 to  3.558 ns over 1 loads
+```
+
+The dedicated routes (source data, port outputs, oscillator pads, both PLL
+feedback paths) are the same as on every earlier design. The rows of
+doc/interface.rst that changed are these:
+
+| Row | Before (26ad279, seed 3) | Release 1.3 (eee50ae, seed 5) |
+|---|---|---|
+| SCLK, MOSI pin to first flop | 3.63, 2.49 ns | 2.54, 3.30 ns |
+| MOSI held after the rising SCLK edge | 39 ns limit, 27.7 ns margin | 38 ns limit, 28.7 ns margin |
+| MOSI valid before the rising SCLK edge | 1 ns limit, 55.7 ns margin | 3 ns limit, 53.7 ns margin |
+| MISO register to pin | 6.00 to 6.37 ns | 6.19 to 6.56 ns |
+| MISO margin at 6.75 MHz, setup and hold | +17.03, +78.71 ns | +17.93, +77.81 ns |
+| Highest SCLK for that margin | 7.6 MHz | 7.7 MHz |
+| irq_n after its clock edge | 3.44 ns | 3.96 ns |
+| Reset assertion, pin to synchronizers | 3.76 to 16.10 ns | 4.81 to 12.39 ns |
+
+MOSI now reaches its flop 0.77 ns after SCLK, so the valid-before limit grows
+and the hold limit shrinks by the skew, with the same aperture allowance as
+before. The assumed figures of the receiver, encoder, controller and
+oscillator are unchanged and still marked as assumed. The committed seed 3
+was not the source of these figures because it had not routed when they were
+taken.
