@@ -29,7 +29,7 @@ verilator, iverilog, python3 with NumPy and pytest, make and g++, which
 | lpf | the LPF against the pin plan generated from the Trellis database |
 | flow | pytest of the flow scripts (report parsers, seed rule, LPF rules, LUTs a unit) |
 | model, model-mutants | pytest of the bit-exact model, and each test seen to catch a planted model fault |
-| unit-* | unit testbenches of capture, stripe (also on narrow sources and at crop window edges), the window load (W = 0 on every source width), engine (with a coefficient write in the cycle of its read), sequencer with crop windows and its per-lane command copies, ports, registers (with the set check) and crossings with the pair FIFO |
+| unit-* | unit testbenches of capture, stripe (also on narrow sources and at crop window edges), the window load (W = 0 on every source width), engine (with a coefficient write in the cycle of its read), sequencer with crop windows and its per-lane command copies, ports, registers (with the set check) and crossings with the pair FIFO, and the port, band buffer and flywheel run in lockstep with those of release 1.2 for 4,000,000 pixel clocks, every output compared every clock (unit-port-equal) |
 | tb-commit, tb-drift, tb-loss, tb-reset | the top-level testbench on short frames (192x108), all eight ports compared bit-exactly with the model |
 | tb-codes, tb-board, tb-return, tb-loss-kept, tb-reset-cadence, tb-relock | the same on timing codes that stop or end early, a source without clock at board reset, a source that returns within a frame, a clock stop in a kept frame, the 30-frame cadence across a short source reset, and a clock that stops for a quarter frame and returns with its frame start moved inside port 4's frame |
 | tb-crop, tb-crop-illegal | crop windows on every rendition of both channels and a mid-frame commit of new windows on channel 0, then illegal windows on two renditions of channel 0, with line and frame timing, bounded counters and the other ports bit-exact, and a legal set after them |
