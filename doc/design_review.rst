@@ -348,3 +348,38 @@ built.
      - minor
      - No stage was added to a loop that runs once a tile row. The registered paths between units are copies at the same stage, so the gap stays 12 cycles, the restore 8, and the schedule model is unchanged.
      - ``make tb-full``: kept frames at most 83.9% busy, 0 late lines (54deb57, 66150c2 and bd22209, where each lane also takes its own copy of the address command at the same stage). ``make schedule`` unchanged (66150c2 and bd22209).
+
+The plan for release 1.3 (the pixel domain's read paths, routing demand where
+router2 turns, the router settings on the new netlist, and the seed history)
+was reviewed against the requirements, the plan and release 1.2 before it was
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Registering only the band buffer read leaves the port's line window loop (in_window back to itself through the column compare, 13.43 ns on seed 1 of bd22209) with a level more in its input cone, and the flywheel's 22-bit loss limit compare, which missed on a lane-row seed, untouched.
+     - major
+     - The pixel paths of every routed seed of bd22209 were grouped first (runs/pixel_paths.md). The port keeps its line and window state a clock ahead with its compares against registered limits, requests every sample from registers into a band buffer stage 0 beside the RAMs, and the flywheel holds its loss and free limits in registers loaded with the set in the commit clock (specification, Band buffer reads). Holding the port logic at its pins was tried and not kept (runs/routability_closure.md).
+     - ``make -C tests/unit/port equal`` (CI ``unit-port-equal``): the port, band buffer and flywheel of bd22209 and of this change in lockstep for 4,000,000 pixel clocks, every output every clock, seen failing on a read request one clock late, a missing start term and limits from the active set alone. runs/ooc_port.md: port alone 201.73 to 209.47 MHz, flywheel 175.13 to 187.72 MHz on seeds 1 to 4. Release run of eee50ae: pixel clock on every routed seed in runs/release_1.3.md, with its worst path.
+   * - P2
+     - Global ``-nowidelut`` lowered the placer's engine estimate by 5.8%, more than the engine margin of every routed seed of bd22209.
+     - major
+     - Synthesis settings are unchanged. The heat maps named the sequencer and one lane of a side, on the longer spans rather than the local wires, and ``-nowidelut`` was not tried on either.
+     - ``make unit-luts`` on eee50ae against runs/unit_luts_26ad279.csv, which came from the same synthesis settings, so 26ad279 was not synthesized again: 3,787 to 3,873 LUT4, +2.3%.
+   * - P3
+     - The plan's account of the router runs on bd22209 was wrong in where seed 3 turned and in how the alternate weights and the run without rip-up behaved.
+     - minor
+     - Account corrected from the logs. Rip-up, no rip-up and the alternate weights were routed again on the release netlist on all eight seeds, seed 3 to the time limit in each, beside the heat maps and failing-arc counts of the diverged seeds (flow/heat_table.py).
+     - runs/routing_demand.md (the heat map tables of seeds 3, 5, 7 and 8 of bd22209) and runs/routability_closure.md, section Router settings on the release netlist.
+   * - P4
+     - Seed 3 was made the committed seed at release 1.0 after it had routed, so that release's seed rule was not judged on a seed fixed in advance.
+     - minor
+     - The seed record and the README say so. The committed seed stays 3 with 1, 2 and 4 as the others.
+     - runs/seed_verdict.md, section Seed history.

@@ -1,0 +1,41 @@
+# Release 1.3
+
+Release 1.3 is commit eee50ae. It holds the port read a clock ahead (line
+and window state from registers, the band buffer's request stage and the
+flywheel's limits in registers), the floorplan rule that keeps a LUT in the
+region of the flip-flop whose DI it drives, the port logic free again, the
+latency at the pins, the late-cut scenario and the final LATE read. Every
+full-size target was run on it from a fresh clone, with an empty build
+folder and its own empty HOME, on the 15-core machine with the targets side
+by side and with the router variants of runs/routability_closure.md running
+beside them. Synthesis ran once first.
+
+```
+git clone <repository> eee50ae && cd eee50ae
+make synth
+make -k -j4 pnr-seeds &  make -k -j4 pnr-seeds SEED=5 OTHER_SEEDS="6 7 8" &
+make schedule; make tb-smoke; make unit-luts
+make tb-full &  make tb-netlist && make tb-netlist-4state &  make -j3 tb-coverage
+make bit SEED=5
+```
+
+## What each printed
+
+| Command | Time | Last lines |
+|---|---|---|
+| `make synth` | 3 min 10 s | 28,644 LUT4, 5,698 CCU2C, 45,672 TRELLIS_FF, 185 DP16KD, 144 MULT18X18D |
+| `make schedule` | 34 s | `legal range of D: 11 to 19`, `D with at least one line or row of every slack: 12 to 18`, `no run has a late line, an overrun or a port overlapping its next engine frame`, with `4:3 cut on port 0 alone, D = 18, +100/-50` as the one run with less than one row of some slack; runs/schedule/ unchanged |
+| `make tb-smoke` | 13 s | `1924 control samples, 0 unknown`, `1 passed, 0 failed` |
+| `make unit-luts` | 80 s | `sequencer and scheduler: 3787 to 3873 LUT4, +2.3%, limit +10%` |
+| `make tb-full` | 50 min | `full: 30 passed, 0 failed`, `full-loss: 35`, `full-commit: 31`, `full-relock: 41`, `full-crop: 34`, `full-crop-d12: 34`, `full-crop-d18: 34`, `full-crop-port0: 35`, `full-early-30: 41`, `full-early-44: 41`, each with 0 failed |
+| `make -j3 tb-coverage` | 55 min | every scenario passed, `line coverage of rtl/ 2245/2310 = 97.2%, meets the 90% target` |
+| `make tb-netlist` | 48 min | `netlist: 24 passed, 0 failed`, 17.098 ms simulated in 1,921 s, `ch0 frame start at the pins D + 16.43 to D + 16.75 pixel clocks`, `ch1 ... D + 16.09 to D + 16.09` |
+
+The wall times are about twice those of release 1.2 because up to 19
+nextpnr runs shared the machine with them. In `make tb-full` every port of
+both channels matched the model bit-exactly, with 0 overruns and LATE 0 on
+every port. Kept frames of the default sets were 83.9% busy on channel 0 and
+83.8% on channel 1 (BUSY 1,257,621 of FRAME_CYCLES 1,500,075), other frames
+31.6%, and the cuts 63.5%, 46.9% and 76.1%, the same as release 1.2. The
+86.9% of `full-early-44` is the 44-line-short frame before its early start,
+set aside as in release 1.2 (README, known issue 3).
