@@ -111,3 +111,85 @@ the netlist of bd22209 this LUT carried channel 0's name. flow/floorplan.py
 These are the placer's estimates. On the routed seeds of bd22209 the pixel
 clock came out 22% to 38% above its estimate and the engine clock 3% to 7%
 below.
+
+## Release run of eee50ae
+
+With the port read change, the DI rule and the port logic free, `make -k -j4
+pnr-seeds` and seeds 5 to 8 from a fresh clone (runs/release_1.3.md) gave
+the table below. The runs that had passed 6,000 overused wires and were
+still growing were stopped by hand to free their cores for the router
+variants below.
+
+| Seed | placer estimate, engine / pixel | fewest overused | outcome |
+|---|---|---|---|
+| 1 | 104.68 / 73.84 MHz | 2,483 at 33 | 13,021 at 45, stopped |
+| 2 | 90.23 / 72.52 | 2,907 at 19 | 12,703 at 38, stopped |
+| 3 | 91.08 / 69.94 | 2,798 at 19 | SEED3_OUTCOME |
+| 4 | 52.91 / 75.93 | 0 at 77 | 5 failing arcs from iteration 77 to 1,500, then routed: misses the engine clock at 71.41 MHz (pixel 89.02) |
+| 5 | 71.40 / 68.80 | 0 at 62 | meets: engine 92.98, src0 164.80, src1 181.23, pix 88.94, reg 76.49 MHz, hold 0.090 ns, crossings 2.51 ns |
+| 6 | 89.23 / 75.57 | 3 at 224 | SEED6_OUTCOME |
+| 7 | 100.42 / 69.40 | 2,052 at 37 | 6,634 at 48, stopped |
+| 8 | 96.23 / 76.65 | 1,478 at 28 | 11,448 at 49, stopped |
+
+The pixel clock has left the critical list. On seed 5 it met with 19.8% to
+spare and on seed 4 with 19.9%, and its worst paths are the flywheel's lock
+logic (a port's busy flag through `all_armed` and `take` to `irq_loss`,
+11.24 ns on seed 5, 1.76 ns of it logic) and a pixel reset copy into a port's
+line valid register (11.23 ns on seed 4, 10.55 ns of one route). The placer's
+pixel estimate rose only from 52 to 63 MHz to 69 to 77 MHz, so holding the
+port logic free left the hop to the band buffer long. Routability got worse:
+the overuse bottomed out at 1,500 to 2,900 wires by iteration 20 to 37 on
+five seeds where bd22209 came down to 51 to 838. Seed 4 shows the other
+limit. Its lane 0 multiplier sat in its DSP row at (9, 10), but the tap
+register feeding it at (52, 71) and the product register after it at
+(48, 84), so the path was 5.23 and 5.32 ns of routing around 3.07 ns of
+multiplier:
+
+```
+routing 5.23  ...engine.g_lane[0].u_lane.taps_c3_TRELLIS_FF_Q_29 (52, 71) -> ...g_hmul_c[1].p..._MULT18X18D (9, 10)
+logic   3.07  ...g_hmul_c[1].p_TRELLIS_FF_Q_DI_MULT18X18D
+routing 5.32  ...g_hmul_c[1].p..._MULT18X18D (9, 10) -> ...g_hmul_c[1].p_TRELLIS_FF_Q_4 (48, 84)
+```
+
+The smallest crossing margin of seed 5, 2.51 ns on the start event flags, is
+again a pixel path into a register that the crossing reaches as well (the
+flywheel's `irq_loss`), as runs/pixel_paths.md found for the 0.78 ns of
+bd22209. runs/release_1.3_seed3.png is the placement of the committed seed.
+
+## Router settings on the release netlist
+
+Rip-up (the flow), no rip-up and the alternate weights with rip-up were run
+on the same placements, each seed 3 to its 150-minute limit. The variant runs
+shared the machine with the release run and were started 45 minutes after it,
+so they had fewer iterations in the same time.
+
+| Seed | rip-up (the flow) | no rip-up | alternate weights |
+|---|---|---|---|
+| 1 | 13,021 at 45, stopped | 1,964 at 25, then 8,245 at 40, stopped | ALT1 |
+| 2 | 12,703 at 38, stopped | 2,806 at 20, then 10,584 at 36, stopped | ALT2 |
+| 3 | SEED3_SHORT | NORIP3 | ALT3 |
+| 4 | routed, engine 71.41 MHz | routed, engine 73.54 MHz (pixel 92.57) | routed, engine 72.34 MHz (pixel 88.00) |
+| 5 | meets, engine 92.98, pixel 88.94 MHz | meets, the same figures as the flow | meets: engine 99.65, pixel 84.78, src0 184.16, src1 150.29, reg 86.48 MHz |
+| 6 | SEED6_SHORT | routed, engine 74.82 MHz (pixel 80.46) | ALT6 |
+| 7 | 6,634 at 48, stopped | 1,008 at 24, then 16,960 at 57, stopped | ALT7 |
+| 8 | 11,448 at 49, stopped | 1,484 at 26, then 9,141 at 48, stopped | ALT8 |
+
+Without rip-up router2 finishes wherever the overuse reaches zero, so seeds
+4, 5 and 6 routed, but the diverging seeds diverged from the same
+iterations as with it, and seeds 4 and 6 missed the engine clock by 16% to
+20%. With rip-up seed 4 spent iterations 77 to 1,500 on five failing arcs
+with no overuse. The alternate weights never ran away: their overuse fell
+slowly for hundreds of iterations on every seed and routed seed 5 with the
+best engine figure of the release (99.65 MHz, 10.7% above target), but at
+the time limit most seeds still had hundreds to a few thousand overused
+wires. The flow keeps rip-up with the default weights: it is the setting
+that the release's seed rule is judged on, and neither variant routed the
+committed seed.
+
+## Port logic at its pins, on the release netlist
+
+The floorplan of f8137e2 (the port regions with the DI rule) was routed on
+the release netlist for seeds 3 and 5. Seed 5 routed with the pixel clock at
+102.45 MHz, but source 0 missed at 145.71 MHz (engine 92.15 MHz), and seed 3
+diverged (9,996 overused wires at iteration 50, stopped), so the port regions
+were not taken back.
