@@ -99,7 +99,7 @@ issues.
 | Hold | nextpnr's hold check passed on seed 5, slack 0.090 ns | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | met within each clock (known issue 4) |
 | Every clock crossing listed and bounded in the routed delays | 3,278 crossings in 36 methods, smallest margin 2.51 ns on seed 5 (the start event flags, set by a pixel path into the same register) | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | met on seed 5 |
 | Every clock met on the committed seed and one of three others | seed 5 meets; the committed seed 3 SEED3_STATE, seeds 1 and 2 diverged and seed 4 misses the engine clock | `make -k -j4 pnr-seeds`, eee50ae | not met (known issue 1) |
-| Bitstream | BIT_BYTES bytes from seed 5 | `make bit SEED=5`, eee50ae | packs; the committed seed has no routed design |
+| Bitstream | 1,624,257 bytes from seed 5 | `make bit SEED=5`, eee50ae | packs; the committed seed has no routed design |
 | Same pins, banks, I/O standards, clock frequencies and PLL settings as release 1.2 | `git diff bd22209 -- constraints/ rtl/scl_top.v` is empty; flow/floorplan.py changes only which region a cell takes inside its side | eee50ae | met |
 | PLL phase detectors at 27 MHz | CLKI_DIV 1, feedback from a 27 MHz secondary output, phase detectors at 27.00135 MHz, read back from the routed configuration by flow/check_pll.py | `make -k -j4 pnr-seeds`, seeds 4 and 5, eee50ae | met |
 | External interfaces closed with numbers | source bus 0.8 ns setup and 2.0 ns hold margin with the input delays, encoder ports 3.39 and 4.94 ns before clock skew, MISO 17.9 ns at 6.75 MHz, phase detectors inside either reading of their lowest frequency | doc/interface.rst, routed figures of seed 5 of eee50ae (runs/io_timing.md), secondary copies of the data sheet | met with assumed figures, rows open (known issue 6) |
