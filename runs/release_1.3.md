@@ -30,7 +30,7 @@ make bit SEED=5
 | `make tb-full` | 50 min | `full: 30 passed, 0 failed`, `full-loss: 35`, `full-commit: 31`, `full-relock: 41`, `full-crop: 34`, `full-crop-d12: 34`, `full-crop-d18: 34`, `full-crop-port0: 35`, `full-early-30: 41`, `full-early-44: 41`, each with 0 failed |
 | `make -j3 tb-coverage` | 55 min | every scenario passed, `line coverage of rtl/ 2245/2310 = 97.2%, meets the 90% target` |
 | `make tb-netlist` | 48 min | `netlist: 24 passed, 0 failed`, 17.098 ms simulated in 1,921 s, `ch0 frame start at the pins D + 16.43 to D + 16.75 pixel clocks`, `ch1 ... D + 16.09 to D + 16.09` |
-| `make tb-netlist-4state` | 47 min (38 min of it compiling) | `netlist: 12 passed, 0 failed`, 0.094 ms simulated in 525 s |
+| `make tb-netlist-4state` | 47 min (38 min of it compiling) | `netlist: 12 passed, 0 failed`, 56,906 unknown-value checks, 0.094 ms simulated in 525 s |
 | `make bit SEED=5` | 2 s | build/scl_top.bit, 1,624,257 bytes |
 
 The wall times are about twice those of release 1.2 because up to 19
