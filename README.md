@@ -201,8 +201,8 @@ a missing file and a run without a turn. LOCK_FAIL
      limit in each): without rip-up seeds 4, 5 and 6 routed but 4 and 6 missed
      the engine clock, and the others diverged as with it; the alternate
      weights routed seed 5 at 99.65 MHz and seed 4 with the engine clock at
-     72.34 MHz, and left the others with hundreds to a few thousand overused
-     wires at the limit.
+     72.34 MHz, and on the other six seeds their overuse fell to 175 to
+     1,364 wires after hundreds of iterations and then grew again.
    The heat maps of the diverged seeds of bd22209 put the growth in a 12 by 12
    tile window where a lane and the sequencer are packed at the lane's EBR
    row (runs/routing_demand.md). No fix of that packing was made in this

@@ -178,11 +178,12 @@ Without rip-up router2 finishes wherever the overuse reaches zero, so seeds
 4, 5 and 6 routed, but the diverging seeds diverged from the same
 iterations as with it, and seeds 4 and 6 missed the engine clock by 16% to
 20%. With rip-up seed 4 spent iterations 77 to 1,500 on five failing arcs
-with no overuse. The alternate weights never ran away: their overuse fell
-slowly for hundreds of iterations on every seed and routed seed 5 with the
-best engine figure of the release (99.65 MHz, 10.7% above target), but at
-the time limit most seeds still had hundreds to a few thousand overused
-wires. The flow keeps rip-up with the default weights: it is the setting
+with no overuse. With the alternate weights the overuse fell slowly for
+hundreds of iterations on every seed, routed seed 5 with the best engine
+figure of the release (99.65 MHz, 10.7% above target) and seed 4 with the
+engine miss of the other settings, and then, on the other six seeds, reached
+its fewest wires between iterations 360 and 916 and grew again, more slowly
+than with the default weights. The flow keeps rip-up with the default weights: it is the setting
 that the release's seed rule is judged on, and neither variant routed the
 committed seed.
 
