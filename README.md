@@ -93,12 +93,12 @@ issues.
 | Smoke test on the synthesized netlist | 24 passed, 0 failed: SPI programming with crop windows on both channels, one kept frame of every port bit-exact, 17.1 ms simulated in 1,921 s (Verilator, two-state) | `make tb-netlist`, eee50ae | met |
 | Fits the device | 43,880 logic cells (TRELLIS_COMB) and 45,496 FF of 83,640, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make -k -j4 pnr-seeds`, seed 5, eee50ae | met |
 | Source clocks at 148.515 MHz | seed 5: src0 164.80, src1 181.23 MHz; seed 4: 158.96, 159.49 MHz | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | met on the routed seeds |
-| Engine clock at 90.0045 MHz | seed 5: 92.98 MHz; seed 4: 71.41 MHz; SEED_ENGINE_REST | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | not met on the committed seed (known issue 1) |
+| Engine clock at 90.0045 MHz | seed 5: 92.98 MHz; seed 4: 71.41 MHz; seeds 1, 2, 3, 6, 7 and 8 did not route | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | not met on the committed seed (known issue 1) |
 | Pixel clock at 74.2537 MHz, at least 10% above it (81.68 MHz) on every routed seed | seed 5: 88.94 MHz (+19.8%), seed 4: 89.02 MHz (+19.9%); worst paths in runs/routability_closure.md | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | met on both routed seeds |
 | Register clock at 27.00135 MHz | seed 5: 76.49 MHz, seed 4: 88.68 MHz | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | met |
 | Hold | nextpnr's hold check passed on seed 5, slack 0.090 ns | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | met within each clock (known issue 4) |
 | Every clock crossing listed and bounded in the routed delays | 3,278 crossings in 36 methods, smallest margin 2.51 ns on seed 5 (the start event flags, set by a pixel path into the same register) | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | met on seed 5 |
-| Every clock met on the committed seed and one of three others | seed 5 meets; the committed seed 3 SEED3_STATE, seeds 1 and 2 diverged and seed 4 misses the engine clock | `make -k -j4 pnr-seeds`, eee50ae | not met (known issue 1) |
+| Every clock met on the committed seed and one of three others | seed 5 meets; the committed seed 3 did not route in 150 minutes, seeds 1 and 2 diverged and seed 4 misses the engine clock | `make -k -j4 pnr-seeds`, eee50ae | not met (known issue 1) |
 | Bitstream | 1,624,257 bytes from seed 5 | `make bit SEED=5`, eee50ae | packs; the committed seed has no routed design |
 | Same pins, banks, I/O standards, clock frequencies and PLL settings as release 1.2 | `git diff bd22209 -- constraints/ rtl/scl_top.v` is empty; flow/floorplan.py changes only which region a cell takes inside its side | eee50ae | met |
 | PLL phase detectors at 27 MHz | CLKI_DIV 1, feedback from a 27 MHz secondary output, phase detectors at 27.00135 MHz, read back from the routed configuration by flow/check_pll.py | `make -k -j4 pnr-seeds`, seeds 4 and 5, eee50ae | met |
@@ -184,7 +184,8 @@ a missing file and a run without a turn. LOCK_FAIL
    eee50ae seed 5 meets every clock, hold and crossing bound (engine 92.98,
    pixel 88.94 MHz), seed 4 routes and misses the engine clock at 71.41 MHz,
    and router2 diverged on the committed seed 3 and on seeds 1, 2, 6, 7 and 8
-   SEED_DETAIL. Release 1.2 (bd22209) had met on seeds 1, 4 and 6. Seed 3's
+   (seeds 3 and 6 at the 150-minute limit with 46,565 and 28,097 overused
+   wires, the others stopped by hand above 6,000). Release 1.2 (bd22209) had met on seeds 1, 4 and 6. Seed 3's
    best figure is still 89.93 MHz (770a3e2), and on the netlists of releases
    1.2 and 1.3 it never routed. The attempts of release 1.3 differ in kind
    from those of release 1.2, and runs/routability_closure.md has each table:
@@ -201,8 +202,8 @@ a missing file and a run without a turn. LOCK_FAIL
      limit in each): without rip-up seeds 4, 5 and 6 routed but 4 and 6 missed
      the engine clock, and the others diverged as with it; the alternate
      weights routed seed 5 at 99.65 MHz and seed 4 with the engine clock at
-     72.34 MHz, and on the other six seeds their overuse fell to 175 to
-     1,364 wires after hundreds of iterations and then grew again.
+     72.34 MHz, and on the other six seeds their overuse fell to 86 to
+     1,216 wires after 360 to 1,591 iterations and then grew again.
    The heat maps of the diverged seeds of bd22209 put the growth in a 12 by 12
    tile window where a lane and the sequencer are packed at the lane's EBR
    row (runs/routing_demand.md). No fix of that packing was made in this

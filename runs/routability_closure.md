@@ -118,16 +118,17 @@ With the port read change, the DI rule and the port logic free, `make -k -j4
 pnr-seeds` and seeds 5 to 8 from a fresh clone (runs/release_1.3.md) gave
 the table below. The runs that had passed 6,000 overused wires and were
 still growing were stopped by hand to free their cores for the router
-variants below.
+variants below. The seed table shows them as `no run`, because the stop
+also ended the recipe before it wrote nextpnr's exit status.
 
 | Seed | placer estimate, engine / pixel | fewest overused | outcome |
 |---|---|---|---|
 | 1 | 104.68 / 73.84 MHz | 2,483 at 33 | 13,021 at 45, stopped |
 | 2 | 90.23 / 72.52 | 2,907 at 19 | 12,703 at 38, stopped |
-| 3 | 91.08 / 69.94 | 2,798 at 19 | SEED3_OUTCOME |
+| 3 | 91.08 / 69.94 | 2,798 at 19 | 46,565 at 52, stopped at the 150-minute limit |
 | 4 | 52.91 / 75.93 | 0 at 77 | 5 failing arcs from iteration 77 to 1,500, then routed: misses the engine clock at 71.41 MHz (pixel 89.02) |
 | 5 | 71.40 / 68.80 | 0 at 62 | meets: engine 92.98, src0 164.80, src1 181.23, pix 88.94, reg 76.49 MHz, hold 0.090 ns, crossings 2.51 ns |
-| 6 | 89.23 / 75.57 | 3 at 224 | SEED6_OUTCOME |
+| 6 | 89.23 / 75.57 | 3 at 224 | 28,097 at 401, stopped at the 150-minute limit |
 | 7 | 100.42 / 69.40 | 2,052 at 37 | 6,634 at 48, stopped |
 | 8 | 96.23 / 76.65 | 1,478 at 28 | 11,448 at 49, stopped |
 
@@ -165,14 +166,14 @@ so they had fewer iterations in the same time.
 
 | Seed | rip-up (the flow) | no rip-up | alternate weights |
 |---|---|---|---|
-| 1 | 13,021 at 45, stopped | 1,964 at 25, then 8,245 at 40, stopped | ALT1 |
-| 2 | 12,703 at 38, stopped | 2,806 at 20, then 10,584 at 36, stopped | ALT2 |
-| 3 | SEED3_SHORT | NORIP3 | ALT3 |
+| 1 | 13,021 at 45, stopped | 1,964 at 25, then 8,245 at 40, stopped | 1,216 at 360, then 1,433 at 664, stopped |
+| 2 | 12,703 at 38, stopped | 2,806 at 20, then 10,584 at 36, stopped | 1,196 at 706, 1,284 at 708, stopped |
+| 3 | 46,565 at 52, at the limit | 2,798 at 19, then 49,208 at 53, at the limit | 1,046 at 873, then 1,759 at 959, at the limit |
 | 4 | routed, engine 71.41 MHz | routed, engine 73.54 MHz (pixel 92.57) | routed, engine 72.34 MHz (pixel 88.00) |
 | 5 | meets, engine 92.98, pixel 88.94 MHz | meets, the same figures as the flow | meets: engine 99.65, pixel 84.78, src0 184.16, src1 150.29, reg 86.48 MHz |
-| 6 | SEED6_SHORT | routed, engine 74.82 MHz (pixel 80.46) | ALT6 |
-| 7 | 6,634 at 48, stopped | 1,008 at 24, then 16,960 at 57, stopped | ALT7 |
-| 8 | 11,448 at 49, stopped | 1,484 at 26, then 9,141 at 48, stopped | ALT8 |
+| 6 | 3 at 224, then 28,097 at 401, at the limit | routed, engine 74.82 MHz (pixel 80.46) | 86 at 1,591, then 450 at 1,880, stopped |
+| 7 | 6,634 at 48, stopped | 1,008 at 24, then 16,960 at 57, stopped | 175 at 721, then 1,028 at 1,525, stopped |
+| 8 | 11,448 at 49, stopped | 1,484 at 26, then 9,141 at 48, stopped | 778 at 830, 787 at 898, stopped |
 
 Without rip-up router2 finishes wherever the overuse reaches zero, so seeds
 4, 5 and 6 routed, but the diverging seeds diverged from the same
@@ -182,8 +183,10 @@ with no overuse. With the alternate weights the overuse fell slowly for
 hundreds of iterations on every seed, routed seed 5 with the best engine
 figure of the release (99.65 MHz, 10.7% above target) and seed 4 with the
 engine miss of the other settings, and then, on the other six seeds, reached
-its fewest wires between iterations 360 and 916 and grew again, more slowly
-than with the default weights. The flow keeps rip-up with the default weights: it is the setting
+its fewest wires (86 to 1,216) between iterations 360 and 1,591 and grew
+again, more slowly than with the default weights. The variant runs still
+going at the end of the release run were stopped then, 108 minutes after
+they started. The flow keeps rip-up with the default weights: it is the setting
 that the release's seed rule is judged on, and neither variant routed the
 committed seed.
 
