@@ -154,6 +154,32 @@ tb-netlist-4state: $(NETLIST_DIR)/icarus/tb_netlist.vvp
 	python3 tests/netlist/run.py --timeout $(NETLIST_4STATE_TIMEOUT) --log $(NETLIST_DIR)/icarus_4state.log \
 	  vvp -n $< +lines=2 +transfers=3
 
+# Four-state run of the netlist from power-up through the lock of both
+# channels, with STATUS and the counters read back at the end, outside CI.
+# Icarus runs a flat form of the netlist, whose cells are first checked
+# against Yosys's models. NETLIST_FLAT= runs a copy of that form.
+NETLIST_LOCK_DIR ?= $(NETLIST_DIR)/lock
+NETLIST_FLAT ?= $(NETLIST_LOCK_DIR)/scl_top_flat.v
+NETLIST_LOCK_TIMEOUT ?= 14400
+NETLIST_LOCK_ARGS ?=
+
+.PHONY: tb-netlist-lock
+
+$(NETLIST_DIR)/lock/scl_top_flat.v: $(SYNTH_DIR)/$(SYNTH_KEY).stamp tests/netlist/flat_netlist.py \
+  tests/netlist/check_flat.py
+	mkdir -p $(dir $@)
+	python3 tests/netlist/check_flat.py $(SYNTH_DIR)/scl_top.json --build $(dir $@)cells
+	python3 tests/netlist/flat_netlist.py $(SYNTH_DIR)/scl_top.json $@
+
+$(NETLIST_LOCK_DIR)/tb_netlist.vvp: $(NETLIST_FLAT) $(NETLIST_CASE) $(NETLIST_TB)
+	mkdir -p $(dir $@)
+	iverilog -g2012 -o $@ -s tb_netlist -I$(dir $(NETLIST_CASE)) -I$(NETLIST_CELLS) \
+	  $(NETLIST_TB) $(NETLIST_LIB) $(NETLIST_FLAT)
+
+tb-netlist-lock: $(NETLIST_LOCK_DIR)/tb_netlist.vvp
+	python3 tests/netlist/run.py --timeout $(NETLIST_LOCK_TIMEOUT) --stamp --log $(NETLIST_LOCK_DIR)/icarus_lock.log \
+	  vvp -n $< +lock $(NETLIST_LOCK_ARGS)
+
 # Full-size schedule model, outside CI
 schedule:
 	python3 -m model.schedule --sweep --report runs/schedule

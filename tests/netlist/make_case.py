@@ -154,10 +154,19 @@ def main(argv=None):
     with open(os.path.join(out_dir, "writes.hex"), "w") as handle:
         handle.write("\n".join(burst_writes(writes)) + "\n")
 
+    # The lock run writes the channel registers and commits first and the
+    # coefficients only once the engine's PLL runs, because coefficient
+    # writes are lost while the engine domain is in reset.
+    early = [write for write in writes if write[0] < regset.COEF_BASE]
+    late = [write for write in writes if write[0] >= regset.COEF_BASE]
+    with open(os.path.join(out_dir, "writes_lock.hex"), "w") as handle:
+        handle.write("\n".join(burst_writes(early) + burst_writes(late)) + "\n")
+
     params = [
         ("SOURCE_WIDTH", width), ("SOURCE_HEIGHT", height), ("LINE_TOTAL", line_total),
         ("FRAME_LINES", frame_lines), ("FIRST_ACTIVE", first_active),
         ("FRAMES", case["frames"]), ("WRITES", len(writes)), ("IMAGES", max(image_counts)),
+        ("LOCK_EARLY", len(early)),
     ]
 
     # Geometry g (0 reset, 1 and 2 the committed set of each channel), field

@@ -16,6 +16,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timeout", type=float, required=True, help="seconds")
     parser.add_argument("--log", required=True)
+    parser.add_argument("--stamp", action="store_true", help="start every line with the wall-clock seconds")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args(argv)
 
@@ -36,9 +37,10 @@ def main(argv=None):
         watchdog = threading.Timer(args.timeout, expire)
         watchdog.start()
         for line in process.stdout:
-            log.write(line)
+            shown = f"{time.monotonic() - start:7.0f} s  {line}" if args.stamp else line
+            log.write(shown)
             log.flush()
-            sys.stdout.write(line)
+            sys.stdout.write(shown)
             match = SIMULATED.match(line)
             if match:
                 simulated_ms = float(match.group(1))

@@ -65,6 +65,39 @@ module tb_netlist;
         else name = "scenario";
     endtask
 
+    // Unknown-value checks by signal, with the first and last check and the
+    // longest time between two, which the lock run reports
+    localparam integer S_PORTS = 0;
+    localparam integer S_PINS = 8;
+    localparam integer S_MISO = 9;
+    localparam integer S_WORDS = 10;
+    localparam integer STREAMS = 11;
+
+    integer stream_count [0:STREAMS-1];
+    real    stream_first [0:STREAMS-1];
+    real    stream_last [0:STREAMS-1];
+    real    stream_gap [0:STREAMS-1];
+    integer stream_index;
+
+    initial
+        for (stream_index = 0; stream_index < STREAMS; stream_index = stream_index + 1) begin
+            stream_count[stream_index] = 0;
+            stream_first[stream_index] = 0.0;
+            stream_last[stream_index] = 0.0;
+            stream_gap[stream_index] = 0.0;
+        end
+
+    task automatic unknown_seen(input integer stream);
+        begin
+            if (stream_count[stream] == 0)
+                stream_first[stream] = $realtime;
+            else if ($realtime - stream_last[stream] > stream_gap[stream])
+                stream_gap[stream] = $realtime - stream_last[stream];
+            stream_last[stream] = $realtime;
+            stream_count[stream] = stream_count[stream] + 1;
+        end
+    endtask
+
     task automatic pass(input integer group);
         passes[group] = passes[group] + 1;
     endtask
@@ -73,7 +106,7 @@ module tb_netlist;
         reg [8*24-1:0] name;
         begin
             fails[group] = fails[group] + 1;
-            if (fails[group] <= 5) begin
+            if (fails[group] <= 5 || group == G_STATUS) begin
                 group_name(group, name);
                 $display("FAIL %0s at %.3f us: %0s", name, $realtime * 1.0e-6, message);
             end
@@ -98,8 +131,14 @@ module tb_netlist;
     wire [7:0]   port_lv;
     wire [7:0]   port_fs;
 
+    // The engine PLL's reference and both sources can start late
+    // (+engine_us=N, +source_us=N), as on a board whose oscillator branch and
+    // receivers come up after the reset. The pixel PLL runs from power-up.
+    reg  engine_reference = 1'b0;
+    wire osc_engine = osc & engine_reference;
+
     scl_top dut (
-        .osc_a(osc), .osc_b(osc), .rst_n(rst_n),
+        .osc_a(osc_engine), .osc_b(osc), .rst_n(rst_n),
         .src0_clk(src_clk[0]), .src0_data(src_data[0]),
         .src1_clk(src_clk[1]), .src1_data(src_data[1]),
         .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
@@ -123,6 +162,41 @@ module tb_netlist;
 
     initial begin
         #1000000 rst_n = 1'b1;
+    end
+
+    real engine_start = -1.0;
+
+    task automatic start_engine_reference;
+        if (!engine_reference) begin
+            @(negedge osc);
+            engine_reference = 1'b1;
+            engine_start = $realtime;
+        end
+    endtask
+
+    // The lock run starts both itself
+    reg  source_go = 1'b0;
+    real source_begin = 0.0;
+
+    initial begin : late_starts
+        integer start_us;
+        if (!$test$plusargs("lock")) begin
+            if ($value$plusargs("engine_us=%d", start_us) && start_us > 0) begin
+                fork
+                    begin
+                        #(start_us * 1.0e6);
+                        start_engine_reference;
+                    end
+                join_none
+            end else begin
+                engine_reference = 1'b1;
+                engine_start = 0.0;
+            end
+            if ($value$plusargs("source_us=%d", start_us) && start_us > 0)
+                #(start_us * 1.0e6);
+            source_begin = $realtime;
+            source_go = 1'b1;
+        end
     end
 
     // Pixel period as forwarded on port 0
@@ -176,10 +250,13 @@ module tb_netlist;
 
             initial begin : clock
                 integer edges;
+                real    start;
                 src_half[channel] = 0.5e12 / (148.5e6 * (1.0 + PPM * 1.0e-6));
+                wait (source_go);
+                start = source_begin + PHASE;
                 edges = 0;
                 forever begin
-                    #(PHASE + edges * src_half[channel] - $realtime) src_clk[channel] = !src_clk[channel];
+                    #(start + edges * src_half[channel] - $realtime) src_clk[channel] = !src_clk[channel];
                     edges = edges + 1;
                 end
             end
@@ -209,6 +286,8 @@ module tb_netlist;
 
     reg [31:0] burst [0:63];
     reg [31:0] received [0:15];
+    real       received_time [0:15];
+    reg        check_miso = 1'b0;
     integer    transfers = 0;
     integer    transfer_limit = 1 << 30;
 
@@ -221,6 +300,11 @@ module tb_netlist;
             if (check) begin
                 if (spi_miso === 1'b0 || spi_miso === 1'b1) pass(G_SPI);
                 else fail(G_SPI, "MISO unknown or floating during a read");
+            end
+            if (check_miso) begin
+                if (spi_miso === 1'b0 || spi_miso === 1'b1) pass(G_UNKNOWN);
+                else fail(G_UNKNOWN, "MISO unknown or floating while selected");
+                unknown_seen(S_MISO);
             end
             spi_sclk = 1'b1;
             #(SPI_HALF);
@@ -244,6 +328,7 @@ module tb_netlist;
             end
             for (w = 0; w < words; w = w + 1)
                 for (b = 3; b >= 0; b = b - 1) begin
+                    if (b == 3) received_time[w] = $realtime;
                     spi_byte(read ? 8'h00 : burst[w][8*b +: 8], read, in);
                     if (read) received[w][8*b +: 8] = in;
                 end
@@ -260,18 +345,24 @@ module tb_netlist;
     integer    written = 0;
 
     task automatic program_registers;
-        integer index;
-        integer count;
-        reg [15:0] address;
         reg [8*256-1:0] name;
         begin
             $sformat(name, "%0s/writes.hex", case_dir(1'b0));
             $readmemh(name, writes);
-            index = 0;
-            while (index < WRITES && transfers < transfer_limit) begin
+            send_writes(0, WRITES);
+        end
+    endtask
+
+    task automatic send_writes(input integer first, input integer last);
+        integer index;
+        integer count;
+        reg [15:0] address;
+        begin
+            index = first;
+            while (index < last && transfers < transfer_limit) begin
                 address = writes[index][47:32];
                 count = 0;
-                while (index < WRITES && (count == 0 || writes[index][51:48] == 4'd0)) begin
+                while (index < last && (count == 0 || writes[index][51:48] == 4'd0)) begin
                     burst[count] = writes[index][31:0];
                     count = count + 1;
                     index = index + 1;
@@ -282,6 +373,24 @@ module tb_netlist;
         end
     endtask
 
+    // SPI time of a range of writes
+    function real writes_time(input integer first, input integer last);
+        integer index;
+        integer count;
+        begin
+            writes_time = 0.0;
+            index = first;
+            while (index < last) begin
+                count = 0;
+                while (index < last && (count == 0 || writes[index][51:48] == 4'd0)) begin
+                    count = count + 1;
+                    index = index + 1;
+                end
+                writes_time = writes_time + (3 + 4 * count) * 16 * SPI_HALF + SPI_HALF + SPI_GAP;
+            end
+        end
+    endfunction
+
     // ------------------------------------------------------------------
     // Encoder ports, sampled on the rising edge of each forwarded clock as the
     // encoder does. Frame and line times are those of the pin change, half a
@@ -289,6 +398,7 @@ module tb_netlist;
 
     integer matched [0:7];
     integer matched_kept [0:7];
+    integer last_kept [0:1];
     real    latency_low [0:1];
     real    latency_high [0:1];
     reg     checking = 1'b0;
@@ -366,6 +476,7 @@ module tb_netlist;
                 if (checking) begin
                     if (^{lv, fs} === 1'bx) fail(G_UNKNOWN, "port line valid or frame sync unknown");
                     else pass(G_UNKNOWN);
+                    unknown_seen(S_PORTS + port);
                     if (!lv && data !== BLACK) begin
                         $sformat(text, "port %0d data %h with line valid low", port, data);
                         fail(G_LINES + port, text);
@@ -484,7 +595,10 @@ module tb_netlist;
                     end else begin
                         pass(G_COMPARE + port);
                         matched[port] = matched[port] + 1;
-                        if (started_all) matched_kept[port] = matched_kept[port] + 1;
+                        if (started_all) begin
+                            matched_kept[port] = matched_kept[port] + 1;
+                            if (source_frame > last_kept[C]) last_kept[C] = source_frame;
+                        end
                         $display("port %0d: source frame %0d matched, %0d lines, started at %.3f us, %0s", port,
                                  source_frame, lines, frame_time * 1.0e-6, started_all ? "kept" : "port 0 alone");
 
@@ -524,11 +638,15 @@ module tb_netlist;
         end
     endgenerate
 
-    // Unknown values on the control pins, from 1 us after reset on
+    // Unknown values on the control pins, from 1 us after reset on (from the
+    // reset release in the lock run, which checks MISO here too and leaves it
+    // high impedance only while it is not selected)
     always @(posedge osc)
         if (checking) begin
-            if (^{port_clk, irq_n} === 1'bx) fail(G_UNKNOWN, "port clock or interrupt unknown");
+            if (^{port_clk, irq_n} === 1'bx || (check_miso && spi_miso === 1'bx))
+                fail(G_UNKNOWN, "port clock, interrupt or MISO unknown");
             else pass(G_UNKNOWN);
+            unknown_seen(S_PINS);
         end
 
     // ------------------------------------------------------------------
@@ -658,6 +776,15 @@ module tb_netlist;
         latency_low[1] = 1.0e9;
         latency_high[0] = -1.0e9;
         latency_high[1] = -1.0e9;
+        last_kept[0] = -1;
+        last_kept[1] = -1;
+
+        if ($test$plusargs("lock")) begin
+            #1000000 checking = 1'b1;
+            check_miso = 1'b1;
+            lock_run;
+            $finish;
+        end
 
         #2000000 checking = 1'b1;
 
@@ -719,6 +846,267 @@ module tb_netlist;
         report;
         $finish;
     end
+
+    // ------------------------------------------------------------------
+    // Four-state run through the lock of both channels (+lock)
+    //
+    // The pixel domain can take a commit only after the black frame of the
+    // reset geometry (16.0 ms), so the run lasts about 17 ms whatever we do.
+    // Icarus spends nearly all its time on the engine and source clocks, so
+    // we start them late. The channel registers and commits are written with
+    // the engine PLL's reference and both sources stopped, the engine
+    // reference starts so that the coefficient writes end at +source_us
+    // (default 15000), and the sources start then. Coefficient writes are
+    // lost while the engine domain is in reset, so none is made before the
+    // engine PLL has locked. A commit stays pending while its source sends
+    // nothing and is taken at the first frame that the source sends.
+
+    localparam real ENGINE_HZ = 90.0e6;
+    localparam real LOCK_WAIT = 10.0e6;
+    localparam [15:0] STATUS_MASK = 16'h5F5F;
+
+    reg [31:0] status_words [0:2];
+    reg [31:0] counters [0:17];
+    real       counter_time [0:17];
+
+    // STATUS, IRQ_STATUS and IRQ_ENABLE, then the nine counters of each channel
+    task automatic read_status;
+        integer w;
+        integer c;
+        begin
+            spi_transfer(1'b1, 16'h0003, 3);
+            for (w = 0; w < 3; w = w + 1)
+                status_words[w] = received[w];
+            for (c = 0; c < 2; c = c + 1) begin
+                spi_transfer(1'b1, c == 0 ? 16'h0180 : 16'h0280, 9);
+                for (w = 0; w < 9; w = w + 1) begin
+                    counters[9 * c + w] = received[w];
+                    counter_time[9 * c + w] = received_time[w];
+                end
+            end
+            for (w = 0; w < 3; w = w + 1) begin
+                if (^status_words[w] === 1'bx) fail(G_UNKNOWN, "status word unknown");
+                else pass(G_UNKNOWN);
+                unknown_seen(S_WORDS);
+            end
+            for (w = 0; w < 18; w = w + 1) begin
+                if (^counters[w] === 1'bx) fail(G_UNKNOWN, "counter unknown");
+                else pass(G_UNKNOWN);
+                unknown_seen(S_WORDS);
+            end
+            $display("%.3f us: STATUS %h IRQ_STATUS %h IRQ_ENABLE %h", $realtime * 1.0e-6, status_words[0],
+                     status_words[1], status_words[2]);
+            for (c = 0; c < 2; c = c + 1)
+                $display("ch%0d LATE %0d %0d %0d %0d OVERRUNS %0d BUSY %0d FRAME_CYCLES %0d TIMING_ERRORS %0d FRAMES %0d",
+                         c, counters[9 * c], counters[9 * c + 1], counters[9 * c + 2], counters[9 * c + 3],
+                         counters[9 * c + 4], counters[9 * c + 5], counters[9 * c + 6], counters[9 * c + 7],
+                         counters[9 * c + 8]);
+        end
+    endtask
+
+    task automatic expect_word(input [31:0] value, input [31:0] mask, input [31:0] want, input [8*40-1:0] name);
+        if ((value & mask) === (want & mask)) pass(G_STATUS);
+        else begin
+            $sformat(text, "%0s reads %h, want %h under mask %h", name, value, want, mask);
+            fail(G_STATUS, text);
+        end
+    endtask
+
+    // Counters before the sources start: all zero
+    task automatic expect_idle(input [15:0] status);
+        integer w;
+        begin
+            expect_word(status_words[0], STATUS_MASK, status, "STATUS");
+            expect_word(status_words[1], 32'hFFFFFFFF, 32'd0, "IRQ_STATUS");
+            expect_word(status_words[2], 32'hFFFFFFFF, 32'd0, "IRQ_ENABLE");
+            for (w = 0; w < 18; w = w + 1)
+                expect_word(counters[w], 32'hFFFFFFFF, 32'd0, "a counter");
+        end
+    endtask
+
+    // Frames whose first active line the counter can have seen: those before
+    // the word left, less the ones within the snapshot's age of it
+    task automatic expect_frames(input integer c);
+        integer n;
+        integer low;
+        integer high;
+        real    read_at;
+        begin
+            read_at = counter_time[9 * c + 8];
+            low = 0;
+            high = 0;
+            for (n = 0; n < FRAMES; n = n + 1)
+                if (c == 0 ? source[0].first_active[n] >= 0.0 : source[1].first_active[n] >= 0.0) begin
+                    if ((c == 0 ? source[0].first_active[n] : source[1].first_active[n]) < read_at - 10.0e6)
+                        low = low + 1;
+                    if ((c == 0 ? source[0].first_active[n] : source[1].first_active[n]) < read_at)
+                        high = high + 1;
+                end
+            if (counters[9 * c + 8] >= low && counters[9 * c + 8] <= high) pass(G_STATUS);
+            else begin
+                $sformat(text, "ch%0d FRAMES %0d, the source sent %0d to %0d first active lines before the read", c,
+                         counters[9 * c + 8], low, high);
+                fail(G_STATUS, text);
+            end
+        end
+    endtask
+
+    task automatic expect_locked;
+        integer c;
+        integer r;
+        real    cycles;
+        begin
+            // Locked with the source clock active. Source clean is set only
+            // while a channel is unlocked, and all ports armed follows the
+            // vertical blanking, so it is not compared.
+            expect_word(status_words[0], STATUS_MASK, 32'h0909, "STATUS");
+            expect_word(status_words[1], 32'hFFFFFFFF, 32'h8282, "IRQ_STATUS");
+            expect_word(status_words[2], 32'hFFFFFFFF, 32'd0, "IRQ_ENABLE");
+            for (c = 0; c < 2; c = c + 1) begin
+                for (r = 0; r < 4; r = r + 1)
+                    expect_word(counters[9 * c + r], 32'hFFFFFFFF, 32'd0, "LATE");
+                expect_word(counters[9 * c + 4], 32'hFFFFFFFF, 32'd0, "OVERRUNS");
+                expect_word(counters[9 * c + 7], 32'hFFFFFFFF, 32'd0, "TIMING_ERRORS");
+                expect_frames(c);
+
+                // One source frame in engine cycles, within the crossing's jitter
+                cycles = FRAME_WORDS * 2.0 * src_half[c] * 1.0e-12 * ENGINE_HZ * (1.0 + OSC_PPM * 1.0e-6);
+                if (counters[9 * c + 6] >= cycles - 2.0 && counters[9 * c + 6] <= cycles + 2.0) pass(G_STATUS);
+                else begin
+                    $sformat(text, "ch%0d FRAME_CYCLES %0d, a source frame is %.1f engine cycles", c,
+                             counters[9 * c + 6], cycles);
+                    fail(G_STATUS, text);
+                end
+
+                // The last complete frame is a kept one, so every rendition ran
+                if (counters[9 * c + 5] > 0 && counters[9 * c + 5] <= 0.85 * counters[9 * c + 6]) pass(G_STATUS);
+                else begin
+                    $sformat(text, "ch%0d BUSY %0d of FRAME_CYCLES %0d", c, counters[9 * c + 5], counters[9 * c + 6]);
+                    fail(G_STATUS, text);
+                end
+                $display("ch%0d engine busy %.1f%% of a kept frame", c, 100.0 * counters[9 * c + 5] / counters[9 * c + 6]);
+            end
+        end
+    endtask
+
+    // Each signal checked from the reset release to the end without a gap
+    // longer than one and a half of its clock periods
+    task automatic expect_coverage(input integer stream, input real period, input [8*48-1:0] name,
+                                   input real release_time, input real end_time);
+        begin
+            $display("unknown values, %0s: %0d checks from %.3f us to %.3f us, longest gap %.1f ns", name,
+                     stream_count[stream], stream_first[stream] * 1.0e-6, stream_last[stream] * 1.0e-6,
+                     stream_gap[stream] * 1.0e-3);
+            if (stream_count[stream] > 0 && stream_first[stream] - release_time <= period
+                && end_time - stream_last[stream] <= period && stream_gap[stream] <= 1.5 * period)
+                pass(G_UNKNOWN);
+            else begin
+                $sformat(text, "%0s not checked throughout", name);
+                fail(G_UNKNOWN, text);
+            end
+        end
+    endtask
+
+    task automatic lock_run;
+        integer c;
+        integer p;
+        integer start_us;
+        real    release_time;
+        real    source_time;
+        real    engine_time;
+        reg [8*256-1:0] name;
+        reg [8*48-1:0] stream_name;
+        begin
+            release_time = $realtime;
+
+            // ID and the state after reset
+            #2000000;
+            spi_transfer(1'b1, 16'h0000, 1);
+            if (received[0] === ID_VALUE) pass(G_SPI);
+            else begin
+                $sformat(text, "ID reads %h", received[0]);
+                fail(G_SPI, text);
+            end
+            read_status;
+            expect_idle(16'h0000);
+
+            // Channel registers and commits, engine reference and sources stopped
+            $sformat(name, "%0s/writes_lock.hex", case_dir(1'b0));
+            $readmemh(name, writes);
+            send_writes(0, LOCK_EARLY);
+            $display("%0d channel register writes in %0d transfers done at %.3f us", written, transfers,
+                     $realtime * 1.0e-6);
+            read_status;
+            expect_idle(16'h1010);
+
+            // Engine reference, as late as the coefficient writes allow
+            source_time = $value$plusargs("source_us=%d", start_us) ? start_us * 1.0e6 : 15.0e9;
+            engine_time = $value$plusargs("engine_us=%d", start_us) ? start_us * 1.0e6
+                : source_time - writes_time(LOCK_EARLY, WRITES) - 3.0 * LOCK_WAIT;
+            if (engine_time > $realtime) #(engine_time - $realtime);
+            start_engine_reference;
+            $display("engine PLL reference starts at %.3f us", engine_start * 1.0e-6);
+            #(LOCK_WAIT);
+            send_writes(LOCK_EARLY, WRITES);
+            $display("%0d coefficient writes in %0d transfers done at %.3f us", written - LOCK_EARLY, transfers,
+                     $realtime * 1.0e-6);
+
+            // Sources
+            if (source_time > $realtime) #(source_time - $realtime);
+            source_begin = $realtime;
+            source_go = 1'b1;
+            $display("sources start at %.3f us", source_begin * 1.0e-6);
+
+            // One kept frame on every port, then the start of the next source
+            // frame of each channel, so that the engine's last complete frame
+            // is a kept one
+            while (!all_kept(1'b0) && $realtime < TIMEOUT_MS * 1.0e9 && beyond == 2'b00)
+                #(100000.0);
+            while ($realtime < TIMEOUT_MS * 1.0e9 && beyond == 2'b00
+                   && !(frame_seen(0, last_kept[0] + 1) && frame_seen(1, last_kept[1] + 1)))
+                #(100000.0);
+            if (all_kept(1'b0)) pass(G_SCENARIO);
+            else begin
+                for (p = 0; p < 8; p = p + 1)
+                    if (matched_kept[p] == 0) begin
+                        $sformat(text, "time-out, port %0d has %0d matched frames and no kept one", p, matched[p]);
+                        fail(G_SCENARIO, text);
+                    end
+                if (beyond != 2'b00) fail(G_SCENARIO, "a source ran beyond the expected frames");
+            end
+            if (1.0e6 / pixel_period > 74.25 * (1.0 - 100.0e-6) && 1.0e6 / pixel_period < 74.25 * (1.0 + 100.0e-6))
+                pass(G_SCENARIO);
+            else begin
+                $sformat(text, "port clock at %.5f MHz", 1.0e6 / pixel_period);
+                fail(G_SCENARIO, text);
+            end
+
+            // Status at the end
+            read_status;
+            expect_locked;
+
+            // Coverage of the unknown-value checks, from the reset release on
+            for (p = 0; p < 8; p = p + 1) begin
+                $sformat(stream_name, "port %0d line valid and frame sync", p);
+                expect_coverage(S_PORTS + p, pixel_period, stream_name, release_time, $realtime);
+            end
+            expect_coverage(S_PINS, 2.0 * osc_half, "port clocks, interrupt and MISO", release_time, $realtime);
+            $display("unknown values, MISO while selected: %0d checks from %.3f us to %.3f us", stream_count[S_MISO],
+                     stream_first[S_MISO] * 1.0e-6, stream_last[S_MISO] * 1.0e-6);
+            $display("unknown values, status and counter words: %0d", stream_count[S_WORDS]);
+            if (stream_count[S_MISO] > 0 && stream_count[S_WORDS] == 63) pass(G_UNKNOWN);
+            else fail(G_UNKNOWN, "MISO or the status words were not checked");
+
+            report;
+        end
+    endtask
+
+    // Source channel c has reached the first active line of frame n
+    function automatic frame_seen(input integer c, input integer n);
+        if (n < 0 || n >= FRAMES) frame_seen = 1'b0;
+        else if (c == 0) frame_seen = source[0].first_active[n] >= 0.0 && $realtime > source[0].first_active[n] + 20.0e6;
+        else frame_seen = source[1].first_active[n] >= 0.0 && $realtime > source[1].first_active[n] + 20.0e6;
+    endfunction
 
     task automatic report;
         integer group;
