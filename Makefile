@@ -157,9 +157,10 @@ tb-netlist-4state: $(NETLIST_DIR)/icarus/tb_netlist.vvp
 # Four-state run of the netlist from power-up through the lock of both
 # channels, with STATUS and the counters read back at the end, outside CI.
 # Icarus runs a flat form of the netlist, whose cells are first checked
-# against Yosys's models. NETLIST_FLAT= runs a copy of that form.
+# against Yosys's models. A planted copy runs with NETLIST_FLAT= and its own
+# NETLIST_LOCK_DIR=. The run takes about 45 minutes.
 NETLIST_LOCK_DIR ?= $(NETLIST_DIR)/lock
-NETLIST_FLAT ?= $(NETLIST_LOCK_DIR)/scl_top_flat.v
+NETLIST_FLAT ?= $(NETLIST_DIR)/lock/scl_top_flat.v
 NETLIST_LOCK_TIMEOUT ?= 14400
 NETLIST_LOCK_ARGS ?=
 
