@@ -1057,13 +1057,12 @@ module tb_netlist;
             source_go = 1'b1;
             $display("sources start at %.3f us", source_begin * 1.0e-6);
 
-            // One kept frame on every port, then the start of the next source
-            // frame of each channel, so that the engine's last complete frame
-            // is a kept one
+            // One kept frame on every port, then the start of a frame that
+            // follows a kept one on each channel, so that the engine's last
+            // complete frame is a kept one when the counters are read
             while (!all_kept(1'b0) && $realtime < TIMEOUT_MS * 1.0e9 && beyond == 2'b00)
                 #(100000.0);
-            while ($realtime < TIMEOUT_MS * 1.0e9 && beyond == 2'b00
-                   && !(frame_seen(0, last_kept[0] + 1) && frame_seen(1, last_kept[1] + 1)))
+            while ($realtime < TIMEOUT_MS * 1.0e9 && beyond == 2'b00 && !(after_kept(0) && after_kept(1)))
                 #(100000.0);
             if (all_kept(1'b0)) pass(G_SCENARIO);
             else begin
@@ -1101,11 +1100,20 @@ module tb_netlist;
         end
     endtask
 
-    // Source channel c has reached the first active line of frame n
-    function automatic frame_seen(input integer c, input integer n);
-        if (n < 0 || n >= FRAMES) frame_seen = 1'b0;
-        else if (c == 0) frame_seen = source[0].first_active[n] >= 0.0 && $realtime > source[0].first_active[n] + 20.0e6;
-        else frame_seen = source[1].first_active[n] >= 0.0 && $realtime > source[1].first_active[n] + 20.0e6;
+    // The frame that source channel c started last, at least 20 us ago, comes
+    // after a kept frame. Kept frames alternate while a channel is locked.
+    function automatic after_kept(input integer c);
+        integer n;
+        integer latest;
+        real    first;
+        begin
+            latest = -1;
+            for (n = 0; n < FRAMES; n = n + 1) begin
+                first = c == 0 ? source[0].first_active[n] : source[1].first_active[n];
+                if (first >= 0.0 && $realtime > first + 20.0e6) latest = n;
+            end
+            after_kept = last_kept[c] >= 0 && latest > last_kept[c] && (latest - 1 - last_kept[c]) % 2 == 0;
+        end
     endfunction
 
     task automatic report;
