@@ -106,7 +106,7 @@ module tb_netlist;
         reg [8*24-1:0] name;
         begin
             fails[group] = fails[group] + 1;
-            if (fails[group] <= 5 || group == G_STATUS) begin
+            if (fails[group] <= 5 || group == G_STATUS || group == G_SCENARIO) begin
                 group_name(group, name);
                 $display("FAIL %0s at %.3f us: %0s", name, $realtime * 1.0e-6, message);
             end
@@ -999,10 +999,10 @@ module tb_netlist;
                      stream_gap[stream] * 1.0e-3);
             if (stream_count[stream] > 0 && stream_first[stream] - release_time <= period
                 && end_time - stream_last[stream] <= period && stream_gap[stream] <= 1.5 * period)
-                pass(G_UNKNOWN);
+                pass(G_SCENARIO);
             else begin
-                $sformat(text, "%0s not checked throughout", name);
-                fail(G_UNKNOWN, text);
+                $sformat(text, "%0s not checked for unknown values throughout", name);
+                fail(G_SCENARIO, text);
             end
         end
     endtask
@@ -1093,8 +1093,8 @@ module tb_netlist;
             $display("unknown values, MISO while selected: %0d checks from %.3f us to %.3f us", stream_count[S_MISO],
                      stream_first[S_MISO] * 1.0e-6, stream_last[S_MISO] * 1.0e-6);
             $display("unknown values, status and counter words: %0d", stream_count[S_WORDS]);
-            if (stream_count[S_MISO] > 0 && stream_count[S_WORDS] == 63) pass(G_UNKNOWN);
-            else fail(G_UNKNOWN, "MISO or the status words were not checked");
+            if (stream_count[S_MISO] > 0 && stream_count[S_WORDS] == 63) pass(G_SCENARIO);
+            else fail(G_SCENARIO, "MISO or the status words were not checked for unknown values");
 
             report;
         end
