@@ -54,6 +54,7 @@ Full-size runs are one make target each and are not part of CI:
 | `make unit-luts` | LUT4 a unit from `synth_ecp5 -noflatten` against the counts of release 1.0, failing if the sequencer and scheduler grow by a tenth or more |
 | `make tb-netlist` | the synthesized scl_top in Verilator with the ECP5 cell models, SPI programming with crop windows on both channels and one kept frame of every port compared with the model (about 15 minutes to build and 22 to run) |
 | `make tb-netlist-4state` | the same testbench four-state in Icarus from power-up through reset and the first register writes to the first two lines of every port (about an hour) |
+| `make tb-netlist-lock` | the synthesized scl_top four-state in Icarus from power-up through SPI programming and the lock of both channels, one kept frame of every port compared with the model and STATUS and the counters read back (about an hour) |
 | `make tb-netlist-icarus` | the whole testbench four-state in Icarus, about 44 hours, not yet run to the end |
 | `make pnr` | place and route of scl_top on the committed seed with nextpnr's detailed timing report (20 minutes to the 150-minute limit), then Fmax per clock, hold and every clock crossing against its bound, failing while a clock misses, hold fails or a crossing is unlisted or over its bound |
 | `make -k -j4 pnr-seeds` | the committed seed and three others side by side, with Fmax per clock, hold and crossings of all four in one table, a seed that nextpnr did not finish shown as a miss with its reason, and the seed rule (committed seed and one other) as the exit status |
@@ -89,7 +90,7 @@ issues.
 | Latency and alignment at the pins | frame start D + 16.00 to D + 17.00 pixel clocks after the SAV of line D over the short scenarios (core figure plus scl_top's two registers), D + 16.09 to D + 16.75 measured at the pins of the netlist, bound D + 17.5 | `make test`, `make tb-netlist`, eee50ae | met |
 | Crop window grows the sequencer and scheduler by under a tenth | 3,787 to 3,873 LUT4 (+2.3%), table below | `make unit-luts`, eee50ae | met |
 | Line coverage of rtl/ over the CI scenarios | 97.2% (2,245 of 2,310 lines) | `make tb-coverage`, eee50ae | met |
-| Four-state run, no unknown control output after reset | core: 1,924 samples, 0 unknown; netlist to the first two lines: 12 groups passed; netlist through the lock of both channels: LOCK_FIGURE | `make tb-smoke`, `make tb-netlist-4state`, eee50ae; `make tb-netlist-lock` on the netlist of eee50ae | met |
+| Four-state run, no unknown control output after reset | core: 1,924 samples, 0 unknown; netlist to the first two lines: 12 groups passed; netlist through SPI programming and the lock of both channels: one kept frame of every port bit-exact, status and counters read back, 10,677,476 unknown-value checks, 24 passed, 0 failed | `make tb-smoke`, `make tb-netlist-4state`, eee50ae; `make tb-netlist-lock` on the netlist of eee50ae | met |
 | Smoke test on the synthesized netlist | 24 passed, 0 failed: SPI programming with crop windows on both channels, one kept frame of every port bit-exact, 17.1 ms simulated in 1,921 s (Verilator, two-state) | `make tb-netlist`, eee50ae | met |
 | Fits the device | 43,880 logic cells (TRELLIS_COMB) and 45,496 FF of 83,640, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make -k -j4 pnr-seeds`, seed 5, eee50ae | met |
 | Source clocks at 148.515 MHz | seed 5: src0 164.80, src1 181.23 MHz; seed 4: 158.96, 159.49 MHz | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | met on the routed seeds |
@@ -176,7 +177,7 @@ and on one that drops the frame before a cut, and the latency check at the
 pins on a copy with a second output register. `cause_table.py paths --clock`
 failed on a report whose critical path is of the other clock, and
 flow/heat_table.py on heat maps that disagree with the log, an unparsed line,
-a missing file and a run without a turn. LOCK_FAIL
+a missing file and a run without a turn. The four-state run through lock failed on a copy of the case with one expected word changed and on a netlist copy whose output flip-flops take an undriven input.
 
 ## Known issues
 
@@ -241,10 +242,10 @@ a missing file and a run without a turn. LOCK_FAIL
    it checks the netlist's logic but not four-state behaviour. Icarus checks
    the netlist four-state from power-up to the first lines of every port
    (`make tb-netlist-4state`) and through SPI programming and the lock of
-   both channels to real rows (`make tb-netlist-lock`, LOCK_SUMMARY). The
+   both channels to real rows (`make tb-netlist-lock`, 17.07 ms simulated in 49 minutes, 24 passed, 0 failed, runs/netlist_smoke.md). The
    lock target was added after the release commit and was run on a checkout
    that holds the release RTL and the new testbench, whose synthesized
-   netlist is that of eee50ae. LOCK_44H
+   netlist is that of eee50ae. To keep it to about an hour, that run starts the engine PLL's reference and both sources late and writes the coefficients once the engine PLL runs, so the engine and capture go through power-up and reset four-state but not through the reset frame.
 6. The external budgets take the receiver's, encoder's and oscillator's
    figures as assumptions. The data sheet's own tables could not be read
    (runs/datasheet_figures.md): the PLL input, output and VCO ranges agree
@@ -338,7 +339,7 @@ a missing file and a run without a turn. LOCK_FAIL
     routed paths are the flywheel's lock logic and pixel reset copies, not
     the port's compares.
 20. `make tb-netlist-icarus`, the whole netlist testbench four-state, was not
-    run to the end (about 44 hours). LOCK_20
+    run to the end (about 44 hours). The run through lock covers the lock, real rows and the counters. What only the long run would add is the whole register file written with every source running from power-up.
 
 ## Layout
 

@@ -77,3 +77,55 @@ writes and reads, and the black frames that every port starts after reset.
 The 44-hour run of `make tb-netlist-icarus` would add the lock of both
 channels, real rows on every port and the status counters four-state, which
 only the two-state Verilator run covers.
+
+## Four-state run through lock
+
+`make tb-netlist-lock` runs the synthesized scl_top four-state in Icarus from
+power-up through reset, SPI programming and the lock of both channels to real
+rows on the 192x108 sources, compares one kept frame of every port with the
+model, and reads STATUS, IRQ_STATUS, IRQ_ENABLE and the nine counters of each
+channel back over SPI after reset, after the commits and after a kept frame
+of each channel. Every channel must first send one black frame of the reset
+geometry (16.0 ms) before a commit reaches its ports, so the run lasts about
+17 ms whatever it does. Icarus spends nearly all its time on the engine and
+source clocks, so the run starts the engine PLL's reference and both sources
+late, as on a board whose oscillator branch and receivers come up after the
+reset. The channel registers and commits are written while they are stopped
+(a commit stays pending while its source sends nothing), the engine
+reference starts so that the coefficient writes, which are lost while the
+engine domain is in reset, end at 15 ms, and the sources start then. The
+pixel PLL and the register clock run from power-up, and the unknown-value
+checks run from the reset release to the end. Icarus runs a flat form of the
+netlist (tests/netlist/flat_netlist.py), whose cells tests/netlist/check_flat.py
+first checks against Yosys's models.
+
+On the netlist of the release 1.3 RTL (eee50ae, synthesized again in a
+checkout that holds the new testbench):
+
+```
+port 0: source frame 5 matched, 72 lines, started at 16633.638 us, kept
+ch0 frame start at the pins D + 16.17 to D + 16.17 pixel clocks
+ch1 frame start at the pins D + 16.10 to D + 16.10 pixel clocks
+PASS status registers: 63 checks, 0 failed
+PASS unknown values: 10677476 checks, 0 failed
+netlist: 24 passed, 0 failed
+netlist speed: 17.070 ms simulated in 2964 s, 5.76 us a second, 518 engine cycles a second
+```
+
+With synthesis, flattening and compiling, the target took 56 minutes on the
+loaded machine. Every port's line, compare, latency and alignment groups
+passed, and the longest gap between two unknown-value checks of a port's line
+valid and frame sync was 13.5 ns.
+
+It was seen to fail on two planted inputs, each run on the netlist of the
+RTL of bd22209 with the testbench of 77014aa:
+
+| Planted input | Result |
+|---|---|
+| one expected word of port 6 changed in a copy of the case | `FAIL port 6 compare ... 1 samples differ, first at line 3 column 10: 7e7f, expected 7e7e`, 23 passed, 1 failed |
+| output flip-flops given an undriven data input in a copy of the netlist (tests/netlist/plant.py) | `FAIL unknown values at 1.056 us: port line valid or frame sync unknown`, then the status words and a scenario time-out, 15 passed, 9 failed |
+
+What only the 44-hour `make tb-netlist-icarus` would add is the whole
+register file written at 6.75 MHz with every source running from power-up,
+and the four-state run of the engine and capture through the reset frame.
+It was not run.
