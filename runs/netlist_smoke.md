@@ -45,7 +45,7 @@ These runs also used the earlier testbench, whose port checks are those of 2f364
 
 Verilator has no unknown values, so the unknown-value checks only mean something under Icarus, which was not run to the end. In the 0.2 ms that it ran, Icarus reported no failure through reset, PLL lock, the ID read and the first black lines of every port, with every control pin known. The simulation has no delays, so it checks the logic of the netlist and not its timing. The PLL models have no lock time, jitter or phase shift (a phase setting stops the run), and the DP16KD model follows the two modes of Yosys's mapping, true dual port at 18 bits and pseudo dual port at 36 bits, and stops on any other.
 
-At the pins the frame starts D + 16.09 to D + 16.97 pixel clocks after the SAV of line D over all runs. The testbench removes the input register (one source clock) and the output register (one pixel clock) of scl_top before it applies the specification's 16 clocks, which leaves D + 14.6 to D + 15.5 at the core. The specification does not say whether its bound applies at the pins, where it is exceeded by up to a clock.
+At the pins the frame starts D + 16.09 to D + 16.97 pixel clocks after the SAV of line D over all runs. The testbench removes the input register (one source clock) and the output register (one pixel clock) of scl_top before it applies the specification's 16 clocks, which leaves D + 14.6 to D + 15.5 at the core. The specification did not then say whether its bound applies at the pins. It now gives the bound at the pins, D + 17.5 pixel clocks (specification, Start events), which every figure above meets.
 
 ## Short four-state run
 
