@@ -204,15 +204,18 @@ a missing file and a run without a turn. The four-state run through lock failed 
      the engine clock, and the others diverged as with it; the alternate
      weights routed seed 5 at 99.65 MHz and seed 4 with the engine clock at
      72.34 MHz, and on the other six seeds their overuse fell to 86 to
-     1,216 wires after 360 to 1,591 iterations and then grew again.
+     1,216 wires after 360 to 1,591 iterations, grew again on four of them
+     and was still near its fewest on seeds 2 and 8 when they were stopped.
    The heat maps of the diverged seeds of bd22209 put the growth in a 12 by 12
    tile window where a lane and the sequencer are packed at the lane's EBR
    row (runs/routing_demand.md). No fix of that packing was made in this
    release: the static placer has no density setting, and HeAP at a lower
    density was not run again on this netlist. The engine miss of seed 4 is a
    lane 0 multiplier whose tap and product registers were placed 60 to 75
-   rows away from its DSP row. The release's figures come from seed 5 and its
-   bitstream from seed 5.
+   rows away from its DSP row. The aim of six seeds of eight meeting every
+   clock with the engine clock about 5% above target was not met: one seed
+   of eight met, with 3.3% on the engine clock. The release's figures and
+   its bitstream come from seed 5.
 2. The stripe reader takes one edge word a request, so a source or a crop
    window narrower than 22 pixels can get a wrong edge tap. 22 pixels is the
    narrowest legal source and window, and the 20-pixel case stays as a

@@ -183,8 +183,10 @@ with no overuse. With the alternate weights the overuse fell slowly for
 hundreds of iterations on every seed, routed seed 5 with the best engine
 figure of the release (99.65 MHz, 10.7% above target) and seed 4 with the
 engine miss of the other settings, and then, on the other six seeds, reached
-its fewest wires (86 to 1,216) between iterations 360 and 1,591 and grew
-again, more slowly than with the default weights. The variant runs still
+its fewest wires (86 to 1,216) between iterations 360 and 1,591. It then
+grew again on seeds 1, 3, 6 and 7, more slowly than with the default
+weights, and was still near its fewest on seeds 2 and 8 when they were
+stopped. The variant runs still
 going at the end of the release run were stopped then, 108 minutes after
 they started. The flow keeps rip-up with the default weights: it is the setting
 that the release's seed rule is judged on, and neither variant routed the
