@@ -41,9 +41,9 @@ verilator, iverilog, python3 with NumPy and pytest, make and g++, which
 | pack | `synth_ecp5` of the whole design and `nextpnr-ecp5 --pack-only`, failing if it does not fit or a clock crossing has no method in `flow/crossings.csv` |
 
 The closing line adds up every check's result line. From a fresh clone with
-an empty HOME, `.ci/run` took 6 minutes 7 seconds on this 15-core machine
-and ended with 2,413,066 passed, 0 failed (commit 6768af6, whose design,
-tests and flow are those of bd22209).
+an empty HOME, `.ci/run` took 7 minutes 8 seconds on this 15-core machine
+and ended with 2,413,118 passed, 0 failed (commit bdbadc4, whose design and
+flow are those of eee50ae).
 
 Full-size runs are one make target each and are not part of CI:
 
