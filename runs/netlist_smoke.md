@@ -129,3 +129,89 @@ What only the 44-hour `make tb-netlist-icarus` would add is the whole
 register file written at 6.75 MHz with every source running from power-up,
 and the four-state run of the engine and capture through the reset frame.
 It was not run.
+
+### Speed, netlist form and the scenario of the 44-hour run
+
+Before choosing the scenario we measured the first flat form, with every
+flip-flop group assigned on each clock edge, in 120 us windows with clocks
+held off by `+engine_us` and `+source_us`:
+
+| Clocks running | Rate |
+|---|---|
+| all | 0.85 us a second |
+| pixel and engine PLLs, sources stopped | 0.87 us a second |
+| pixel PLL and sources, engine stopped | 14.6 us a second |
+| pixel PLL only | 26 us a second |
+
+The engine clock cost nearly everything although only about 19 of its 36,728
+flip-flops changed per cycle while idle. perf put the time in loads of
+single-bit nets on every edge, so the flat form now wakes a group only after
+one of its inputs has changed. That took the idle engine to 8.5 us a second
+and the pixel and register domains alone to about 45. The lock run at
+255752a, by phase (2,321 s in all, machine loaded):
+
+| Phase | Simulated | Wall |
+|---|---|---|
+| pixel and register domains, reads and channel writes | 0 to 4.41 ms | 100 s |
+| engine idle, coefficient writes | 4.41 to 15.0 ms | 1,391 s |
+| sources running, channels locking | 15.0 to 16.5 ms | 303 s |
+| both channels running | 16.5 to 17.07 ms | 527 s |
+
+The block RAM models read on every engine edge and took about 30% of the idle
+engine's time in a test build without them, which is where a further saving
+would come from. No Icarus option other than `vvp -n` was tried. Leaving out
+the coefficient phases that the short case never reaches was weighed and not
+done: its ratios reach 37 to 64 phases a rendition, which would have cut the
+coefficient writes only from 10.6 to 8.8 ms.
+
+The flat form was compared with the netlist of write_verilog three ways.
+check_flat.py found 0 differences in 302,400 comparisons over the 1,028 LUT4
+settings, the carry setting and the 15 flip-flop kinds of the netlist, and it
+failed on two planted converter faults (an x select that keeps the low input,
+302,384 differences, and a group that waits for its inputs twice, 38,143).
+The short run (`+lines=2 +transfers=3`) of both forms gave identical value
+changes on every port pin, irq_n and spi_miso, except spi_miso at x instead of
+z until the first transfer in the write_verilog form. Yosys's TRELLIS_IO sets
+its output enable in an `always @(*)` block that first runs when spi_cs_n
+changes, so the flat form writes the buffer as a continuous assignment. The
+first lock run, whose MISO check sees every oscillator edge, failed on exactly
+that x (54 failures from 1.019 us). That run also expected source clean in
+the final STATUS, which the specification sets only while a channel is
+unlocked (Lock and frame signals), so the final mask now wants 0x0909. The
+short run took 25 s on the flat form against 414 s, after 1,463 s and 3.6 GB
+of compiling against about 130 s.
+
+The scenario of `make tb-netlist-icarus`, with the sources and the engine
+running from power-up and the whole register file written from 3 us, ran on
+the flat form at 255752a (`make tb-netlist-icarus NETLIST_DIR=build/netlist-flat
+NETLIST_V=build/netlist/lock/scl_top_flat.v`):
+
+```
+2070 register writes in 407 transfers done at 11.367 ms
+port 4: source frame 49 matched, 72 lines, started at 16704.605 us, kept
+ch0 LATE 0 0 0 0 OVERRUNS 0 BUSY 4777 FRAME_CYCLES 31026 TIMING_ERRORS 3456 FRAMES 49
+ch1 LATE 0 0 0 0 OVERRUNS 0 BUSY 13594 FRAME_CYCLES 31032 TIMING_ERRORS 3564 FRAMES 50
+PASS unknown values: 10615822 checks, 0 failed
+netlist: 24 passed, 0 failed
+netlist speed: 17.098 ms simulated in 3150 s, 5.43 us a second, 489 engine cycles a second
+```
+
+So the start-up with every source running through the reset frame has now
+been run four-state, on the flat form. What the 44-hour run would still add
+is the same scenario on Yosys's own cell models, which check_flat.py and the
+short run compare with the flat form cell by cell and at the pins. Its
+counters are only printed, not checked, by that scenario.
+
+At 255752a the netlist copy of tests/netlist/plant.py (irq_n and port 5's
+frame sync register on an undriven input, port 7's ODDR clock stopped, a
+FRAMES bit undriven, and bits of FRAME_CYCLES, BUSY, LATE0, OVERRUNS,
+TIMING_ERRORS, set error, IRQ_STATUS and IRQ_ENABLE tied to 1) also failed
+each status check that it aims at, among them `ch0 FRAMES X`, `ch1
+FRAME_CYCLES 31095, a source frame is 31031.9 engine cycles`, `ch1 BUSY
+1052203 of FRAME_CYCLES 31095` and `port 7 line valid and frame sync not
+checked for unknown values throughout`. The run with the changed expected
+word, repeated at 255752a, failed only its port 6 compare, and read BUSY of a
+kept frame (45.3% and 43.8%). At 77014aa it had read the frame that port 0
+ran alone (15.4%), which led to the wait in d8b3edd. `make tb-netlist-4state`
+with the new testbench passed its 12 groups in 466 s. `make tb-netlist` was
+not run with it.
