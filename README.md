@@ -342,7 +342,7 @@ a missing file and a run without a turn. The four-state run through lock failed 
     routed paths are the flywheel's lock logic and pixel reset copies, not
     the port's compares.
 20. `make tb-netlist-icarus`, the whole netlist testbench four-state, was not
-    run to the end (about 44 hours). The run through lock covers the lock, real rows and the counters. What only the long run would add is the whole register file written with every source running from power-up.
+    run to the end (about 44 hours). On the flat netlist form that scenario passed (24 passed, 0 failed, 3,150 s, runs/netlist_smoke.md); what it has not done is run on Yosys's own cell models, which tests/netlist/check_flat.py compares with the flat form cell by cell, and it prints its counters without checking them.
 
 ## Layout
 
