@@ -117,12 +117,14 @@ module scl_stripe #(
             if (rq_valid)
                 after_head <= rq_head;
 
-            // Headers come in threes, and the first of each three carries the base.
+            // Headers come in threes on consecutive cycles, and the first of
+            // each three carries the base. Any cycle without a header clears
+            // the count, because a frame start can cut a group short.
             if (rq_valid && rq_head) begin
                 head_count <= head_count == 2'd2 ? 2'd0 : head_count + 2'd1;
                 if (head_count == 2'd0)
                     row_base <= rq_base;
-            end else if (rq_valid) begin
+            end else begin
                 head_count <= 2'd0;
             end
         end
