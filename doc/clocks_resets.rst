@@ -90,7 +90,8 @@ Each source clock is also watched from the register domain. Capture divides
 it by 16 while the channel is out of reset, the register clock samples the
 result through a two-flop synchronizer, and the loss-of-signal monitor clears
 STATUS bit "source clock active" after 64 register clocks (2.4 us) without a
-change.
+change, and sets it again within 0.3 us of the clock's return or of the
+release of the channel's reset.
 
 PLLs
 ----

@@ -117,11 +117,14 @@ a write and 0x03 for a read, and the next two bytes are the register address,
 high byte first.
 
 * A write then sends 4-byte data words. Each complete word is written to the
-  address, and the address then increments. Bytes of an incomplete last word
+  address, and the address then increments. A written word takes effect about
+  0.2 us after its last rising SCLK edge. Bytes of an incomplete last word
   are discarded.
 * A read sends one turnaround byte, whose MISO bits are zero, and then reads
   4-byte words from the address, which increments after each word. Each word
   is fetched from the register block one word ahead of the one being sent.
+
+In both, the address wraps from 0xFFFF to 0x0000.
 
 Any other command byte makes the card ignore the rest of the transfer.
 irq_n is low while any enabled interrupt status bit is set. It is driven high
@@ -462,7 +465,7 @@ Global registers
      - 15:0
      - 0
      - RO
-     - per channel n in bits 8n+6 to 8n: 0 locked, 1 lost, 2 source clean, 3 source clock active, 4 commit pending, 5 all ports armed, 6 set error (Set check)
+     - per channel n in bits 8n+6 to 8n: 0 locked, also set while every port holds armed for the lock, 1 lost, 2 source clean (src_clean: unlocked and the last frame clean, so 0 while locked), 3 source clock active, 4 commit pending, 5 all ports armed, 6 set error (Set check)
    * - 0x0004
      - IRQ_STATUS
      - 15:0
@@ -529,7 +532,7 @@ every domain of the channel on the same frame. Reads return the shadow value.
      - OUT_SIZE
      - 10:0, 25:16
      - 1280, 720 for R = 0
-     - output width (even) and height of rendition R
+     - output width (even) and height of rendition R, width at most 1280, 960, 640 and 480 for R = 0 to 3
    * - 0x11 + 0x10 R
      - H_STEP
      - 31:0
@@ -625,8 +628,8 @@ Every commit starts a check of the set that it takes. The register side reads
 the held shadow set in the 152 register clocks after the COMMIT word and
 flags the set if some rendition has either of these controller errors:
 
-- an illegal window, that is W not 0 and, with bit 0 of X0 and W ignored,
-  W < 22 or X0 + W greater than the source width,
+- an illegal window, that is, with bit 0 of X0 and W ignored, W not 0 and
+  either W < 22 or X0 + W greater than the source width,
 - a port frame (OUT_HEIGHT x LINE_LEN pixel clocks) longer than the bound in
   the specification's section Port timing, which takes FRAME_PERIOD,
   FRAME_LINES and START_DELAY from the same set.
@@ -687,7 +690,7 @@ most about 5 us old when its first bit leaves.
    * - 0x87
      - TIMING_ERRORS
      - source
-     - timing codes with bad protection bits and lines of the wrong length
+     - timing codes with bad protection bits and lines of the wrong length. An active line ends at the next valid EAV or SAV, so a line whose code is broken or missing counts once as a line of the wrong length. A missing code counts nothing itself.
    * - 0x88
      - FRAMES
      - source
@@ -767,4 +770,4 @@ which the SPI port receives them.
    * - Access while the register domain is in reset
      - The whole transfer is ignored until spi_cs_n rises, so reads return zero and writes are dropped.
    * - Access in the first register clock after reset
-     - Served normally.
+     - Served normally. The receiver judges spi_cs_n after its two-flop synchronizer, in the same register clock as the reset. A transfer whose spi_cs_n falls after rst_n rises is served. One whose spi_cs_n falls up to one register clock before may be served or ignored, always as a whole.

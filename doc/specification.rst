@@ -176,7 +176,8 @@ line whose SAV has V = 0 after a line whose SAV had V = 1.
 
 A frame is clean when it has exactly the registered number of active lines,
 every active line has exactly the registered number of samples between SAV and
-EAV, and no timing error was seen.
+EAV, and no timing error was seen. Active lines beyond the registered height
+make the frame not clean and are not captured. The lock stays.
 
 Filter arithmetic
 -----------------
@@ -718,7 +719,7 @@ Port 0 starts a frame on every event, ports 1 to 3 on kept events.
 
 The latency and alignment rules apply at the pins, where the encoders see
 them. At the pins a port's frame sync comes at most D + 17.5 pixel clocks after
-the SAV of line D, and the latency is the same every frame within one pixel
+the first word (0xFFFF) of the SAV of line D at the pins, and the latency is the same every frame within one pixel
 clock. We get there from scl_core, where frame sync leaves the port's register
 14.5 to 15.5 pixel clocks after capture has taken the SAV of line D. Most of
 that is a fixed count of capture, flywheel and port registers, and the toggle
@@ -770,7 +771,9 @@ It is the range in which the full-size schedule model (``make schedule``)
 gives at least one line of deadline and ring slack and one row of ring and
 band-buffer headroom for every port, with the source at +100 ppm and the
 oscillator at -50 ppm, the reverse, and both nominal. Without that margin the
-model has no late band and no overrun from 11 to 19.
+model has no late band and no overrun from 11 to 19. The range is derived for
+the full-size line of 14.8 us. With much shorter source lines, such as 40
+words, rows can miss their lines, and LATE counts them.
 
 A line starts only if its row is complete in the band buffer. Otherwise the
 port sends a full black line of the correct length, a late line, and moves on
@@ -1089,13 +1092,14 @@ A commit that changes START_DELAY moves the start event of its frame by the
 change in D, while the frame start stays where it was. Lowering D within the
 legal range is always taken, because the frame start is judged against the
 ports' frames of the old D (Early frame starts), which have then ended, and
-the earlier event finds every port armed. Raising D by two lines or more brings the
-event later than the flywheel's loss limit, the nominal period plus one 720p
-line (1,650 pixel clocks, 1.5 source lines). The channel then takes a loss,
-sends one black frame and re-locks with the new D at the next kept frame
-boundary, so its ports change latency across a frame of black rather than
-inside a frame. A controller that must not lose a frame changes D by at most
-one line a commit.
+the earlier event finds every port armed. Raising D moves the start event
+later by the raise times the source line. When that exceeds line_len(0), the
+event comes after the flywheel's loss limit (frame_period + line_len(0)), and
+the channel takes a loss, sends one black frame and re-locks with the new D at
+the next kept frame boundary, so its ports change latency across a frame of
+black rather than inside a frame. At the default sets that is a raise of two
+lines or more. A controller that must not lose a frame raises D by less than
+line_len(0) pixel clocks a commit.
 
 Resets
 ------
@@ -1188,7 +1192,9 @@ source hard reset, asynchronously, because the pixel domain runs on through
 every other reset and would take a changed toggle as a start. The kept parity
 is cleared by the same reset alone. A soft reset inside kept frame K then
 leaves K + 1 not kept and K + 2 kept, and the 30-frame ports keep their
-cadence of two source frames across it. A toggle receiver loads its last-seen
+cadence of two source frames across it. Frame starts during a reset of the
+source domain do not move the parity, so a reset that spans an odd number of
+them moves the kept frames by one source frame. A toggle receiver loads its last-seen
 flop from the synchronized input while it is in reset, so no phantom event
 fires. No port accepts a transfer while the logic
 behind it is in reset: the SPI port answers reads with zero and drops writes
@@ -1231,7 +1237,7 @@ Clock crossings
      - Engine
      - pixel pairs, row ends, frame starts with their flags
      - pair FIFO in LUT RAM, write pointer in Gray code through a 2-flop synchronizer
-     - write pointer and RAM data below one engine period, 11.1 ns
+     - write pointer below one engine period, 11.1 ns
    * - Engine
      - Source
      - pair FIFO read pointer, for the full flag
@@ -1241,7 +1247,7 @@ Clock crossings
      - Pixel
      - band buffer data
      - dual-clock EBR, written row count as a snapshot by request and acknowledge
-     - below one pixel period, 13.47 ns
+     - row count below one pixel period, 13.47 ns
    * - Pixel
      - Engine
      - rows played, port running
@@ -1328,8 +1334,9 @@ nextpnr's detailed timing report, which is the clock-to-out time, the routed
 nets and the cells of the cone, and compares it with one destination period.
 For example, the first flop of the pair FIFO's write pointer synchronizer in
 the engine domain must see the source-domain pointer within 11.11 ns. The contents of a dual-clock
-memory are not a timed path, so the ring and the band buffers are listed
-without a bound and rely on the counts that cross beside them. The two source
+memory are not a timed path, so the pair FIFO's RAM and the band buffers are
+listed without a bound and rely on the pointer and counts that cross beside
+them. The two source
 clocks share no logic, so no path between them may appear.
 
 nextpnr reports an arrival for each clock that reaches a register input but
@@ -1394,16 +1401,22 @@ channel's source-domain reset. Every reset of the channel leaves capture
 unlocked, and capture reads pix_idle only while locked, so a reset never makes
 a frame start early. ev_early is cleared and held like the other event flags,
 and it reaches the flywheel only with a real start event, never with the
-lock-drop request.
+lock-drop request. After a reset of the channel, capture takes a frame, and
+FRAMES counts it, only once it has seen the SAV of a blanking line before the
+frame's first active line.
 
 Closing the stream, on a loss or a channel reset, ends the clean verdict, so
 the source is clean again only after a whole frame decoded since the close. A
 channel reset clears the frame in progress with the verdict. A loss makes the
-frame in progress not clean, or the next frame when it comes between frames,
-but it is not counted as a timing error. For example, a loss in vertical
+frame in progress not clean, or the next frame when it comes between frames.
+The loss itself is not counted, but an active line that a stopped clock cut
+counts once as a line of the wrong length when the returning source's next
+code ends it. For example, a loss in vertical
 blanking makes the next frame not clean, and the source is clean at the end of
 the frame after it. A loss inside a frame is charged to that frame, so the
-next whole frame is enough.
+next whole frame is enough. A loss that follows a code time-out, before the
+next first active line, may be charged to the frame that the time-out ended or
+to the next one, so the channel re-locks one frame later or two.
 
 The pixel domain leaves its hold state and locks on the first event with
 ev_locked and ev_kept set. A locked pixel domain treats as a loss an event

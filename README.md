@@ -294,9 +294,12 @@ a missing file and a run without a turn. The four-state run through lock failed 
     eee50ae lie 12 tiles or more from the median of their neighbours
     (flow/dump_placement.py). router2 diverged on half or more of the seeds of
     every netlist of releases 1.2 and 1.3.
-13. A commit that raises START_DELAY by two lines or more brings the start
-    event past the flywheel's loss limit, so the channel sends one black
-    frame and re-locks with the new D (specification, Register commit). The
+13. A commit that raises START_DELAY moves the start event later by the
+    raise times the source line. When that exceeds line_len(0), the event
+    comes after the flywheel's loss limit (frame_period + line_len(0)), so
+    the channel sends one black frame and re-locks with the new D
+    (specification, Register commit). At the default sets that is a raise of
+    two lines or more. The
     full-size crop runs at D = 12 and 18 therefore start up at their own D
     instead of changing it in mid-traffic.
 14. With the 4:3 cut on port 0 alone, D = 18 and the source at +100 ppm
