@@ -31,9 +31,10 @@ PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 .PHONY: test lint lpf lpf-check flow-test synth unit-luts pack pnr pnr-run pnr-seeds $(SEED_RUNS) bit schedule
 
 # The test command. Every check writes a log that ends in a result line,
-# and tests/total.py adds them up into the closing line.
+# and tests/total.py adds them up into the closing line. A check whose own
+# command failed fails the run whatever its log says.
 LOGS = $(BUILD)/logs
-CHECK_LOGS = lint lpf flow model model-mutants unit-capture unit-stripe unit-stripe_width \
+CHECK_LOGS = lint lpf flow total model model-mutants unit-capture unit-stripe unit-stripe_width \
   unit-stripe_window unit-window unit-engine unit-sequencer unit-port unit-port-equal unit-regs unit-cdc tb-commit tb-drift \
   tb-loss tb-loss-kept tb-reset tb-reset-cadence tb-codes tb-board tb-return tb-relock tb-crop \
   tb-crop-illegal tb-framelen tb-early tb-late-cut tb-smoke planted pack
@@ -42,8 +43,10 @@ JOBS ?= 6
 test:
 	rm -rf $(LOGS)
 	mkdir -p $(LOGS)
-	$(MAKE) --no-print-directory -j$(JOBS) -k $(CHECK_LOGS:%=$(LOGS)/%.log); \
-	  python3 tests/total.py $(CHECK_LOGS:%=$(LOGS)/%.log)
+	$(MAKE) --no-print-directory -j$(JOBS) -k $(CHECK_LOGS:%=$(LOGS)/%.log); status=$$?; \
+	  python3 tests/total.py $(CHECK_LOGS:%=$(LOGS)/%.log); total=$$?; \
+	  if [ $$status -ne 0 ]; then echo "a check's command failed, see the make errors above"; fi; \
+	  [ $$status -eq 0 ] && [ $$total -eq 0 ]
 
 $(LOGS)/lint.log:
 	$(MAKE) --no-print-directory lint > $@ 2>&1 && echo "lint: 2 passed, 0 failed" >> $@ \
@@ -55,6 +58,9 @@ $(LOGS)/lpf.log:
 
 $(LOGS)/flow.log:
 	python3 -m pytest -q flow > $@ 2>&1 || { cat $@; exit 1; }
+
+$(LOGS)/total.log:
+	python3 -m pytest -q -p no:cacheprovider tests/test_total.py > $@ 2>&1 || { cat $@; exit 1; }
 
 $(LOGS)/model.log:
 	python3 -m pytest -q tests/model > $@ 2>&1 || { cat $@; exit 1; }

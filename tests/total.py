@@ -5,22 +5,40 @@ import re
 import sys
 
 RESULT = re.compile(r"^(?:[\w .-]+: )?(\d+) passed, (\d+) failed\b")
-PYTEST = re.compile(r"^(?:(\d+) failed, )?(\d+) passed(?:, \d+ \w+)* in [\d.]+s")
+PYTEST = re.compile(r"^((?:\d+ [\w-]+, )*\d+ [\w-]+) in [\d.]+s\b")
+
+
+def pytest_counts(summary):
+    """Passed and failed counts of a pytest summary. Every outcome other
+    than passed, an error, a skip or a warning among them, counts as failed."""
+    passed = failed = 0
+    others = []
+    for item in summary.split(", "):
+        count, outcome = item.split(" ", 1)
+        if outcome == "passed":
+            passed += int(count)
+        elif outcome == "failed":
+            failed += int(count)
+        else:
+            failed += int(count)
+            others.append(item)
+    return passed, failed, others
 
 
 def result_of(path):
-    """Passed and failed counts of a log: its last result line."""
+    """Passed and failed counts of a log from its last result line, and the
+    outcomes in it that count as failed."""
     found = None
     with open(path, errors="replace") as handle:
         for line in handle:
             line = line.strip().strip("=").strip()
             match = RESULT.match(line)
             if match:
-                found = (int(match.group(1)), int(match.group(2)))
+                found = (int(match.group(1)), int(match.group(2)), [])
                 continue
             match = PYTEST.match(line)
             if match:
-                found = (int(match.group(2)), int(match.group(1) or 0))
+                found = pytest_counts(match.group(1))
     return found
 
 
@@ -40,7 +58,8 @@ def main(paths):
             print(f"{path}: no result line")
             failed += 1
             continue
-        print(f"{path}: {result[0]} passed, {result[1]} failed")
+        note = f" ({', '.join(result[2])} counted as failed)" if result[2] else ""
+        print(f"{path}: {result[0]} passed, {result[1]} failed{note}")
         passed += result[0]
         failed += result[1]
     print(f"{passed} passed, {failed} failed")

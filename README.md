@@ -28,6 +28,7 @@ verilator, iverilog, python3 with NumPy and pytest, make and g++, which
 | lint | `verilator --lint-only -Wall` of scl_core and scl_top |
 | lpf | the LPF against the pin plan generated from the Trellis database |
 | flow | pytest of the flow scripts (report parsers, seed rule, LPF rules, LUTs a unit) |
+| total | pytest of the closing line: a pytest result with an error, skip, xfail, xpass, deselection, warning or unknown outcome counts as failed, a log without a result line fails, and `make test` fails when a check's own command failed whatever its log says |
 | model, model-mutants | pytest of the bit-exact model, and each test seen to catch a planted model fault |
 | unit-* | unit testbenches of capture, stripe (also on narrow sources and at crop window edges), the window load (W = 0 on every source width), engine (with a coefficient write in the cycle of its read), sequencer with crop windows and its per-lane command copies, ports, registers (with the set check) and crossings with the pair FIFO, and the port, band buffer and flywheel run in lockstep with those of release 1.2 for 4,000,000 pixel clocks, every output compared every clock (unit-port-equal) |
 | tb-commit, tb-drift, tb-loss, tb-reset | the top-level testbench on short frames (192x108), all eight ports compared bit-exactly with the model |
@@ -40,7 +41,8 @@ verilator, iverilog, python3 with NumPy and pytest, make and g++, which
 | planted | faults planted in copies of the RTL and the LPF must be caught |
 | pack | `synth_ecp5` of the whole design and `nextpnr-ecp5 --pack-only`, failing if it does not fit or a clock crossing has no method in `flow/crossings.csv` |
 
-The closing line adds up every check's result line. From a fresh clone with
+The closing line adds up every check's result line, and `make test` also
+fails when a check's own command failed. From a fresh clone with
 an empty HOME, `.ci/run` took 7 minutes 8 seconds on this 15-core machine
 and ended with 2,413,118 passed, 0 failed (commit bdbadc4, whose design and
 flow are those of eee50ae).
