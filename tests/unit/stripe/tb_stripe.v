@@ -339,6 +339,7 @@ module tb_stripe;
 
     // one tile row: three headers, then the lanes step across [first, last]
     integer c0, lane;
+    reg     repeat_base = 1'b0;
 
     task tile_row;
         input integer base, h_init, h_step, first, last;
@@ -350,6 +351,8 @@ module tb_stripe;
                          cycle, width, base, h_init, h_step, first, last);
             engine_cycle(1'b1, 1'b1, 3'd0, 0, 0, 0, 0, 0, 0, 3'd0);
             drive_base = {$random(seed)} % RING;
+            if (repeat_base)
+                drive_base = base;
             engine_cycle(1'b1, 1'b1, 3'd0, 0, 0, 0, 0, 0, 0, 3'd0);
             engine_cycle(1'b1, 1'b1, 3'd0, 0, 0, 0, 0, 0, 0, 3'd0);
             for (c0 = first; c0 <= last && cycle != abort_cycle; c0 = c0 + 3) begin
@@ -381,6 +384,7 @@ module tb_stripe;
     endtask
 
     integer ratio, widths, start, phase, step;
+    integer cut, repeated, cut_base, checks_before, failed_before;
     integer steps [0:17];
 
     initial begin
@@ -502,6 +506,40 @@ module tb_stripe;
         repeat (10) @(negedge wclk);
         tile_row(n, 32768, 131072, 0, 479);
         tile_row(n, 32768, 131072, 480, 959);
+
+        // A frame start can cut a header group after its first or second
+        // header. After a few idle cycles the next frame's first group must
+        // load its own base and width, whether its later headers repeat the
+        // base, as the sequencer drives them, or carry other values.
+        for (cut = 1; cut <= 2; cut = cut + 1)
+            for (repeated = 0; repeated < 2; repeated = repeated + 1) begin
+                idle_cycles(8);
+                checks_before = passed + failed;
+                failed_before = failed;
+
+                // cut group at the old base and width
+                cut_base = {$random(seed)} % RING;
+                drive_base = cut_base;
+                for (a = 0; a < cut; a = a + 1)
+                    engine_cycle(1'b1, 1'b1, 3'd0, 0, 0, 0, 0, 0, 0, 3'd0);
+                idle_cycles(1 + 2 * repeated);
+
+                // full row of the new frame at 1.5
+                width = width == 1440 ? 1920 : 1440;
+                rq_width = width[10:0];
+                out_width = ((width * 65536 + 49152) / 98304) & ~1;
+                repeat_base = repeated;
+                tile_row((cut_base + 1 + {$random(seed)} % (RING - 1)) % RING, 16384, 98304,
+                         0, out_width - 1);
+                repeat_base = 1'b0;
+                idle_cycles(LAT);
+
+                check(passed + failed == checks_before + 2 * out_width,
+                      "every column after a cut header group compared");
+                if (failed != failed_before)
+                    $display("  header group cut after %0d, later headers %0s, width %0d",
+                             cut, repeated ? "repeat the base" : "carry other bases", width);
+            end
 
         idle_cycles(8);
         check_coverage;
