@@ -37,7 +37,7 @@ LOGS = $(BUILD)/logs
 CHECK_LOGS = lint lpf flow total model model-mutants unit-capture unit-stripe unit-stripe_width \
   unit-stripe_window unit-window unit-engine unit-sequencer unit-port unit-port-equal unit-regs unit-cdc tb-commit tb-drift \
   tb-loss tb-loss-kept tb-reset tb-reset-cadence tb-codes tb-board tb-return tb-relock tb-crop \
-  tb-crop-illegal tb-framelen tb-early tb-late-cut tb-smoke planted pack
+  tb-crop-illegal tb-framelen tb-early tb-late-cut tb-header-cut tb-smoke planted pack
 JOBS ?= 6
 
 test:

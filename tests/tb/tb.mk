@@ -3,6 +3,8 @@
 
 TB_DIR = $(BUILD)/tb
 TB_SOURCES = tests/tb/tb_core.cpp tests/tb/tb_sim.h tests/tb/tb_ports.h
+# Internal signals that the CI and coverage builds let the testbench read
+TB_CONFIG = tests/tb/tb_core.vlt
 TB_BUILD_JOBS ?= 3
 TB_VERILATE = verilator --cc --exe --build -j $(TB_BUILD_JOBS) --top-module scl_core -Irtl \
   --x-assign unique --x-initial unique
@@ -12,7 +14,7 @@ TB_FULL = $(TB_DIR)/full/manifest.txt
 # Every CI run starts with the start-up check. Random initial values need a
 # fixed seed per run so that a failure can be repeated.
 TB_SCENARIOS = commit drift loss loss-kept reset reset-cadence codes board return relock crop \
-  crop-illegal framelen early late-cut
+  crop-illegal framelen early late-cut header-cut
 TB_ARGS_commit = +verilator+rand+reset+2 +verilator+seed+11
 TB_ARGS_drift = --ppm-src0 -100 --ppm-src1 100 --ppm-osc 50 +verilator+rand+reset+2 +verilator+seed+12
 TB_ARGS_loss = +verilator+rand+reset+2 +verilator+seed+13
@@ -29,6 +31,7 @@ TB_ARGS_crop-illegal = +verilator+rand+reset+2 +verilator+seed+24
 TB_ARGS_framelen = +verilator+rand+reset+2 +verilator+seed+26
 TB_ARGS_early = +verilator+rand+reset+2 +verilator+seed+25
 TB_ARGS_late-cut = +verilator+rand+reset+2 +verilator+seed+27
+TB_ARGS_header-cut = +verilator+rand+reset+2 +verilator+seed+28
 
 # Every evaluation is a single clock edge, so model threads only add
 # synchronization. Four threads ran the full case about four times slower.
@@ -43,9 +46,10 @@ $(TB_SHORT): $(wildcard tests/cases/short/*) $(wildcard model/*.py) tests/tb/mak
 	python3 -m model.expect tests/cases/short $(TB_DIR)/short/expect --frames 220
 	python3 tests/tb/make_streams.py $(TB_DIR)/short/expect $(TB_DIR)/short
 
-$(TB_DIR)/obj/tb_core: $(CORE_RTL) $(HEADERS) $(TB_SOURCES)
+$(TB_DIR)/obj/tb_core: $(CORE_RTL) $(HEADERS) $(TB_SOURCES) $(TB_CONFIG)
 	mkdir -p $(TB_DIR)/obj
-	$(TB_VERILATE) -CFLAGS "-std=c++17 -O2" -Mdir $(TB_DIR)/obj -o tb_core $(CORE_RTL) tests/tb/tb_core.cpp
+	$(TB_VERILATE) -CFLAGS "-std=c++17 -O2" -Mdir $(TB_DIR)/obj -o tb_core $(TB_CONFIG) $(CORE_RTL) \
+	  tests/tb/tb_core.cpp
 
 tb-run-%: $(TB_DIR)/obj/tb_core $(TB_SHORT)
 	@mkdir -p $(TB_DIR)/short/$*
@@ -91,10 +95,10 @@ tb-smoke:
 # Line coverage of rtl/ over the CI scenarios
 # Line coverage keeps the stripe shifters' level arrays whole, and Verilator
 # then reports each array as a combinational loop, which it is not.
-$(TB_DIR)/obj_cov/tb_core: $(CORE_RTL) $(HEADERS) $(TB_SOURCES)
+$(TB_DIR)/obj_cov/tb_core: $(CORE_RTL) $(HEADERS) $(TB_SOURCES) $(TB_CONFIG)
 	mkdir -p $(TB_DIR)/obj_cov
 	$(TB_VERILATE) --coverage-line -Wno-UNOPTFLAT -CFLAGS "-std=c++17 -O2" -Mdir $(TB_DIR)/obj_cov -o tb_core \
-	  $(CORE_RTL) tests/tb/tb_core.cpp
+	  $(TB_CONFIG) $(CORE_RTL) tests/tb/tb_core.cpp
 
 tb-cov-%: $(TB_DIR)/obj_cov/tb_core $(TB_SHORT)
 	@mkdir -p $(TB_DIR)/coverage

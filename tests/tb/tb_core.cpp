@@ -8,6 +8,7 @@
 #include <sstream>
 
 #include <verilated.h>
+#include <verilated_syms.h>
 #if VM_COVERAGE
 #include <verilated_cov.h>
 #endif
@@ -474,6 +475,7 @@ public:
             return;
         }
         std::string first_error;
+        bool compared = false;
         for (int k : candidates) {
             const Geometry& g = ch.sets[k].geometry[r];
             if (!(g == frame.geometry)) {
@@ -496,6 +498,7 @@ public:
             std::string first;
             for (int line = 0; line < frame.lines; line++) {
                 if (frame.black[line]) continue;
+                bool differs = false;
                 for (int x = 0; x < g.width; x++) {
                     size_t at = (size_t)line * g.width + x;
                     if (frame.data[at] != (*want)[at]) {
@@ -503,9 +506,12 @@ public:
                             first = format("line %d column %d: 0x%04x, expected 0x%04x", line, x, frame.data[at],
                                            (*want)[at]);
                         mismatches++;
+                        differs = true;
                     }
                 }
+                if (differs && !compared) frame.bad_lines.push_back(line);
             }
+            compared = true;
             // Planted fault: the testbench expects port 3 to switch one kept frame late.
             if (mismatches == 0 && options.plant == "commit-frame" && r == 3 && k != ch.port_set[r] &&
                 k > 0 && !planted_) {
@@ -833,6 +839,12 @@ public:
         top->spi_mosi = spi.mosi;
     }
 
+    // A source clock stops after the fall that puts word hold_at on its bus,
+    // and engine_watch runs after every engine clock edge.
+    int64_t hold_at[2] = {-1, -1};
+    std::function<void(int)> source_held;
+    std::function<void()> engine_watch;
+
     ps_t released[5] = {-1, -1, -1, -1, -1};
     std::function<void()> register_released;
 
@@ -971,6 +983,11 @@ public:
                 } else {
                     release_resets(i);
                     if (clock.stop_requested) clock.running = false;
+                    if (i < 2 && sources[i].position == hold_at[i]) {
+                        clock.running = false;
+                        hold_at[i] = -1;
+                        if (source_held) source_held(i);
+                    }
                 }
             }
             if (!any_rise) continue;
@@ -982,6 +999,7 @@ public:
             for (int i = 0; i < 5; i++) set_clock(i, clocks[i].level);
             top->eval();
             trace_dump();
+            if (rose[2] && engine_watch) engine_watch();
 
             if (rose[3]) {
                 sample_ports();
@@ -3018,6 +3036,8 @@ struct EarlyStart {
     int64_t skip_from = -1;
     ps_t skipped = NEVER;
     int64_t cut_cycle = -1;
+    // time for which the source clock was held before the early frame's SAV
+    ps_t held = 0;
 };
 
 using EarlyStarts = std::shared_ptr<std::vector<EarlyStart>>;
@@ -3031,11 +3051,13 @@ static bool kept_frame(const EarlyStart& start, int64_t n) {
 // and timing code stays whole and only the next first active line moves.
 // The skip lies in the vertical blanking where it fits, and otherwise cuts
 // the last active lines of the frame before the early one.
-static void early_start(Bench& b, EarlyStarts starts, size_t i) {
+// frame_ok can rule out a frame for the early start, and plan_done sees the plan.
+static void early_start(Bench& b, EarlyStarts starts, size_t i, std::function<bool(int64_t)> frame_ok = nullptr,
+                        std::function<void(EarlyStart&)> plan_done = nullptr) {
     const EarlyStart& planned = (*starts)[i];
 
     b.wait_kept_start(0);
-    b.action(format("plan the %s", planned.name.c_str()), [&b, starts, i]() {
+    b.action(format("plan the %s", planned.name.c_str()), [&b, starts, i, frame_ok, plan_done]() {
         EarlyStart& start = (*starts)[i];
         const Timing& t = b.timing;
         Source& s = b.sources[0];
@@ -3044,8 +3066,9 @@ static void early_start(Bench& b, EarlyStarts starts, size_t i) {
         for (int64_t n = kept + (start.kept ? 2 : 1);; n += 2) {
             start.frame = n;
             start.skip_from = (n - 1) * t.frame_words() + line * t.line_total + 8;
-            if (start.skip_from > s.position + 2LL * t.line_total) break;
+            if (start.skip_from > s.position + 2LL * t.line_total && (!frame_ok || frame_ok(n))) break;
         }
+        if (plan_done) plan_done(start);
     });
 
     b.add(format("source 0 skips %d lines", planned.lines), [&b, starts, i]() {
@@ -3072,7 +3095,7 @@ static void early_start(Bench& b, EarlyStarts starts, size_t i) {
             b.late_except_cut(0);
         }
         return true;
-    }, 4);
+    }, 8);
 
     // flags once a loss at the first active line or at the flywheel's expiry has come
     b.add("a third of a frame after the early first active line", [&b, starts, i]() {
@@ -3124,9 +3147,9 @@ static void check_early_start(Bench& b, const std::vector<EarlyStart>& starts, s
 
     // the stimulus
     double early = (b.frame_ps() - (begin - s.first_active[start.frame - 1])) / b.source_line_ps(0);
-    b.checks.check(group, std::abs(early - start.lines) < 0.01,
-                   format("source frame %ld starts %.3f lines early, want %d", (long)start.frame, early,
-                          start.lines));
+    double want = start.lines - start.held / b.source_line_ps(0);
+    b.checks.check(group, std::abs(early - want) < 0.01,
+                   format("source frame %ld starts %.3f lines early, want %.3f", (long)start.frame, early, want));
     double owed[4];
     const PortFrame* last[4] = {nullptr, nullptr, nullptr, nullptr};
     for (int r = 0; r < 4; r++) {
@@ -3335,9 +3358,321 @@ static void scenario_early_short(Bench& b) {
     scenario_early(b, moves, 3);
 }
 
+// frame starts that cut a header group
+
+// Sequencer and loss-of-signal signals of one channel, made readable by
+// tb_core.vlt. They are found by scope name, because Verilator inlines the
+// channel in some builds and not in others.
+struct Probe {
+    const uint8_t* state = nullptr;
+    const uint8_t* head_count = nullptr;
+    const uint8_t* frame_start = nullptr;
+    const uint16_t* vrow = nullptr;
+    const uint16_t* row_end = nullptr;
+    const uint8_t* clock_active = nullptr;
+
+    template <typename T>
+    static const T* find(VerilatedContext* context, const std::string& scope_name, const char* name) {
+        const VerilatedScope* scope = context->scopeFind(scope_name.c_str());
+        const VerilatedVar* var = scope ? scope->varFind(name) : nullptr;
+        VerilatedVarType type = sizeof(T) == 1 ? VLVT_UINT8 : VLVT_UINT16;
+        if (!var || var->vltype() != type)
+            throw std::runtime_error(format("%s.%s is not readable, is tb_core.vlt in the build?",
+                                            scope_name.c_str(), name));
+        return (const T*)var->datap();
+    }
+
+    void connect(VerilatedContext* context, int c) {
+        std::string channel = format("TOP.scl_core.channel[%d]", c);
+        std::string sequencer = channel + ".channel.sequencer";
+        state = find<uint8_t>(context, sequencer, "state");
+        head_count = find<uint8_t>(context, sequencer, "head_count");
+        frame_start = find<uint8_t>(context, sequencer, "frame_start");
+        vrow = find<uint16_t>(context, sequencer, "vrow");
+        row_end = find<uint16_t>(context, sequencer, "row_end");
+        clock_active = find<uint8_t>(context, channel + ".los", "clock_active");
+    }
+};
+
+// scl_sequencer states
+static const int ST_REST0 = 9, ST_HEAD = 11, ST_RELOAD = 14;
+
+static std::string sequencer_state(int state) {
+    static const char* names[16] = {"ST_IDLE", "ST_LOAD0", "ST_LOAD1", "ST_CALC", "ST_SIZE", "ST_BAND",
+                                    "ST_SPAN", "ST_STORE", "ST_PICK", "ST_REST0", "ST_REST1", "ST_HEAD",
+                                    "ST_COL", "ST_END", "ST_RELOAD", "state 15"};
+    return names[state & 15];
+}
+
+// The source clock stops this many words before the early frame's SAV, in
+// horizontal blanking, for at most 100 source clocks (673 ns). The drift
+// scenario stalls a source as long without a loss, and the loss-of-signal
+// monitor needs 64 register clocks (2.37 us) without an edge.
+static const int HOLD_WORDS = 4;
+static const int LONGEST_HOLD_CLOCKS = 100;
+
+struct HeaderCut {
+    int aim = 0;
+    int64_t frame = -1;
+    ps_t held_from = NEVER;
+    ps_t resumed = NEVER;
+    bool steered = false;
+    bool clock_lost = false;
+    int state = -1;
+    int headers = -1;
+};
+
+// Tile rows run at a fixed period within a tile, so while source 0 is held
+// before the SAV, the next header groups of the tile in progress are known.
+// The clock is let go so that the SAV, and the frame start a measured
+// latency later, reach the sequencer with the aimed number of headers of a
+// group sent.
+struct Steering {
+    Probe probe;
+    std::vector<ps_t> latency;
+    std::vector<HeaderCut> cuts;
+    int current = -1;
+    bool holding = false;
+    bool previous_start = false;
+    int64_t group = -1;
+    int period = 0;
+    int group_row = 0;
+    int rows_after = 0;
+
+    // the middle of the measured latencies from the SAV to start_ctrl
+    double middle_latency() const {
+        if (latency.empty()) return 0;
+        auto range = std::minmax_element(latency.begin(), latency.end());
+        return 0.5 * (*range.first + *range.second);
+    }
+};
+
+static void steer(Bench& b, std::shared_ptr<Steering> steering, EarlyStarts starts) {
+    Steering& s = *steering;
+    int64_t cycle = b.eng().rises;
+    int state = *s.probe.state;
+    int head = *s.probe.head_count;
+    bool start = *s.probe.frame_start & 1;
+    Source& source = b.sources[0];
+
+    // header groups of the tile in progress
+    if (state == ST_REST0) {
+        s.group = -1;
+        s.period = 0;
+    }
+    if (state == ST_HEAD && head == 0 && !start) {
+        int row = *s.probe.vrow;
+        s.period = s.group >= 0 && row == s.group_row + 1 ? (int)(cycle - s.group) : 0;
+        s.group = cycle;
+        s.group_row = row;
+        s.rows_after = (int)*s.probe.row_end - row;
+    }
+
+    // what the sequencer was doing when start_ctrl rose
+    if (start && !s.previous_start) {
+        int64_t n = source.frame_of(source.position);
+        HeaderCut* cut = s.current >= 0 ? &s.cuts[s.current] : nullptr;
+        if (cut && n == cut->frame) {
+            cut->state = state;
+            cut->headers = head;
+            s.current = -1;
+            if (b.options.verbose)
+                fprintf(stderr, "%10.3f us  frame start of source frame %ld in %s with head_count %d\n",
+                        b.now * 1e-6, (long)n, sequencer_state(state).c_str(), head);
+        } else if (!cut && source.first_active.count(n)) {
+            ps_t after = b.now - source.first_active[n];
+            if (after < 30 * b.eng().period_ps()) s.latency.push_back(after);
+        }
+    }
+    s.previous_start = start;
+
+    if (s.current < 0) return;
+    HeaderCut& cut = s.cuts[s.current];
+    if (cut.held_from != NEVER && !*s.probe.clock_active) cut.clock_lost = true;
+    if (!s.holding) return;
+
+    // the earliest aimed edge of this tile that the SAV can still reach
+    double period = b.eng().period_ps();
+    double lead = s.middle_latency() + HOLD_WORDS * b.src_clock(0).period_ps();
+    ps_t last = cut.held_from + (ps_t)(LONGEST_HOLD_CLOCKS * b.src_clock(0).period_ps());
+    ps_t resume = NEVER;
+    if (s.period > 0 && !s.latency.empty()) {
+        for (int j = 1; j <= s.rows_after; j++) {
+            int64_t target = s.group + (int64_t)j * s.period + cut.aim;
+            ps_t at = b.now + (ps_t)((target - cycle) * period - lead);
+            if (at <= b.now) continue;
+            if (at <= last) {
+                resume = at;
+                cut.steered = true;
+            }
+            break;
+        }
+    }
+    if (resume == NEVER && b.now + (ps_t)period > last) resume = last;
+    if (resume == NEVER) return;
+
+    s.holding = false;
+    size_t index = s.current;
+    b.timed.push_back({resume, [&b, steering, starts, index]() {
+        HeaderCut& cut = steering->cuts[index];
+        cut.resumed = b.now;
+        b.stalls[0].push_back({cut.held_from, b.now});
+        (*starts)[index].held = b.now - cut.held_from;
+        b.src_clock(0).resume(b.now);
+    }});
+}
+
+// The cuts, and the row that the cut groups endanger: row 0 of rendition 0
+// in the first frame after the re-lock, which is the first tile row after
+// the cut.
+static void check_header_cuts(Bench& b, const Steering& s, const std::vector<EarlyStart>& starts) {
+    std::string group = "ch0 sequencer at the early frame starts";
+    std::string hold_group = "ch0 source clock holds";
+    std::string row_group = "ch0 row 0 of port 0 after each re-lock";
+    std::string latency_group = "ch0 latency from the SAV to start_ctrl";
+    double period = b.eng().period_ps();
+    double src_period = b.src_clock(0).period_ps();
+
+    if (s.latency.size() < 4) {
+        b.checks.fail(latency_group, format("only %zu ordinary frame starts measured", s.latency.size()));
+    } else {
+        auto range = std::minmax_element(s.latency.begin(), s.latency.end());
+        b.checks.info(latency_group, format("%zu ordinary frame starts, %.2f to %.2f engine cycles", s.latency.size(),
+                                            *range.first / period, *range.second / period));
+        b.checks.check(latency_group, *range.second - *range.first < period,
+                       format("the latency spans %.2f engine cycles", (*range.second - *range.first) / period));
+    }
+
+    int after[3] = {0, 0, 0};
+    for (size_t i = 0; i < s.cuts.size(); i++) {
+        const HeaderCut& cut = s.cuts[i];
+        const EarlyStart& start = starts[i];
+        bool group_state = cut.state == ST_HEAD || cut.state == ST_RELOAD;
+        bool cut_group = group_state && (cut.headers == 1 || cut.headers == 2);
+        if (cut_group) after[cut.headers]++;
+        std::string doing = cut.state < 0 ? "never seen"
+                            : cut_group   ? format("%s after %d header%s", sequencer_state(cut.state).c_str(),
+                                                   cut.headers, cut.headers == 1 ? "" : "s")
+                                          : format("%s, head_count %d, no group cut",
+                                                   sequencer_state(cut.state).c_str(), cut.headers);
+        b.checks.info(group, format("source frame %ld, %d lines early less a hold of %.0f ns, aimed at %d "
+                                    "header%s%s: %s",
+                                    (long)cut.frame, start.lines, start.held * 1e-3, cut.aim, cut.aim == 1 ? "" : "s",
+                                    cut.steered ? "" : " (no tile row to steer by)", doing.c_str()));
+        b.checks.check(group, cut.state >= 0, format("start_ctrl of source frame %ld was never seen", (long)cut.frame));
+
+        b.checks.check(hold_group, cut.held_from != NEVER && cut.resumed != NEVER,
+                       format("source 0 was not held before the SAV of source frame %ld", (long)cut.frame));
+        if (cut.resumed != NEVER && cut.held_from != NEVER) {
+            double clocks = (cut.resumed - cut.held_from) / src_period;
+            b.checks.check(hold_group, clocks <= LONGEST_HOLD_CLOCKS + 0.01,
+                           format("source 0 held %.1f source clocks before source frame %ld", clocks,
+                                  (long)cut.frame));
+        }
+        b.checks.check(hold_group, !cut.clock_lost,
+                       format("source clock active fell while source 0 was held before source frame %ld",
+                              (long)cut.frame));
+
+        const PortFrame* relock = nullptr;
+        for (const PortFrame& frame : b.monitors[0].frames)
+            if (frame.start_time > start.skipped && frame.complete && frame.real) {
+                relock = &frame;
+                break;
+            }
+        if (!relock) {
+            b.checks.fail(row_group, format("port 0 sent no real frame after source frame %ld", (long)cut.frame));
+            continue;
+        }
+        std::string lines;
+        for (int line : relock->bad_lines) lines += format(" %d", line);
+        b.checks.check(row_group, !relock->black[0],
+                       format("port 0 source frame %ld sent line 0 black, so it was not compared",
+                              (long)relock->source_frame));
+        b.checks.check(row_group, relock->matched && relock->bad_lines.empty(),
+                       format("port 0 source frame %ld differs from the model on lines%s",
+                              (long)relock->source_frame, lines.empty() ? " (none compared)" : lines.c_str()));
+    }
+    b.checks.info(group, format("%d frame starts after one header of a group, %d after two", after[1], after[2]));
+    b.checks.check(group, after[1] > 0, "no frame start came after exactly one header of a group");
+    b.checks.check(group, after[2] > 0, "no frame start came after exactly two headers of a group");
+}
+
+// Channel 0 takes four non-kept frame starts 15 to 18 lines early, in the
+// loss band, while the engine still runs the tile rows of the last bands of
+// the frame before. From 19 lines on it has finished them. A short hold of
+// the source clock before each SAV steers the frame start into a header
+// group, after one header and after two in turn, and the first frame after
+// each re-lock must be bit-exact from its row 0 on.
+static void scenario_header_cut(Bench& b) {
+    startup(b, 3);
+    Channel& ch = b.channels[0];
+    ch.late_counted = true;
+    auto steering = std::make_shared<Steering>();
+    steering->probe.connect(b.context.get(), 0);
+
+    auto starts = std::make_shared<std::vector<EarlyStart>>();
+    const std::pair<int, int> plan[] = {{15, 1}, {16, 2}, {17, 1}, {18, 2}};
+    for (const auto& entry : plan) {
+        EarlyStart start;
+        start.lines = entry.first;
+        start.kept = false;
+        start.loss = true;
+        start.name = format("frame start %d lines early on a non-kept frame", start.lines);
+        starts->push_back(start);
+        HeaderCut cut;
+        cut.aim = entry.second;
+        steering->cuts.push_back(cut);
+        b.checks.group("ch0 " + start.name);
+    }
+    for (const std::string& group :
+         {std::string("ch0 sequencer at the early frame starts"), std::string("ch0 source clock holds"),
+          std::string("ch0 row 0 of port 0 after each re-lock"), std::string("ch0 latency from the SAV to start_ctrl"),
+          std::string("ch0 ports start together"), std::string("ch0 loss and lock interrupts"),
+          std::string("ch0 lines across the early frame starts"),
+          std::string("ch1 undisturbed by the early frame starts on ch0")})
+        b.checks.group(group);
+
+    b.engine_watch = [&b, steering, starts]() { steer(b, steering, starts); };
+    b.source_held = [&b, steering](int) {
+        steering->cuts[steering->current].held_from = b.now;
+        steering->holding = true;
+    };
+
+    b.action("clear the interrupts", [&b]() { b.queue_write(IRQ_STATUS, {0xFFFF}); });
+    b.wait_spi("interrupts cleared");
+    // A tile row read from a wrong row base shows in row 0 of the short
+    // case's first source picture and not in the other two, so every re-lock
+    // frame carries that picture.
+    auto first_picture = [&b](int64_t n) {
+        const std::vector<const std::vector<uint16_t>*>& frames = b.sources[0].frames;
+        return frames[(n + 3) % frames.size()] == frames[0];
+    };
+    for (size_t i = 0; i < starts->size(); i++)
+        early_start(b, starts, i, first_picture, [&b, steering, i](EarlyStart& start) {
+            const Timing& t = b.timing;
+            steering->cuts[i].frame = start.frame;
+            steering->current = (int)i;
+            b.hold_at[0] = start.frame * t.frame_words() + t.sav_offset() - HOLD_WORDS;
+        });
+    finish(b);
+
+    b.action("checks across the cut header groups", [&b, steering, starts]() {
+        for (size_t i = 0; i < starts->size(); i++) check_early_start(b, *starts, i);
+        check_header_cuts(b, *steering, *starts);
+        b.check_start_groups(0);
+        b.check_lines_since(0, starts->front().skipped, "the early frame starts");
+        b.check_undisturbed(1, 0, NEVER, "the early frame starts on ch0");
+        set_aside_short_frames(b, *starts);
+    });
+}
+
 static bool early_scenario(Bench& b, const std::string& name) {
     if (name == "early") {
         scenario_early_short(b);
+        return true;
+    }
+    if (name == "header-cut") {
+        scenario_header_cut(b);
         return true;
     }
     if (name != "full-early-30" && name != "full-early-44") return false;

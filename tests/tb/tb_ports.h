@@ -35,6 +35,8 @@ struct PortFrame {
     bool excused = false;
     int late_lines = 0;
     bool illegal = false;
+    // lines that differ from the first set compared
+    std::vector<int> bad_lines;
 };
 
 // Line structure of one port. The geometry is not known at fs, so every

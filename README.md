@@ -30,13 +30,14 @@ verilator, iverilog, python3 with NumPy and pytest, make and g++, which
 | flow | pytest of the flow scripts (report parsers, seed rule, LPF rules, LUTs a unit) |
 | total | pytest of the closing line: a pytest result with an error, skip, xfail, xpass, deselection, warning or unknown outcome counts as failed, a log without a result line fails, and `make test` fails when a check's own command failed whatever its log says |
 | model, model-mutants | pytest of the bit-exact model, and each test seen to catch a planted model fault |
-| unit-* | unit testbenches of capture, stripe (also on narrow sources and at crop window edges), the window load (W = 0 on every source width), engine (with a coefficient write in the cycle of its read), sequencer with crop windows and its per-lane command copies, ports, registers (with the set check) and crossings with the pair FIFO, and the port, band buffer and flywheel run in lockstep with those of release 1.2 for 4,000,000 pixel clocks, every output compared every clock (unit-port-equal) |
+| unit-* | unit testbenches of capture, stripe (also on narrow sources, at crop window edges and after a header group cut short), the window load (W = 0 on every source width), engine (with a coefficient write in the cycle of its read), sequencer with crop windows and its per-lane command copies, ports, registers (with the set check) and crossings with the pair FIFO, and the port, band buffer and flywheel run in lockstep with those of release 1.2 for 4,000,000 pixel clocks, every output compared every clock (unit-port-equal) |
 | tb-commit, tb-drift, tb-loss, tb-reset | the top-level testbench on short frames (192x108), all eight ports compared bit-exactly with the model |
 | tb-codes, tb-board, tb-return, tb-loss-kept, tb-reset-cadence, tb-relock | the same on timing codes that stop or end early, a source without clock at board reset, a source that returns within a frame, a clock stop in a kept frame, the 30-frame cadence across a short source reset, and a clock that stops for a quarter frame and returns with its frame start moved inside port 4's frame |
 | tb-crop, tb-crop-illegal | crop windows on every rendition of both channels and a mid-frame commit of new windows on channel 0, then illegal windows on two renditions of channel 0, with line and frame timing, bounded counters and the other ports bit-exact, and a legal set after them |
 | tb-framelen | a port 0 frame one source line longer than the specification's bound, flagged in STATUS, then a legal set, bit-exact again |
 | tb-late-cut | channel 1 outrunning its source, with late lines in the frames before and after a cut by the loss of source 1 in a kept frame and by a pixel soft reset in a frame of port 4 alone, LATE read at each cut frame's start, after each re-lock and at the end, with late lines in the last frame |
 | tb-early | frame starts 1 to 120 lines early on kept and non-kept frames, each either taken with the lock held or a loss with black frames and the re-lock on the frame that the specification gives |
+| tb-header-cut | four non-kept frame starts 15 to 18 lines early on channel 0, each steered by a hold of the source clock of at most 100 clocks before its SAV so that it reaches the sequencer after one or two headers of a tile row's group, then the loss, the re-lock and every port bit-exact from row 0 of the first frame after it |
 | tb-smoke | four-state Icarus run, no unknown control output after reset |
 | planted | faults planted in copies of the RTL and the LPF must be caught |
 | pack | `synth_ecp5` of the whole design and `nextpnr-ecp5 --pack-only`, failing if it does not fit or a clock crossing has no method in `flow/crossings.csv` |
