@@ -278,8 +278,8 @@ is the worst case for the receiver. The controller is assumed to run SCLK at
 up to 6.75 MHz (148.15 ns) with a duty cycle of 45 to 55%, to change MOSI at
 most 10 ns after the falling edge, and to need 10 ns of MISO setup and 5 ns of
 hold (all assumed). The SCLK and MOSI pins reach their first synchronizer
-flops 2.54 and 3.30 ns after the pins (input buffer 0.97 ns, routes 1.57 and
-2.33 ns), so MOSI arrives 0.77 ns after SCLK.
+flops 3.18 and 3.96 ns after the pins (input buffer 0.97 ns, routes 2.21 and
+2.99 ns), so MOSI arrives 0.78 ns after SCLK.
 
 .. list-table::
    :header-rows: 1
@@ -324,33 +324,33 @@ SCLK high, and the flop sees it up to one register clock after it arrives.
      - Latest, ns
      - Earliest, ns
    * - SCLK pin to its first synchronizer flop
-     - 2.54
-     - 2.54
+     - 3.18
+     - 3.18
    * - Synchronizer and edge detect, three or two register clocks
      - 111.12
      - 74.08
-   * - MISO register clock to output 0.40, route 3.97, LVCMOS33 buffer 1.82 to 2.19
-     - 6.56
-     - 6.19
+   * - MISO register clock to output 0.40, route 4.14, LVCMOS33 buffer 1.82 to 2.19
+     - 6.73
+     - 6.36
    * - MISO change after the rising SCLK edge
-     - 120.22
-     - 82.81
+     - 121.03
+     - 83.62
    * - Controller samples on the next rising edge, 148.15 ns, less its 10 ns setup
      - 138.15
      -
    * - Margin
-     - +17.93
-     - +77.81 over the 5 ns hold
+     - +17.12
+     - +78.62 over the 5 ns hold
 
 The MISO margin sets the rate. With these figures SCLK could go up to
-7.7 MHz, and 6.75 MHz is four register clocks per bit. A read needs the
+7.6 MHz, and 6.75 MHz is four register clocks per bit. A read needs the
 turnaround byte because the register block returns a word three register
 clocks (111 ns) after the receiver has acted on the last address bit, while
 the first data bit would have to be on MISO before the controller's next
 rising edge. The turnaround byte gives it 8 SCLK periods (1,185 ns), a margin
 of 1,074 ns. spi_miso is driven 4.4 ns at most after spi_cs_n falls (input
 buffer 0.97 ns, route 0.87 ns, output enable 2.54 ns) and released as fast
-after it rises. irq_n changes 3.96 ns after its register's clock edge (clock
+after it rises. irq_n changes 4.13 ns after its register's clock edge (clock
 to output and route) plus its output buffer, and nothing samples it against a
 clock.
 
@@ -394,7 +394,7 @@ frequency ranges are in the clock and reset plan.
      - a glitch that the supervisor lets through resets part or all of the chip
      - open
    * - Reset assertion
-     - asynchronous, 4.81 to 12.39 ns from the pin to the synchronizers (routed, the worst of nextpnr's asynchronous paths into each domain)
+     - asynchronous, 3.33 to 10.80 ns from the pin to the synchronizers (routed, the worst of nextpnr's asynchronous paths into each domain)
      - none, every domain is released by its own synchronizer
      - met
    * - Reset release

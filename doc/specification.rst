@@ -1525,8 +1525,12 @@ and slot bank, and the left tile of a band loads the rows that start in it,
 which can replace a row that is still in flight at the start of the band. The
 right tile therefore begins with one group of three header requests without
 columns for every such row, and the group's load puts the old row's phase
-back. Within a tile row rq_xl of lane 0 never decreases and
-advances by at most 20 pixels a request. The reader answers each request a
+back. The three header requests of a group come on consecutive cycles. A
+frame start takes priority over the sequencer's header states, so it can cut
+a group after its first or second header. The stripe reader and the engine
+therefore end a group at any cycle without a header request, and the next
+header request starts a new group. Within a tile row rq_xl of lane 0 never
+decreases and advances by at most 20 pixels a request. The reader answers each request a
 fixed STRIPE_LAT cycles later with tp_y (3 x 8 x 8 bits, luma tap k of lane l
 is clamp(xl + k)) and tp_c (3 x 6 x 8 bits, Cb or Cr at clamp(xc + k)). Clamping
 uses the active source width.

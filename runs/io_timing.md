@@ -192,3 +192,44 @@ before. The assumed figures of the receiver, encoder, controller and
 oscillator are unchanged and still marked as assumed. The committed seed 3
 was not the source of these figures because it had not routed when they were
 taken.
+
+## Release 1.4
+
+Seed 2 of `make -k -j4 pnr-seeds` at 5ac97e4 from a fresh clone was the first
+seed of release 1.4 to route, and it meets every clock. The same command on
+its routed design gave:
+
+```
+io_delays: src0_data pad to input registers              0.100 to  0.100 ns over 16 loads
+io_delays: clk_pix PLL to global buffer                  0.150 to  0.150 ns over 1 loads
+io_delays: port data, lv, fs register to pad             0.100 to  0.100 ns over 144 loads
+io_delays: rst_n pad to reset logic                      2.121 to  4.187 ns over 3 loads
+io_delays: engine PLL CLKINTFB to its feedback input     0.150 to  0.150 ns over 1 loads
+io_delays: clk_reg PLL output to its feedback input      0.696 to  0.696 ns over 1 loads
+io_delays: spi_sclk pad to first synchronizer flop       2.210 to  2.210 ns over 1 loads
+io_delays: spi_mosi pad to first synchronizer flop       2.994 to  2.994 ns over 1 loads
+io_delays: spi_cs_n pad to spi_miso enable               0.865 to  0.865 ns over 1 loads
+io_delays: MISO register to spi_miso pad                 4.135 to  4.135 ns over 1 loads
+io_delays: irq_n register to pad                         3.728 to  3.728 ns over 1 loads
+```
+
+nextpnr's asynchronous paths into each domain on the same run were 3.33 ns
+(clk_eng), 10.80 ns (clk_pix), 7.28 ns (clk_reg), 5.05 ns (src0) and 4.83 ns
+(src1). The dedicated routes are unchanged. The rows of doc/interface.rst
+that changed are these:
+
+| Row | Release 1.3 (eee50ae, seed 5) | Release 1.4 (5ac97e4, seed 2) |
+|---|---|---|
+| SCLK, MOSI pin to first flop | 2.54, 3.30 ns | 3.18, 3.96 ns |
+| MOSI after SCLK at the first flops | 0.77 ns | 0.78 ns |
+| MISO register to pin | 6.19 to 6.56 ns | 6.36 to 6.73 ns |
+| MISO margin at 6.75 MHz, setup and hold | +17.93, +77.81 ns | +17.12, +78.62 ns |
+| Highest SCLK for that margin | 7.7 MHz | 7.6 MHz |
+| irq_n after its clock edge | 3.96 ns | 4.13 ns |
+| Reset assertion, pin to synchronizers | 4.81 to 12.39 ns | 3.33 to 10.80 ns |
+
+The MOSI limits (38 ns held after SCLK, 3 ns valid before) and their margins
+do not move with a skew 0.01 ns larger. The assumed figures of the receiver,
+encoder, controller and oscillator are unchanged and still marked as
+assumed. The committed seed 3 was not the source of these figures because it
+had not routed when they were taken.
