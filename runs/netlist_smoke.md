@@ -215,3 +215,19 @@ kept frame (45.3% and 43.8%). At 77014aa it had read the frame that port 0
 ran alone (15.4%), which led to the wait in d8b3edd. `make tb-netlist-4state`
 with the new testbench passed its 12 groups in 466 s. `make tb-netlist` was
 not run with it.
+
+## Release 1.4
+
+The three netlist targets ran on the synthesized netlist of 5ac97e4 from a
+fresh clone, beside eight place and route runs, with the testbench that the
+lock run brought in. `make tb-netlist` had not run with that testbench
+before.
+
+| Target | Time | Result |
+|---|---|---|
+| `make tb-netlist` | 28 min | 24 passed, 0 failed, 17.098 ms simulated in 1,127 s, frame start at the pins D + 16.43 to D + 16.75 (ch0) and D + 16.09 (ch1) pixel clocks |
+| `make tb-netlist-4state` | 40 min, 28 of them compiling | 12 passed, 0 failed, 56,906 unknown-value checks, 0.094 ms simulated in 683 s |
+| `make tb-netlist-lock` | 72 min, with the cell check and the flat form | 24 passed, 0 failed, 10,677,476 unknown-value checks, 17.070 ms simulated in 4,136 s, frame start at the pins D + 16.17 (ch0) and D + 16.10 (ch1) pixel clocks |
+
+None of the three reaches a frame start that cuts a header group, which only
+the core testbench steers (`tb-header-cut`).
