@@ -178,7 +178,13 @@ and on one that drops the frame before a cut, and the latency check at the
 pins on a copy with a second output register. `cause_table.py paths --clock`
 failed on a report whose critical path is of the other clock, and
 flow/heat_table.py on heat maps that disagree with the log, an unparsed line,
-a missing file and a run without a turn. The four-state run through lock failed on a copy of the case with one expected word changed and on a netlist copy whose output flip-flops take an undriven input.
+a missing file and a run without a turn. The four-state run through lock failed on a copy of the case with one expected word changed and on a netlist copy whose output flip-flops take an undriven input. The header-cut scenario failed on the stripe reader of 9512079 (44 passed,
+10 failed, line 0 of port 0 after every cut), and its own checks on planted
+faults in copies of the testbench (cuts after one header only, an unsteered
+hold, a hold left out of the early-line measurement, a wide latency spread).
+The stripe unit test's cut-group case failed on the same reader (8,960 tap
+checks failed). tests/test_total.py failed 14 of its 34 tests on the
+total.py and test target that counted an error or a skip as a pass.
 
 ## Known issues
 
