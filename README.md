@@ -355,6 +355,18 @@ total.py and test target that counted an error or a skip as a pass.
     the port's compares.
 20. `make tb-netlist-icarus`, the whole netlist testbench four-state, was not
     run to the end (about 44 hours). On the flat netlist form that scenario passed (24 passed, 0 failed, 3,150 s, runs/netlist_smoke.md); what it has not done is run on Yosys's own cell models, which tests/netlist/check_flat.py compares with the flat form cell by cell, and it prints its counters without checking them.
+21. `tb-header-cut` reaches cuts of the tile row header group (ST_HEAD)
+    after one and after two headers, but not of a right tile's reload group
+    (ST_RELOAD). The stripe reader counts both kinds alike, and its unit
+    test cuts groups without regard to kind. The scenario steers each
+    frame start by holding source 0 for at most 100 clocks before the early
+    SAV, which moves the early start by up to 0.25 line. On the short case
+    only starts 15 to 18 lines early at D = 16 find the engine still in the
+    frame's tile rows; from 19 lines on the sequencer is idle and no group
+    is cut. The mend needs one cycle without a header between a cut group
+    and the next one. After a frame start the sequencer passes through its
+    frame setup states before any header, so there are many, but no
+    assertion checks it.
 
 ## Layout
 
