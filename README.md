@@ -364,9 +364,10 @@ total.py and test target that counted an error or a skip as a pass.
     only starts 15 to 18 lines early at D = 16 find the engine still in the
     frame's tile rows; from 19 lines on the sequencer is idle and no group
     is cut. The mend needs one cycle without a header between a cut group
-    and the next one. After a frame start the sequencer passes through its
-    frame setup states before any header, so there are many, but no
-    assertion checks it.
+    and the next one. The sequencer's frame start branch sets no request,
+    so the cycle after a frame start never carries one, and the frame setup
+    states follow before the next header. That comes from reading
+    rtl/scl_sequencer.v; no assertion checks it.
 
 ## Layout
 
