@@ -757,9 +757,9 @@ clock, and confirms the offset:
 
    * - Run
      - Frame sync at the pins after the SAV of line D
-   * - Core testbench, short scenarios (``make test``, RTL of bd22209)
+   * - Core testbench, short scenarios (``make test``, RTL of 5ac97e4)
      - D + 16.00 to D + 17.00 pixel clocks
-   * - Netlist smoke test (``make tb-netlist``, RTL of bd22209)
+   * - Netlist smoke test (``make tb-netlist``, RTL of 5ac97e4)
      - D + 16.09 to D + 16.75 pixel clocks
 
 D is a register, 16 lines by default. D covers the band (4 lines), the vertical

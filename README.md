@@ -285,7 +285,7 @@ total.py and test target that counted an error or a skip as a pass.
    checks it by adding scl_top's input and output registers to the core
    figure (D + 16.00 to D + 17.00 over the short scenarios). Only the netlist
    runs, outside CI, measure it at the pins themselves (D + 16.09 to
-   D + 16.75 in `make tb-netlist` on the RTL of bd22209).
+   D + 16.75 in `make tb-netlist` on 5ac97e4).
 10. When a lock drops in the middle of a frame, the first black frame starts
     3 pixel clocks after the ports finish their frame, so that frame has
     almost no vertical blanking before it. The specification allows it.
