@@ -281,7 +281,8 @@ total.py and test target that counted an error or a skip as a pass.
    late lines beside them, and a locked frame whose every line is late would
    look black to the testbench.
 9. The latency is specified at the pins (specification, Start events): the
-   frame starts at most D + 17.5 pixel clocks after the SAV of line D. CI
+   frame starts at most D + 17.5 pixel clocks after the first word of the
+   SAV of line D. CI
    checks it by adding scl_top's input and output registers to the core
    figure (D + 16.00 to D + 17.00 over the short scenarios). Only the netlist
    runs, outside CI, measure it at the pins themselves (D + 16.09 to
