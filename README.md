@@ -93,17 +93,17 @@ issues.
 | Line coverage of rtl/ over the CI scenarios | 97.2% (2,245 of 2,310 lines) | `make tb-coverage`, 2a42742 | met |
 | Four-state run, no unknown control output after reset | core: 1,924 samples, 0 unknown; netlist to the first two lines: 12 groups passed, 56,906 unknown-value checks; netlist through SPI programming and the lock of both channels: one kept frame of every port bit-exact, status and counters read back, 10,677,476 unknown-value checks, 24 passed, 0 failed | `make tb-smoke`, `make tb-netlist-4state`, `make tb-netlist-lock`, 5ac97e4 | met |
 | Smoke test on the synthesized netlist | 24 passed, 0 failed: SPI programming with crop windows on both channels, one kept frame of every port bit-exact, 17.1 ms simulated in 1,127 s (Verilator, two-state) | `make tb-netlist`, 5ac97e4 | met |
-| Fits the device | 43,880 logic cells (TRELLIS_COMB) and 45,496 FF of 83,640, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make -k -j4 pnr-seeds`, seed 5, eee50ae | met |
-| Source clocks at 148.515 MHz | seed 5: src0 164.80, src1 181.23 MHz; seed 4: 158.96, 159.49 MHz | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | met on the routed seeds |
-| Engine clock at 90.0045 MHz | seed 5: 92.98 MHz; seed 4: 71.41 MHz; seeds 1, 2, 3, 6, 7 and 8 did not route | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | not met on the committed seed (known issue 1) |
-| Pixel clock at 74.2537 MHz, at least 10% above it (81.68 MHz) on every routed seed | seed 5: 88.94 MHz (+19.8%), seed 4: 89.02 MHz (+19.9%); worst paths in runs/routability_closure.md | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | met on both routed seeds |
-| Register clock at 27.00135 MHz | seed 5: 76.49 MHz, seed 4: 88.68 MHz | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | met |
-| Hold | nextpnr's hold check passed on seed 5, slack 0.090 ns | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | met within each clock (known issue 4) |
-| Every clock crossing listed and bounded in the routed delays | 3,278 crossings in 36 methods, smallest margin 2.51 ns on seed 5 (the start event flags, set by a pixel path into the same register) | `make -k -j4 pnr-seeds` with seeds 5 to 8, eee50ae | met on seed 5 |
-| Every clock met on the committed seed and one of three others | seed 5 meets; the committed seed 3 did not route in 150 minutes, seeds 1 and 2 diverged and seed 4 misses the engine clock | `make -k -j4 pnr-seeds`, eee50ae | not met (known issue 1) |
+| Fits the device | 43,941 logic cells (TRELLIS_COMB) and 45,496 FF of 83,640, 185 of 208 DP16KD, 144 of 156 MULT18X18D, 194 I/O | `make -k -j4 pnr-seeds`, seed 2, 5ac97e4 | met |
+| Source clocks at 148.515 MHz | seed 2: src0 184.03, src1 155.84 MHz | `make -k -j4 pnr-seeds` with seeds 5 to 8, 5ac97e4 | met on the routed seed |
+| Engine clock at 90.0045 MHz | seed 2: 92.23 MHz; seeds 1, 3, 4, 5, 6, 7 and 8 did not route in 150 minutes | `make -k -j4 pnr-seeds` with seeds 5 to 8, 5ac97e4 | not met on the committed seed (known issue 1) |
+| Pixel clock at 74.2537 MHz, at least 10% above it (81.68 MHz) on every routed seed | seed 2: 102.72 MHz (+38.3%) | `make -k -j4 pnr-seeds` with seeds 5 to 8, 5ac97e4 | met on the routed seed |
+| Register clock at 27.00135 MHz | seed 2: 76.19 MHz | `make -k -j4 pnr-seeds` with seeds 5 to 8, 5ac97e4 | met |
+| Hold | nextpnr's hold check passed on seed 2, slack 0.090 ns | `make -k -j4 pnr-seeds` with seeds 5 to 8, 5ac97e4 | met within each clock (known issue 4) |
+| Every clock crossing listed and bounded in the routed delays | 3,366 crossings in 36 methods, smallest margin 1.91 ns on seed 2 (the loss, armed and idle levels into source 1's synchronizer, 4.82 ns against 6.73 ns) | `make -k -j4 pnr-seeds` with seeds 5 to 8, 5ac97e4 | met on seed 2 |
+| Every clock met on the committed seed and one of three others | seed 2 meets; the committed seed 3 and seeds 1 and 4 diverged to the 150-minute limit | `make -k -j4 pnr-seeds`, 5ac97e4 | not met (known issue 1) |
 | Bitstream | 1,595,550 bytes from seed 2 | `make bit SEED=2`, 5ac97e4 | packs; the committed seed has no routed design |
 | Same pins, banks, I/O standards, clock frequencies and PLL settings as release 1.3 | `git diff eee50ae 5ac97e4 -- constraints/ flow/ rtl/scl_top.v` is empty | 5ac97e4 | met |
-| PLL phase detectors at 27 MHz | CLKI_DIV 1, feedback from a 27 MHz secondary output, phase detectors at 27.00135 MHz, read back from the routed configuration by flow/check_pll.py | `make -k -j4 pnr-seeds`, seeds 4 and 5, eee50ae | met |
+| PLL phase detectors at 27 MHz | CLKI_DIV 1, feedback from a 27 MHz secondary output, phase detectors at 27.00135 MHz, read back from the routed configuration by flow/check_pll.py | `make -k -j4 pnr-seeds`, seed 2, 5ac97e4 | met |
 | External interfaces closed with numbers | source bus 0.8 ns setup and 2.0 ns hold margin with the input delays, encoder ports 3.39 and 4.94 ns before clock skew, MISO 17.1 ns at 6.75 MHz, phase detectors inside either reading of their lowest frequency | doc/interface.rst, routed figures of seed 2 of 5ac97e4 (runs/io_timing.md), secondary copies of the data sheet | met with assumed figures, rows open (known issue 6) |
 
 LUT4 a unit, from `synth_ecp5 -noflatten` (one channel for the channel
@@ -130,8 +130,9 @@ The whole design synthesizes to 28,655 LUT4, 5,705 CCU2C, 45,672 flip-flops,
 
 The architecture estimated 48,600 LUTs, 186 EBR and 144 multipliers. The
 multiplier count differs from the requirements' table (112) for the reason
-given in the specification's Multipliers section. The closure runs of this
-release are in runs/routability_closure.md, with the routed pixel paths of
+given in the specification's Multipliers section. The place and route of
+release 1.4 is in runs/release_1.4.md. The closure runs of release 1.3 are
+in runs/routability_closure.md, with the routed pixel paths of
 release 1.2 grouped in runs/pixel_paths.md and router2's heat maps of its
 diverged seeds in runs/routing_demand.md. Those of release 1.2 are in
 runs/margin_closure.md, the causes of the engine clock misses of release 1.1
@@ -189,13 +190,17 @@ total.py and test target that counted an error or a skip as a pass.
 ## Known issues
 
 1. The seed rule of place and route is not met. On the release commit
-   eee50ae seed 5 meets every clock, hold and crossing bound (engine 92.98,
-   pixel 88.94 MHz), seed 4 routes and misses the engine clock at 71.41 MHz,
-   and router2 diverged on the committed seed 3 and on seeds 1, 2, 6, 7 and 8
-   (seeds 3 and 6 at the 150-minute limit with 46,565 and 28,097 overused
-   wires, the others stopped by hand above 6,000). Release 1.2 (bd22209) had met on seeds 1, 4 and 6. Seed 3's
-   best figure is still 89.93 MHz (770a3e2), and on the netlists of releases
-   1.2 and 1.3 it never routed. The attempts of release 1.3 differ in kind
+   5ac97e4 seed 2 meets every clock, hold and crossing bound (engine 92.23,
+   pixel 102.72 MHz), and router2 diverged on the committed seed 3 and on
+   seeds 1, 4, 5, 6, 7 and 8, each to the 150-minute limit with 25,841 to
+   48,942 overused wires. The fewest on the way were 118 wires for seed 3 at
+   iteration 49 and 287 to 2,242 for the others. On release 1.3 (eee50ae)
+   seed 5 had met and seed 4 had routed with the engine clock at 71.41 MHz,
+   and release 1.2 (bd22209) had met on seeds 1, 4 and 6. The change of
+   release 1.4 adds 23 LUT4 to the stripe readers and leaves the flow as it
+   was, and still the seed that routes moved from 5 to 2. Seed 3's best figure is still 89.93 MHz (770a3e2), and on
+   the netlists of releases 1.2 to 1.4 it never routed. No routability work
+   was done for release 1.4. The attempts of release 1.3 differ in kind
    from those of release 1.2, and runs/routability_closure.md has each table:
    - the port's read a clock ahead with registered compares and limits
      (eee50ae, all eight seeds): the pixel clock met with 19.8% and 19.9% to
@@ -215,14 +220,15 @@ total.py and test target that counted an error or a skip as a pass.
      and was still near its fewest on seeds 2 and 8 when they were stopped.
    The heat maps of the diverged seeds of bd22209 put the growth in a 12 by 12
    tile window where a lane and the sequencer are packed at the lane's EBR
-   row (runs/routing_demand.md). No fix of that packing was made in this
-   release: the static placer has no density setting, and HeAP at a lower
-   density was not run again on this netlist. The engine miss of seed 4 is a
+   row (runs/routing_demand.md). No fix of that packing was made in release
+   1.3 or 1.4: the static placer has no density setting, and HeAP at a lower
+   density was not run again. The engine miss of seed 4 of release 1.3 is a
    lane 0 multiplier whose tap and product registers were placed 60 to 75
    rows away from its DSP row. The aim of six seeds of eight meeting every
    clock with the engine clock about 5% above target was not met: one seed
-   of eight met, with 3.3% on the engine clock. The release's figures and
-   its bitstream come from seed 5.
+   of eight met on release 1.3, with 3.3% on the engine clock, and one on
+   release 1.4, with 2.5%. The figures and the bitstream of release 1.4 come
+   from seed 2.
 2. The stripe reader takes one edge word a request, so a source or a crop
    window narrower than 22 pixels can get a wrong edge tap. 22 pixels is the
    narrowest legal source and window, and the 20-pixel case stays as a
@@ -300,10 +306,10 @@ total.py and test target that counted an error or a skip as a pass.
     stalled on seeds 4 and 8 of 4712807 and 66150c2, on every seed with the
     lanes' logic held in bands, and on every seed of the first netlist of
     release 1.3 until the DI rule of flow/floorplan.py (a LUT named after one
-    channel's source copy fed the other's). 5,200 to 6,200 cells a seed of
-    eee50ae lie 12 tiles or more from the median of their neighbours
+    channel's source copy fed the other's). 5,100 to 5,900 cells a seed of
+    5ac97e4 lie 12 tiles or more from the median of their neighbours
     (flow/dump_placement.py). router2 diverged on half or more of the seeds of
-    every netlist of releases 1.2 and 1.3.
+    every netlist of releases 1.2 to 1.4, and on seven of eight of 5ac97e4.
 13. A commit that raises START_DELAY moves the start event later by the
     raise times the source line. When that exceeds line_len(0), the event
     comes after the flywheel's loss limit (frame_period + line_len(0)), so
@@ -336,7 +342,10 @@ total.py and test target that counted an error or a skip as a pass.
     frame start.
 17. The smallest crossing margins of releases 1.2 and 1.3 (0.78 ns on seed 2
     of bd22209, 2.51 ns on seed 5 of eee50ae, on the start event flags) are
-    pixel paths, not crossing routes. The crossing check bounds a register
+    pixel paths, not crossing routes. On seed 2 of 5ac97e4 the smallest,
+    1.91 ns, is a crossing route: the pixel domain's loss, armed and idle
+    levels reach source 1's first synchronizer flop in 4.82 ns of a 6.73 ns
+    bound, and the start event flags keep 3.90 ns. The crossing check bounds a register
     input by the largest of its arrivals, and every input of that row is
     reached from clk_pix too: on seed 2 of bd22209 the flywheel's loss limit
     compare into `all_black`, whose crossing arrival left 6.40 ns
@@ -349,11 +358,13 @@ total.py and test target that counted an error or a skip as a pass.
     runs/ooc_stripe.md). The other recorded seeds were not run again. The port, its band buffer and the
     flywheel were run again after the read change on seeds 1 to 4, all
     above 99 MHz (runs/ooc_port.md).
-19. The pixel clock aim was met on both routed seeds, but the placer's pixel
-    estimate on eee50ae (68.80 to 76.65 MHz) is below the 81.68 MHz aim on
-    every seed, so a seed that routes may still fall short of it. Its worst
-    routed paths are the flywheel's lock logic and pixel reset copies, not
-    the port's compares.
+19. The pixel clock aim was met on every routed seed of releases 1.3 and
+    1.4, but the placer's pixel estimate (68.80 to 76.65 MHz on eee50ae,
+    70.57 to 75.18 MHz on 5ac97e4) is below the 81.68 MHz aim on every seed,
+    so a seed that routes may still fall short of it. On eee50ae its worst
+    routed paths were the flywheel's lock logic and pixel reset copies, not
+    the port's compares; on seed 2 of 5ac97e4 it is port 3 of channel 1's
+    row count into its late flag (9.73 ns).
 20. `make tb-netlist-icarus`, the whole netlist testbench four-state, was not
     run to the end (about 44 hours). On the flat netlist form that scenario passed (24 passed, 0 failed, 3,150 s, runs/netlist_smoke.md); what it has not done is run on Yosys's own cell models, which tests/netlist/check_flat.py compares with the flat form cell by cell, and it prints its counters without checking them.
 21. `tb-header-cut` reaches cuts of the tile row header group (ST_HEAD)

@@ -86,3 +86,6 @@ advance. Seed 3 has stayed the committed seed since before release 1.1, with
 seeds 1, 2 and 4 as the rule's other three and seeds 5 to 8 routed beside them
 as a measure of how often a netlist closes. The committed seed does not change
 again.
+
+On release 1.4 (5ac97e4) seed 3 diverged again, to the 150-minute limit, and
+seed 2 was the one seed of eight that met (runs/release_1.4.md).
