@@ -44,9 +44,9 @@ verilator, iverilog, python3 with NumPy and pytest, make and g++, which
 
 The closing line adds up every check's result line, and `make test` also
 fails when a check's own command failed. From a fresh clone with
-an empty HOME, `.ci/run` took 7 minutes 8 seconds on this 15-core machine
-and ended with 2,413,118 passed, 0 failed (commit bdbadc4, whose design and
-flow are those of eee50ae).
+an empty HOME, `.ci/run` took 7 minutes 23 seconds on this 15-core machine,
+beside seven place and route runs, and ended with 2,413,206 passed, 0 failed
+(commit 2a42742, whose design and flow are those of 5ac97e4).
 
 Full-size runs are one make target each and are not part of CI:
 
