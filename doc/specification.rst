@@ -718,9 +718,9 @@ as a toggle, so all four ports of the channel see it on the same pixel clock.
 Port 0 starts a frame on every event, ports 1 to 3 on kept events.
 
 The latency and alignment rules apply at the pins, where the encoders see
-them. At the pins a port's frame sync comes at most D + 17.5 pixel clocks after
-the first word (0xFFFF) of the SAV of line D at the pins, and the latency is the same every frame within one pixel
-clock. We get there from scl_core, where frame sync leaves the port's register
+them. At the pins a port's frame sync comes at most D + 17.5 pixel clocks
+after the first word (0xFFFF) of the SAV of line D at the pins, and the
+latency is the same every frame within one pixel clock. We get there from scl_core, where frame sync leaves the port's register
 14.5 to 15.5 pixel clocks after capture has taken the SAV of line D. Most of
 that is a fixed count of capture, flywheel and port registers, and the toggle
 synchronizer adds up to one pixel clock, because its edges fall anywhere
@@ -1194,9 +1194,9 @@ is cleared by the same reset alone. A soft reset inside kept frame K then
 leaves K + 1 not kept and K + 2 kept, and the 30-frame ports keep their
 cadence of two source frames across it. Frame starts during a reset of the
 source domain do not move the parity, so a reset that spans an odd number of
-them moves the kept frames by one source frame. A toggle receiver loads its last-seen
-flop from the synchronized input while it is in reset, so no phantom event
-fires. No port accepts a transfer while the logic
+them moves the kept frames by one source frame. A toggle receiver loads its
+last-seen flop from the synchronized input while it is in reset, so no
+phantom event fires. No port accepts a transfer while the logic
 behind it is in reset: the SPI port answers reads with zero and drops writes
 while the register domain is in reset, and an access that starts in the first
 register clock after the release is served normally.
@@ -1530,8 +1530,8 @@ frame start takes priority over the sequencer's header states, so it can cut
 a group after its first or second header. The stripe reader and the engine
 therefore end a group at any cycle without a header request, and the next
 header request starts a new group. Within a tile row rq_xl of lane 0 never
-decreases and advances by at most 20 pixels a request. The reader answers each request a
-fixed STRIPE_LAT cycles later with tp_y (3 x 8 x 8 bits, luma tap k of lane l
+decreases and advances by at most 20 pixels a request. The reader answers
+each request a fixed STRIPE_LAT cycles later with tp_y (3 x 8 x 8 bits, luma tap k of lane l
 is clamp(xl + k)) and tp_c (3 x 6 x 8 bits, Cb or Cr at clamp(xc + k)). Clamping
 uses the active source width.
 
