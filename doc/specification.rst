@@ -926,11 +926,18 @@ At +100 ppm on the source and -50 ppm on the oscillator a port frame lasts
 0.16 source lines longer. The bound on the length of a port frame in Port
 timing keeps this time above one line for every legal set.
 
-Capture sees the ports through pix_idle, all four armed flags registered in
-the pixel domain, and a 2-flop synchronizer, so the level is up to one pixel
-clock and three source clocks (34 ns) old. A port that ends its frame less than
-34 ns before capture decides the frame start, a few source clocks after the
-SAV of the first active line, still counts as inside its frame.
+A port's armed flag rises when the port has requested the last sample of its
+frame from the band buffer, 6 pixel clocks (81 ns) before the frame ends at its
+pins. The sample still passes the band buffer read latency, the port's output
+register and the I/O register, but the port needs no row of the band buffer
+after that, and the new frame's start event comes D lines after its frame
+start. A frame start taken there therefore loses no row and cuts no line.
+Capture sees the ports through pix_idle, all four armed flags registered in the
+pixel domain, and a 2-flop synchronizer, so the level is up to one pixel clock
+and three source clocks (34 ns) old. A port whose flag rises less than 34 ns
+before capture decides the frame start, a few source clocks after the SAV of
+the first active line, still counts as inside its frame. At the pins the
+boundary lies about 100 ns before the last port's frame ends.
 
 The outcome of frame N + 1 starting E source lines before its nominal time,
 1125 lines after frame N started, is given below for full size (L = 1080).
